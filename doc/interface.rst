@@ -10,7 +10,8 @@ model (``model/cfr_model_pkg.sv``) follows it.
 Conventions
 -----------
 
-Both levels run on ``core_clk``. A signal is sampled at the rising edge of its
+The stream, the registers and the passes run on ``core_clk``, and the AHB-Lite
+front end on ``hclk``. A signal is sampled at the rising edge of its
 clock. "Cycle n" is the cycle that ends with edge n. Signed values are two's
 complement. ``>>>`` is an arithmetic shift right, so it rounds toward minus
 infinity. ``sat16(v)`` clamps v to [-32768, 32767].
@@ -90,7 +91,7 @@ Clipping scalar
 
    c = sat16(v - y)
 
-   This approximates c = x (1 - T/|x|). It is formed for every element, and
+   This approximates c = x (1 - T / \|x\|). It is formed for every element, and
    only the peaks' values are used.
 
 Correction
@@ -132,7 +133,7 @@ and 2).
    * - ``core_clk``
      - in
      - south
-     - core clock, 888.8 ps
+     - core clock, 888.8 ps (10 ns in shift)
    * - ``core_rst_n``
      - in
      - south
@@ -201,7 +202,8 @@ and 2).
    * - ``stat_malformed``
      - out
      - north
-     - one-cycle pulse for each malformed valid pair
+     - one-cycle pulse, at least once within 24 cycles after a malformed
+       valid pair is sampled, and never while every vector is well formed
    * - ``stat_invalid_swap``
      - out
      - north
@@ -380,13 +382,14 @@ and BUSY transfers get a zero-wait OKAY.
        by writing 1
    * - 0x00C
      - STRAY_HOPS
-     - RC
+     - RO
      - bits 7:0 count of dropped ``tile_hop`` markers, saturating at 255.
        Any write clears it
    * - 0x010
      - BANK
      - RO
-     - bit 0 active bank as the top sees it, bit 1 marker in flight, bits 3:2
+     - bit 0 active bank as the top sees it, bit 1 marker in flight (a marker
+       was sampled at the ``tile_`` register within the last 136 core cycles), bits 3:2
        committed flags of banks 1 and 0, bits 13:8 ``stat_active_bank`` of
        passes 5 to 0, bits 21:16 ``stat_bypass`` of passes 5 to 0
    * - 0x014
@@ -415,8 +418,9 @@ and BUSY transfers get a zero-wait OKAY.
      - WO
      - bit 0 names a bank and marks it committed. Reads 0
 
-Other offsets give an ERROR response. Writes to RO registers are ignored with
-OKAY.
+Other offsets, and accesses of another size or alignment, give an ERROR
+response. Writes to RO registers are ignored with OKAY, except that any write
+clears STRAY_HOPS.
 
 Outcomes where requests meet
 ----------------------------
@@ -442,13 +446,20 @@ Marker and write in the same cycle
    cycles later.
 
 Register writes during traffic
-   A threshold or enable write applies to the first vector whose pair 0 is
-   sampled at that pass's ``in_`` pins after the new value reaches them. A
-   vector already past that point keeps the old settings, even if it has not
-   reached a later pass. A gain write applies to the first vector whose
-   ``tile_first`` is sampled after the write. Because the bridge crosses
-   clocks, the vector at the boundary can fall either side, but it is always
-   processed wholly with the old or wholly with the new value.
+   A threshold or enable write applies per pass. Each pass captures its
+   settings with pair 0 at its own ``in_`` pins, so the first vector to take
+   a new value at pass p is the first whose pair 0 reaches pass p after the
+   value does. A vector that has already passed pass p keeps the old value
+   there, and may still take the new one at the passes after it if the write
+   reached them first. A gain write applies to the vectors whose
+   ``tile_first`` is sampled after the new value reaches the input stage.
+
+   Seen from the bus, every vector whose pair 0 is sampled at the ``tile_``
+   pins before the write's address phase keeps the old value in every pass,
+   and every vector sampled after the write's response uses the new one.
+   Vectors in between may take either value, but each takes it wholly for all
+   eight pairs, and once one vector has taken the new value no later vector
+   takes the old one.
 
 Ties and the threshold
    Equal magnitudes go to the lower element index. An element exactly at the
@@ -472,6 +483,13 @@ the AHB front end uses it directly. A copy synchronized into the core domain
 clears the core half of the bridge and cancels a held operator write or
 commit, so no answer is left for a later access. The registers, the operator
 and the stream are not touched.
+
+After ``core_rst_n`` rises, ``tile_`` inputs are ignored for at most 8
+``core_clk`` cycles and accepted from then on. AHB accesses that start within
+6 ``hclk`` cycles after ``core_rst_n`` rises may still get ERROR, and later
+ones are executed. After ``hresetn`` rises the slave accepts an access in the
+first ``hclk`` cycle, and executes it once the core half of the bridge has
+left reset.
 
 Each reset must stay asserted for at least 40 ns, which is 10 ``hclk`` cycles
 and 45 ``core_clk`` cycles. That covers the synchronizer and plain stages into

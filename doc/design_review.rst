@@ -1,0 +1,178 @@
+Southport-CFR design review
+===========================
+
+Before design work began, the Southport-CFR plan was checked by working
+concrete cases through it: back-to-back vectors, register writes and resets in
+mid-traffic, hops during loading, and the area, latency and routing budgets.
+Each row below is a fault that a case showed, with the fix now in the
+specification and the test or run that covers it. Tests are named by the
+plusargs of the pass testbench (``cfr_pass_tb``) and the top testbench
+(``cfr_top_tb``).
+
+Severity is high where a vector is corrected wrongly or an access is lost in
+normal use, medium where it takes an unusual but legal sequence, and low where
+only a budget or a definition was wrong.
+
+Plan
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - With vectors back to back, vector B's peak columns overwrote vector
+       A's while A's pairs 5 to 7 were still being addressed, and pair 7
+       took B's scalar because the lane read register was missing. Idle gaps
+       hid it.
+     - high
+     - Every per-vector value used across the read window is captured once,
+       one cycle before the window opens, and lives 8 cycles. The lane read
+       register is in the pipeline.
+     - ``cfr_pass_tb +test=r1_back_to_back``, ``cfr_top_tb +test=workload``
+   * - R2
+     - T is used for longer than a vector period, so every write landed
+       inside some vector. Raising T from 20,000 to 24,000 after a 22,000
+       peak was chosen gave c = -2,000 and the peak grew. Enable and gain had
+       the same fault.
+     - high
+     - Each pass captures T, T squared and the enable with pair 0, and the
+       input stage captures the gain with ``tile_first``. A write applies
+       from the next vector.
+     - ``cfr_pass_tb +test=r2_settings``, ``cfr_top_tb +test=r2_settings``
+   * - R3
+     - With ``hresetn`` synchronized again on the ``hclk`` side, a write in
+       the first cycle after release got OKAY while the slave was still in
+       reset and was lost.
+     - high
+     - The AHB front end uses ``hresetn`` directly. Each reset is
+       synchronized into the other domain, clears that side's half of the
+       bridge, and lasts long enough to cover it.
+     - ``cfr_top_tb +test=r3_resets``
+   * - R4
+     - A pass output of +32,767 rounded to +8,192 and wrapped to -8,192 at
+       the DAC.
+     - medium
+     - The output stage clamps to [-8192, 8191] in the rounding cycle.
+     - ``cfr_top_tb +test=r4_full_scale``
+   * - R5
+     - The scalar path needed 6 to 8 stages after the last pair, not 5,
+       which pushed the pass latency to 26 to 30.
+     - medium
+     - The scalar is formed for every element while the vector arrives, so
+       only selection is left after pair 7. The read window may move later up
+       to a cap of 24.
+     - placed timing of the pass at SS, latency from
+       ``cfr_pass_tb +test=workload`` against 26
+   * - R6
+     - A disabled pass or a malformed marked vector made no read and did not
+       swap, so the passes' banks diverged and later writes were refused or
+       hit a live bank.
+     - medium
+     - Every pass swaps at the marked vector's read-stage capture, enabled or
+       not, well formed or not. A hop without ``first`` and ``valid`` is
+       dropped at the ``tile_`` register and counted.
+     - ``cfr_pass_tb +test=r6_hop``, ``cfr_pass_tb +test=malformed``,
+       ``cfr_top_tb +test=r6_hop``
+   * - R7
+     - A hop after columns 0 to 7 of a bank were loaded put the half-loaded
+       bank in use, and ERROR served as a busy signal in every hop window.
+     - medium
+     - Writes are held with wait states while a marker is in flight. ERROR is
+       kept for a write to the active bank. A bank is used only after a
+       commit, and a swap into an uncommitted bank bypasses and sets a sticky
+       status bit.
+     - ``cfr_top_tb +test=r7_hop_load``
+   * - R8
+     - The latency count left out one register per pass, so the margin to
+       164 was smaller than stated.
+     - low
+     - Latency is counted in register stages from pins to pins: 22 per pass,
+       6 at the top, 138 in all, 162 if every pass reached 26.
+     - latency figures of both testbenches against 26 and 164
+   * - R9
+     - Utilization was ambiguous. Sign-off's utilisation_pct counts the
+       macros and reads about 63% for the planned outline.
+     - low
+     - The specification defines utilization without the macros, and our
+       floorplan check reports both figures.
+     - floorplan check in CI
+   * - R10
+     - No layer was given for the about 150 nets that cross the macro column
+       west to east, and M5 is vertical.
+     - low
+     - The crossings use M6, and the load spine's drops use M5.
+     - congestion map of the pass after the first global route
+   * - R11
+     - The locked cell counts of 48,000 and 24,000 are twice the estimate.
+     - none
+     - Not changed. The sizes are estimates and synthesis settings alone
+       move the count by half, so the locked figure is a ceiling. The
+       planned 24,000 and 12,000 stay, and ``PEAKS`` is chosen against them.
+     - cell count of the first synthesis in the run table
+
+Resets, bridge and loading
+--------------------------
+
+The revised plan and the interface were then worked through in the same way,
+with cases aimed at the resets, the bridge and the load rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - A synchronizer with asynchronous assertion fed synchronous-reset
+       flops directly, so its assertion reached them at any point of the
+       cycle and could leave them metastable or reset on different edges.
+     - high
+     - Two plain flops follow each synchronizer, so every flop it feeds sees
+       assertion and release on a clock edge.
+     - ``cfr_top_tb +test=r3_resets``, ``cfr_pass_tb +test=reset``, the
+       four-state reset simulation
+   * - S2
+     - ``hresetn`` was described both as asynchronous and as used directly
+       by the front end, which left its timing undefined.
+     - medium
+     - ``hresetn`` is released synchronously to ``hclk`` and timed with an
+       input delay against ``hclk``. Only its copy in the core domain is
+       synchronized.
+     - ``cfr_top_tb +test=r3_resets``, sign-off timing of the top
+   * - S3
+     - Markers closer together than the transit time kept a write held
+       without end, which stalled the bus.
+     - medium
+     - A write or commit still held 160 core cycles after it reached the
+       core domain gets ERROR and is not performed.
+     - ``cfr_top_tb +test=hop_storm``
+   * - S4
+     - An ``hresetn`` pulse left a held write in the core half, and its
+       answer completed a later, different access.
+     - high
+     - The core-domain copy of ``hresetn`` cancels a held write or commit.
+     - ``cfr_top_tb +test=hreset_held_write``
+   * - S5
+     - A commit during a hop reached some passes before the marker and
+       others after it, so the passes disagreed on whether the new bank was
+       usable.
+     - medium
+     - Commits are held while a marker is in flight, like operator writes.
+     - ``cfr_top_tb +test=commit_hop``
+   * - S6
+     - The rule for new pass settings did not say whether they applied to
+       vectors already in flight between passes.
+     - low
+     - Settled per pass. A write applies from the first vector whose pair 0
+       reaches that pass after the new value does, and a vector already past
+       it keeps the old value.
+     - ``cfr_top_tb +test=pass_settings``, ``cfr_pass_tb +test=r2_settings``

@@ -1,0 +1,201 @@
+Southport-CFR integration notes
+===============================
+
+Southport-CFR is delivered as one hardened top level, ``cfr_top``, which
+contains six copies of the hardened pass ``cfr_pass``. It sits between the
+tile beamformer, which abuts its west edge, and the DAC serializer east of it,
+and it is configured over AHB-Lite from the north. These notes give what chip
+integration needs beyond the port list and register map in *Southport-CFR
+interface*.
+
+Hand-off views
+--------------
+
+Both revisions are delivered. The base revision truncates the lane products
+and the ECO revision rounds them. They have the same ports, outline, pins and
+supply hookup, so either can be placed without changes around it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - view
+     - ``cfr_pass``
+     - ``cfr_top``
+   * - GDS
+     - the pass with its five macros
+     - the top with the six passes merged in
+   * - LEF
+     - abstract with pins on M4 to M6 and obstructions to M6
+     - abstract with pins on the four edges and obstructions to M7
+   * - Liberty
+     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
+       (0.77 V, 0 C)
+     - the same three corners
+   * - netlist
+     - routed netlist with scan stitched
+     - routed netlist with the passes as instances
+   * - SPEF
+     - extracted parasitics of the routed pass
+     - extracted parasitics of the top, without the passes' insides
+   * - SDC
+     - constraints of both modes, ``func`` and ``shift``
+     - constraints of both modes, ``func`` and ``shift``
+
+The Makefile builds every view for both revisions from a clean checkout. The
+Liberty views rest on the operator macros' typical-only timing, so their
+figures through the macros are estimates.
+
+Placement of the passes
+-----------------------
+
+Inside the top the passes are placed by the top's floorplan script. The rules
+are listed here for anyone who reviews the top or places the passes again.
+
+* The six passes stand in one row, ``u_pass0`` at the west end and
+  ``u_pass5`` at the east end, with their south edges aligned.
+* Each pass is about 67 x 134 um and is placed unmirrored (R0), so its
+  ``in_`` pins face west and its ``out_`` pins face east.
+* Neighbouring passes are 8 um apart, which keeps every channel under the
+  12 um limit. Each ``out_`` pin faces its ``in_`` pin at the same height.
+* The input stage stands west of the row, the output stage east of it, and
+  the register band along the north edge over the passes' north pins.
+
+The top is closed with these positions. Moving a pass changes the channel
+timing and the load spine, and needs a new top run.
+
+Supplies
+--------
+
+Each pass has its supply pins (``VDD``, ``VSS``) on its M6 straps. The top's
+grid joins them from M7 and carries the top's own supply pins on M7, where
+the chip grid connects. The static IR-drop limit of 3% per rail counts from
+the top's M7 pins: 1.0% of it is spent in the top's grid and 2.0% inside each
+pass. Any drop in the chip grid above the top is outside this budget and must
+be allowed for at chip level.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - port
+     - edge
+     - what the integrator provides
+   * - ``core_clk``
+     - south
+     - 1.125 GHz (888.8 ps) in functional mode, 100 MHz in scan shift
+   * - ``hclk``
+     - north
+     - 250 MHz (4.0 ns) in functional mode, 100 MHz in scan shift. No phase
+       relation to ``core_clk`` is needed
+   * - ``core_rst_n``
+     - south
+     - active low. It may be asserted asynchronously and must be held low
+       for at least 40 ns
+   * - ``hresetn``
+     - north
+     - active low, released synchronously to ``hclk`` as AHB-Lite requires,
+       and held low for at least 40 ns
+
+The two resets are independent. Each may be asserted alone at any time, and
+the block answers every access by the rules in *Southport-CFR interface*,
+section "Resets". While the core domain is in reset the stream input is
+ignored and every AHB access gets ERROR, so software should wait for
+``core_rst_n`` to be released before it starts configuring.
+
+The stream and AHB ports are budgeted against their clocks as the
+specification's section "Timing budget" gives (350 ps input delay on
+``tile_``, 445 ps output delay on ``dac_``, 1.8 ns and 2.0 ns on ``ahb_``).
+The budgets count from the mean clock arrival at the port registers.
+
+Scan
+----
+
+The top has ten scan chains on ``scan_in[9:0]`` and ``scan_out[9:0]``, with
+``scan_en`` and ``scan_mode``. Chains 0 to 7 run through the six passes in
+order and clock on ``core_clk``, chain 8 holds the top's ``core_clk`` flops
+and chain 9 its ``hclk`` flops. Shift runs at 100 MHz on both clocks with
+``scan_en`` and ``scan_mode`` high. ``scan_mode`` bypasses the reset
+synchronizers, so ``core_rst_n`` acts on every flop directly during test. In
+functional mode both must be held low.
+
+Software sequence
+-----------------
+
+After reset the active bank is 0, neither bank is committed, every pass is
+disabled with its threshold at 0xFFFF, and the stream leaves the block
+uncorrected. To load an operator and start using it:
+
+1. Read ID and check 0x43465201.
+2. Read BANK. The standby bank is the one that is not active (bank 1 after
+   reset). If a marker is in flight, wait until BANK shows none.
+3. Write OP_ADDR with the standby bank and word address 0.
+4. For each of the 128 words, in address order {column, pair}, write
+   OP_DATA_LO with the even row and then OP_DATA_HI with the odd row. The
+   OP_DATA_HI write sends the word to all six passes, and OP_ADDR then
+   steps by itself.
+5. Write OP_COMMIT with the standby bank.
+6. Write GAIN and the six PASS registers (threshold and enable). These may
+   also be changed at any later time, and each change applies from a vector
+   boundary.
+7. Have the stream source set ``tile_hop``, with ``tile_valid`` and
+   ``tile_first``, on pair 0 of the first vector that must use the new
+   operator.
+8. Read BANK until no marker is in flight. Every pass should now show the new
+   bank as active and none should show bypass. STATUS should show no swap
+   into an uncommitted bank.
+
+The next operator goes into the other bank by the same steps. Writes and
+commits during a marker's flight are held with wait states for up to 160
+core cycles (about 142 ns, or 36 ``hclk`` cycles), so the fabric must accept
+that many wait states on OP_DATA_HI and OP_COMMIT. Other accesses take only
+the few wait states of the clock crossing.
+
+Errors while loading
+~~~~~~~~~~~~~~~~~~~~
+
+An OP_DATA_HI or OP_COMMIT write that gets ERROR is not performed, and
+OP_ADDR does not step. There are two causes:
+
+* Markers kept the write held for 160 core cycles. Repeat the write once the
+  markers stop.
+* The write named the active bank, usually because a hop arrived during
+  loading. The passes then run on the half-loaded bank in bypass, since it
+  lost its committed flag with its first new word. Send another hop to
+  return to the previous operator, which is still committed, and load the
+  other bank again from step 2.
+
+Status registers
+----------------
+
+The bit positions are in *Southport-CFR interface*, section "Registers".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - indication
+     - meaning
+     - action
+   * - STATUS, malformed pair
+     - the stream source broke the rule of eight consecutive pairs starting
+       with ``tile_first``. Those pairs passed uncorrected
+     - check the source's framing, then clear the bit by writing 1
+   * - STATUS, swap into an uncommitted bank
+     - a hop selected a bank that was not committed. The passes bypass
+     - load and commit the standby bank and send another hop
+   * - STATUS, load write dropped
+     - a pass refused a write to its active bank. The top refuses such
+       writes first, so this points to a fault
+     - report it with the BANK contents
+   * - STRAY_HOPS
+     - number of ``tile_hop`` markers that came without ``tile_valid`` and
+       ``tile_first``, saturating at 255
+     - check the source's marker timing, then clear it by a write
+   * - BANK
+     - active bank as the top sees it, marker in flight, committed flags,
+       and each pass's active bank and bypass flag
+     - used in steps 2 and 8 above

@@ -1,0 +1,655 @@
+Southport-CFR specification
+===========================
+
+Southport-CFR lowers the peak-to-average ratio of the beamformed stream of one
+16-element tile in a direct-radiating satellite array. The stream arrives at
+two complex 16-bit elements per cycle on a 1.125 GHz core clock, so a vector
+of 16 elements arrives every 8 cycles (140.625 MS/s per element). Six
+identical passes work on every vector in turn. Each pass finds the two largest
+elements above its threshold, forms their clipping scalars, and subtracts the
+scalars times the matching columns of the tile's null-space projection
+operator from the delayed vector. Because the correction lies in the null
+space of the active beams, the clipping noise is not radiated toward users.
+
+The top level adds the input gain, a 32-bit AHB-Lite register port on the
+fabric clock, operator loading, and rounding to 14 bits for the DAC
+serializer. The design is built in ASAP7 and closed at SS, 0.63 V, 100 C. It
+holds about 156,000 cells and 30 macros.
+
+Bit-level formats, the arithmetic, the ports, the registers and the outcomes
+where requests meet are defined in *Southport-CFR interface*. This document
+gives the architecture behind them and derives the sizes and margins.
+
+Levels and names
+----------------
+
+We build two levels. The pass is a hardened partition that the top places six
+times.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - name
+     - meaning
+   * - ``cfr_pass``
+     - the pass partition, placed as ``u_pass0`` (west) to ``u_pass5`` (east)
+   * - ``cfr_top``
+     - the top level
+   * - ``cfr_pass_eco``, ``cfr_top_eco``
+     - sign-off configurations of the ECO revision, with the same limits as
+       ``cfr_pass`` and ``cfr_top``
+   * - ``core_clk``
+     - core clock at both levels
+   * - ``hclk``
+     - fabric clock of the top, asynchronous to ``core_clk``
+   * - ``core_rst_n``
+     - core reset, active low
+   * - ``hresetn``
+     - fabric reset, active low
+   * - ``func``, ``shift``
+     - the two modes. ``shift`` holds ``scan_en`` and ``scan_mode`` at 1
+   * - ``PEAKS``
+     - peaks cancelled per pass, planned 2, accepted 1 to 2. Each peak has
+       two operator macros (one per bank) and two lanes
+   * - ``cfr_op_ram``, ``cfr_delay_ram``
+     - wrappers of the operator macro and the delay-line macro
+   * - ``cfr_clock_gate``
+     - wrapper of the kit's clock-gating cell
+
+Data formats
+------------
+
+A stream word carries one pair of elements, the even element in the low half.
+Each element is a complex value of two signed 16-bit components. A vector is
+eight pairs on consecutive cycles, pair 0 flagged ``first``, and vectors may
+be separated by idle cycles. A vector that is not eight consecutive valid
+pairs starting with ``first`` is malformed and passes every pass uncorrected.
+
+An operator word holds one column of the projector for one pair of rows, as
+two complex coefficients of 12-bit components with 10 fraction bits. Its
+address is {column, pair}, so one 128-word macro holds the whole 16 x 16
+operator of one beam set.
+
+The threshold T of each pass is a 16-bit unsigned amplitude. An element is a
+peak when its squared magnitude is above T squared, and its clipping scalar is
+c = x (1 - T/\|x\|), formed with a reciprocal square root from a 49-entry table
+with linear interpolation. For example, with T = 20,000 the element
+24,000 - j18,000 (magnitude 30,000) is a peak, and its scalar comes out as
+7,999 - j5,999 against the exact 8,000 - j6,000. The pass then subtracts
+P[e][col] c from every element e of the vector, where col is the peak's
+element index.
+
+The DAC word carries two elements of 14-bit components. The reference model
+and the RTL agree bit for bit on every rounding step, as *Southport-CFR
+interface*, sections "Data formats" and "Pass arithmetic", define them.
+
+Pass partition
+--------------
+
+Each pass holds five macros. Four ``fakeram7_128x64`` single-port macros hold
+the operator as two read lanes (one per peak) times two banks. One
+``fakeregfile_64x64`` two-port macro is the delay line. It is written and read
+every cycle with free-running pointers at a fixed distance, so the delay does
+not depend on whether the stream is valid. The kit ships no usable simulation
+model for either macro, so we keep our own models behind the wrappers.
+
+Pipeline
+~~~~~~~~
+
+Cycle numbers count edges from the one at which the ``in_`` register captures
+pair 0, so pair j is captured at cycle j. Rows without j happen once per
+vector.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - cycle
+     - work
+   * - j
+     - ``in_`` register. With pair 0, T, T squared and the enable are captured
+       and travel with the vector
+   * - j+1, j+2
+     - squared magnitude and T x of both elements
+   * - j+3
+     - threshold compare and running top-two update (magnitudes and element
+       indices)
+   * - j+3 to j+8
+     - for each element: normalization, reciprocal square root by table and
+       interpolation, (T x) r and c
+   * - 14
+     - read-stage register with both peak columns, peak-valid flags and bank
+   * - 15+j
+     - operator address {column, j} of both peaks
+   * - 16+j
+     - macro read
+   * - 17+j
+     - lane read register
+   * - 16
+     - the two finished scalars are selected by the top-two decisions
+   * - 17
+     - scalar register
+   * - 18+j, 19+j
+     - complex multiply of coefficient and scalar in four lanes (two elements
+       times two peaks)
+   * - 20+j
+     - truncate each product, subtract both from the delayed pair, saturate
+   * - 21+j
+     - ``out_`` register
+
+Counting both port registers, a pair passes 22 register stages, so the pass
+latency is 22 cycles. The limit is 26. We allow the design to grow to 24
+cycles at most, which keeps two cycles in hand. If the scalar path or the
+multipliers need more stages after placement, the read window moves later by
+the same amount, up to that cap. The delay line covers the distance from the
+``in_`` register to the subtract stage, about 19 cycles, well within its 64
+words.
+
+The scalar is formed for every element while the vector is still arriving, so
+after pair 7 only the choice between finished scalars remains. The operator
+address is launched from a register fed by the read-stage register. This
+removes the single-cycle path from the last pair's compare through the peak
+select and the bank mux to the macro's address pins.
+
+Per-vector values
+~~~~~~~~~~~~~~~~~
+
+Any value that belongs to one vector and is used across its 8-cycle read
+window is captured once, one cycle before the window opens, and then lives
+exactly 8 cycles. That covers the peak columns, the peak-valid flags, the bank
+and the scalars. With vectors back to back, vector A's columns are captured at
+cycle 14 and vector B's at cycle 22. A's last address is launched at cycle 22
+from the value captured at 14, so B can't overwrite it. The lane read register
+gives the operator word the same one-cycle offset that the scalar register
+gives the scalar, so pair 7 multiplies A's coefficient by A's scalar.
+
+The same rule holds for the settings. T, T squared and the enable are sampled
+with pair 0 at the ``in_`` pins and carried with the vector, so a register
+write between two vectors never reaches half a vector. Each pass has its own
+register, and a write applies from the first vector whose pair 0 reaches that
+pass after the new value does. A vector that went through the pass earlier
+keeps the correction it got there, even while it is still in later passes.
+
+Banks, hop and committed flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One bank of each lane is active and the other is standby. Operator writes go
+only to the standby bank, into both lane copies in the same cycle. To change
+operators, software loads the standby bank, commits it, and the beamformer
+then sends a hop marker with pair 0 of the first vector that must use it.
+
+The marker travels with its vector through every pass. Each pass toggles its
+active bank at the marked vector's read-stage capture (cycle 14), and loads a
+bank-usable flag from the committed flag of the new bank. The marked vector
+and every later one read the new bank. The previous vector's reads overlap
+the marked vector's arrival and finish on the old bank, at most two cycles
+after the swap.
+
+A bank is committed only by an OP_COMMIT write after its words are loaded,
+and the first word written to it clears the flag again. The committed flags
+reach the passes as ``cfg_bank_valid``. A swap into a bank that is not
+committed makes the pass leave its vectors uncorrected until the next swap
+into a committed bank, and sets a sticky status bit. A half-loaded operator is
+therefore never used. After reset the active bank is 0 and neither bank is
+committed, so the passes bypass until the first swap into a committed bank.
+
+Every pass swaps on every marker, whether it is enabled and whether the marked
+vector is well formed. This keeps the six passes on the same bank, which the
+top relies on when it decides whether a write is allowed. A ``tile_hop``
+without ``tile_first`` and ``tile_valid`` is dropped at the ``tile_`` register
+and counted, since it has no vector to travel with.
+
+ECO point
+~~~~~~~~~
+
+The truncation of the lane products in cycle 20+j stands in a small module of
+its own, which holds all four lanes' products. The ECO changes only that module, and the
+floorplan leaves room for it next to the operator macros (see "Floorplan").
+
+Top level
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 60
+
+   * - unit
+     - clock
+     - job
+   * - AHB-Lite front end
+     - ``hclk``
+     - address and data phase, wait states, OKAY and ERROR responses
+   * - register bridge
+     - both
+     - request and acknowledge handshake that carries one access at a time
+       into the core domain and its answer back
+   * - registers and loader
+     - ``core_clk``
+     - pass thresholds and enables, input gain, status, bank state, operator
+       writes on the load spine
+   * - input stage
+     - ``core_clk``
+     - ``tile_`` port registers, input gain, rounding and saturation to 16
+       bits
+   * - output stage
+     - ``core_clk``
+     - rounding to 14 bits with clamp, ``dac_`` port registers
+   * - reset synchronizers
+     - each
+     - asynchronous assertion, synchronous release, two plain flops after
+       each synchronizer
+
+All registers live in the core domain, so every ``cfg_`` and ``load_`` port of
+a pass is driven from core-domain flops and no pass sees a clock crossing.
+Each AHB access waits until the core domain has executed it and answered, so
+read data and response always belong to the access itself.
+
+Stream path and latency
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in register stages from the ``tile_`` pins to the ``dac_``
+pins, port registers and macro reads included.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - stages
+     - count
+     - edge after ``tile_`` capture
+   * - ``tile_`` register
+     - 1
+     - 0
+   * - gain, two stages
+     - 2
+     - 1, 2
+   * - rounding and saturation to 16 bits
+     - 1
+     - 3
+   * - six passes, 22 each
+     - 132
+     - 4 to 135
+   * - output rounding with clamp
+     - 1
+     - 136
+   * - ``dac_`` register
+     - 1
+     - 137
+   * - total
+     - 138
+     -
+
+The limit is 164. With every pass at its cap of 24 the total is
+4 + 6 x 24 + 2 = 150, and even six passes at the limit of 26 give 162.
+
+Output clamp
+~~~~~~~~~~~~
+
+The output stage rounds to nearest and then clamps to [-8192, 8191]. Without
+the clamp a pass output of +32,767 rounds to +8,192, which wraps to full-scale
+negative in 14 bits.
+
+Operator loading
+~~~~~~~~~~~~~~~~
+
+The loader broadcasts each operator word to all six passes on the load spine.
+While a hop marker is between the ``tile_`` register and the last pass's swap,
+operator writes and commits are held with wait states. The last pass swaps
+4 + 5 x 22 + 14 = 128 cycles after the ``tile_`` register samples the marker,
+and its previous vector reads the old bank for at most two more cycles. We
+hold for 136 cycles, which leaves six cycles of margin. A write still held 160
+core cycles after it reached the core domain gets an ERROR response and is
+not performed. A single marker never reaches that limit, and markers that keep
+arriving can't stall the bus indefinitely.
+
+After the hold, a write or commit to the active bank gets an ERROR response
+and is not performed. A write that reaches the passes in the same cycle as a
+marker is sampled at the ``tile_`` register still lands in the standby bank,
+because pass 0 swaps 18 cycles later. The load spine must therefore deliver a
+write to every pass in fewer than 18 cycles.
+
+Clocks, resets and scan
+-----------------------
+
+Clocks and modes
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 16 18 38
+
+   * - clock
+     - mode
+     - period
+     - uncertainty (setup, hold)
+     - notes
+   * - ``core_clk``
+     - ``func``
+     - 888.8 ps
+     - 25 ps, 8 ps
+     - 1.125 GHz
+   * - ``core_clk``
+     - ``shift``
+     - 10 ns
+     - 25 ps, 8 ps
+     - scan shift at 100 MHz
+   * - ``hclk``
+     - ``func``
+     - 4.0 ns
+     - 120 ps, 8 ps
+     - 250 MHz, asynchronous to ``core_clk``
+   * - ``hclk``
+     - ``shift``
+     - 10 ns
+     - 120 ps, 8 ps
+     - scan shift at 100 MHz
+
+The only crossings are in the register bridge and the reset synchronizers.
+The bridge holds its address and data steady for at least two cycles of the
+receiving clock before they are sampled, so we bound each crossing path with a
+maximum delay of one ``core_clk`` period (888.8 ps) and no hold check, rather
+than cutting it. No multicycle path is planned. The per-vector registers are
+timed as ordinary single-cycle paths.
+
+The core clock tree of each pass is built at the pass level from its south
+pin. The top's tree drives the six pass clock pins and the top's own registers
+and is balanced against the insertion delay in each pass's timing view. The
+operator and delay-line macros hang on the register tree of their pass.
+
+Resets
+~~~~~~
+
+Each reset may be asserted alone, at any time, including in mid-traffic.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - reset
+     - clears
+     - leaves
+   * - ``core_rst_n``
+     - every core register: pass control, bank flags, committed flags,
+       register fields, counters, the core half of the bridge. While it is
+       asserted, ``tile_`` is ignored, ``dac_valid`` is low and every AHB
+       access gets ERROR
+     - operator and delay-line contents, stream data registers
+   * - ``hresetn``
+     - the AHB front end (directly), the core half of the bridge (through a
+       synchronized copy), a held operator write or commit
+     - registers, operators and the stream
+
+``core_rst_n`` is asserted asynchronously at its port. It is synchronized to
+each clock by an asynchronously asserted synchronizer followed by two plain
+flops, so that every flop it feeds sees assertion and release on a clock edge.
+All core flops use synchronous reset because the kit's scan flops have no
+asynchronous reset. Only the synchronizers keep asynchronous flops.
+
+``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires. The
+AHB front end uses it directly, so the slave leaves reset on the same edge as
+the master, and the port is timed with an input delay against ``hclk`` like
+the other AHB inputs. Only its copy in the core domain is synchronized.
+
+Each reset must stay asserted for at least 40 ns (10 ``hclk`` cycles, 45
+``core_clk`` cycles). The length comes from the register bridge, which is the
+slowest thing either reset has to clear. We count the worst case of
+``core_rst_n`` alone:
+
+* The reset reaches the core half within 3 core cycles (2.7 ns) and the
+  ``hclk`` half within 3 ``hclk`` cycles (12 ns), through the synchronizer's
+  two plain flops and the synchronous reset of the flop behind them.
+* A request that the ``hclk`` half launched just before its reset arrived
+  drains through the core side's synchronizer within 3 core cycles, by about
+  15 ns. An acknowledge that the core half launched just before its reset
+  drains through the ``hclk`` synchronizer within 3 ``hclk`` cycles, also by
+  about 15 ns.
+
+``hresetn`` alone clears the front end at once and the core half within
+2.7 ns, and the last acknowledge lands by about 15 ns as well. After 15 ns
+nothing is in flight and both halves are in reset. We take 40 ns, more than
+twice that, which is a whole number of cycles of both clocks. The pass
+pipelines need only one core edge under reset, since every control flop is
+reset directly.
+
+Scan
+~~~~
+
+The top has ten chains, each within one clock domain. ``scan_mode`` bypasses
+the reset synchronizers, so that ``core_rst_n`` reaches every flop directly
+during test. No chain ends on a synchronizer's first stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 40 30
+
+   * - chain
+     - clock
+     - contents
+     - length (estimate)
+   * - 0 to 7
+     - ``core_clk``
+     - chain k of pass 0, then chain k of passes 1 to 5, stitched at the top
+       through the south channels
+     - about 560 flops per pass, 3,400 in all
+   * - 8
+     - ``core_clk``
+     - the top's core-domain flops
+     - set by the top's synthesis
+   * - 9
+     - ``hclk``
+     - the AHB front end and the ``hclk`` half of the bridge
+     - set by the top's synthesis
+
+The pass lengths come from the planned 4,500 scan flops per pass divided over
+eight chains. At 100 MHz a full load of chains 0 to 7 takes about 34 us.
+
+Clock gates
+~~~~~~~~~~~
+
+Every clock gate is an instance of ``cfr_clock_gate``, which wraps the kit's
+integrated clock-gating cell. Its test enable is tied to ``scan_en``, so every
+gated flop shifts in ``shift`` mode. Gated flops stay on the tree of their
+pass or of the top.
+
+Floorplan
+---------
+
+Pass outline
+~~~~~~~~~~~~
+
+We count utilization as standard-cell area (taps, clock tree and repair
+buffers included, fill and decap left out) over the core area less the
+macros' footprints. A pass has about 3,900 um2 of cells after the clock tree
+and repair (24,000 cells, 4,500 of them scan flops) and five macros:
+
+* four ``fakeram7_128x64`` at 16.72 x 21.60 um, 1,445 um2,
+* one ``fakeregfile_64x64`` at 8.36 x 28.00 um, 234 um2,
+
+1,680 um2 in all. At 54% the cells need 3,900 / 0.54 = 7,220 um2, so the core
+is 7,220 + 1,680 = 8,900 um2. With the outline narrow along the west-to-east
+data flow at about 1:2, the width is sqrt(8,900 / 2) = 67 um and the height
+134 um. Sign-off's own utilisation_pct adds the macros to the cells and reads
+(3,900 + 1,680) / 8,900 = 63% for the same layout, so our floorplan check
+reports both figures. The cell area rests on the planned count and will be
+corrected from the first placed run.
+
+Macros and regions
+~~~~~~~~~~~~~~~~~~
+
+The five macros stand in one column a little west of the centre, lane 0's two
+banks above the delay line and lane 1's below. Their heights add to
+4 x 21.6 + 28.0 = 114.4 um, which leaves about 20 um of the 134 um for the
+gaps between macros and the rows at both ends. The kit places every signal
+pin of these macros on one edge, so we mirror them to face east toward the
+lanes. A 5 um band in front of the pins is kept for hold buffers.
+
+The peak finder and the scalar units sit west of the column, close to the
+``in_`` pins. The lanes, the subtract stage and the ``out_`` registers sit
+east of it, close to the ``out_`` pins. The lane region next to the macro
+pins is kept about 5% emptier than the rest with a partial placement
+blockage, to leave room for the ECO. Its 150 cells need about 25 um2 at the
+average cell size of 0.16 um2, and 5% of even a 1,000 um2 lane region is
+twice that.
+
+Pins and layers
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 14 26
+
+   * - edge
+     - ports
+     - pins
+     - layer
+   * - west
+     - ``in_valid``, ``in_first``, ``in_hop``, ``in_data[63:0]``
+     - 67
+     - M4, M6
+   * - east
+     - ``out_valid``, ``out_first``, ``out_hop``, ``out_data[63:0]``
+     - 67
+     - M4, M6
+   * - north
+     - ``load_`` (57), ``cfg_`` (19), ``stat_`` (5)
+     - 81
+     - M5
+   * - south
+     - ``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_in[7:0]``,
+       ``scan_out[7:0]``
+     - 19
+     - M5
+
+Each ``in_`` pin stands at the same height as the matching ``out_`` pin, so
+the nets between neighbouring passes run straight across the channel.
+
+The macros' obstructions cover M1 to M4. About 150 nets cross the column from
+west to east (the undelayed stream to the delay line, the scalars, the
+addresses and control). They use M6, which is horizontal and has a pitch of
+0.064 um. The 114.4 um column offers about 1,790 tracks, about 1,500 of them
+after the supply straps, so the crossings take about a tenth. The load spine's
+drops from the north edge run on M5, which is vertical. Signals route on M2 to
+M6, and the supply grid ends on M6 with the pass's supply pins there.
+
+Top
+~~~
+
+The six passes stand in a row from west to east with plain channels of 8 um,
+so each pass's ``out_`` pins face the next pass's ``in_`` pins. The row is
+6 x 67 + 5 x 8 = 442 um wide and 134 um high. The channels carry only the
+straight stream nets, the scan stitching and the clock and reset branches on
+the south side, with room for a row of hold buffers and the top's straps. The
+limit is 12 um.
+
+The input stage stands west of the row, the output stage east of it, and the
+AHB front end, registers and loader in a band along the north edge, where the
+load spine runs east-west above the passes' north pins. ``core_clk``,
+``core_rst_n`` and scan enter on the south. The top routes to M7. The width of
+the north band and the end stages follows from the top's cell area, about
+1,950 um2 for 12,000 cells at the pass's average cell size.
+
+Power grid and IR drop
+----------------------
+
+The static IR-drop limit of 3% per rail is split between the levels, because
+their drops add. A pass may drop 2.0% (12.6 mV at 0.63 V) from its M6 supply
+pins to its cells. The top may drop 1.0% (6.3 mV) from its own supply pins to
+the passes' M6 pins. Its grid joins each pass's M6 straps from M7.
+
+The drop is computed at SS with 3 mW added for each operator macro and 4 mW
+for each delay line. That gives 16 mW of
+macro power per pass, 25 mA at 0.63 V, and 96 mW for the six passes. The cell
+power comes from the activity of the top testbench's workload run. Because the
+macros have only abstract views, the macro share of every drop figure is an
+estimate.
+
+The pass grid uses the cells' M1 and M2 rails, vertical M5 straps that also
+cross the macros and reach their M4 supply pins, and horizontal M6 straps that
+carry the supply pins.
+
+Timing budget
+-------------
+
+At SS a core cycle splits roughly as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - item
+     - ps
+   * - period
+     - 888.8
+   * - setup uncertainty
+     - -25
+   * - flop clock-to-output and setup
+     - about -115
+   * - left for logic and wire, derated
+     - about 749
+   * - logic after 5% late derate and about 5 ps on non-common clock branches
+     - about 700
+
+The operator macros have only a typical view, so they take a 10% derate. Their
+218 ps clock-to-output becomes about 240 ps, which is why each read is
+registered at the lane before any arithmetic. This figure and every path
+through a macro are estimates.
+
+The top's port budgets are 350 ps input delay on ``tile_``, 445 ps output
+delay on ``dac_``, and 1.8 ns in and 2.0 ns out on ``ahb_`` (``hresetn``
+included) against ``hclk``. Every port is registered next to its pin. Between
+passes both sides are registered, so the crossing is flop to flop across an
+8 um channel. The pass's own port budgets only have to leave that path room,
+and the flat timing run at the top checks the real one.
+
+Vt mix
+------
+
+SLVT cells may make up at most 32% of the cells at each level, so they are
+kept for the paths that need them. The share is counted by our own script,
+since sign-off does not measure it.
+
+Cell plan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - level
+     - planned size
+     - ceiling in the locked limits
+   * - ``cfr_pass``
+     - 24,000 cells, 5 macros
+     - 48,000 cells
+   * - ``cfr_top``, its own logic
+     - 12,000 cells
+     - 24,000 cells
+   * - all levels
+     - 156,000 cells, 30 macros
+     -
+
+The ceiling is twice the estimate because synthesis settings alone move the
+count by half. ``PEAKS`` sets the size. It is planned at 2 and accepted at 1
+or 2, and after the first synthesis it is set to come nearest 24,000 cells per
+pass. If the count is still far off, the planned size here is corrected, and
+no logic is added or removed to reach a number. The first synthesis count is
+recorded in the run table.
+
+ECO
+---
+
+The base revision truncates each lane product. The ECO rounds it to nearest
+in all four lanes, about 100 gates and four flops in the lane product module.
+It waits on the prime contractor's review of the six-pass error budget, so
+both revisions ship and both are signed off at every level.
+
+The frozen design's RTL and scripts stay as they are, so that make rebuilds
+its database. The ECO is a script on the routed pass database, and the RTL
+change is a patch in ``eco/`` that make applies to a copy. Macros, clock tree
+and placement stay frozen, except for at most 150 added and 300 moved cells.
+The new flops join existing clock leaves and existing scan chains. The changed
+netlist is proved equivalent to the patched RTL, and the top is then signed
+off again with the changed pass views. The configurations ``cfr_pass_eco`` and
+``cfr_top_eco`` include the same limits as the base revision and add the
+frozen objects and the ECO's own targets.
