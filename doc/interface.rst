@@ -203,7 +203,8 @@ and 2).
      - out
      - north
      - one-cycle pulse, at least once within 24 cycles after a malformed
-       valid pair is sampled, and never while every vector is well formed
+       valid pair is sampled, and never while every vector is well formed.
+       The RTL pulses with each malformed pair's ``out_valid``
    * - ``stat_invalid_swap``
      - out
      - north
@@ -223,6 +224,10 @@ and 2).
      - eight scan chains, stitched after placement. In the RTL the outputs
        are tied low
 
+Pass reset
+   ``core_rst_n`` is registered like every other input, so the pass accepts
+   pairs from the second edge that samples it high.
+
 Pass latency
    A pair sampled at the ``in_`` pins at edge n appears at the ``out_`` pins
    after edge n+21, so the next stage samples it at edge n+22. The latency is
@@ -239,14 +244,16 @@ Settings and banks
    carries ``in_hop`` swaps the active bank at its read-stage decision, 14
    cycles after its pair 0 is sampled, whether the pass is enabled and whether
    the vector is well formed. The bank-usable flag is then loaded from
-   ``cfg_bank_valid`` of the new active bank, sampled in that cycle, and
-   ``stat_invalid_swap`` pulses if it is 0. The marked vector and every later
+   ``cfg_bank_valid`` of the new active bank, as sampled at the pins one edge
+   before the swap (edge n+13 for a swap at edge n+14, where n samples pair
+   0), and ``stat_invalid_swap`` pulses after the swap edge if it is 0.
+   ``stat_active_bank`` and ``stat_bypass`` change after the swap edge too. The marked vector and every later
    one read the new bank. The previous vector's reads still use the old bank.
 
 Load writes
    A load write sampled at edge n is written into both lane copies of the
    named bank at edge n+1, with bits 63:48 zero. A write to the active bank is
-   dropped, and ``stat_write_dropped`` pulses. From a swap until the previous
+   dropped, and ``stat_write_dropped`` pulses after edge n+1. From a swap until the previous
    vector's last read, which is at most two cycles later, a write to either
    bank may be performed or dropped: the order is free there, and the top
    never sends a write then.
@@ -289,7 +296,7 @@ Every top port is registered at the top.
      - out
      - east
      - core
-     - stream flags
+     - stream flags. ``dac_first`` is set only with ``dac_valid``
    * - ``dac_data[55:0]``
      - out
      - east
@@ -340,8 +347,8 @@ Stream path
 Input gain
    G is an unsigned 16-bit gain with 14 fraction bits (16384 is 1.0). For each
    component v, v' = sat16((v * G + 8192) >>> 14). The gain of a vector is the
-   GAIN register's value at the edge that samples ``tile_first`` at the
-   ``tile_`` pins. Pairs outside a vector use the gain of the last vector.
+   GAIN register's value at the edge that samples ``tile_first`` with
+   ``tile_valid`` at the ``tile_`` pins. Pairs outside a vector use the gain of the last vector.
 
 Output rounding
    For each component v of the last pass's output,
@@ -412,7 +419,8 @@ and BUSY transfers get a zero-wait OKAY.
    * - 0x048
      - OP_DATA_HI
      - RW
-     - bits 23:0, the odd row. A write issues the operator word write
+     - bits 23:0, the odd row. A write issues the operator word write. Reads
+       return the odd row of the last word write that was performed
    * - 0x04C
      - OP_COMMIT
      - WO
@@ -460,6 +468,11 @@ Register writes during traffic
    Vectors in between may take either value, but each takes it wholly for all
    eight pairs, and once one vector has taken the new value no later vector
    takes the old one.
+
+Status events and clears
+   A STATUS bit set by an event in the same cycle as a write that clears it
+   stays set. A stray marker in the same cycle as a write to STRAY_HOPS
+   leaves a count of 1.
 
 Ties and the threshold
    Equal magnitudes go to the lower element index. An element exactly at the
