@@ -1,0 +1,73 @@
+# cfr_pass constraints (ps, fF)
+
+# Mode
+# Sign-off names the mode in SIGNOFF_MODE. Without it the flow runs func with scan_en left free, so that the
+# shift paths from scan_en and through the chains are timed and get hold repair as well.
+set mode func
+set scan_free 1
+if {[info exists ::SIGNOFF_MODE]} {
+  set mode $::SIGNOFF_MODE
+  set scan_free 0
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+  set scan_free 0
+}
+if {$mode ni {func shift}} {
+  error "cfr_pass.sdc: unknown mode $mode"
+}
+
+# core_clk
+set period [dict get {func 888.8 shift 10000.0} $mode]
+create_clock -name core_clk -period $period [get_ports core_clk]
+set_clock_uncertainty -setup 25 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# Scan enable per mode
+if {$mode eq "shift"} {
+  # Shift mode holds scan_en high, so every scan flop loads from its chain predecessor.
+  set_case_analysis 1 [get_ports scan_en]
+} elseif {!$scan_free} {
+  # Functional sign-off holds scan_en low, so only the data inputs of the scan flops are timed.
+  set_case_analysis 0 [get_ports scan_en]
+}
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# The operator and delay-line macros have only a typical view, so they get twice the derate of the cells.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_128x64]
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_64x64]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
+
+# Drivers and loads
+# Every input is driven by a port buffer of the neighbouring pass or a flop of the top. An out_ or stat_ pin
+# sees a short wire and one buffer input, but scan_out runs along the south edge to the next pass.
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 2.0 [get_ports {out_* stat_*}]
+set_load 14.0 [get_ports scan_out*]
+
+# Port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+set core_ref [at_mean_arrival core_clk]
+
+# Stream, load spine, settings and reset
+set pass_inputs [get_ports {in_* load_* cfg_* core_rst_n}]
+set_input_delay {*}$core_ref -max 600 $pass_inputs
+set_input_delay {*}$core_ref -min 0 $pass_inputs
+
+# Stream and status
+set pass_outputs [get_ports {out_* stat_*}]
+set_output_delay {*}$core_ref -max 600 $pass_outputs
+set_output_delay {*}$core_ref -min 0 $pass_outputs
+
+# Scan
+set scan_budget [expr {0.4 * $period}]
+set scan_inputs [get_ports {scan_en scan_in*}]
+set_input_delay {*}$core_ref -max $scan_budget $scan_inputs
+set_input_delay {*}$core_ref -min 0 $scan_inputs
+set_output_delay {*}$core_ref -max $scan_budget [get_ports scan_out*]
+set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]

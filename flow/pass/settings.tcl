@@ -1,0 +1,107 @@
+# cfr_pass flow settings, by stage
+
+# Kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set macro_names {fakeram7_128x64 fakeregfile_64x64}
+set macro_lefs [lmap name $macro_names { file join $platform_dir lef $name.lef }]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+
+# Liberty at the slow corner (SS, 0.63 V, 100 C). The macros have one typical view only.
+set cell_libs {}
+foreach vt {RVT LVT SLVT} {
+  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
+                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
+    lappend cell_libs [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt]]
+  }
+}
+set macro_libs [lmap name $macro_names { file join $platform_dir lib NLDM $name.lib }]
+
+# Synthesis
+# Cells with tiny pins crowd the router, as in the kit's own flow. Flops without a scan twin, latches, falling-edge
+# and asynchronous flops are barred so that every register can become an SDFH flop later. Clock gates come only
+# from the RTL's wrapper.
+set dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF*
+}
+set synth_effort high
+
+# Layout keeps the same bars and adds no clock gates, but lets the scan flops be sized
+set layout_dont_use {
+  *x1p*_ASAP7* *xp*_ASAP7*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG*
+}
+
+# Floorplan
+# Utilization counts standard cells over the core less the macros. The area grows from the netlist with scan
+# flops by the clock tree and repair, which the growth factor foretells.
+set target_utilization 0.54
+set area_growth 1.10
+set aspect_ratio 2.0
+set core_margin 1.08
+set row_height 0.27
+set site_width 0.054
+
+# Macro column
+# The west edge of the column stands at this share of the core width, which puts its centre a little west of
+# the middle. The band in front of the east-facing pins is kept for hold buffers, and a strip beside it keeps
+# a share of the free area empty for the ECO's cells next to the operator macros.
+set column_west_share 0.30
+set macro_gap 0.54
+set column_clearance 4.32
+set macro_halo 1.08
+set hold_band 5.0
+set eco_share 0.05
+
+# Pins
+# Each in_ pin faces the out_ pin of the same bit across the channel to the next pass.
+set pin_layers_horizontal {M4 M6}
+set pin_layer_vertical M5
+set mirrored_pins {in_valid out_valid in_first out_first in_hop out_hop}
+for {set bit 0} {$bit < 64} {incr bit} {
+  lappend mirrored_pins "in_data\[$bit\]" "out_data\[$bit\]"
+}
+set pin_sides {
+  left   {in_*}
+  right  {out_*}
+  top    {load_* cfg_* stat_*}
+  bottom {core_clk core_rst_n scan_*}
+}
+
+# Routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+set clock_wire_layer M5
+
+# Taps
+set tap_distance 25
+
+# Power grid
+set rail_width 0.018
+set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+
+# Scan
+set scan_chains 8
+set scan_swap {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
+  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
+  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
+  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+set synchronizer_stages {*first_stage* *async_stage*}
+
+# Placement
+set place_density 0.70
+set port_buffer BUFx2_ASAP7_75t_R
+set place_seed 1
+set threads 4
