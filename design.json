@@ -54,6 +54,8 @@
   "top": "cfr_top_tb",
   "files": [
    "model/cfr_model_pkg.sv",
+   "tb/models/AO22x1_ASAP7_75t_R.sv",
+   "tb/models/INVx1_ASAP7_75t_R.sv",
    "tb/models/ICGx1_ASAP7_75t_R.sv",
    "tb/models/fakeram7_128x64.sv",
    "tb/models/fakeregfile_64x64.sv",
@@ -65,7 +67,18 @@
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=registers",
+   "+test=r2_settings",
+   "+test=pass_settings",
+   "+test=r3_resets +verilator+rand+reset+2 +verilator+seed+7",
+   "+test=r4_full_scale",
+   "+test=r6_hop",
+   "+test=r7_hop_load",
+   "+test=hop_storm",
+   "+test=hreset_held_write",
+   "+test=commit_hop",
+   "+test=random +seed=1"
   ]
  },
  "spec": "doc/spec.rst",

@@ -426,8 +426,9 @@ and BUSY transfers get a zero-wait OKAY.
      - WO
      - bit 0 names a bank and marks it committed. Reads 0
 
-Other offsets, and accesses of another size or alignment, give an ERROR
-response. Writes to RO registers are ignored with OKAY, except that any write
+Fields reset to the values given, and to 0 where none is given. Bits outside
+the fields read 0. Other offsets, and accesses of another size or alignment,
+give an ERROR response. Writes to RO registers are ignored with OKAY, except that any write
 clears STRAY_HOPS.
 
 Outcomes where requests meet

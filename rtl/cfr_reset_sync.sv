@@ -24,7 +24,23 @@ module cfr_reset_sync (
     plain_stage <= {plain_stage[0], async_stage[1]};
   end
 
-  // Scan mode hands the raw reset straight to the logic for the tester
-  assign reset_out_n = scan_mode ? reset_in_n : plain_stage[1];
+  // Scan mode hands the raw reset straight to the logic for the tester.
+  // The bypass is built from kit cells, because synthesis adds a consensus
+  // term to a written multiplexer, and that term joins the raw reset to the
+  // output even while scan_mode holds the multiplexer on the synchronizer.
+  logic functional_mode;
+
+  INVx1_ASAP7_75t_R u_mode_inverter (
+    .A (scan_mode),
+    .Y (functional_mode)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (scan_mode),
+    .A2 (reset_in_n),
+    .B1 (functional_mode),
+    .B2 (plain_stage[1]),
+    .Y  (reset_out_n)
+  );
 
 endmodule
