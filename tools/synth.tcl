@@ -1,4 +1,4 @@
-# cfr_pass synthesis with gatesyn: gatesyn tools/synth.tcl (settings from the environment, see tools.mk)
+# Synthesis of either level with gatesyn: gatesyn tools/synth.tcl (settings from the environment, see tools.mk)
 
 set top $::env(SYNTH_TOP)
 set sources $::env(SYNTH_SOURCES)
@@ -48,6 +48,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 
 # Clock gates of the wrapper stay even where their enable is constant.
 set_dont_touch [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+
+# The reset synchronizers' scan bypass is built from kit cells in the RTL and stays as written.
+set_dont_touch [get_cells -hierarchical -quiet {*u_bypass *u_mode_inverter}]
 
 synthesize -effort $synth_effort -stages $out/stages
 
