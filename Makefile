@@ -7,6 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include flow/pass.mk
+include flow/top.mk
 
 SIGNOFF_JOBS ?= 4
 

@@ -114,9 +114,19 @@ with 120 ps of setup uncertainty. The fabric takes 1.8 ns of it ahead of the
 ``ahb_`` inputs and 2.0 ns after the outputs, which leaves the top 2.08 ns on
 the input side and 1.88 ns on the output side. ``hresetn`` is timed like the
 other AHB inputs. The top's scan ports follow the pass rule of 40% of the
-period. ``core_rst_n`` is asserted asynchronously at the top and goes straight
-to its synchronizers, so it is bounded as a crossing there and has no port
-budget.
+period. Chain 9 holds the ``hclk`` flops, so ``scan_in[9]`` and
+``scan_out[9]`` count from ``hclk``, and ``scan_en``, which reaches flops of
+both clocks, gets the budget against each of them. ``core_rst_n`` is asserted
+asynchronously at the top and goes straight to its synchronizers, so it is
+bounded as a crossing there and has no port budget.
+
+Every path between the two clocks is bounded in the same way, by a maximum
+delay of one functional ``core_clk`` period (888.8 ps) without clock latency,
+and has no hold check. The bound only keeps the bits of a crossing together,
+because the bridge holds its payload for at least two cycles of the receiving
+clock before it is taken. ``hresetn`` reaches the core domain only at its
+synchronizer, and its bound counts from the ``hclk`` edge, so it is the 1.8 ns
+that the bus takes ahead of the pin plus one core period, 2.69 ns in all.
 
 The drivers follow the same reasoning as in the pass. The beamformer's output
 buffers sit at our west edge and the fabric's flops drive the AHB inputs, so
@@ -162,7 +172,7 @@ scan outputs leave the chip's test wrapper at its edge and take 2 fF.
      - 10 fF
    * - ``scan_en``, ``scan_mode``, ``scan_in*``
      - south
-     - ``core_clk``
+     - ``core_clk``, ``hclk`` (``scan_en``, chain 9)
      - 40% of the period, 0
      -
      - ``BUFx2_ASAP7_75t_R``

@@ -1,0 +1,29 @@
+# ASAP7 views shared by both levels
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {R L SL}
+set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
+set cell_gds [lmap tag $vt_tags { file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds }]
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set row_height 0.27
+set site_width 0.054
+
+# Memories inside the pass
+# The kit gives them one typical view only.
+set memory_names {fakeram7_128x64 fakeregfile_64x64}
+set memory_lefs [lmap name $memory_names { file join $platform_dir lef $name.lef }]
+set memory_libs [lmap name $memory_names { file join $platform_dir lib NLDM $name.lib }]
+
+# Standard-cell Liberty of one corner: SS (0.63 V, 100 C), TT or FF
+proc cell_liberty {corner} {
+  set files {}
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      lappend files [file join $::platform_dir lib NLDM asap7sc7p5t_[format $group $vt $corner]]
+    }
+  }
+  return $files
+}

@@ -1,0 +1,14 @@
+# Port buffers, repair of slew, load and fanout, then of setup
+
+set previous 3_2_global_place
+source [file join [file dirname [info script]] open.tcl]
+
+# Every switching port gets a buffer of its own next to its pin.
+estimate_parasitics -placement
+buffer_ports -buffer_cell $port_buffer
+
+repair_design
+repair_timing -setup
+
+write_db [file join $build 3_3_repair.odb]
+write_def [file join $build 3_3_repair.def]
