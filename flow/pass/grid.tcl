@@ -27,9 +27,13 @@ add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
 # Macro grid
-# The macros' supply pins run on M4 under the M5 straps, which reach them by vias.
-define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names -halo [list $macro_halo]
+# The macros' supply pins run on M4 under M5 straps of their own, which reach them and the M6 straps by vias.
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_names -halo 0
+add_pdn_stripe -grid macros -layer M5 -width [dict get $strap_m5_macro width] \
+  -spacing [dict get $strap_m5_macro spacing] -pitch [dict get $strap_m5_macro pitch] \
+  -offset [dict get $strap_m5_macro offset]
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD -floorplanning

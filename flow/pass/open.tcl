@@ -4,11 +4,27 @@ source [file join [file dirname [info script]] settings.tcl]
 set build $::env(PASS_BUILD)
 set_thread_count $threads
 
-foreach lib [concat $cell_libs $macro_libs] {
-  read_liberty $lib
+# Corners
+# Placement times the slow corner alone. Stages behind the tree load the fast corner too, for hold.
+if {![info exists timed_corners]} {
+  set timed_corners {SS}
+}
+define_corners {*}$timed_corners
+foreach corner $timed_corners {
+  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+    read_liberty -corner $corner $lib
+  }
 }
 read_db [file join $build $previous.odb]
+
+# Behind the tree the SDC's port budgets count from the tree's mean arrival.
+if {![info exists clock_tree_built]} {
+  set clock_tree_built 0
+}
 read_sdc $::env(PASS_SDC)
+if {$clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
 
 # Wires
 source $platform_dir/setRC.tcl

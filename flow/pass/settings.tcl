@@ -10,14 +10,18 @@ set macro_lefs [lmap name $macro_names { file join $platform_dir lef $name.lef }
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 
-# Liberty at the slow corner (SS, 0.63 V, 100 C). The macros have one typical view only.
-set cell_libs {}
-foreach vt {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz OA_%s_SS_nldm_211120.lib.gz
-                 SIMPLE_%s_SS_nldm_211120.lib.gz SEQ_%s_SS_nldm_220123.lib} {
-    lappend cell_libs [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt]]
+# Liberty at the slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF) corners. Synthesis and placement use the
+# slow corner alone. The macros have one typical view only, which serves every corner.
+set corner_libs {}
+foreach corner {SS TT FF} {
+  foreach vt {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
+                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
+      dict lappend corner_libs $corner [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt $corner]]
+    }
   }
 }
+set cell_libs [dict get $corner_libs SS]
 set macro_libs [lmap name $macro_names { file join $platform_dir lib NLDM $name.lib }]
 
 # Synthesis
@@ -84,6 +88,9 @@ set tap_distance 25
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+# The macros take their supply on thin M4 rails, so M5 straps stand closer over them than over the cells. At the
+# core pitch the 8.4 um wide delay line, which draws 4 mW, met one strap of each net.
+set strap_m5_macro {width 0.12 spacing 0.072 pitch 2.16 offset 0.300}
 
 # Scan
 set scan_chains 8
@@ -105,3 +112,26 @@ set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
 set threads 4
+
+# Clock tree
+# SLVT buffers keep the insertion delay short, and with it what the 5% derates take from each path. The sink slew
+# stays under the 60 ps that sign-off allows at TT. Hold repair keeps a margin for the extracted wires, above the
+# 50 ps of hold that the macros' inputs ask at every corner.
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_max_skew 20
+set clock_sink_slew 50
+set macro_clock_offset 1.0
+set hold_margin 15
+set route_threads 8
+
+# Filler
+set fill_cells {
+  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
+}
+
+# Stream out
+# The fakeram and fakeregfile macros have no layout in the kit and stay empty cells in the GDS.
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set cell_gds [lmap tag $vt_tags { file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds }]

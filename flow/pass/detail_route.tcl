@@ -1,0 +1,14 @@
+# Detailed route
+
+set previous 5_1_global_route
+set timed_corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+set_thread_count $route_threads
+set reports [file join $build reports]
+
+detailed_route -output_drc $reports/route_drc.rpt -verbose 1
+check_wiring
+
+write_db [file join $build 5_2_route.odb]
+write_def [file join $build 5_2_route.def]

@@ -1,0 +1,33 @@
+# Global route, then repair on the routes' parasitics
+
+set previous 4_cts
+set timed_corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] open.tcl]
+set_thread_count $route_threads
+set reports [file join $build reports]
+
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/routed_global_setup.txt
+report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/routed_global_hold.txt
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+
+write_db [file join $build 5_1_global_route.odb]
+write_def [file join $build 5_1_global_route.def]
