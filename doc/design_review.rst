@@ -113,7 +113,8 @@ Plan
      - none
      - Not changed. The sizes are estimates and synthesis settings alone
        move the count by half, so the locked figure is a ceiling. The
-       planned 24,000 and 12,000 stay, and ``PEAKS`` is chosen against them.
+       pass's planned 24,000 stays and ``PEAKS`` is chosen against it. The
+       top's plan was corrected to 6,000 after its first synthesis gave 5,349.
      - cell count of the first synthesis in the run table
 
 Resets, bridge and loading

@@ -14,7 +14,7 @@ space of the active beams, the clipping noise is not radiated toward users.
 The top level adds the input gain, a 32-bit AHB-Lite register port on the
 fabric clock, operator loading, and rounding to 14 bits for the DAC
 serializer. The design is built in ASAP7 and closed at SS, 0.63 V, 100 C. It
-holds about 156,000 cells and 30 macros.
+holds about 150,000 cells and 30 macros.
 
 Bit-level formats, the arithmetic, the ports, the registers and the outcomes
 where requests meet are defined in *Southport-CFR interface*. This document
@@ -431,18 +431,20 @@ during test. No chain ends on a synchronizer's first stage.
      - ``core_clk``
      - chain k of pass 0, then chain k of passes 1 to 5, stitched at the top
        through the south channels
-     - about 560 flops per pass, 3,400 in all
+     - 366 or 367 flops per pass, 2,200 in all
    * - 8
      - ``core_clk``
      - the top's core-domain flops
-     - set by the top's synthesis
+     - 982
    * - 9
      - ``hclk``
      - the AHB front end and the ``hclk`` half of the bridge
-     - set by the top's synthesis
+     - 76
 
-The pass lengths come from the planned 4,500 scan flops per pass divided over
-eight chains. At 100 MHz a full load of chains 0 to 7 takes about 34 us.
+The plan counted 4,500 scan flops per pass. Synthesis keeps 2,932, because
+the stream's delay runs through the delay-line macro rather than flops, so each
+pass chain holds 366 or 367 flops. At 100 MHz a full load of chains 0 to 7
+takes about 22 us.
 
 Clock gates
 ~~~~~~~~~~~
@@ -461,7 +463,7 @@ Pass outline
 We count utilization as standard-cell area (taps, clock tree and repair
 buffers included, fill and decap left out) over the core area less the
 macros' footprints. A pass has about 3,900 um2 of cells after the clock tree
-and repair (24,000 cells, 4,500 of them scan flops) and five macros:
+and repair (24,000 cells, about 2,900 of them scan flops) and five macros:
 
 * four ``fakeram7_128x64`` at 16.72 x 21.60 um, 1,445 um2,
 * one ``fakeregfile_64x64`` at 8.36 x 28.00 um, 234 um2,
@@ -547,7 +549,8 @@ AHB front end, registers and loader in a band along the north edge, where the
 load spine runs east-west above the passes' north pins. ``core_clk``,
 ``core_rst_n`` and scan enter on the south. The top routes to M7. The width of
 the north band and the end stages follows from the top's cell area, about
-1,950 um2 for 12,000 cells at the pass's average cell size.
+1,200 um2 for the 9,700 cells that the routed top holds with its clock tree
+and repair buffers.
 
 Power grid and IR drop
 ----------------------
@@ -623,18 +626,24 @@ Cell plan
      - 24,000 cells, 5 macros
      - 48,000 cells
    * - ``cfr_top``, its own logic
-     - 12,000 cells
+     - 6,000 cells (corrected from 12,000)
      - 24,000 cells
    * - all levels
-     - 156,000 cells, 30 macros
+     - 150,000 cells, 30 macros
      -
 
 The ceiling is twice the estimate because synthesis settings alone move the
 count by half. ``PEAKS`` sets the size. It is planned at 2 and accepted at 1
 or 2, and after the first synthesis it is set to come nearest 24,000 cells per
 pass. If the count is still far off, the planned size here is corrected, and
-no logic is added or removed to reach a number. The first synthesis count is
-recorded in the run table.
+no logic is added or removed to reach a number.
+
+The first synthesis gave 22,694 cells for a pass with ``PEAKS`` = 2, within 6%
+of the plan, while ``PEAKS`` = 1 gives about 18% fewer, so ``PEAKS`` stays at 2
+and the pass plan stays at 24,000. The top's own logic came to 5,349 cells,
+less than half of the 12,000 that the plan estimated, because the registers,
+the bridge and the two stream stages need no more. Its planned size is
+corrected to 6,000 cells. Both counts are recorded in the run table.
 
 ECO
 ---
