@@ -44,7 +44,17 @@
   ],
   "seconds": 30,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=back_to_back",
+   "+test=settings",
+   "+test=latency",
+   "+test=hop",
+   "+test=malformed",
+   "+test=corners",
+   "+test=banks",
+   "+test=reset",
+   "+test=random +seed=1",
+   "+test=random +seed=2"
   ]
  },
  "spec": "doc/spec.rst",

@@ -225,8 +225,11 @@ and 2).
        are tied low
 
 Pass reset
-   ``core_rst_n`` is registered like every other input, so the pass accepts
-   pairs from the second edge that samples it high.
+   ``core_rst_n`` must stay low for at least 45 cycles, which the top's
+   synchronizer always gives. It is registered like every other input, so the
+   pass accepts pairs from the second edge that samples it high, and its
+   outputs may show one more cycle of traffic after the first edge that
+   samples it low.
 
 Pass latency
    A pair sampled at the ``in_`` pins at edge n appears at the ``out_`` pins
