@@ -41,3 +41,15 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# Own checks
+# Each runs one tool command with its output in a log, and the check reads its verdict from there.
+# $(call simulate_check,file list,top,seed,log): four-state simulation of RTL from an unknown state
+simulate_check = poppy sim --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# $(call simulate_netlist_check,file list,top,seed,log): a netlist with the kit's cell models, whose timing
+# is left out so that the cells switch at once
+simulate_netlist_check = poppy sim -nospecify --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+
+# $(call layout_check,script,log): laypnr runs one OpenROAD script and exits with its status
+layout_check = laypnr -exit $(1) > $(2) 2>&1
