@@ -1,0 +1,156 @@
+# The project's own checks, for the targets that sign-off does not measure (make include after flow/pass.mk
+# and flow/top.mk; the tools' commands come from tools/tools.mk)
+
+CHECKS ?= build/checks
+
+# Inputs
+# The checks run on whatever layouts are current and never rebuild them. A missing input fails its check.
+CHECK_PASS_NETLIST ?= $(PASS_BUILD)/6_final.v
+CHECK_PASS_SPEF ?= $(PASS_BUILD)/6_final.spef
+CHECK_PASS_LAYOUT ?= $(PASS_BUILD)/6_final.odb
+CHECK_PASS_DEF ?= $(PASS_BUILD)/6_final.def
+CHECK_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
+CHECK_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
+CHECK_TOP_LAYOUT ?= $(TOP_BUILD)/6_final.odb
+CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
+CHECK_PASS_REPORT ?= build/signoff/cfr_pass/report.json
+CHECK_TOP_REPORT ?= build/signoff/cfr_top/report.json
+
+OWN_CHECKS := scan_shift_pass scan_shift_top reset_x_pass reset_x_top flat_timing_ss flat_timing_ff \
+  slvt_share_pass slvt_share_top utilization_pass channels_top ir_sum
+CHECK_TARGETS := $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
+
+.PHONY: own-checks $(CHECK_TARGETS)
+
+# A check runs its commands, shows its verdict line and passes only if every command succeeded and the line
+# says PASS. A check that prints no verdict fails.
+# $(call judge,name,commands,logs)
+define judge
+@mkdir -p $(CHECKS)/$(1); rm -f $(3) $(CHECKS)/$(1).txt; \
+( $(2) ); status=$$?; \
+verdict=$$(cat $(3) 2>/dev/null | grep -m1 -E '^$(1) (PASS|FAIL)( |$$)'); \
+[ -n "$$verdict" ] || verdict="$(1) FAIL no verdict, see $(3)"; \
+echo "$$verdict" | tee $(CHECKS)/$(1).txt; \
+[ $$status -eq 0 ] && [ "$${verdict#$(1) PASS}" != "$$verdict" ]
+endef
+
+# Kit cell models
+# The kit gives simulation models for its RVT cells only. The LVT and SLVT cells behave alike, so each model
+# file is copied once for each Vt with the cell names changed. The primitives they share are guarded by
+# defines and compile once.
+CHECK_CELLS := $(CHECKS)/cells
+KIT_CELL_MODELS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+MACRO_MODELS := tb/models/fakeram7_128x64.sv tb/models/fakeregfile_64x64.sv
+
+$(CHECK_CELLS)/models.f: $(KIT_CELL_MODELS)
+	@test -n "$(KIT_CELL_MODELS)" || { echo "no cell models in $(FLOW_HOME)/platforms/asap7/verilog/stdcell"; exit 1; }
+	rm -rf $(CHECK_CELLS) && mkdir -p $(CHECK_CELLS)
+	for model in $(KIT_CELL_MODELS); do \
+	  for tag in R L SL; do \
+	    sed "s/_ASAP7_75t_R\b/_ASAP7_75t_$$tag/g" $$model > $(CHECK_CELLS)/$$(basename $$model .v)_$$tag.v; \
+	  done; \
+	done
+	ls $(CHECK_CELLS)/*.v > $@
+
+# Scan shift
+# The chains are traced in the netlist for their lengths and inversions, and a pattern longer than the
+# longest chain is shifted through all of them with scan_en (and scan_mode) held at 1.
+# $(call scan_shift,level,netlists,trace options)
+define scan_shift
+$(call judge,scan_shift_$(1),\
+  python3 -B checks/scan_chains.py --level $(1) $(3) --output $(CHECKS)/scan_shift_$(1)/chains.f \
+    > $(CHECKS)/scan_shift_$(1)/trace.log 2>&1 && \
+  cat $(CHECK_CELLS)/models.f > $(CHECKS)/scan_shift_$(1)/files.f && \
+  printf '%s\n' $(MACRO_MODELS) $(2) checks/scan_shifter.sv checks/scan_shift_$(1)_tb.sv \
+    >> $(CHECKS)/scan_shift_$(1)/files.f && \
+  cat $(CHECKS)/scan_shift_$(1)/chains.f >> $(CHECKS)/scan_shift_$(1)/files.f && \
+  $(call simulate_netlist_check,$(CHECKS)/scan_shift_$(1)/files.f,scan_shift_$(1)_tb,1,$(CHECKS)/scan_shift_$(1)/sim.log),\
+  $(CHECKS)/scan_shift_$(1)/trace.log $(CHECKS)/scan_shift_$(1)/sim.log)
+endef
+
+run_scan_shift_pass = $(call scan_shift,pass,$(CHECK_PASS_NETLIST),--pass-netlist $(CHECK_PASS_NETLIST))
+run_scan_shift_top = $(call scan_shift,top,$(CHECK_PASS_NETLIST) $(CHECK_TOP_NETLIST),\
+  --pass-netlist $(CHECK_PASS_NETLIST) --top-netlist $(CHECK_TOP_NETLIST))
+
+# Control outputs after reset
+# A short four-state run of each level's RTL from an unknown state, with reset held for its minimum length.
+RTL_MODELS := $(wildcard tb/models/*.sv)
+
+# $(call reset_x,level,sources)
+define reset_x
+$(call judge,reset_x_$(1),\
+  printf '%s\n' $(2) $(RTL_MODELS) checks/reset_x_$(1)_tb.sv > $(CHECKS)/reset_x_$(1)/files.f && \
+  $(call simulate_check,$(CHECKS)/reset_x_$(1)/files.f,reset_x_$(1)_tb,1,$(CHECKS)/reset_x_$(1)/sim.log),\
+  $(CHECKS)/reset_x_$(1)/sim.log)
+endef
+
+run_reset_x_pass = $(call reset_x,pass,$(PASS_RTL))
+run_reset_x_top = $(call reset_x,top,$(TOP_RTL) $(PASS_RTL))
+
+# Flat timing
+# The top's netlist with each pass's netlist and parasitics under its instance, one corner a session
+CHECK_FLAT_ENV = CHECK_THREADS=$(TOOL_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
+  CHECK_PASS_NETLIST=$(CHECK_PASS_NETLIST) CHECK_PASS_SPEF=$(CHECK_PASS_SPEF) CHECK_TOP_SDC=$(TOP_SDC)
+
+# $(call flat_timing,corner)
+define flat_timing
+$(call judge,flat_timing_$(1),\
+  $(CHECK_FLAT_ENV) CHECK_CORNER=$(shell echo $(1) | tr a-z A-Z) \
+    CHECK_REPORT=$(CHECKS)/flat_timing_$(1)/paths.txt \
+    $(call layout_check,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$(1)/timing.log),\
+  $(CHECKS)/flat_timing_$(1)/timing.log)
+endef
+
+run_flat_timing_ss = $(call flat_timing,ss)
+run_flat_timing_ff = $(call flat_timing,ff)
+
+# SLVT share of the cells at each level
+run_slvt_share_pass = $(call judge,slvt_share_pass,\
+  python3 -B checks/slvt_share.py --level pass $(CHECK_PASS_NETLIST) > $(CHECKS)/slvt_share_pass/share.log 2>&1,\
+  $(CHECKS)/slvt_share_pass/share.log)
+
+run_slvt_share_top = $(call judge,slvt_share_top,\
+  python3 -B checks/slvt_share.py --level top $(CHECK_TOP_NETLIST) > $(CHECKS)/slvt_share_top/share.log 2>&1,\
+  $(CHECKS)/slvt_share_top/share.log)
+
+# Utilization of the pass and channels of the top
+run_utilization_pass = $(call judge,utilization_pass,\
+  CHECK_LAYOUT=$(CHECK_PASS_LAYOUT) \
+    $(call layout_check,checks/utilization.tcl,$(CHECKS)/utilization_pass/utilization.log),\
+  $(CHECKS)/utilization_pass/utilization.log)
+
+run_channels_top = $(call judge,channels_top,\
+  CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) $(call layout_check,checks/channels.tcl,$(CHECKS)/channels_top/channels.log),\
+  $(CHECKS)/channels_top/channels.log)
+
+# Static IR drop of both levels added, from their sign-off reports on the current layouts
+run_ir_sum = $(call judge,ir_sum,\
+  python3 -B checks/ir_sum.py --pass-report $(CHECK_PASS_REPORT) --pass-layout $(CHECK_PASS_DEF) \
+    --top-report $(CHECK_TOP_REPORT) --top-layout $(CHECK_TOP_DEF) > $(CHECKS)/ir_sum/ir.log 2>&1,\
+  $(CHECKS)/ir_sum/ir.log)
+
+define newline
+
+
+endef
+
+# Targets
+# check-NAME runs one check. own-checks runs every check, even after one fails, and writes the summary and
+# each failing check's line without its verdict word, which is the row that signoff/pending lists under the
+# check's name.
+$(addprefix check-,$(subst _,-,$(filter scan_shift_%,$(OWN_CHECKS)))): $(CHECK_CELLS)/models.f
+
+$(CHECK_TARGETS):
+	$(run_$(subst -,_,$(patsubst check-%,%,$@)))
+
+own-checks: $(CHECK_CELLS)/models.f
+	@rm -f $(addprefix $(CHECKS)/,$(addsuffix .txt,$(OWN_CHECKS)))
+	$(foreach check,$(OWN_CHECKS),-$(run_$(check))$(newline))
+	@for check in $(OWN_CHECKS); do \
+	  [ -s $(CHECKS)/$$check.txt ] || echo "$$check FAIL did not run" > $(CHECKS)/$$check.txt; \
+	done; \
+	cat $(addprefix $(CHECKS)/,$(addsuffix .txt,$(OWN_CHECKS))) > $(CHECKS)/summary.txt; \
+	sed -n 's/^\([a-z_]*\) FAIL /\1  /p' $(CHECKS)/summary.txt > $(CHECKS)/pending.txt; \
+	passed=$$(grep -c '^[a-z_]* PASS ' $(CHECKS)/summary.txt); \
+	echo "own checks: $$passed of $(words $(OWN_CHECKS)) pass"; \
+	test $$passed -eq $(words $(OWN_CHECKS))
