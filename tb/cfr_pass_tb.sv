@@ -571,7 +571,6 @@ module cfr_pass_tb;
 
   // Data
   function automatic logic [15:0] clamp16(input int value);
-    /* verilator no_inline_task */
     if (value > 32767)
       return 16'h7fff;
     if (value < -32768)
