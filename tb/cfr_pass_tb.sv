@@ -579,18 +579,15 @@ module cfr_pass_tb;
   endfunction
 
   function automatic int uniform(input int limit);
-    /* verilator no_inline_task */
     return int'($urandom_range(2 * limit, 0)) - limit;
   endfunction
 
   function automatic logic [31:0] element(input int i_value, input int q_value);
-    /* verilator no_inline_task */
     return {clamp16(q_value), clamp16(i_value)};
   endfunction
 
   // Sum of four uniforms, near Gaussian with the given deviation
   function automatic int gaussian(input int sigma);
-    /* verilator no_inline_task */
     int spread;
     int sum;
     spread = (sigma * 866) / 1000;
@@ -601,14 +598,12 @@ module cfr_pass_tb;
   endfunction
 
   function automatic logic [31:0] at_amplitude(input int amplitude);
-    /* verilator no_inline_task */
     real angle;
     angle = 6.283185307 * real'($urandom_range(9999, 0)) / 10000.0;
     return element(int'(real'(amplitude) * $cos(angle)), int'(real'(amplitude) * $sin(angle)));
   endfunction
 
   function automatic vector_t quiet_vector(input int limit);
-    /* verilator no_inline_task */
     vector_t x;
     for (int j = 0; j < 8; j++)
       x[j] = {element(uniform(limit), uniform(limit)), element(uniform(limit), uniform(limit))};
@@ -616,7 +611,6 @@ module cfr_pass_tb;
   endfunction
 
   function automatic vector_t gaussian_vector(input int sigma);
-    /* verilator no_inline_task */
     vector_t x;
     for (int j = 0; j < 8; j++)
       x[j] = {element(gaussian(sigma), gaussian(sigma)), element(gaussian(sigma), gaussian(sigma))};
@@ -629,7 +623,6 @@ module cfr_pass_tb;
 
   // Random vector with up to three elements between low and high amplitude
   function automatic vector_t peaky_vector(input int low, input int high, input int quiet);
-    /* verilator no_inline_task */
     vector_t x;
     int count;
     x = quiet_vector(quiet);
@@ -673,7 +666,6 @@ module cfr_pass_tb;
   endfunction
 
   function automatic logic [23:0] random_coefficient();
-    /* verilator no_inline_task */
     case ($urandom_range(3, 0))
       0: return {12'($urandom), 12'($urandom)};
       1: return {12'h800, 12'h800};
@@ -683,7 +675,6 @@ module cfr_pass_tb;
   endfunction
 
   function automatic void random_operator(output operator_t op);
-    /* verilator no_inline_task */
     for (int a = 0; a < 128; a++)
       op[a] = {random_coefficient(), random_coefficient()};
   endfunction
