@@ -846,7 +846,7 @@ module cfr_pass_tb;
     end
 
     // A change on every edge
-    for (int v = 0; v < 60; v++) begin
+    for (int v = 0; v < 120; v++) begin
       x = peaky_vector(18000, 26000, 5000);
       for (int j = 0; j < 8; j++) begin
         threshold_request = thresholds[$urandom_range(3, 0)];
