@@ -2,7 +2,7 @@
 
 set previous 3_place
 set timed_corners {SS FF}
-source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set reports [file join $build reports]
@@ -65,7 +65,7 @@ dict for {macro iterms} $macro_clock_pins {
 
 # Constraints again, now that port budgets can follow the tree
 set clock_tree_built 1
-read_sdc $::env(PASS_SDC)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
@@ -81,12 +81,6 @@ check_placement -verbose
 
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/tree_skew.txt
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/tree_setup.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/tree_hold.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
+report_stage tree
 
-write_db [file join $build 4_cts.odb]
-write_def [file join $build 4_cts.def]
+save_stage 4_cts

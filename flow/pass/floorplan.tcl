@@ -1,7 +1,8 @@
 # Floorplan: outline, rows, tracks, macro column, keep-outs and pins
 
 source [file join [file dirname [info script]] settings.tcl]
-set build $::env(PASS_BUILD)
+source [file join [file dirname [info script]] .. common stage.tcl]
+set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -13,7 +14,7 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 read_verilog [file join $build synth synth.v]
 link_design cfr_pass
-read_sdc $::env(PASS_SDC)
+read_sdc $::env(FLOW_SDC)
 
 # Areas from the netlist
 # Flops are counted as the scan flops that replace them after the floorplan.
@@ -131,5 +132,4 @@ puts $record [format "eco_strip_um %.3f %.3f %.3f %.3f" $band_east $column_botto
   [expr {$band_east + $strip_width}] $column_top]
 close $record
 
-write_db [file join $build 2_1_floorplan.odb]
-write_def [file join $build 2_1_floorplan.def]
+save_stage 2_1_floorplan

@@ -1,7 +1,7 @@
 # Taps and power grid
 
 set previous 2_1_floorplan
-source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
 
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
@@ -39,5 +39,4 @@ pdngen
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-write_db [file join $build 2_2_grid.odb]
-write_def [file join $build 2_2_grid.def]
+save_stage 2_2_grid

@@ -1,28 +1,19 @@
 # cfr_pass flow settings, by stage
 
-# Kit
-set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set vt_tags {R L SL}
-set cell_lefs [lmap tag $vt_tags { file join $platform_dir lef asap7sc7p5t_28_${tag}_1x_220121a.lef }]
-set macro_names {fakeram7_128x64 fakeregfile_64x64}
-set macro_lefs [lmap name $macro_names { file join $platform_dir lef $name.lef }]
-set site asap7sc7p5t
-set tap_cell TAPCELL_ASAP7_75t_R
+source [file join [file dirname [info script]] .. common kit.tcl]
+set threads 4
 
-# Liberty at the slow (SS, 0.63 V, 100 C), typical (TT) and fast (FF) corners. Synthesis and placement use the
-# slow corner alone. The macros have one typical view only, which serves every corner.
-set corner_libs {}
-foreach corner {SS TT FF} {
-  foreach vt {RVT LVT SLVT} {
-    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz OA_%s_%s_nldm_211120.lib.gz
-                   SIMPLE_%s_%s_nldm_211120.lib.gz SEQ_%s_%s_nldm_220123.lib} {
-      dict lappend corner_libs $corner [file join $platform_dir lib NLDM asap7sc7p5t_[format $group $vt $corner]]
-    }
-  }
+# Macros
+# The memories' one typical view serves every corner.
+set macro_names $memory_names
+set macro_lefs $memory_lefs
+set macro_libs $memory_libs
+proc macro_liberty {corner} {
+  return $::macro_libs
 }
-set cell_libs [dict get $corner_libs SS]
-set macro_libs [lmap name $macro_names { file join $platform_dir lib NLDM $name.lib }]
+
+# Liberty at the slow corner (SS, 0.63 V, 100 C), which synthesis and placement use alone
+set cell_libs [cell_liberty SS]
 
 # Synthesis
 # Cells with tiny pins crowd the router, as in the kit's own flow. Flops without a scan twin, latches, falling-edge
@@ -47,8 +38,6 @@ set target_utilization 0.54
 set area_growth 1.10
 set aspect_ratio 2.0
 set core_margin 1.08
-set row_height 0.27
-set site_width 0.054
 
 # Macro column
 # The west edge of the column stands at this share of the core width, which puts its centre a little west of
@@ -93,25 +82,15 @@ set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set strap_m5_macro {width 0.12 spacing 0.072 pitch 2.16 offset 0.300}
 
 # Scan
+# Every plain flop (DFF) must have become a scan flop.
 set scan_chains 8
-set scan_swap {
-  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
-  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
-  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
-  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
-  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
-  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
-}
+set plain_flops {^DFF}
 set synchronizer_stages {*first_stage* *async_stage*}
 
 # Placement
 set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
-set threads 4
 
 # Clock tree
 # SLVT buffers keep the insertion delay short, and with it what the 5% derates take from each path. The sink slew
@@ -125,13 +104,5 @@ set macro_clock_offset 1.0
 set hold_margin 15
 set route_threads 8
 
-# Filler
-set fill_cells {
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-}
-
-# Stream out
-# The fakeram and fakeregfile macros have no layout in the kit and stay empty cells in the GDS.
-set klayout_tech $platform_dir/KLayout/asap7.lyt
-set cell_gds [lmap tag $vt_tags { file join $platform_dir gds asap7sc7p5t_28_${tag}_220121a.gds }]
+# Reports
+set summary_clocks {core_clk}

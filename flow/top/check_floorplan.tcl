@@ -1,7 +1,8 @@
 # Holds the placed top and the flow's settings to the floorplan and scan targets of the specification
 
 source [file join [file dirname [info script]] settings.tcl]
-set build $::env(TOP_BUILD)
+source [file join [file dirname [info script]] .. common checks.tcl]
+set build $::env(FLOW_BUILD)
 set layout [expr {[info exists ::env(TOP_CHECK_DEF)] ? $::env(TOP_CHECK_DEF) : [file join $build 3_place.def]}]
 
 # Targets
@@ -21,21 +22,9 @@ set stage_regions {
   u_bridge_*      north
   u_registers.*   north
 }
-set failures {}
-proc fail {text} {
-  lappend ::failures $text
-}
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $layout
-set block [ord::get_db_block]
+set block [read_layout $layout]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
 
 # Pass row
 # Six passes, u_pass0 to u_pass5 from west to east, unturned, level with each other, with plain channels
@@ -150,157 +139,24 @@ if {$soft != [llength $passes] - 1} {
 }
 
 # Pins
-set die [$block getDieArea]
-proc edge_of {box die} {
-  if {[$box xMin] == [$die xMin]} { return left }
-  if {[$box xMax] == [$die xMax]} { return right }
-  if {[$box yMax] == [$die yMax]} { return top }
-  if {[$box yMin] == [$die yMin]} { return bottom }
-  return inside
-}
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  set net [$term getNet]
-  set supply [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$supply} {
-        if {$layer ne $highest_layer} {
-          fail "supply pin $name on $layer, not $highest_layer"
-        }
-        continue
-      }
-      set side [edge_of $box $die]
-      set expected ""
-      foreach {edge patterns} $pin_sides {
-        foreach pattern $patterns {
-          if {[string match $pattern $name]} {
-            set expected $edge
-          }
-        }
-      }
-      if {$side ne $expected} {
-        fail "pin $name on the $side edge, not $expected"
-      }
-      set allowed [expr {$side in {left right} ? $pin_layers_horizontal : [list $pin_layer_vertical]}]
-      if {$layer ni $allowed} {
-        fail "pin $name on $layer, not on [join $allowed { or }]"
-      }
-    }
-  }
-}
+check_pins $block $pin_sides $pin_layers_horizontal $pin_layer_vertical $highest_layer
 
 # Routing layers
-regexp {^(M\d+)-(M\d+)$} $signal_layers -> lowest highest
-if {$highest ne $highest_layer} {
-  fail "signal routing $signal_layers does not end on $highest_layer"
-}
-regexp {^(M\d+)-(M\d+)$} $clock_layers -> lowest highest
-if {$highest ne $highest_layer} {
-  fail "clock routing $clock_layers does not end on $highest_layer"
-}
-set top_level [[[[ord::get_db] getTech] findLayer $highest_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} {
-        fail "supply wire of [$net getName] on [$layer getName]"
-        break
-      }
-    }
-  }
-}
-
-# Clock domains
-# Each scan flop's clock pin is traced back through buffers and inverters to its clock port.
-proc passes_through {master} {
-  regexp {^(BUF|INV|CKINV|HB)} [$master getName]
-}
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-set domain {}
-foreach term [$block getBTerms] {
-  if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL"} {
-    continue
-  }
-  set queue [list [$term getNet]]
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[passes_through [$inst getMaster]] && $pin eq "A"} {
-        set next [output_of $inst]
-        if {$next ne "NULL"} {
-          lappend queue $next
-        }
-      } elseif {$pin eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
-        dict set domain [$inst getName] [$term getName]
-      }
-    }
-  }
-}
-
-# Loads of a net behind buffers and inverters: scan inputs of flops and passes, and scan_out ports
-proc follow {net} {
-  set queue [list $net]
-  set found {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[[$inst getMaster] isBlock] && [string match scan_in* $pin]} {
-        lappend found [list pass "[$inst getName]/$pin"]
-      } elseif {[passes_through [$inst getMaster]] && [$iterm isInputSignal]} {
-        set next [output_of $inst]
-        if {$next ne "NULL"} {
-          lappend queue $next
-        }
-      }
-    }
-    foreach term [$net getBTerms] {
-      if {[string match scan_out* [$term getName]]} {
-        lappend found [list port [$term getName]]
-      }
-    }
-  }
-  return $found
-}
+check_layers $block $signal_layers $clock_layers $highest_layer
 
 # Chains through the passes
 # Chain k runs from scan_in[k] through chain k of each pass in order to scan_out[k].
 for {set chain 0} {$chain < $pass_chains} {incr chain} {
-  set expected [concat [lmap name $names { list pass "$name/scan_in\[$chain\]" }] [list [list port "scan_out\[$chain\]"]]]
+  set expected [concat [lmap name $names { list block "$name/scan_in\[$chain\]" }] [list [list port "scan_out\[$chain\]"]]]
   set term [$block findBTerm "scan_in\[$chain\]"]
   set net [expr {$term eq "NULL" ? "NULL" : [$term getNet]}]
   foreach step $expected {
-    set next [expr {$net eq "NULL" ? {} : [follow $net]}]
+    set next [expr {$net eq "NULL" ? {} : [scan_loads $net]}]
     if {$next ne [list $step]} {
       fail "chain $chain reaches [expr {[llength $next] ? $next : {nothing}}], not [lindex $step 1]"
       break
     }
-    if {[lindex $step 0] eq "pass"} {
+    if {[lindex $step 0] eq "block"} {
       lassign [split [lindex $step 1] /] pass pin
       set net [[[$block findInst $pass] findITerm "scan_out\[$chain\]"] getNet]
     }
@@ -310,75 +166,17 @@ for {set chain 0} {$chain < $pass_chains} {incr chain} {
 # Chains of the top's flops
 # Chain k runs from scan_in[k] through SI and QN of each flop to scan_out[k], within one clock, and ends on no
 # synchronizer's first stage. Every scan flop of the top lies on one of these chains.
-set chained {}
+set domain [clock_domains $block]
 foreach {chain clock} $top_chains {
-  set term [$block findBTerm "scan_in\[$chain\]"]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-    fail "scan_in\[$chain\] drives nothing"
-    continue
-  }
-  set net [$term getNet]
-  set flops {}
-  set end ""
-  while {$end eq ""} {
-    set next [follow $net]
-    set steps [lsearch -all -inline -index 0 $next flop]
-    set ports [lsearch -all -inline -index 0 $next port]
-    if {[llength $next] != 1} {
-      set end "a net with [llength $next] scan loads"
-      break
-    }
-    if {[llength $ports]} {
-      set end [lindex $ports 0 1]
-      break
-    }
-    set inst [lindex $steps 0 1]
-    if {[dict exists $chained [$inst getName]]} {
-      set end "a loop at [$inst getName]"
-      break
-    }
-    dict set chained [$inst getName] $chain
-    lappend flops $inst
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set end "an open QN at [$inst getName]"
-    }
-  }
-  if {$end ne "scan_out\[$chain\]"} {
-    fail "chain $chain ends at $end, not scan_out\[$chain\]"
-  }
+  set flops [trace_chain $block $chain $synchronizer_stages]
   set roots [lsort -unique [lmap inst $flops {
     expr {[dict exists $domain [$inst getName]] ? [dict get $domain [$inst getName]] : "none"}
   }]]
   if {$roots ne [list $clock]} {
     fail "chain $chain holds flops of $roots, not of $clock alone"
   }
-  if {[llength $flops]} {
-    set last [[lindex $flops end] getName]
-    foreach pattern $synchronizer_stages {
-      if {[string match $pattern $last]} {
-        fail "chain $chain ends on the synchronizer stage $last"
-      }
-    }
-  }
   puts "scan: chain $chain holds [llength $flops] $clock flops"
 }
-foreach cell $cells {
-  set master [[$cell getMaster] getName]
-  if {[string match SDFH* $master] && ![dict exists $chained [$cell getName]]} {
-    fail "scan flop [$cell getName] is in no chain"
-  }
-  if {[regexp {^DFFH} $master]} {
-    fail "flop [$cell getName] has no scan twin"
-  }
-}
+check_scan_flops $cells $plain_flops
 
-# Verdict
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 49] {
-    puts "FAIL: $failure"
-  }
-  puts "check_floorplan: [llength $failures] failures in $layout"
-  exit 1
-}
-puts "check_floorplan: $layout passes"
+verdict check_floorplan $layout

@@ -2,7 +2,7 @@
 
 set previous 3_place
 set timed_corners {SS FF}
-source [file join [file dirname [info script]] open.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
 set reports [file join $build reports]
 
 # The pass clock pins are sinks whose insertion delay comes from the pass views, so the tree reaches the
@@ -13,7 +13,7 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 
 # Constraints again, now that port budgets can follow the tree
 set clock_tree_built 1
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1 > $reports/tree_skew.txt
@@ -29,11 +29,6 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/tree_setup.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/tree_hold.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
+report_stage tree
 
-write_db [file join $build 4_cts.odb]
-write_def [file join $build 4_cts.def]
+save_stage 4_cts

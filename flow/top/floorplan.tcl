@@ -1,7 +1,8 @@
 # Floorplan: outline, pass row, channels, rows, tracks and pins
 
 source [file join [file dirname [info script]] settings.tcl]
-set build $::env(TOP_BUILD)
+source [file join [file dirname [info script]] .. common stage.tcl]
+set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
 read_lef $tech_lef
@@ -13,7 +14,7 @@ foreach lib [concat $cell_libs $macro_libs] {
 }
 read_verilog [file join $build synth synth.v]
 link_design cfr_top
-read_sdc $::env(TOP_SDC)
+read_sdc $::env(FLOW_SDC)
 
 set db [ord::get_db]
 set block [ord::get_db_block]
@@ -148,5 +149,4 @@ puts $record [format "free_area_um2 %.1f" $free_area]
 puts $record [format "planned_utilization %.3f" [expr {$cell_area / $free_area}]]
 close $record
 
-write_db [file join $build 2_1_floorplan.odb]
-write_def [file join $build 2_1_floorplan.def]
+save_stage 2_1_floorplan

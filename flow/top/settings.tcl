@@ -11,13 +11,13 @@ if {[info exists ::env(TOP_PASS_VIEWS)]} {
 }
 set macro_names {cfr_pass}
 set macro_lefs [list [file join $pass_views cfr_pass.lef]]
-proc pass_liberty {corner} {
-  file join $::pass_views cfr_pass_[string tolower $corner].lib
+proc macro_liberty {corner} {
+  list [file join $::pass_views cfr_pass_[string tolower $corner].lib]
 }
 
 # Liberty at the slow corner (SS, 0.63 V, 100 C)
 set cell_libs [cell_liberty SS]
-set macro_libs [list [pass_liberty SS]]
+set macro_libs [macro_liberty SS]
 
 # Synthesis
 # The pass's bars hold here too, but the reset synchronizers need their asynchronous flops (DFFASRHQNx1),
@@ -81,20 +81,10 @@ set m6_m7_cut_pitch 0.078
 
 # Scan
 # Chain 8 takes the core_clk flops and chain 9 the hclk flops. The asynchronous flops of the reset
-# synchronizers have no scan twin and stay out.
-set scan_swap {
-  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R
-  DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
-  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R
-  DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
-  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L
-  DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
-  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
-  DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
-  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
-}
+# synchronizers (DFFASRHQN) have no scan twin and stay out.
 set pass_chains 8
 set top_chains {8 core_clk 9 hclk}
+set plain_flops {^DFFH}
 set synchronizer_stages {*_sync.first_stage* *_sync.async_stage*}
 
 # Placement
@@ -109,12 +99,7 @@ set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_sink_slew 50
 set hold_margin 15
+set route_threads 4
 
-# Filler
-set fill_cells {
-  FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
-  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
-}
-
-# GDS
-set gds_layer_file $platform_dir/KLayout/asap7.lyt
+# Reports
+set summary_clocks {core_clk hclk}

@@ -1,8 +1,8 @@
 # First global placement and scan chain stitching by location
 
 set previous 2_3_scan
-source [file join [file dirname [info script]] open.tcl]
-source [file join [file dirname [info script]] .. common scan.tcl]
+source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] .. common chains.tcl]
 
 global_placement -density $place_density -random_seed $place_seed
 
@@ -63,5 +63,4 @@ foreach {chain clock} $top_chains {
 }
 close $record
 
-write_db [file join $build 3_1_stitch.odb]
-write_def [file join $build 3_1_stitch.def]
+save_stage 3_1_stitch

@@ -15,10 +15,8 @@ report_worst_slack -max -digits 1
 report_tns -digits 1
 report_design_area
 
-# Summary
 source [file join [file dirname [info script]] summary.tcl]
-write_summary $reports/placed_summary.txt
+write_summary $reports/placed_summary.txt $summary_clocks
 
-write_db [file join $build 3_place.odb]
-write_def [file join $build 3_place.def]
+save_stage 3_place
 write_verilog -remove_cells $tap_cell [file join $build 3_place.v]

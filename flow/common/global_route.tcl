@@ -22,12 +22,6 @@ check_placement -verbose
 global_route -end_incremental
 
 estimate_parasitics -global_routing
-report_checks -path_delay max -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/routed_global_setup.txt
-report_checks -path_delay min -group_path_count 20 -fields {slew cap fanout} -digits 1 > $reports/routed_global_hold.txt
-report_worst_slack -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -digits 1
-report_design_area
+report_stage routed_global
 
-write_db [file join $build 5_1_global_route.odb]
-write_def [file join $build 5_1_global_route.def]
+save_stage 5_1_global_route

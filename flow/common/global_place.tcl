@@ -9,5 +9,4 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-write_db [file join $build 3_2_global_place.odb]
-write_def [file join $build 3_2_global_place.def]
+save_stage 3_2_global_place

@@ -1,6 +1,6 @@
-# Picture of the pass from a DEF (IMAGE_DEF, IMAGE_FILE, IMAGE_RESOLUTION in um a pixel)
+# Picture of a layout from a DEF (IMAGE_DEF, IMAGE_FILE, IMAGE_RESOLUTION in um a pixel)
 
-source [file join [file dirname [info script]] settings.tcl]
+source $::env(FLOW_SETTINGS)
 
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {

@@ -10,5 +10,4 @@ set reports [file join $build reports]
 detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 check_wiring
 
-write_db [file join $build 5_2_route.odb]
-write_def [file join $build 5_2_route.def]
+save_stage 5_2_route

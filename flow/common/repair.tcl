@@ -10,5 +10,4 @@ buffer_ports -buffer_cell $port_buffer
 repair_design
 repair_timing -setup
 
-write_db [file join $build 3_3_repair.odb]
-write_def [file join $build 3_3_repair.def]
+save_stage 3_3_repair

@@ -1,17 +1,19 @@
 # Opens the checkpoint of the previous stage with its timing views and constraints
 
-source [file join [file dirname [info script]] settings.tcl]
-set build $::env(PASS_BUILD)
+source $::env(FLOW_SETTINGS)
+source [file join [file dirname [info script]] stage.tcl]
+set build $::env(FLOW_BUILD)
 set_thread_count $threads
 
 # Corners
-# Placement times the slow corner alone. Stages behind the tree load the fast corner too, for hold.
+# Placement times the slow corner alone. Stages behind the tree load the fast corner too, for hold. Each
+# corner takes the macros' view of that corner.
 if {![info exists timed_corners]} {
   set timed_corners {SS}
 }
 define_corners {*}$timed_corners
 foreach corner $timed_corners {
-  foreach lib [concat [dict get $corner_libs $corner] $macro_libs] {
+  foreach lib [concat [cell_liberty $corner] [macro_liberty $corner]] {
     read_liberty -corner $corner $lib
   }
 }
@@ -21,7 +23,7 @@ read_db [file join $build $previous.odb]
 if {![info exists clock_tree_built]} {
   set clock_tree_built 0
 }
-read_sdc $::env(PASS_SDC)
+read_sdc $::env(FLOW_SDC)
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }

@@ -16,8 +16,8 @@ proc clock_slack {clock delay} {
   list $worst $total
 }
 
-# Cells leave out taps, fillers and passes. The Vt of a cell is the last part of its name (R, L, SL).
-proc write_summary {file} {
+# Cells leave out taps, fillers and macros. The Vt of a cell is the last part of its name (R, L, SL).
+proc write_summary {file clocks} {
   set block [ord::get_db_block]
   set cells 0
   set cell_area 0.0
@@ -37,7 +37,7 @@ proc write_summary {file} {
   dict for {vt count} $vt_counts {
     puts $summary [format "vt_%s %d %.1f%%" $vt $count [expr {100.0 * $count / $cells}]]
   }
-  foreach clock {core_clk hclk} {
+  foreach clock $clocks {
     lassign [clock_slack $clock max] worst total
     puts $summary [format "wns_%s_ps %.1f" $clock $worst]
     puts $summary [format "tns_%s_ps %.1f" $clock $total]

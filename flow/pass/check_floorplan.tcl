@@ -1,7 +1,8 @@
 # Holds the placed pass and the flow's settings to the floorplan and scan targets of the specification
 
-source [file join [file dirname [info script]] pass settings.tcl]
-set build $::env(PASS_BUILD)
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] .. common checks.tcl]
+set build $::env(FLOW_BUILD)
 set layout [expr {[info exists ::env(PASS_CHECK_DEF)] ? $::env(PASS_CHECK_DEF) : [file join $build 3_place.def]}]
 
 # Targets
@@ -11,21 +12,9 @@ set lowest_signal_layer M2
 set highest_layer M6
 set chain_count 8
 set macro_orientation MY
-set failures {}
-proc fail {text} {
-  lappend ::failures $text
-}
 
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-read_def $layout
-set block [ord::get_db_block]
+set block [read_layout $layout]
 set dbu [$block getDbUnitsPerMicron]
-proc um {value} {
-  expr {double($value) / $::dbu}
-}
 
 # Outline and utilization
 # The plan counts standard cells (taps included) over the core less the macros. Sign-off adds the macros to
@@ -158,48 +147,7 @@ if {![llength $strip]} {
 }
 
 # Pins
-set die [$block getDieArea]
-proc edge_of {box die} {
-  if {[$box xMin] == [$die xMin]} { return left }
-  if {[$box xMax] == [$die xMax]} { return right }
-  if {[$box yMax] == [$die yMax]} { return top }
-  if {[$box yMin] == [$die yMin]} { return bottom }
-  return inside
-}
-set pin_y {}
-foreach term [$block getBTerms] {
-  set name [$term getName]
-  set net [$term getNet]
-  set supply [expr {$net ne "NULL" && [$net getSigType] in {POWER GROUND}}]
-  foreach pin [$term getBPins] {
-    foreach box [$pin getBoxes] {
-      set layer [[$box getTechLayer] getName]
-      if {$supply} {
-        if {$layer ne $highest_layer} {
-          fail "supply pin $name on $layer, not $highest_layer"
-        }
-        continue
-      }
-      set side [edge_of $box $die]
-      set expected ""
-      foreach {edge patterns} $pin_sides {
-        foreach pattern $patterns {
-          if {[string match $pattern $name]} {
-            set expected $edge
-          }
-        }
-      }
-      if {$side ne $expected} {
-        fail "pin $name on the $side edge, not $expected"
-      }
-      set allowed [expr {$side in {left right} ? $pin_layers_horizontal : [list $pin_layer_vertical]}]
-      if {$layer ni $allowed} {
-        fail "pin $name on $layer, not on [join $allowed { or }]"
-      }
-      dict set pin_y $name [$box yMin]
-    }
-  }
-}
+set pin_y [check_pins $block $pin_sides $pin_layers_horizontal $pin_layer_vertical $highest_layer]
 foreach {west east} $mirrored_pins {
   set west [string map {\\ {}} $west]
   set east [string map {\\ {}} $east]
@@ -209,178 +157,31 @@ foreach {west east} $mirrored_pins {
 }
 
 # Routing layers
-regexp {^(M\d+)-(M\d+)$} $signal_layers -> lowest highest
-if {$lowest ne $lowest_signal_layer || $highest ne $highest_layer} {
-  fail "signal routing $signal_layers, not $lowest_signal_layer-$highest_layer"
-}
-regexp {^(M\d+)-(M\d+)$} $clock_layers -> lowest highest
-if {$highest ne $highest_layer} {
-  fail "clock routing $clock_layers ends above $highest_layer"
-}
-set top_level [[[[ord::get_db] getTech] findLayer $highest_layer] getRoutingLevel]
-foreach net [$block getNets] {
-  foreach swire [$net getSWires] {
-    foreach box [$swire getWires] {
-      if {[$box isVia]} {
-        continue
-      }
-      set layer [$box getTechLayer]
-      if {[$layer getRoutingLevel] > $top_level} {
-        fail "supply wire of [$net getName] on [$layer getName]"
-        break
-      }
-    }
-  }
-}
-
-# Clock domains
-# Each register clock pin is traced back through buffers, inverters and clock gates to its clock port.
-proc passes_through {master} {
-  regexp {^(BUF|INV|CKINV|HB|ICG)} [$master getName]
-}
-proc output_of {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getNet]
-    }
-  }
-  return NULL
-}
-set domain {}
-foreach term [$block getBTerms] {
-  if {[$term getIoType] ne "INPUT" || [$term getNet] eq "NULL"} {
-    continue
-  }
-  set queue [list [$term getNet]]
-  set seen {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    if {[dict exists $seen [$net getName]]} {
-      continue
-    }
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {[passes_through [$inst getMaster]] && ($pin in {A CLK})} {
-        set next [output_of $inst]
-        if {$next ne "NULL"} {
-          lappend queue $next
-        }
-      } elseif {$pin eq "CLK" && [string match SDFH* [[$inst getMaster] getName]]} {
-        dict set domain [$inst getName] [$term getName]
-      }
-    }
-  }
+check_layers $block $signal_layers $clock_layers $highest_layer
+regexp {^(M\d+)-} $signal_layers -> lowest
+if {$lowest ne $lowest_signal_layer} {
+  fail "signal routing $signal_layers does not begin on $lowest_signal_layer"
 }
 
 # Scan chains
 # Each chain runs from scan_in[k] through buffers and inverters to an SI pin, on from that flop's QN, and ends
-# at scan_out[k]. Every scan flop belongs to exactly one chain.
-proc follow {net} {
-  set queue [list $net]
-  set found {}
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      set pin [[$iterm getMTerm] getName]
-      if {$pin eq "SI"} {
-        lappend found [list flop $inst]
-      } elseif {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
-        set next [output_of $inst]
-        if {$next ne "NULL"} {
-          lappend queue $next
-        }
-      }
-    }
-    foreach term [$net getBTerms] {
-      if {[string match scan_out* [$term getName]]} {
-        lappend found [list port [$term getName]]
-      }
-    }
-  }
-  return $found
-}
-set chained {}
+# at scan_out[k], within one clock domain. Every scan flop belongs to exactly one chain.
+set domain [clock_domains $block]
 set lengths {}
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set term [$block findBTerm "scan_in\[$chain\]"]
-  if {$term eq "NULL" || [$term getNet] eq "NULL"} {
-    fail "scan_in\[$chain\] drives nothing"
-    continue
-  }
-  set net [$term getNet]
-  set flops {}
-  set end ""
-  while {$end eq ""} {
-    set next [follow $net]
-    set steps [lsearch -all -inline -index 0 $next flop]
-    set ports [lsearch -all -inline -index 0 $next port]
-    if {[llength $steps] + [llength $ports] != 1} {
-      set end "a net with [llength $steps] scan inputs and [llength $ports] ports"
-      break
-    }
-    if {[llength $ports]} {
-      set end [lindex $ports 0 1]
-      break
-    }
-    set inst [lindex $steps 0 1]
-    if {[dict exists $chained [$inst getName]]} {
-      set end "a loop at [$inst getName]"
-      break
-    }
-    dict set chained [$inst getName] $chain
-    lappend flops $inst
-    set net [[$inst findITerm QN] getNet]
-    if {$net eq "NULL"} {
-      set end "an open QN at [$inst getName]"
-    }
-  }
+  set flops [trace_chain $block $chain $synchronizer_stages]
   lappend lengths [llength $flops]
-  if {$end ne "scan_out\[$chain\]"} {
-    fail "chain $chain ends at $end, not scan_out\[$chain\]"
-  }
   set roots [lsort -unique [lmap inst $flops {
     expr {[dict exists $domain [$inst getName]] ? [dict get $domain [$inst getName]] : "none"}
   }]]
   if {[llength $roots] != 1 || $roots eq "none"} {
     fail "chain $chain spans clock domains: $roots"
   }
-  if {[llength $flops]} {
-    set last [[lindex $flops end] getName]
-    foreach pattern $synchronizer_stages {
-      if {[string match $pattern $last]} {
-        fail "chain $chain ends on the synchronizer stage $last"
-      }
-    }
-  }
 }
-set scan_flops 0
-foreach cell $cells {
-  if {[string match SDFH* [[$cell getMaster] getName]]} {
-    incr scan_flops
-    if {![dict exists $chained [$cell getName]]} {
-      fail "scan flop [$cell getName] is in no chain"
-    }
-  }
-  if {[regexp {^DFF} [[$cell getMaster] getName]]} {
-    fail "flop [$cell getName] has no scan twin"
-  }
-}
+set scan_flops [check_scan_flops $cells $plain_flops]
 puts "scan: $scan_flops flops in [llength $lengths] chains of [join $lengths {, }]"
 if {[llength $lengths] && [tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] > 1} {
   fail "chain lengths differ by more than one flop"
 }
 
-# Verdict
-if {[llength $failures]} {
-  foreach failure $failures {
-    puts "FAIL: $failure"
-  }
-  puts "check_floorplan: [llength $failures] failures in $layout"
-  exit 1
-}
-puts "check_floorplan: $layout passes"
+verdict check_floorplan $layout
