@@ -46,7 +46,8 @@ foreach {chain clock} $top_chains {
     }
     lassign [$inst getLocation] x y
     set angle [expr {atan2(($y - $centre_y) / [$die dy], ($x - $centre_x) / [$die dx])}]
-    set key [expr {fmod(3 * $pi - $pi / 2 - $angle, 2 * $pi)}]
+    # The key is the clockwise angle from south, from 0 to 2 pi.
+    set key [expr {fmod(4 * $pi - $pi / 2 - $angle, 2 * $pi)}]
     lappend flops [list $inst $key]
   }
   set order [lmap item [lsort -real -index 1 $flops] { lindex $item 0 }]
