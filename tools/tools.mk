@@ -53,3 +53,11 @@ simulate_netlist_check = poppy sim -nospecify --threads $(TOOL_THREADS) -f $(1) 
 
 # $(call layout_check,script,log): laypnr runs one OpenROAD script and exits with its status
 layout_check = laypnr -exit $(1) > $(2) 2>&1
+
+# The four tools must be installed; CI calls this before its steps.
+TOOL_COMMANDS := gatesyn laypnr poppy eqcheck
+.PHONY: tools-present
+tools-present:
+	@status=0; for command in $(TOOL_COMMANDS); do \
+	  command -v $$command >/dev/null || { echo "tools: $$command is not installed"; status=1; }; \
+	done; exit $$status
