@@ -10,23 +10,49 @@ include flow/pass.mk
 include flow/top.mk
 include flow/checks.mk
 
-SIGNOFF_JOBS ?= 4
+SIGNOFF_JOBS ?= 8
 
-.PHONY: all bench early ci clean
+.PHONY: all top layouts bench early ci signoff clean
 
-all: pass-place
+all: layouts
 
-# Sign-off checks of the sources alone, at both levels
+top: top-gds top-views top-routed-image
+
+# Both levels from synthesis to GDS; the top is built on the routed pass's views
+layouts: pass top
+
+# Sign-off checks of the sources alone, at both levels: benches, coverage and mutants
+BENCH_CHECKS := lock,design,bench,coverage,mutants
+
 bench:
-	signoff run signoff/cfr_pass.toml --only lock,design,bench --out build/signoff/cfr_pass.bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/cfr_top.toml --only lock,design,bench --out build/signoff/cfr_top.bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/cfr_pass.toml --only $(BENCH_CHECKS) --out build/signoff/cfr_pass.bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/cfr_top.toml --only $(BENCH_CHECKS) --out build/signoff/cfr_top.bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps of the placed pass, and of the top's synthesized netlist
 early: pass-place
 	signoff run signoff/cfr_pass.toml --early $(PASS_BUILD)/3_place.def --out build/signoff/cfr_pass.early -j $(SIGNOFF_JOBS)
 
-# What CI runs on every landing
-ci: bench pass-check early
+# Whole sign-off of every level, the pass first, then the project's own scripts. Every step runs, and the
+# target fails if any of them failed.
+signoff: layouts
+	status=0; \
+	signoff run signoff/cfr_pass.toml --out build/signoff/cfr_pass -j $(SIGNOFF_JOBS) || status=1; \
+	signoff run signoff/cfr_top.toml --out build/signoff/cfr_top -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+# What CI runs on every landing. The top is placed on views estimated from the placed pass, so CI needs no
+# routed pass. Every step runs; the last line counts them.
+CI_STEPS := bench pass-check early "top-check top-early TOP_PASS_VIEWS=$(TOP_ESTIMATE)"
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: make $$step"; \
+	  if $(MAKE) $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: make $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
 
 clean:
 	rm -rf build/cfr_pass build/cfr_top build/signoff
