@@ -4,8 +4,8 @@ Port budgets
 Every port of Southport-CFR is registered next to its pin, at both levels. A
 port budget therefore only has to split one flop-to-flop path between the two
 sides of a boundary, and we set it so that each side keeps plenty of room. All
-budgets count from the mean clock arrival at the registers (the sign-off
-helper ``at_mean_arrival``), so they follow the clock tree once it is built.
+budgets count from the mean clock arrival at the registers (sign-off's
+procedure ``at_mean_arrival``), so they follow the clock tree once it is built.
 Times are at SS (0.63 V, 100 C) with 5% derates, and the setup uncertainty of
 ``core_clk`` is 25 ps.
 
@@ -118,7 +118,10 @@ period. Chain 9 holds the ``hclk`` flops, so ``scan_in[9]`` and
 ``scan_out[9]`` count from ``hclk``, and ``scan_en``, which reaches flops of
 both clocks, gets the budget against each of them. ``core_rst_n`` is asserted
 asynchronously at the top and goes straight to its synchronizers, so it is
-bounded as a crossing there and has no port budget.
+bounded as a crossing there and has no port budget. In shift mode
+``scan_mode`` takes it past the synchronizers to every flop. The tester then
+drives it like the scan inputs, so its bound is the 6.0 ns that their 40%
+leaves of the 10 ns shift period.
 
 Every path between the two clocks is bounded in the same way, by a maximum
 delay of one functional ``core_clk`` period (888.8 ps) without clock latency,

@@ -144,7 +144,9 @@ set_max_delay [expr {1800 + $crossing_bound}] -ignore_clock_latency -from [get_p
   -to [get_clocks core_clk]
 set_false_path -hold -from [get_ports hresetn] -to [get_clocks core_clk]
 
-# core_rst_n is asserted asynchronously and reaches only the reset synchronizers of both clocks (in shift
-# mode, past them, every flop), so it has no input delay.
-set_max_delay $crossing_bound -ignore_clock_latency -from [get_ports core_rst_n]
+# core_rst_n is asserted asynchronously and reaches only the reset synchronizers of both clocks, so it has
+# no input delay. In shift mode it passes them to every flop, driven by the tester like the scan inputs, so
+# it gets what their budget leaves of a shift period.
+set reset_bound [dict get [list func $crossing_bound shift [expr {$core_period - $core_scan_budget}]] $mode]
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports core_rst_n]
 set_false_path -hold -from [get_ports core_rst_n]
