@@ -20,10 +20,28 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M7
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6 M7 $strap_m7] {
+foreach {layer strap} [list M5 $strap_m5 M6 $strap_m6] {
   add_pdn_stripe -grid core -layer $layer -width [dict get $strap width] -spacing [dict get $strap spacing] \
     -pitch [dict get $strap pitch] -offset [dict get $strap offset]
 }
+
+# M7 straps in step with the passes
+# The pair's VSS strap comes first and ends half a spacing west of the middle of pass 0's VSS pins. The
+# offset counts to the middle of the first strap.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set first_pass [$block findInst u_pass0]
+set pass_pitch [expr {([lindex [[$block findInst u_pass1] getLocation] 0] - [lindex [$first_pass getLocation] 0]) / double($dbu)}]
+set pins [[$first_pass findITerm VSS] getBBox]
+set pin_middle [expr {([$pins xMin] + [$pins xMax]) / 2.0 / $dbu}]
+set core_west [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set m7_width [dict get $strap_m7 width]
+set m7_spacing [dict get $strap_m7 spacing]
+set m7_pitch [expr {$pass_pitch / $straps_per_pass}]
+set m7_offset [expr {fmod($pin_middle - $m7_spacing / 2 - $m7_width / 2 - $core_west, $m7_pitch)}]
+puts "grid: M7 straps at a pitch of [format %.4f $m7_pitch] um from [format %.4f $m7_offset] um"
+add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch -offset $m7_offset \
+  -starts_with GROUND
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -72,11 +72,14 @@ set tap_distance 25
 
 # Power grid
 # Rails on M1 and M2 and straps on M5 and M6 feed the top's own cells as in the pass. Straps on M7 run over
-# the whole row and join each pass's M6 straps, so the M7 straps are the top's supply pins.
+# the whole row and join each pass's M6 straps, so the M7 straps are the top's supply pins. Their pitch is
+# the pass pitch over straps_per_pass, and a VSS and a VDD strap straddle the middle of each pass's supply
+# pins, so that every pass meets the same grid.
 set rail_width 0.018
 set strap_m5 {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set strap_m6 {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
-set strap_m7 {width 0.544 spacing 0.128 pitch 10.8 offset 2.0}
+set strap_m7 {width 0.544 spacing 0.128}
+set straps_per_pass 7
 set m6_m7_cut_pitch 0.078
 
 # Scan
