@@ -6,6 +6,7 @@ module reset_x_top_tb;
   localparam int CORE_RESET_CYCLES = 45;
   localparam int FABRIC_RESET_CYCLES = 10;
   localparam int DRAIN_CYCLES = 160;
+  localparam int WATCHDOG_NS = 20000;
 
   logic        core_clk = 1'b0;
   logic        core_rst_n = 1'b0;
@@ -139,6 +140,15 @@ module reset_x_top_tb;
       pair(1'b1, index == 0, hop && index == 0);
     pair(1'b0, 1'b0, 1'b0);
   endtask
+
+  // Watchdog
+  // A control output stuck unknown can hold a transfer in wait states for ever, so the run has a time limit.
+  initial begin
+    #(WATCHDOG_NS * 1ns);
+    $display("reset_x_top FAIL no verdict after %0d ns, ahb_hreadyout is %b", WATCHDOG_NS, ahb_hreadyout);
+    $error("watchdog");
+    $finish;
+  end
 
   // Resets
   initial begin
