@@ -12,7 +12,7 @@ include flow/checks.mk
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: all top layouts bench early ci signoff clean
+.PHONY: all top layouts doc-images bench early ci signoff clean
 
 all: layouts
 
@@ -20,6 +20,11 @@ top: top-gds top-views top-routed-image
 
 # Both levels from synthesis to GDS; the top is built on the routed pass's views
 layouts: pass top
+
+# The small routed pictures in doc/images are copies of the ones that the layouts make
+doc-images: layouts
+	cp $(PASS_BUILD)/routed_small.png doc/images/cfr_pass.png
+	cp $(TOP_BUILD)/routed_small.png doc/images/cfr_top.png
 
 # Sign-off checks of the sources alone, at both levels: benches, coverage and mutants
 BENCH_CHECKS := lock,design,bench,coverage,mutants

@@ -107,10 +107,13 @@ $(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PASS_BUILD)/6_final.gds flo
 	  -r flow/common/merge_gds.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
 
 # Picture of the routed top
-top-routed-image: $(TOP_BUILD)/routed.png
+top-routed-image: $(TOP_BUILD)/routed.png $(TOP_BUILD)/routed_small.png
 
 $(TOP_BUILD)/routed.png: $(TOP_BUILD)/6_final.odb $(TOP_IMAGE_SCRIPTS)
 	$(call draw,$(TOP_ENV),$(TOP_BUILD)/6_final.def,$@,0.25,$(TOP_LOGS))
+
+$(TOP_BUILD)/routed_small.png: $(TOP_BUILD)/6_final.odb $(TOP_IMAGE_SCRIPTS)
+	$(call draw,$(TOP_ENV),$(TOP_BUILD)/6_final.def,$@,0.39,$(TOP_LOGS))
 
 # Hand-off views of the routed top, by the pass's rules
 .PHONY: top-views

@@ -34,7 +34,7 @@ proc verdict {check subject} {
 
 # Constraints that match nothing
 # The object queries are wrapped while the SDC is read, so that every empty match of the file itself is
-# recorded. Queries with -quiet, and those of the port-budget helper, are left alone.
+# recorded. Queries with -quiet, and those of the port-budget procedure, are left alone.
 proc read_sdc_checked {file} {
   namespace eval ::stop {}
   foreach command {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
