@@ -7,7 +7,8 @@ mid-traffic, hops during loading, and the area, latency and routing budgets.
 Each row below is a fault that a case showed, with the fix now in the
 specification and the test or run that covers it. Tests are named by the
 plusargs of the pass testbench (``cfr_pass_tb``) and the top testbench
-(``cfr_top_tb``).
+(``cfr_top_tb``), and runs by their record in ``runs/``. Results are kept in
+the run table and its records.
 
 Severity is high where a vector is corrected wrongly or an access is lost in
 normal use, medium where it takes an unusual but legal sequence, and low where
@@ -34,7 +35,7 @@ Plan
      - Every per-vector value used across the read window is captured once,
        one cycle before the window opens, and lives 8 cycles. The lane read
        register is in the pipeline.
-     - ``cfr_pass_tb +test=r1_back_to_back``, ``cfr_top_tb +test=workload``
+     - ``cfr_pass_tb +test=back_to_back``, ``cfr_top_tb +test=workload``
    * - R2
      - T is used for longer than a vector period, so every write landed
        inside some vector. Raising T from 20,000 to 24,000 after a 22,000
@@ -44,7 +45,7 @@ Plan
      - Each pass captures T, T squared and the enable with pair 0, and the
        input stage captures the gain with ``tile_first``. A write applies
        from the next vector.
-     - ``cfr_pass_tb +test=r2_settings``, ``cfr_top_tb +test=r2_settings``
+     - ``cfr_pass_tb +test=settings``, ``cfr_top_tb +test=r2_settings``
    * - R3
      - With ``hresetn`` synchronized again on the ``hclk`` side, a write in
        the first cycle after release got OKAY while the slave was still in
@@ -67,8 +68,8 @@ Plan
      - The scalar is formed for every element while the vector arrives, so
        only selection is left after pair 7. The read window may move later up
        to a cap of 24.
-     - placed timing of the pass at SS, latency from
-       ``cfr_pass_tb +test=workload`` against 26
+     - placed timing of the pass at SS (run ``pass-first-place``), and the
+       latency of every ``cfr_pass_tb`` run, which sign-off holds to 26
    * - R6
      - A disabled pass or a malformed marked vector made no read and did not
        swap, so the passes' banks diverged and later writes were refused or
@@ -77,8 +78,7 @@ Plan
      - Every pass swaps at the marked vector's read-stage capture, enabled or
        not, well formed or not. A hop without ``first`` and ``valid`` is
        dropped at the ``tile_`` register and counted.
-     - ``cfr_pass_tb +test=r6_hop``, ``cfr_pass_tb +test=malformed``,
-       ``cfr_top_tb +test=r6_hop``
+     - ``cfr_pass_tb +test=hop``, ``cfr_top_tb +test=r6_hop``
    * - R7
      - A hop after columns 0 to 7 of a bank were loaded put the half-loaded
        bank in use, and ERROR served as a busy signal in every hop window.
@@ -87,27 +87,30 @@ Plan
        kept for a write to the active bank. A bank is used only after a
        commit, and a swap into an uncommitted bank bypasses and sets a sticky
        status bit.
-     - ``cfr_top_tb +test=r7_hop_load``
+     - ``cfr_top_tb +test=r7_hop_load``, ``cfr_pass_tb +test=banks``
    * - R8
      - The latency count left out one register per pass, so the margin to
        164 was smaller than stated.
      - low
      - Latency is counted in register stages from pins to pins: 22 per pass,
        6 at the top, 138 in all, 162 if every pass reached 26.
-     - latency figures of both testbenches against 26 and 164
+     - the latency of every run of both testbenches, which the benches
+       hold to 22 and 138 and sign-off to 26 and 164
    * - R9
      - Utilization was ambiguous. Sign-off's utilisation_pct counts the
        macros and reads about 63% for the planned outline.
      - low
      - The specification defines utilization without the macros, and our
        floorplan check reports both figures.
-     - floorplan check in CI
+     - floorplan check of ``make pass-check`` in CI, and the
+       ``utilization_pass`` script on the final pass
    * - R10
      - No layer was given for the about 150 nets that cross the macro column
        west to east, and M5 is vertical.
      - low
      - The crossings use M6, and the load spine's drops use M5.
-     - congestion map of the pass after the first global route
+     - global routing of the pass in run ``pass-macro-grid``, which ended
+       without overflow
    * - R11
      - The locked cell counts of 48,000 and 24,000 are twice the estimate.
      - none
@@ -115,7 +118,7 @@ Plan
        move the count by half, so the locked figure is a ceiling. The
        pass's planned 24,000 stays and ``PEAKS`` is chosen against it. The
        top's plan was corrected to 6,000 after its first synthesis gave 5,349.
-     - cell count of the first synthesis in the run table
+     - cell count of the first synthesis in run ``pass-first-place``
 
 Resets, bridge and loading
 --------------------------
@@ -139,8 +142,8 @@ with cases aimed at the resets, the bridge and the load rules.
      - high
      - Two plain flops follow each synchronizer, so every flop it feeds sees
        assertion and release on a clock edge.
-     - ``cfr_top_tb +test=r3_resets``, ``cfr_pass_tb +test=reset``, the
-       four-state reset simulation
+     - sign-off's crossings check, which holds ``core_rst_n`` to the reset
+       scheme, and ``cfr_top_tb +test=r3_resets``
    * - S2
      - ``hresetn`` was described both as asynchronous and as used directly
        by the front end, which left its timing undefined.
@@ -148,7 +151,10 @@ with cases aimed at the resets, the bridge and the load rules.
      - ``hresetn`` is released synchronously to ``hclk`` and timed with an
        input delay against ``hclk``. Only its copy in the core domain is
        synchronized.
-     - ``cfr_top_tb +test=r3_resets``, sign-off timing of the top
+     - the input delay of ``hresetn`` against ``hclk`` in the top's SDC
+       (sign-off's sdc and constrained checks), and
+       ``cfr_top_tb +test=r3_resets`` with its access in the first cycle
+       after ``hresetn``
    * - S3
      - Markers closer together than the transit time kept a write held
        without end, which stalled the bus.
@@ -176,4 +182,5 @@ with cases aimed at the resets, the bridge and the load rules.
      - Settled per pass. A write applies from the first vector whose pair 0
        reaches that pass after the new value does, and a vector already past
        it keeps the old value.
-     - ``cfr_top_tb +test=pass_settings``, ``cfr_pass_tb +test=r2_settings``
+     - ``cfr_top_tb +test=pass_settings``, by the rule in *Southport-CFR
+       interface*, section "Outcomes where requests meet"

@@ -11,40 +11,69 @@ interface*.
 Hand-off views
 --------------
 
-Both revisions are delivered. The base revision truncates the lane products
-and the ECO revision rounds them. They have the same ports, outline, pins and
-supply hookup, so either can be placed without changes around it.
+Two revisions are to be delivered. The base revision truncates the lane
+products and the ECO revision rounds them. They have the same ports, outline,
+pins and supply hookup, so either can be placed without changes around it.
+Only the base revision is built so far.
+
+``make layouts`` builds both levels from a clean checkout, the pass first,
+because the top is built on the routed pass's views. ``make pass`` builds the
+pass's GDS, its views and its pictures, and ``make top`` the top's GDS and
+picture. The views land in the build folder, which is never committed, and
+the paths below start there (``build/``), except for the constraints under
+``flow/``.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 14 43 43
 
    * - view
-     - ``cfr_pass``
-     - ``cfr_top``
+     - ``cfr_pass`` (``make pass-gds pass-views``)
+     - ``cfr_top`` (``make top-gds top-views``)
    * - GDS
-     - the pass with its five macros
-     - the top with the six passes merged in
+     - ``cfr_pass/6_final.gds``, the routed pass with the kit's cell
+       layouts. The two memory macros have no layout in the kit and stay
+       empty cells
+     - ``cfr_top/6_final.gds``, the routed top with the routed pass's GDS
+       merged in
    * - LEF
-     - abstract with pins on M4 to M6 and obstructions to M6
-     - abstract with pins on the four edges and obstructions to M7
+     - ``cfr_pass/views/cfr_pass.lef``, an abstract with signal pins on M4
+       and M6 (west and east) and M5 (north and south), supply pins on M6,
+       and every layer from M1 to M6 blocked over the whole area, so that
+       the top crosses a pass on M7 only
+     - ``cfr_top/views/cfr_top.lef``, an abstract with the signal pins on
+       the four edges, the M7 supply straps as pins, and every layer from M1
+       to M7 blocked over the whole area
    * - Liberty
-     - timing views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF
-       (0.77 V, 0 C)
-     - the same three corners
+     - ``cfr_pass/views/cfr_pass_ss.lib``, ``_tt.lib`` and ``_ff.lib``, timing
+       views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
+       each from a session of its own
+     - ``cfr_top/views/cfr_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``, built
+       in the same way on the passes' views
    * - netlist
-     - routed netlist with scan stitched
-     - routed netlist with the passes as instances
+     - ``cfr_pass/views/cfr_pass.v``, the routed netlist with scan stitched,
+       without taps and filler
+     - ``cfr_top/views/cfr_top.v``, the routed netlist with the passes as
+       instances, without taps and filler
    * - SPEF
-     - extracted parasitics of the routed pass
-     - extracted parasitics of the top, without the passes' insides
+     - ``cfr_pass/views/cfr_pass_ss.spef``, ``_tt.spef`` and ``_ff.spef``.
+       The kit has one set of extraction rules, so all three hold the same
+       parasitics
+     - ``cfr_top/views/cfr_top_ss.spef``, ``_tt.spef`` and ``_ff.spef``, the
+       top's own parasitics, without the passes' insides
    * - SDC
-     - constraints of both modes, ``func`` and ``shift``
-     - constraints of both modes, ``func`` and ``shift``
+     - ``cfr_pass/views/cfr_pass.sdc``, the constraints as the flow times
+       the pass (``func`` with ``scan_en`` free), and ``flow/cfr_pass.sdc``,
+       which gives ``func`` or ``shift`` when ``SIGNOFF_MODE`` names one
+     - ``cfr_top/views/cfr_top.sdc``, the constraints as the flow times the
+       top, and ``flow/cfr_top.sdc``, which gives ``func`` or ``shift`` in the
+       same way
 
-The Makefile builds every view for both revisions from a clean checkout. The
-Liberty views rest on the operator macros' typical-only timing, so their
-figures through the macros are estimates.
+The pass's timing views are written from its constraints without the
+driving cells, which would otherwise be added to every arc. They rest on the
+operator macros' typical-only timing, so their figures through the macros are
+estimates. Every view of the ECO revision is still to be added to the
+Makefile.
 
 Placement of the passes
 -----------------------
@@ -54,10 +83,13 @@ are listed here for anyone who reviews the top or places the passes again.
 
 * The six passes stand in one row, ``u_pass0`` at the west end and
   ``u_pass5`` at the east end, with their south edges aligned.
-* Each pass is about 67 x 134 um and is placed unmirrored (R0), so its
-  ``in_`` pins face west and its ``out_`` pins face east.
-* Neighbouring passes are 8 um apart, which keeps every channel under the
-  12 um limit. Each ``out_`` pin faces its ``in_`` pin at the same height.
+* Each pass is 67.9 x 134.2 um and is placed unmirrored (R0), so its
+  ``in_`` pins face west and its ``out_`` pins face east. ``u_pass0`` stands
+  at (13.104, 8.640) um in the top's die of 467.8 x 154.2 um.
+* Neighbouring passes are 8.004 um apart, the plan's 8 um rounded up so that
+  every pass origin stands on the M5 pitch. This keeps every channel under
+  the 12 um limit. Each ``out_`` pin faces its ``in_`` pin at the same
+  height.
 * The input stage stands west of the row, the output stage east of it, and
   the register band along the north edge over the passes' north pins.
 

@@ -99,7 +99,8 @@ Pipeline
 
 Cycle numbers count edges from the one at which the ``in_`` register captures
 pair 0, so pair j is captured at cycle j. Rows without j happen once per
-vector.
+vector. The scalar path and the peak finder work on every pair as it arrives,
+and the read stage takes the vector's results once.
 
 .. list-table::
    :header-rows: 1
@@ -108,31 +109,51 @@ vector.
    * - cycle
      - work
    * - j
-     - ``in_`` register. With pair 0, T, T squared and the enable are captured
-       and travel with the vector
-   * - j+1, j+2
-     - squared magnitude and T x of both elements
+     - ``in_`` register of the stream and its flags, and the port registers
+       of ``cfg_enable`` and ``cfg_threshold``
+   * - 1
+     - T, T squared and the enable sampled with pair 0 are captured through
+       a clock gate and held for the vector
+   * - j+1
+     - squares of the four components. The pair is written into the delay
+       line
+   * - j+2
+     - squared magnitudes and the threshold compare. An element that is not
+       a candidate gets the key zero
    * - j+3
-     - threshold compare and running top-two update (magnitudes and element
-       indices)
-   * - j+3 to j+8
-     - for each element: normalization, reciprocal square root by table and
-       interpolation, (T x) r and c
+     - running top-two update of keys and element indices, and the
+       normalization of each key
+   * - j+4
+     - reciprocal square root table
+   * - j+5
+     - interpolation, and T x of both elements with T carried down from
+       cycle 1
+   * - j+6, j+7
+     - (T x) r as two partial products, then their sum
+   * - j+8
+     - rounding shift by 16+k and clamp, which gives y
+   * - j+9
+     - c = sat16(x - y), and the scalar selection, which repeats the
+       top-two decisions of cycle j+3 on the finished scalars
+   * - 11
+     - peak columns and peak-valid flags of the vector held after pair 7
    * - 14
-     - read-stage register with both peak columns, peak-valid flags and bank
+     - read-stage register with both peak columns, peak-valid flags, the
+       bank (swapped here by a hop) and the decision to correct
    * - 15+j
      - operator address {column, j} of both peaks
    * - 16+j
      - macro read
+   * - 17
+     - scalar register, loaded from the selection that pair 7 finished at
+       cycle 16
    * - 17+j
      - lane read register
-   * - 16
-     - the two finished scalars are selected by the top-two decisions
-   * - 17
-     - scalar register
-   * - 18+j, 19+j
-     - complex multiply of coefficient and scalar in four lanes (two elements
-       times two peaks)
+   * - 18+j
+     - partial products of coefficient and scalar in four lanes (two
+       elements times two peaks), and the delay line's read
+   * - 19+j
+     - complex sums of each lane, and the delay line's read register
    * - 20+j
      - truncate each product, subtract both from the delayed pair, saturate
    * - 21+j
@@ -142,15 +163,19 @@ Counting both port registers, a pair passes 22 register stages, so the pass
 latency is 22 cycles. The limit is 26. We allow the design to grow to 24
 cycles at most, which keeps two cycles in hand. If the scalar path or the
 multipliers need more stages after placement, the read window moves later by
-the same amount, up to that cap. The delay line covers the distance from the
-``in_`` register to the subtract stage, about 19 cycles, well within its 64
-words.
+the same amount, up to that cap. The delay line writes each pair at j+1 and
+reads it 17 words later at j+18, well within its 64 words.
 
-The scalar is formed for every element while the vector is still arriving, so
-after pair 7 only the choice between finished scalars remains. The operator
-address is launched from a register fed by the read-stage register. This
-removes the single-cycle path from the last pair's compare through the peak
-select and the bank mux to the macro's address pins.
+T x is formed at j+5, in the cycle before it is multiplied by r, rather than
+beside the squares. The threshold reaches it from the copy held at cycle 1
+through three plain registers, so every pair sees its own vector's T even when
+the next vector follows at once. The scalar of every element is finished at
+j+9, where the selection repeats the choices that the top-two update made six
+cycles earlier. The peaks' scalars are therefore ready at cycle 16 with no
+search left after pair 7. The operator address is launched from a register
+fed by the read-stage register. This removes the single-cycle path from the
+last pair's compare through the peak select and the bank mux to the macro's
+address pins.
 
 Per-vector values
 ~~~~~~~~~~~~~~~~~
@@ -160,9 +185,10 @@ window is captured once, one cycle before the window opens, and then lives
 exactly 8 cycles. That covers the peak columns, the peak-valid flags, the bank
 and the scalars. With vectors back to back, vector A's columns are captured at
 cycle 14 and vector B's at cycle 22. A's last address is launched at cycle 22
-from the value captured at 14, so B can't overwrite it. The lane read register
-gives the operator word the same one-cycle offset that the scalar register
-gives the scalar, so pair 7 multiplies A's coefficient by A's scalar.
+from the value captured at 14, so B can't overwrite it. In the same way A's
+scalars stand in the scalar register from cycle 17 until B's replace them at
+25. A's pair 7 coefficient reaches the lane read register at 24, so its
+product at 25 still takes A's scalar.
 
 The same rule holds for the settings. T, T squared and the enable are sampled
 with pair 0 at the ``in_`` pins and carried with the vector, so a register
@@ -204,8 +230,10 @@ ECO point
 ~~~~~~~~~
 
 The truncation of the lane products in cycle 20+j stands in a small module of
-its own, which holds all four lanes' products. The ECO changes only that module, and the
-floorplan leaves room for it next to the operator macros (see "Floorplan").
+its own, ``cfr_product_trunc``, with one instance in each of the four lanes
+that takes the lane's I and Q product. The ECO changes only that module, and
+the floorplan leaves room for it next to the operator macros (see
+"Floorplan").
 
 Top level
 ---------
@@ -349,13 +377,21 @@ The only crossings are in the register bridge and the reset synchronizers.
 The bridge holds its address and data steady for at least two cycles of the
 receiving clock before they are sampled, so we bound each crossing path with a
 maximum delay of one ``core_clk`` period (888.8 ps) and no hold check, rather
-than cutting it. No multicycle path is planned. The per-vector registers are
+than cutting it. The bound from ``hresetn`` into its ``core_clk`` synchronizer
+counts from the ``hclk`` edge, so it is the bus's 1.8 ns input delay plus one
+core period. There is no multicycle path, and the per-vector registers are
 timed as ordinary single-cycle paths.
 
 The core clock tree of each pass is built at the pass level from its south
-pin. The top's tree drives the six pass clock pins and the top's own registers
-and is balanced against the insertion delay in each pass's timing view. The
-operator and delay-line macros hang on the register tree of their pass.
+pin, of SLVT buffers, with a skew bound of 20 ps and a sink slew target of
+50 ps. The operator and delay-line macros are clocked with the registers. The
+tree is first built without their clock pins, and each macro then gets a
+buffer of its own beside its clock pins, of the leaf buffers' cell and driven
+from the net that feeds the nearest leaf buffer. A macro clock pin loads
+25 fF, so a leaf that also drove a macro would go over the slew limit (run
+``pass-macro-leaf`` in ``runs/``). The top's tree drives the six pass clock
+pins and the top's own registers and is balanced against the insertion delay
+in each pass's timing view.
 
 Resets
 ~~~~~~
@@ -417,7 +453,20 @@ Scan
 
 The top has ten chains, each within one clock domain. ``scan_mode`` bypasses
 the reset synchronizers, so that ``core_rst_n`` reaches every flop directly
-during test. No chain ends on a synchronizer's first stage.
+during test. The bypass is an AO22 and an inverter of the kit inside the
+synchronizer's wrapper, because synthesis builds a written multiplexer with a
+consensus term that joins the raw reset to the output even while
+``scan_mode`` is low (run ``top-crossings``). No chain ends on a
+synchronizer's first stage.
+
+The flow swaps every flop for its scan twin (SDFH) after the floorplan and
+stitches the chains by location after a first global placement. The
+asynchronous flops of the reset synchronizers have no scan twin and stay out
+of the chains. In a pass the flops are cut into eight equal strips from west
+to east, and each chain climbs the west half of its strip and comes back down
+the east half, so it begins and ends near the scan pins on the south edge. At
+the top, chains 8 and 9 follow a ring round the pass row, clockwise from the
+scan pins under the middle of the row.
 
 .. list-table::
    :header-rows: 1
@@ -426,7 +475,7 @@ during test. No chain ends on a synchronizer's first stage.
    * - chain
      - clock
      - contents
-     - length (estimate)
+     - length
    * - 0 to 7
      - ``core_clk``
      - chain k of pass 0, then chain k of passes 1 to 5, stitched at the top
@@ -473,26 +522,47 @@ is 7,220 + 1,680 = 8,900 um2. With the outline narrow along the west-to-east
 data flow at about 1:2, the width is sqrt(8,900 / 2) = 67 um and the height
 134 um. Sign-off's own utilisation_pct adds the macros to the cells and reads
 (3,900 + 1,680) / 8,900 = 63% for the same layout, so our floorplan check
-reports both figures. The cell area rests on the planned count and will be
-corrected from the first placed run.
+reports both figures.
+
+The floorplan script does the same sum on the synthesized netlist. It counts
+every flop at the size of the scan flop that replaces it and adds 10% for the
+clock tree and repair. The first netlist came to 3,438 um2, so the core is
+3,438 x 1.10 / 0.54 + 1,679 = 8,680 um2. At 1:2 that is 65.8 x 132.0 um on
+whole rows and sites, and with a margin of 1.08 um the die is
+67.9 x 134.2 um. The routed pass (run ``pass-macro-grid``) holds 25,059 cells,
+which fill 53.2% of the core less the macros.
 
 Macros and regions
 ~~~~~~~~~~~~~~~~~~
 
-The five macros stand in one column a little west of the centre, lane 0's two
-banks above the delay line and lane 1's below. Their heights add to
-4 x 21.6 + 28.0 = 114.4 um, which leaves about 20 um of the 134 um for the
-gaps between macros and the rows at both ends. The kit places every signal
-pin of these macros on one edge, so we mirror them to face east toward the
-lanes. A 5 um band in front of the pins is kept for hold buffers.
+The five macros stand in one column a little west of the centre. From the
+top they are lane 0's bank 1 and bank 0, the delay line, and lane 1's bank 0
+and bank 1, so each lane's bank 0 stands next to the delay line. Their heights
+add to 4 x 21.6 + 28.0 = 114.4 um, and with gaps of 0.54 um the column is
+116.6 um tall. It is centred in the 132 um core, which leaves about 7.6 um of
+rows above and below it. The column's west edge stands at 30% of the core
+width, 20.8 um from the die's west edge, so its centre line is about 5 um west
+of the core's. The kit places every signal pin of these macros on the west
+edge, so we mirror them (MY) to face east toward the lanes. The pin edges line up, and every macro
+origin stands on the M4 pitch so that the pins lie on tracks.
 
 The peak finder and the scalar units sit west of the column, close to the
 ``in_`` pins. The lanes, the subtract stage and the ``out_`` registers sit
-east of it, close to the ``out_`` pins. The lane region next to the macro
-pins is kept about 5% emptier than the rest with a partial placement
-blockage, to leave room for the ECO. Its 150 cells need about 25 um2 at the
-average cell size of 0.16 um2, and 5% of even a 1,000 um2 lane region is
-twice that.
+east of it, close to the ``out_`` pins. Two keep-outs stand east of the macro
+pins over the height of the column:
+
+* a hold band 5 um wide in front of the pins, kept free of logic by a soft
+  blockage during global placement only, so that repair and hold buffers can
+  still use it (288 of the routed pass's 852 hold buffers stand there),
+* beside it, an ECO strip with a hard placement blockage that stays empty
+  until the ECO. Its width is 5% of the free area (the core less the macros)
+  over the column's height, rounded up to whole sites.
+
+With the outline above, 5% of the 7,000 um2 of free area is 350 um2, a strip
+3.0 um wide. The ECO's cells (at most 150 added) need about 25 um2 at the
+average cell size of 0.15 um2, so the strip has room for them many times over
+next to the operator macros. A partial blockage would serve as well, but the
+detailed placer clears such a region completely.
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -529,7 +599,7 @@ the nets between neighbouring passes run straight across the channel.
 The macros' obstructions cover M1 to M4. About 150 nets cross the column from
 west to east (the undelayed stream to the delay line, the scalars, the
 addresses and control). They use M6, which is horizontal and has a pitch of
-0.064 um. The 114.4 um column offers about 1,790 tracks, about 1,500 of them
+0.064 um. The 116.6 um column offers about 1,820 tracks, about 1,500 of them
 after the supply straps, so the crossings take about a tenth. The load spine's
 drops from the north edge run on M5, which is vertical. Signals route on M2 to
 M6, and the supply grid ends on M6 with the pass's supply pins there.
@@ -537,20 +607,35 @@ M6, and the supply grid ends on M6 with the pass's supply pins there.
 Top
 ~~~
 
-The six passes stand in a row from west to east with plain channels of 8 um,
-so each pass's ``out_`` pins face the next pass's ``in_`` pins. The row is
-6 x 67 + 5 x 8 = 442 um wide and 134 um high. The channels carry only the
-straight stream nets, the scan stitching and the clock and reset branches on
-the south side, with room for a row of hold buffers and the top's straps. The
-limit is 12 um.
+The six passes stand in a row from west to east with plain channels, so each
+pass's ``out_`` pins face the next pass's ``in_`` pins. The plan's channel of
+8 um becomes 8.004 um, because every pass origin stands on the M5 pitch
+(0.048 um) so that the north and south pins lie on the top's tracks. In y the
+row stands on a multiple of 8.64 um, the common step of the rows (0.27 um) and
+the M4 and M6 pitches, so that the east and west pins lie on tracks too. The
+row is 6 x 67.9 + 5 x 8.0 = 447.6 um wide and 134.2 um high. The channels
+carry only the straight stream nets, the scan stitching and the clock and
+reset branches on the south side, with room for hold buffers and the top's
+straps. A soft blockage keeps the top's logic out of them during global
+placement. The limit is 12 um.
 
-The input stage stands west of the row, the output stage east of it, and the
-AHB front end, registers and loader in a band along the north edge, where the
-load spine runs east-west above the passes' north pins. ``core_clk``,
-``core_rst_n`` and scan enter on the south. The top routes to M7. The width of
-the north band and the end stages follows from the top's cell area, about
-1,200 um2 for the 9,700 cells that the routed top holds with its clock tree
-and repair buffers.
+The input stage stands in a strip 12 um wide west of the row and the output
+stage in one 6 um wide east of it. The AHB front end, the registers and the
+loader share a band 10.26 um high along the north edge, where the load spine
+runs east-west above the passes' north pins, and a strip 7.56 um high along
+the south edge takes the clock, reset and scan wiring. With margins of
+1.08 um the die is 467.8 x 154.2 um. The top routes signals on M2 to M7.
+
+Each ``tile_`` pin stands level with the ``in_`` pin of pass 0 that it feeds,
+and each ``dac_`` pin level with the ``out_`` pin of pass 5 that it comes from
+(bits 15:2 of each component). The AHB pins, with ``hclk`` and ``hresetn``,
+stand in the middle 120 um of the north edge. On the south edge, the inputs of
+scan chains 0 to 7 stand under pass 0 and their outputs under pass 5, and
+``core_clk``, ``core_rst_n``, ``scan_en``, ``scan_mode`` and chains 8 and 9 stand
+within 24 um under the middle of the row. The strips are sized from the top's
+cell area, about 1,200 um2 for the 9,085 cells that the routed top holds with
+its clock tree and repair buffers, which fill 7.3% of the core less the
+passes (run ``top-final``).
 
 Power grid and IR drop
 ----------------------
@@ -561,15 +646,31 @@ pins to its cells. The top may drop 1.0% (6.3 mV) from its own supply pins to
 the passes' M6 pins. Its grid joins each pass's M6 straps from M7.
 
 The drop is computed at SS with 3 mW added for each operator macro and 4 mW
-for each delay line. That gives 16 mW of
-macro power per pass, 25 mA at 0.63 V, and 96 mW for the six passes. The cell
-power comes from the activity of the top testbench's workload run. Because the
-macros have only abstract views, the macro share of every drop figure is an
-estimate.
+for each delay line. That gives 16 mW of macro power per pass, 25 mA at
+0.63 V, and 96 mW for the six passes. The cell power of each level comes from
+the activity of its testbench's workload run. Because the macros have only
+abstract views, the macro share of every drop figure is an estimate.
 
-The pass grid uses the cells' M1 and M2 rails, vertical M5 straps that also
-cross the macros and reach their M4 supply pins, and horizontal M6 straps that
-carry the supply pins.
+The pass grid uses the cells' M1 and M2 rails, vertical M5 straps at a
+5.4 um pitch, and horizontal M6 straps at a 5.4 um pitch that carry the supply
+pins. The macros take their supply on thin M4 rails, so a grid of their own
+puts M5 straps at a 2.16 um pitch over every macro, joined to those rails and
+to the M6 straps. At the core pitch alone only one strap of each net crossed
+the 8.36 um wide delay line, whose 4 mW then dropped 2.4% (run
+``pass-macro-clock``). With the macro straps the pass drops 1.04% on VDD and
+1.00% on VSS (run ``pass-macro-grid``), within its 2.0%.
+
+The top's own cells take the same rails and M5 and M6 straps. M7 straps run
+over the whole row, join each pass's M6 straps and are the top's supply pins.
+Their pitch is the pass pitch over seven (10.848 um), and a VSS and a VDD
+strap stand 0.336 um either side of the middle of every pass's supply pins,
+so that every pass meets the grid at the same place. Sign-off's analysis draws
+each pass's current at that middle point. At a plain 10.8 um pitch the straps
+drifted away from it along the row, and pass 5 dropped 1.24% on VSS (run
+``top-scan-ring``). In step with the passes, each pass sits at 2.0 mV on both
+rails, and the top's worst drop is 0.53% on VDD and 0.50% on VSS, at the input
+stage (run ``top-final``). With the pass's 1.04% and 1.00%, the two levels add
+to 1.57% and 1.50% against the 3% limit.
 
 Timing budget
 -------------
@@ -644,6 +745,15 @@ and the pass plan stays at 24,000. The top's own logic came to 5,349 cells,
 less than half of the 12,000 that the plan estimated, because the registers,
 the bridge and the two stream stages need no more. Its planned size is
 corrected to 6,000 cells. Both counts are recorded in the run table.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 6d2e4f8, the last commit that changed ``rtl/``.
+Both levels of the base revision pass the whole sign-off on it (runs
+``pass-final`` and ``top-final``). A later change to the RTL needs a reason
+from a report, a review or a failing test, and the ECO is the only one
+planned.
 
 ECO
 ---

@@ -1,16 +1,13 @@
-Southport-CFR verification plan
-===============================
+Southport-CFR verification
+==========================
 
 Southport-CFR is verified against a reference model that implements
-*Southport-CFR interface* and is written before the RTL. Two self-checking
-testbenches drive the ports, compute every expected output with the model,
-and compare bit for bit. One bench tests a single pass and the other the whole
-top level with its six passes. The sign-off command runs both benches on the
-RTL and on the synthesized and final netlists, and measures coverage and
-mutants. Our own scripts cover the targets that sign-off does not measure.
-
-At the time of writing no bench, script or flow step has run. Each result
-goes into the run table as it arrives.
+*Southport-CFR interface*. Two self-checking testbenches drive the ports,
+compute every expected output with the model, and compare bit for bit. One
+bench tests a single pass and the other the whole top level with its six
+passes. The sign-off command runs both benches on the RTL and on the
+synthesized and final netlists, and it measures coverage and mutants. Our own
+scripts cover the targets that sign-off does not measure.
 
 Reference model
 ---------------
@@ -29,39 +26,46 @@ both benches can call it without a foreign interface. It gives, as functions:
 
 The state that decides whether a vector is corrected (enable, active bank,
 bank-usable flag, committed flags, the malformed-vector rule) is kept by the
-benches, following the interface's rules. Both benches select the revision by
-one define, so the ECO's configuration runs the same tests with the rounding
-rule.
+benches, following the interface's rules. Both benches take the plusarg
+``+eco`` to check the rounding rule of the ECO revision, so its configuration
+can run the same tests.
 
-Test operators
---------------
+Before its test, every run of the pass bench checks the model on hand-worked
+cases: table entries, clipping scalars at T = 20,000, 15,000 and 0, the gain
+and DAC rounding at saturation, the tie order, an element exactly at the
+threshold, and two rows of a corrected vector under both product rules.
 
-The operators are generated files in ``tests/cases/``, each with a first line
-naming its generator, which stands beside them in ``tests/``. We plan these:
+Test operators and stimulus
+---------------------------
+
+Three operators are generated files in ``tests/cases/``. The generator,
+``tests/gen_operators.py``, forms the null-space projector
+I - A (A^H A)^-1 A^H of the 16-element tile for a set of beam steering
+vectors, checks that it nulls its own beams before quantization, and rounds
+it to 12-bit coefficients with 10 fraction bits. The first line of each file
+names the generator.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 76
+   :widths: 30 70
 
    * - operator
-     - purpose
-   * - zero
-     - a corrected vector must come out equal to its input
-   * - identity
-     - 1024 on the diagonal, so each peak is clipped to the threshold and
-       nothing else moves. Easy to read in a waveform
-   * - address-tagged
-     - each word encodes its own bank, column and pair, so any read of a
-       wrong word, column or bank shows in the output
-   * - null-space projector
-     - I - A (A^H A)^-1 A^H for a few random beam steering vectors, rounded
-       to 12 bits. This is the operator of normal use
-   * - full scale
-     - coefficients of -2048 and 2047, to drive the lanes and the subtract
-       stage into saturation
+     - beams
+   * - ``operator_beam1.hex``
+     - one beam at 20 degrees
+   * - ``operator_beam2.hex``
+     - two beams at -30 and 10 degrees
+   * - ``operator_beam4.hex``
+     - four beams at -45, -15, 15 and 40 degrees
 
-Stimulus draws random elements and places peaks on chosen elements, including
-pairs 0 and 7, equal magnitudes, elements exactly at the threshold, and full
+The benches also make random operators of their own. The pass bench draws
+each coefficient as a random 12-bit value, as -2048, as 2047, or as a small
+value within 300 of zero. The top bench's operator for lane saturation draws
+each coefficient from 2047, -2048, 1024 and a random value.
+
+Stimulus draws Gaussian and uniform elements and places peaks on chosen
+elements, including pairs 0 and 7, equal magnitudes in one pair and across
+pairs, elements exactly at the threshold and one above it, zeros and full
 scale. Nothing is taken from outside the project.
 
 Pass testbench
@@ -69,9 +73,14 @@ Pass testbench
 
 ``tb/cfr_pass_tb.sv`` drives one ``cfr_pass`` at 888.8 ps, including the load
 spine, the ``cfg_`` settings and ``cfg_bank_valid`` that the top would drive.
-Every run checks every ``out_`` word against the model, the fixed latency of
-22 cycles whether the stream is valid or idle, ``out_data`` at zero while
-``out_valid`` is low, and each ``stat_`` pulse.
+Every run checks each ``out_`` word and flag against the model exactly 22
+cycles after its pair was sampled, whether the stream is valid or idle, and
+``out_data`` at zero while ``out_valid`` is low. Each ``stat_`` output must
+match the model at one delay that holds for the whole run, any of 0 to 3
+cycles for the bank flags and the swap and drop pulses, and any of 8 to 27
+cycles for ``stat_malformed``. The bench also fails on its own rule breaks, such as a
+corrected vector that reads an operator word never loaded. The runs are those
+that sign-off takes from ``designs/cfr_pass.json``.
 
 .. list-table::
    :header-rows: 1
@@ -80,35 +89,68 @@ Every run checks every ``out_`` word against the model, the fixed latency of
    * - run
      - what it does and checks
    * - ``+test=workload``
-     - a sustained back-to-back stream with the projector. Measures cycles
-       per vector and the latency, and gives the activity for power
-   * - ``+test=r1_back_to_back``
-     - vectors with no idle cycle between them and peaks in pairs 0 and 7 of
-       consecutive vectors, with the address-tagged operator
-   * - ``+test=r2_settings``
-     - threshold and enable changes at every offset within a vector. Each
-       vector must use wholly the settings sampled with its pair 0
-   * - ``+test=r6_hop``
-     - hops on a disabled pass, on a malformed vector and on well-formed
-       vectors, then load writes to both banks. Checks the active bank, the
-       bank-usable flag and dropped writes
+     - 600 Gaussian vectors back to back through the two-beam projector at
+       T = 10,000. Every vector must come out, at least a quarter of them
+       changed, at exactly one vector every 8 cycles. Gives the activity for
+       power
+   * - ``+test=back_to_back``
+     - 240 vectors with no idle cycle and peaks in pair 0 of one vector and
+       pair 7 of the next, with a swap every third vector between a random
+       operator and the four-beam projector
+   * - ``+test=settings``
+     - threshold and enable changes at every offset within a vector, then on
+       every edge. Each vector must use wholly the settings sampled with its
+       pair 0
+   * - ``+test=latency``
+     - single pairs and vectors after gaps of 0 to 25 idle cycles, first
+       bypassed and then corrected, so that the 22-cycle latency is checked
+       at every spacing
+   * - ``+test=hop``
+     - a hop on a disabled pass, on a vector cut short by idle and on one cut
+       by a new ``first`` all swap. A hop without ``first``, without
+       ``valid`` or on pair 3 does not. Writes to the active bank are dropped
+       and those to the standby bank performed
    * - ``+test=malformed``
-     - short vectors, a ninth pair, pairs after a gap, and ``first`` inside
-       a vector. Those pairs pass unchanged and ``stat_malformed`` pulses
+     - vectors of 1 to 7 pairs cut by idle or by a new ``first``, orphan
+       pairs after idle, ninth pairs, two ``first`` pairs in a row and a
+       vector of nine. Those pairs pass unchanged and ``stat_malformed``
+       pulses, while the well-formed vectors around them are corrected
+   * - ``+test=corners``
+     - thresholds of 0, 1, 100, 15,000, 46,340, 46,341, 65,535 and 10,000
+       with ties, elements at the threshold and one above, full scale and
+       zeros, under a random operator with extreme coefficients and the
+       one-beam projector, then 60 vectors of ties within and across pairs
+   * - ``+test=banks``
+     - no bank usable after reset, a swap into an uncommitted bank
+       (``stat_invalid_swap``, bypass, dropped writes), a commit of the
+       active bank that takes effect only at the next swap, a flag cleared
+       under the active bank, a standby bank loaded during traffic, and
+       swaps back to back into and out of an uncommitted bank
    * - ``+test=reset``
-     - ``core_rst_n`` in mid-traffic and in the middle of a load, then a
-       vector in the first cycle after release. Control state clears, the
-       operator keeps its contents
+     - ``core_rst_n`` for its minimum of 45 cycles in mid-vector with traffic
+       on the pins and writes queued, a vector and writes in the first cycle
+       after release, and a reset while a marked vector waits for its
+       decision. Control state clears and the operator keeps its contents
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - 4,000 cycles of random settings, committed flags, word and bank
+       writes, vectors, idles, short vectors, orphan pairs and stray markers,
+       with one reset at a random point
 
 Top testbench
 -------------
 
 ``tb/cfr_top_tb.sv`` drives ``cfr_top`` with ``core_clk`` at 888.8 ps and
-``hclk`` at 4.0 ns, an AHB-Lite master, a stream source on ``tile_`` and a
-checker on ``dac_``. It loads operators only through the registers, as
-software would. Every run checks every ``dac_`` word against the model
-through all six passes, the latency of 138 cycles, and each AHB response,
-its wait states and its read data against the register rules.
+``hclk`` at 4.0 ns, started apart so that the two clocks drift through every
+phase. It has an AHB-Lite master, a stream source on ``tile_`` and a checker on
+``dac_``, and it loads operators only through the registers, as software
+would. Every run checks each ``dac_`` word against the model through all six
+passes exactly 138 cycles after its pair was sampled, ``dac_data`` at zero
+while ``dac_valid`` is low, and each AHB response, its wait states and its
+read data against the register rules. Where a settings write meets a vector
+in flight, the checker accepts the old or the new value for each pass, and
+fails if a later vector goes back to the old one. The runs are those that
+sign-off takes from ``design.json``. All but ``r3_resets`` start with both
+resets held for their minimum length.
 
 .. list-table::
    :header-rows: 1
@@ -117,114 +159,181 @@ its wait states and its read data against the register rules.
    * - run
      - what it does and checks
    * - ``+test=workload``
-     - load, commit and hop to a projector, then a sustained back-to-back
-       stream with all passes enabled. Measures cycles per vector and the
-       latency, and gives the activity for power
+     - the four-beam projector loaded and committed, a gain of 0.94 and six
+       thresholds from 9,000 down to 7,000, then 1,000 vectors back to back
+       with peaks in pair 7 and pair 0 and a hop on the first. The output
+       must take exactly 8 cycles a vector and 138 cycles of latency, and at
+       least half the vectors must be corrected. Gives the activity for power
+   * - ``+test=registers``
+     - reset values, read-write fields, the OP_ADDR wrap, writes to
+       read-only registers, ERROR for unmapped offsets, wrong sizes and
+       unaligned addresses, BUSY and SEQ beats, transfers to another slave,
+       pipelined accesses, STATUS clears and the STRAY_HOPS count up to its
+       saturation at 255
    * - ``+test=r2_settings``
-     - threshold, enable and gain writes during traffic. Each vector is
-       processed wholly with the old or wholly with the new value, and the
-       change is never undone by a later vector
-   * - ``+test=r3_resets``
-     - each reset alone and both together at the minimum length of 40 ns, in
-       mid-traffic and in each cycle of an access crossing between the
-       clocks, followed by an access in the first cycle after release. It
-       also runs from a random start state under the simulator's random
-       initialization
+     - threshold and enable writes to each pass at every offset within a
+       vector, and gain writes at every offset, during traffic
+   * - ``+test=pass_settings``
+     - writes to all six passes back to back in both orders, to the last
+       pass alone and to the first and last in turn, while vectors are
+       between passes. Each pass applies a value from the first vector whose
+       pair 0 reaches it afterwards
+   * - ``+test=r3_resets +verilator+rand+reset+2 +verilator+seed+7``
+     - starts from a random state of every register and then holds both
+       resets for 40 ns, with a BANK read in the first cycle after
+       ``hresetn``. Then each reset alone and both together at 40 ns, in
+       mid-traffic and in mid-transfer, with accesses during a core reset
+       (ERROR), a write in the first cycle after each reset, and a 160 ns core
+       reset under stray markers. A sweep then moves a reset across an access
+       in steps of one core period, 44 steps for each reset alone and for
+       both. Scan mode with both resets closes the run
    * - ``+test=r4_full_scale``
      - last-pass outputs of +32,767, +32,766 and -32,768, which must reach
-       the DAC as 8191, 8191 and -8192
+       the DAC as 8191, 8191 and -8192, the input gain at saturation for nine
+       gains, threshold equality and ties, and lane saturation in the last
+       pass under an operator of extreme coefficients
    * - ``+test=r6_hop``
-     - hops on disabled passes, on malformed vectors and without ``first``
-       or ``valid``. Every pass's active bank in BANK, and STRAY_HOPS
+     - writes and commits to the active bank refused, hops with one pass and
+       with every pass disabled and on a malformed vector, stray markers
+       without ``first`` or ``valid``, and malformed shapes. Every pass's
+       active bank and bypass flag in BANK, STATUS and STRAY_HOPS
    * - ``+test=r7_hop_load``
-     - a hop in the middle of loading a bank, and a write sent in the same
-       cycle as a hop. Wait states, the response and the status bit
+     - a hop in the middle of loading a bank, whose later writes are held and
+       then refused, and a write swept across a hop in 36 steps of 600 ps, so
+       that some writes are answered before the marker and some are held.
+       Wait states, the response and the status bit
    * - ``+test=hop_storm``
-     - markers closer together than the transit time while a write waits.
-       The write ends with ERROR after 160 core cycles and is not performed
+     - 50 marked vectors back to back while a write and then a commit wait.
+       Each ends with ERROR after the hold limit of 160 core cycles and is
+       not performed
    * - ``+test=hreset_held_write``
-     - an ``hresetn`` pulse while a write is held. The write is cancelled
-       and the next access gets its own answer
+     - an ``hresetn`` pulse while a word write and later a commit are held.
+       Neither is answered or performed, and the next access gets its own
+       answer
    * - ``+test=commit_hop``
-     - a commit sent during a hop. All six passes agree on the bank's
-       committed flag
-   * - ``+test=pass_settings``
-     - settings written while vectors are between passes. Each pass applies
-       them from the first vector whose pair 0 reaches it afterwards
+     - a commit of the incoming bank during a hop, held and then refused,
+       and a commit of the retiring bank during a hop, held and then
+       performed. All six passes agree on the committed flags in BANK
+   * - ``+test=random +seed=1``
+     - 400 random register operations (settings, gain, reads, operator words
+       from the three projectors, commits, STATUS and STRAY_HOPS writes,
+       reads of mapped and unmapped offsets) against a random stream with idles, short vectors,
+       orphan pairs, stray markers and a hop at most every 300 cycles
 
 Where the interface leaves an outcome free, the benches accept either result
-and check only what is fixed. A settings write near a vector boundary, or an
-access right after a reset, are the main cases.
+and check only what is fixed. A settings write near a vector boundary, an
+access right after a reset, and a write that meets a marker are the main
+cases.
 
 Figures and pass criteria
 -------------------------
 
-The workload runs print ``FIGURE cycles_per_vector``, which must be at most
-8.0. Every run prints ``FIGURE latency_cycles``, and the largest must be at
-most 26 for the pass and 164 for the top. Each run ends with ``BENCH PASS``
-only if no check failed, and a watchdog ends a run that hangs. All runs of a
-bench together stay under 40 seconds, because sign-off repeats them for every
-netlist and mutant.
+The workload runs print ``FIGURE cycles_per_vector``, and every run prints
+``FIGURE latency_cycles``. Sign-off turns these into the goals of the
+specification: at most 8.0 cycles per vector at both levels, and a largest
+latency of at most 26 cycles for the pass and 164 for the top. The benches
+themselves hold the latency to exactly 22 and 138. Each run ends with
+``BENCH PASS`` only if no check failed, and a watchdog ends a run that hangs.
+All runs of a bench together must stay under 40 seconds, because sign-off
+repeats them for every netlist and mutant.
 
-Sign-off reruns every run on the synthesized and the final netlist from random
-and all-ones start states, so the benches judge no output before reset has
-acted. A test that fails stays in and is listed as a miss until the design is
-fixed.
+Sign-off reruns every run on the synthesized and the final netlist from three
+random starts and from all ones, so the benches judge no output before reset
+has acted. A test that fails stays in and is listed as a miss until the design
+is fixed.
 
 Coverage and mutants
 --------------------
 
-From the first landing whose benches pass, sign-off draws mutants of the RTL.
-The benches must catch 26 of 30 drawn over all modules and 14 of 20 drawn in
-control logic. A surviving mutant gets a better test, and the design is never
-changed to remove one. From RTL freeze on, the runs together must reach 90%
-of the RTL's lines and branches. An exclusion is written only for code that no
-input can reach, with its reason.
+Coverage and mutants are run by the sign-off command on the RTL, with every
+run of the level's bench. From the first landing whose benches pass, it draws
+30 mutants over all modules and 20 more in control logic, and the benches must
+catch 26 and 14 of them. A surviving mutant gets a better test, and the design
+is never changed to remove one. From RTL freeze on, the runs together must
+reach 90% of the RTL's lines and branches. An exclusion is written only for
+code that no input can reach, with its reason.
 
 Own scripts
 -----------
 
-These cover what sign-off does not measure. Each script fails when it can't
-run, and each is shown to fail once on a bad input before it is trusted.
+These cover what sign-off does not measure. They are listed in
+``flow/checks.mk``, with their sources in ``checks/``. ``make own-checks``
+runs every one of them as part of ``make signoff``, and ``make check-NAME``
+runs one (``check-scan-shift-pass``, for example). They read what is current
+(the RTL, or the final layouts and sign-off reports) and never rebuild it. A
+script that can't run, or prints no verdict, fails, and each must be seen to
+fail once on a bad input before it is trusted.
 
 .. list-table::
    :header-rows: 1
-   :widths: 26 56 18
+   :widths: 26 74
 
-   * - script
-     - check
-     - state
-   * - scan shift simulation
-     - shifts a pattern through each of the ten chains of the final netlist
-       in ``shift`` mode at 100 MHz and checks that it arrives intact after
-       the chain's length
-     - planned
-   * - four-state reset simulation
-     - a short four-state simulation of each level from an unknown state, in
-       which no control output (``dac_valid``, ``dac_first``,
-       ``ahb_hreadyout``, ``ahb_hresp``, the pass's ``out_`` flags and
-       ``stat_`` outputs) is unknown after reset
-     - planned
-   * - flat timing
+   * - check
+     - what it checks
+   * - ``scan_shift_pass``, ``scan_shift_top``
+     - traces every chain of the final netlist for its length and
+       inversions, then shifts a random pattern longer than the longest
+       chain through all chains (8 at the pass, 10 at the top) at 100 MHz
+       with ``scan_en`` and ``scan_mode`` held at 1, on the kit's cell
+       models, and compares what leaves each chain
+   * - ``reset_x_pass``, ``reset_x_top``
+     - a short four-state simulation of each level's RTL from an unknown
+       state, with each reset held for its minimum length and then traffic
+       and accesses, in which no control output (``dac_valid``,
+       ``dac_first``, ``ahb_hreadyout``, ``ahb_hresp``, the pass's ``out_``
+       flags and ``stat_`` outputs) is unknown after reset. The top's run
+       fails if it has no verdict after 20 us, because an unknown
+       ``ahb_hreadyout`` can hold a transfer for ever
+   * - ``flat_timing_ss``, ``flat_timing_ff``
      - setup and hold of the top with the six passes' netlists and
-       parasitics read flat, in both modes at SS and FF
-     - planned
-   * - SLVT share
-     - SLVT cells over all cells at each level, at most 32%
-     - planned
-   * - floorplan and scan targets
-     - utilization by our definition and by sign-off's, keep-outs, pin sides,
-       macro orientation, scan chains and routing layers of the placed
-       design. Runs in CI
-     - planned
-   * - channel widths
-     - every channel between passes and stages of the top at most 12 um
-     - planned
-   * - IR sum
-     - the pass's worst drop plus the top's worst drop on each rail, at most
-       3%
-     - planned
+       parasitics read under their instances, in both modes, one corner a
+       session. Every driver with loads must have parasitics, and the worst
+       slacks must not be negative
+   * - ``slvt_share_pass``, ``slvt_share_top``
+     - SLVT cells over all standard cells of each level's final netlist, at
+       most 32%, with macros, passes, taps and filler left out
+   * - ``utilization_pass``
+     - utilization of the final pass by our definition, within 6 points of
+       54%, and by sign-off's
+   * - ``channels_top``
+     - every plain channel between neighbouring passes of the final top at
+       most 12 um
+   * - ``ir_sum``
+     - the pass's worst static drop plus the top's on each rail, taken from
+       the two levels' sign-off reports, which must have been made on the
+       current layouts, at most 3%
 
-The ECO revision runs the same benches with the rounding rule, the same
-scripts, and a proof that its routed netlist is equivalent to the patched
-RTL.
+Each check writes its verdict line to ``build/checks/NAME.txt``, and
+``make own-checks`` gathers them in ``build/checks/summary.txt``. The line of
+a failing check, without its verdict word, is the row that ``signoff/pending``
+lists under the check's name until the miss is fixed. The figures that decide
+something go into the run table and its records in ``runs/``.
+
+Two more checks run in CI at the stop after placement. ``make pass-check`` and
+``make top-check`` fail on a constraint that matches nothing, an unconstrained
+endpoint, a macro or pass that is not fixed and legal, or a supply pin off its
+net. They then hold the placed design and the flow's settings to the
+floorplan and scan targets of the specification. At the pass these are a
+utilization between 48% and 60%, the aspect of the outline, the macro column
+and its orientation, the halo, the hold band and the ECO strip. At the top
+they are the pass row, its channels and the places of the stages. At both
+levels they cover pin sides and layers, facing pins, routing layers and the
+scan chains. ``make pass-check`` also
+proves the placed pass netlist equal to the RTL. ``make early`` and the top's
+``top-early`` run sign-off's early check on the placed layouts.
+
+What has run
+------------
+
+The run table (``runs/runs.rst``) and its records hold every result. Both
+levels of the base revision pass the whole sign-off (runs ``pass-final`` and
+``top-final``), with every bench run on the RTL and on both netlists,
+coverage of 98.8% and 98.6% of the pass's lines and branches and 99.8% and
+99.6% of the top's, and 27 and 26 of 30 mutants caught. The surviving
+mutants are listed in those records. Every own script passes on the final
+layouts, and each was seen to fail once on a bad input (run
+``own-checks-bad-inputs``).
+
+The ECO revision runs the same benches with ``+eco``, the same scripts, and a
+proof that its routed netlist is equivalent to the patched RTL. None of it has
+run yet.

@@ -1,0 +1,110 @@
+Runs
+====
+
+One row for each run that decided something. WNS and TNS are setup at SS, hold
+is the worst hold slack at FF, overflow is global routing's, DRC counts the
+router's markers and sign-off's DRC items, and area is standard-cell area
+without fill. Figures of the top rest on the passes' Liberty views and are
+estimates until the levels are timed flat. Each named run has a record beside
+this table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 11 7 9 8 8 15
+
+   * - run
+     - stage reached
+     - WNS (ps)
+     - TNS
+     - hold (ps)
+     - overflow
+     - DRC
+     - area
+   * - pass-first-place
+     - detailed placement, ideal clock
+     - +13.9
+     - 0
+     -
+     -
+     -
+     - 3,438 um2 netlist, 24,187 cells
+   * - pass-macro-leaf
+     - routed and filled, timing checks only
+     - +21.2
+     - 0
+     - +12.8
+     - 0
+     - 0
+     - 3,728 um2
+   * - pass-macro-clock
+     - whole sign-off, IR drop fails
+     - +19.6
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 3,655 um2
+   * - pass-macro-grid
+     - whole sign-off, mutants fail
+     - +24.1
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 3,660 um2
+   * - top-estimate-place
+     - placed on estimated pass views
+     - +4.8
+     - 0
+     - +17.8
+     -
+     -
+     - 1,086 um2
+   * - top-crossings
+     - placed, crossings fail on the reset bypass
+     -
+     -
+     -
+     -
+     -
+     -
+   * - top-routed
+     - GDS, partial sign-off
+     - +44.4
+     - 0
+     - +12.0
+     - 0
+     - 0
+     - 1,210 um2
+   * - pass-final
+     - whole sign-off, SIGNOFF PASS
+     - +24.1
+     - 0
+     - +12.9
+     - 0
+     - 0
+     - 3,660 um2
+   * - top-scan-ring
+     - whole sign-off, slack (shift) and IR drop fail
+     - -1.5 (shift)
+     - -2.9
+     - +11.2
+     - 2 tracks
+     - 0
+     - 1,181 um2
+   * - top-final
+     - whole sign-off, SIGNOFF PASS
+     - +28.4
+     - 0
+     - +13.3
+     - 1 track
+     - 0
+     - 1,181 um2
+   * - own-checks-bad-inputs
+     - own checks on final layouts and on bad inputs
+     - +17.5 flat
+     -
+     - +13.4 flat
+     -
+     -
+     -
