@@ -25,7 +25,12 @@ endef
 # stages as hints. Scan is held off, and the scan outputs leave both designs, because the chains exist
 # only in the netlist. eqcheck refuses symbolic links in its paths and inputs in its working folder, so it
 # runs in the real folder with the inputs one folder below. Only exit 0 passes.
+# The clocks, the inputs held constant and the control rule come from EQ_CLOCKS, EQ_CONSTANTS and
+# EQ_CONTROL_RULE. With several clocks the control rule is off, so glitches on clocks and resets go unchecked.
 # $(call equivalence,top,sources,netlist,stages folder,libraries,work folder)
+EQ_CLOCKS ?= 'core_clk'
+EQ_CONSTANTS ?= scan_en: 0
+EQ_CONTROL_RULE ?= on
 define equivalence
 rm -rf $(6) && mkdir -p $(6)/inputs
 gatesyn ref --top $(1) --unit-per-file $(addprefix --lib ,$(5)) --remove-port scan_out \
@@ -34,6 +39,7 @@ gatesyn ref --top $(1) --unit-per-file $(addprefix --lib ,$(5)) --remove-port sc
 tclsh tools/eqcheck/drop_ports.tcl $(3) $(6)/inputs/net.v scan_out
 cp -r $(4) $(6)/inputs/stages
 sed -e 's|@TOP@|$(1)|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(5)))|' -e 's|@THREADS@|$(TOOL_THREADS)|' \
+  -e "s|@CLOCKS@|$(EQ_CLOCKS)|" -e 's|@CONSTANTS@|$(EQ_CONSTANTS)|' -e 's|@CONTROL_RULE@|$(EQ_CONTROL_RULE)|' \
   tools/eqcheck/job.yaml > $(6)/job.yaml
 cd $$(realpath $(6)) && eqcheck --config job.yaml > eqcheck.log 2>&1; status=$$?; \
   tail -5 eqcheck.log; exit $$status
