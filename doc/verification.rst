@@ -298,6 +298,13 @@ fail once on a bad input before it is trusted.
    * - ``channels_top``
      - every plain channel between neighbouring passes of the final top at
        most 12 um
+   * - ``equivalence_pass``, ``equivalence_top``
+     - each level's final netlist proved equal to its RTL in full, with
+       ``scan_en`` (and at the top ``scan_mode``) held at 0 and the scan
+       outputs left out. Sign-off's own proof may leave compare points to
+       random simulation, and this one must decide every point. At the top
+       the passes are compared at their pins, and with two clocks glitches
+       on clocks and resets are not looked for
    * - ``ir_sum``
      - the pass's worst static drop plus the top's on each rail, taken from
        the two levels' sign-off reports, which must have been made on the

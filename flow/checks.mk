@@ -17,7 +17,7 @@ CHECK_PASS_REPORT ?= build/signoff/cfr_pass/report.json
 CHECK_TOP_REPORT ?= build/signoff/cfr_top/report.json
 
 OWN_CHECKS := scan_shift_pass scan_shift_top reset_x_pass reset_x_top flat_timing_ss flat_timing_ff \
-  slvt_share_pass slvt_share_top utilization_pass channels_top ir_sum
+  slvt_share_pass slvt_share_top utilization_pass channels_top ir_sum equivalence_pass equivalence_top
 CHECK_TARGETS := $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
 .PHONY: own-checks $(CHECK_TARGETS)
@@ -128,6 +128,33 @@ run_ir_sum = $(call judge,ir_sum,\
   python3 -B checks/ir_sum.py --pass-report $(CHECK_PASS_REPORT) --pass-layout $(CHECK_PASS_DEF) \
     --top-report $(CHECK_TOP_REPORT) --top-layout $(CHECK_TOP_DEF) > $(CHECKS)/ir_sum/ir.log 2>&1,\
   $(CHECKS)/ir_sum/ir.log)
+
+# Equivalence of the final netlists
+# Sign-off's own proof may leave compare points to random simulation, so each final netlist is also proved
+# equal to the RTL in full, scan held off. At the top the passes are compared at their pins, and with two
+# clocks glitches on clocks and resets are not looked for.
+.PHONY: equivalence-pass-final equivalence-top-final
+equivalence-pass-final:
+	$(call equivalence,cfr_pass,$(abspath $(PASS_RTL)),$(CHECK_PASS_NETLIST),$(PASS_BUILD)/synth/stages,$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
+
+equivalence-top-final: EQ_CLOCKS := 'core_clk', 'hclk'
+equivalence-top-final: EQ_CONSTANTS := scan_en: 0, scan_mode: 0
+equivalence-top-final: EQ_CONTROL_RULE := off
+equivalence-top-final:
+	$(call equivalence,cfr_top,$(abspath $(TOP_RTL)),$(CHECK_TOP_NETLIST),$(TOP_BUILD)/synth/stages,$(call TOP_SETTING,cell_libs macro_libs),$(CHECKS)/equivalence_top/work)
+
+# $(call equivalence_check,level)
+define equivalence_check
+$(call judge,equivalence_$(1),\
+  if $(MAKE) --no-print-directory equivalence-$(1)-final > $(CHECKS)/equivalence_$(1)/proof.log 2>&1; \
+  then echo "equivalence_$(1) PASS final netlist proved equal to the RTL in full"; \
+  else echo "equivalence_$(1) FAIL no full proof (log in $(CHECKS)/equivalence_$(1)/proof.log)"; false; fi \
+    > $(CHECKS)/equivalence_$(1)/verdict.log,\
+  $(CHECKS)/equivalence_$(1)/verdict.log)
+endef
+
+run_equivalence_pass = $(call equivalence_check,pass)
+run_equivalence_top = $(call equivalence_check,top)
 
 define newline
 

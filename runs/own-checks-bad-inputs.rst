@@ -1,14 +1,15 @@
 Own checks on bad inputs
 ========================
 
-We ran each of the eleven checks of ``make own-checks`` and the two checks at
+We ran each of the checks of ``make own-checks`` and the two checks at
 the stop after placement once on the current layouts, and then once on a bad
 copy of one of its inputs. The layouts were the routed pass and the routed top
 rebuilt after the top's M7 straps were put in step with the passes, with both
 sign-off reports made on them. Every bad copy was pointed at through the
 check's own make variable (``CHECKS=build/checks-bad``), and the copies are
 kept outside the repository in ``/var/cache/southport-cfr/negative``. Every
-bad run but one printed the line below and ended non-zero.
+bad run but one printed the line below and ended non-zero. The two
+equivalence checks were added after the others and tried in the same way.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +91,16 @@ bad run but one printed the line below and ended non-zero.
        (``CHECK_TOP_REPORT``)
      - ``FAIL VDD 1.04 + 2.53 = 3.57%, VSS 1.00 + 0.50 = 1.50% against 3%``
      - ``PASS VDD 1.04 + 0.53 = 1.57%, VSS 1.00 + 0.50 = 1.50% against 3%``
+   * - equivalence_pass
+     - final pass netlist with the AND2 cell ``_1849_`` changed to an OR2
+       (``CHECK_PASS_NETLIST``)
+     - ``FAIL no full proof``, the proof log ending not equivalent
+     - ``PASS final netlist proved equal to the RTL in full``
+   * - equivalence_top
+     - final top netlist with the AND2 cell ``_1753_`` changed to an OR2
+       (``CHECK_TOP_NETLIST``)
+     - ``FAIL no full proof``, the proof log ending not equivalent
+     - ``PASS final netlist proved equal to the RTL in full``
    * - pass-check
      - placed pass DEF with ``in_data[0]`` moved to the north edge on M5
        (``PASS_CHECK_DEF``)

@@ -50,7 +50,7 @@ typical-only views, so they are estimates.
 | specification, interface, budgets, review table | written; the RTL is frozen at commit 6d2e4f8 |
 | base revision, `cfr_pass` | signed off (SIGNOFF PASS), run `pass-final` |
 | base revision, `cfr_top` | signed off (SIGNOFF PASS), run `top-final` |
-| own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum) | all pass on the final layouts, each seen to fail on a bad input |
+| own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence) | all pass on the final layouts, each seen to fail on a bad input |
 | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) | built by `make layouts` |
 | ECO revision (rounded lane products), its views and its sign-off | open, not started |
 | `signoff run --release` | not run |
@@ -62,8 +62,9 @@ Known weaknesses, each written down in its run record:
   lowest bit of one lane product, the `scan_mode` reset bypass, bit 15 of pass 0's held threshold
   and a peak-key bit of pass 4.
 - Sign-off's proof of each final netlist against the RTL leaves some compare points to random
-  simulation (832 of 9,308 lane-product points at the pass, 9 of 4,208 at the top). The placed pass
-  netlist is proved equal to the RTL in full by `make pass-check`.
+  simulation (832 of 9,308 lane-product points at the pass, 9 of 4,208 at the top). The own checks
+  `equivalence_pass` and `equivalence_top` prove both final netlists equal to the RTL in full, with
+  scan held off; at the top, glitches on clocks and resets are not looked for.
 - The kit has no antenna rules and no LVS deck. LVS traces metal to the cells' pins and extracts no
   device, and the DRC deck runs on a sample of windows (36 of 98 at the pass, 151 of 752 at the
   top) and leaves out markers in rules that stock blocks break too.
@@ -84,7 +85,7 @@ that each runs), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD
 | `make layouts` | both levels from synthesis to GDS and hand-off views (about 4 minutes on 15 cores) |
 | `make doc-images` | copies the small routed pictures of both levels into `doc/images` |
 | `make signoff` | `make layouts`, then the whole sign-off of the pass and of the top, then the project's own scripts (about 25 minutes) |
-| `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing, SLVT share, utilization, channel widths, IR sum |
+| `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing, SLVT share, utilization, channel widths, IR sum, full equivalence of both final netlists |
 
 ## Documents
 
