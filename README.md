@@ -54,6 +54,8 @@ typical-only views, so they are estimates.
 | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) | built by `make layouts` |
 | ECO revision (rounded lane products), its views and its sign-off | open, not started |
 | `signoff run --release` | not run |
+| `signoff/pending` | one row of the project's own, `cell_plan`: the locked limits plan twice the specification's cell counts |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone in 6.7 minutes on 15 cores, at commit 10f9d02 |
 
 Known weaknesses, each written down in its run record:
 
