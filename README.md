@@ -56,6 +56,7 @@ typical-only views, so they are estimates.
 | `signoff run --release` | not run |
 | `signoff/pending` | one row of the project's own, `cell_plan`: the locked limits plan twice the specification's cell counts |
 | CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone in 6.7 minutes on 15 cores, at commit 10f9d02 |
+| `make signoff` from a fresh clone | both levels rebuilt to DEFs identical to those of the figures, both SIGNOFF PASS with the record check, 13 of 13 own checks; 31 minutes on 15 cores, at commit 4eae6be |
 
 Known weaknesses, each written down in its run record:
 
@@ -86,7 +87,7 @@ that each runs), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD
 | `make ci` | the test command: bench checks of both levels (with mutants and coverage), the pass flow to placement with its stop checks and equivalence proof, the top placed on views estimated from the placed pass, and the early sign-off of both placed levels |
 | `make layouts` | both levels from synthesis to GDS and hand-off views (about 4 minutes on 15 cores) |
 | `make doc-images` | copies the small routed pictures of both levels into `doc/images` |
-| `make signoff` | `make layouts`, then the whole sign-off of the pass and of the top, then the project's own scripts (about 25 minutes) |
+| `make signoff` | `make layouts`, then the whole sign-off of the pass and of the top, then the project's own scripts (about 30 minutes) |
 | `make own-checks` | scan shift through every chain, four-state reset simulation, flat timing, SLVT share, utilization, channel widths, IR sum, full equivalence of both final netlists |
 
 ## Documents
