@@ -70,15 +70,15 @@
    "+test=workload",
    "+test=registers",
    "+test=r2_settings",
-   "+test=pass_settings",
+   "+test=pass_rules",
    "+test=r3_resets +verilator+rand+reset+2 +verilator+seed+7",
    "+test=r4_full_scale",
    "+test=r6_hop",
    "+test=r7_hop_load",
    "+test=hop_storm",
-   "+test=hreset_held_write",
-   "+test=commit_hop",
-   "+test=random +seed=1"
+   "+test=held_writes",
+   "+test=random +seed=1",
+   "+test=scan_reset"
   ]
  },
  "spec": "doc/spec.rst",

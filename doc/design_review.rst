@@ -167,14 +167,15 @@ with cases aimed at the resets, the bridge and the load rules.
        answer completed a later, different access.
      - high
      - The core-domain copy of ``hresetn`` cancels a held write or commit.
-     - ``cfr_top_tb +test=hreset_held_write``
+     - ``cfr_top_tb +test=hreset_held_write``, part of the run
+       ``+test=held_writes``
    * - S5
      - A commit during a hop reached some passes before the marker and
        others after it, so the passes disagreed on whether the new bank was
        usable.
      - medium
      - Commits are held while a marker is in flight, like operator writes.
-     - ``cfr_top_tb +test=commit_hop``
+     - ``cfr_top_tb +test=commit_hop``, part of the run ``+test=held_writes``
    * - S6
      - The rule for new pass settings did not say whether they applied to
        vectors already in flight between passes.
@@ -182,5 +183,6 @@ with cases aimed at the resets, the bridge and the load rules.
      - Settled per pass. A write applies from the first vector whose pair 0
        reaches that pass after the new value does, and a vector already past
        it keeps the old value.
-     - ``cfr_top_tb +test=pass_settings``, by the rule in *Southport-CFR
-       interface*, section "Outcomes where requests meet"
+     - ``cfr_top_tb +test=pass_settings`` (in the run ``+test=pass_rules``),
+       by the rule in *Southport-CFR interface*, section "Outcomes where
+       requests meet"

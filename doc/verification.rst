@@ -129,8 +129,12 @@ that sign-off takes from ``designs/cfr_pass.json``.
    * - ``+test=reset``
      - ``core_rst_n`` for its minimum of 45 cycles in mid-vector with traffic
        on the pins and writes queued, a vector and writes in the first cycle
-       after release, and a reset while a marked vector waits for its
-       decision. Control state clears and the operator keeps its contents
+       after release, a reset while a marked vector waits for its decision,
+       and one a few cycles after a swap into an uncommitted bank. Control
+       state clears and the operator keeps its contents. From the second
+       edge that samples ``core_rst_n`` low, every run requires the reset
+       values at the outputs: ``stat_active_bank`` 0, ``stat_bypass`` 1, no
+       status pulse and no ``out_`` traffic
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
      - 4,000 cycles of random settings, committed flags, word and bank
        writes, vectors, idles, short vectors, orphan pairs and stray markers,
@@ -150,13 +154,17 @@ read data against the register rules. Where a settings write meets a vector
 in flight, the checker accepts the old or the new value for each pass, and
 fails if a later vector goes back to the old one. The runs are those that
 sign-off takes from ``design.json``. All but ``r3_resets`` start with both
-resets held for their minimum length.
+resets held for their minimum length. Sign-off takes at most 12 runs, so two
+of them run two tests each: ``+test=pass_rules`` runs ``pass_arithmetic`` and
+then ``pass_settings``, and ``+test=held_writes`` runs ``hreset_held_write``
+and then ``commit_hop``. The table lists the tests, and each can also be run
+alone by its own name.
 
 .. list-table::
    :header-rows: 1
    :widths: 26 74
 
-   * - run
+   * - test
      - what it does and checks
    * - ``+test=workload``
      - the four-beam projector loaded and committed, a gain of 0.94 and six
@@ -219,6 +227,25 @@ resets held for their minimum length.
        from the three projectors, commits, STATUS and STRAY_HOPS writes,
        reads of mapped and unmapped offsets) against a random stream with idles, short vectors,
        orphan pairs, stray markers and a hop at most every 300 cycles
+   * - ``+test=scan_reset``
+     - a 120 ns ``core_rst_n`` pulse in traffic with ``scan_mode`` at 1 and
+       ``scan_en`` at 0, after settings, a committed bank, a stray marker and
+       a malformed pair have moved the registers from reset. Because the
+       bypass reaches every flop, ``dac_valid`` must be low from the first
+       core edge of the reset, a read during it gets ERROR, and every
+       register reads its reset value afterwards. The run then returns to
+       functional mode, corrects vectors and ends with a functional reset
+   * - ``+test=pass_arithmetic``
+     - each pass enabled alone in turn, the others passing the stream
+       unchanged. Two vectors meet coefficients chosen so that, on the eight
+       rows away from the peaks, the Q sum of every lane sits one below a
+       carry out of its ten fraction bits and the output lands on a DAC
+       rounding step. A change of one in the lowest bit of aI cQ (on
+       alternate rows) or of aQ cI (on the others) then reaches the DAC, in
+       either revision. Then three vectors at a threshold of 32,768 or more,
+       with peaks above it and the other elements between the threshold less
+       32,768 and the threshold, and 16 vectors of three to six candidates
+       whose squared magnitudes are equal or differ by at most 80
 
 Where the interface leaves an outcome free, the benches accept either result
 and check only what is fixed. A settings write near a vector boundary, an
@@ -333,10 +360,11 @@ What has run
 ------------
 
 The run table (``runs/runs.rst``) and its records hold every result. Both
-levels of the base revision pass the whole sign-off (runs ``pass-final`` and
-``top-final``), with every bench run on the RTL and on both netlists,
+levels of the base revision pass the whole sign-off (runs ``pass-final``,
+``top-final`` and, with the tests added for surviving mutants,
+``bench-mutants``), with every bench run on the RTL and on both netlists,
 coverage of 98.8% and 98.6% of the pass's lines and branches and 99.8% and
-99.6% of the top's, and 27 and 26 of 30 mutants caught. The surviving
+99.6% of the top's, and 27 and 29 of 30 mutants caught. The surviving
 mutants are listed in those records. Every own script passes on the final
 layouts, and each was seen to fail once on a bad input (run
 ``own-checks-bad-inputs``).

@@ -108,3 +108,11 @@ this table.
      -
      -
      -
+   * - bench-mutants
+     - whole sign-off of both levels with the new tests, SIGNOFF PASS
+     - +24.1, +28.4
+     - 0
+     - +12.9, +13.3
+     - 0, 1 track
+     - 0
+     - 3,660 um2, 1,181 um2

@@ -391,7 +391,6 @@ module cfr_pass_tb;
     logic [63:0] expect_data;
     logic [31:0] expected;
     logic [31:0] care;
-    bit held_reset;
 
     // Stream, LATENCY edges after the in_ pins
     n = k - (LATENCY - 1);
@@ -413,11 +412,16 @@ module cfr_pass_tb;
         mismatch($sformatf("out_data = %h, expected %h for the %s", out_data, expect_data, pair_text(n)));
     end
 
-    // Status levels and pulses
-    held_reset = !h_reset_n[slot(k)] && !h_reset_n[slot(k - 1)] && !h_reset_n[slot(k - 2)];
-    if (held_reset && (stat_malformed !== 1'b0 || stat_invalid_swap !== 1'b0 || stat_write_dropped !== 1'b0))
-      mismatch($sformatf("status pulse during reset: malformed %b invalid_swap %b write_dropped %b",
-                         stat_malformed, stat_invalid_swap, stat_write_dropped));
+    // Reset values after the second edge that samples core_rst_n low
+    if (k > 1 && !h_reset_n[slot(k - 1)]) begin
+      if (stat_active_bank !== 1'b0 || stat_bypass !== 1'b1)
+        mismatch($sformatf("in reset: stat_active_bank %b stat_bypass %b, expected 0 and 1", stat_active_bank, stat_bypass));
+      if (stat_malformed !== 1'b0 || stat_invalid_swap !== 1'b0 || stat_write_dropped !== 1'b0)
+        mismatch($sformatf("status pulse in reset: malformed %b invalid_swap %b write_dropped %b",
+                           stat_malformed, stat_invalid_swap, stat_write_dropped));
+      if (out_valid !== 1'b0 || out_first !== 1'b0 || out_hop !== 1'b0 || out_data !== 64'd0)
+        mismatch($sformatf("in reset: out_valid/first/hop = %b%b%b, out_data %h", out_valid, out_first, out_hop, out_data));
+    end
 
     if (k - last_assert_edge > STAT_DELAY_MAX + 1) begin
       expected = 0;
@@ -1161,8 +1165,22 @@ module cfr_pass_tb;
     send_vector(peaky_vector(10000, 30000, 3000), 1'b1);
     for (int v = 0; v < 4; v++)
       send_vector(peaky_vector(10000, 30000, 3000), 1'b0);
+    require(active_bank == 1'b1 && usable, "swap after the second reset");
+
+    // Reset a few edges after a swap into an uncommitted bank, with vectors flowing
+    bank_valid_request = 2'b00;
+    send_idle(4);
+    send_vector(peaky_vector(10000, 30000, 3000), 1'b1);
+    send_vector(peaky_vector(10000, 30000, 3000), 1'b1);
+    send_vector(peaky_vector(10000, 30000, 3000), 1'b0);
+    require(active_bank == 1'b1 && !usable, "bypass on bank 1 before the third reset");
+    send_pairs(peaky_vector(10000, 30000, 3000), 2, 1'b1, 1'b0);
+    apply_reset(RESET_CYCLES, 1'b1);
+    require(active_bank == 1'b0 && !usable, "bank flags after the third reset");
+    for (int v = 0; v < 3; v++)
+      send_vector(peaky_vector(10000, 30000, 3000), 1'b0);
     flush();
-    require(resets == 3 && writes_done == 134 && vectors_changed > 4, "resets in traffic");
+    require(resets == 4 && writes_done == 134 && vectors_changed > 4, "resets in traffic");
   endtask
 
   task automatic test_random(input int cycles);

@@ -2531,16 +2531,21 @@ module cfr_top_tb;
     read_check(A_OP_ADDR);
   endtask
 
-  // Resets alone and together
-  task automatic test_resets();
-    transfer_c x;
-    transfer_c first;
+  // A committed bank in use, every pass enabled at 10,000 and a gain of 0.875
+  task automatic leave_reset_state();
     load_column(1'b1, BEAM2, 7);
     load_column(1'b1, BEAM2, 8);
     commit(1'b1);
     hop(10);
     set_all_passes(10000, 1'b1);
     ahb_write(A_GAIN, 32'h0000_3800);
+  endtask
+
+  // Resets alone and together
+  task automatic test_resets();
+    transfer_c x;
+    transfer_c first;
+    leave_reset_state();
     feeding = 1'b1;
     fork
       feeder(2500, 7, 8, 15000, 26000);
@@ -2902,6 +2907,302 @@ module cfr_top_tb;
     read_check(A_BANK);
   endtask
 
+  // Core reset in scan mode
+  task automatic test_scan_reset();
+    transfer_c access;
+    int corrected;
+
+    // State away from reset: a committed bank in use, settings, a stray marker and a malformed pair
+    leave_reset_state();
+    push_beat(1'b0, 1'b0, 1'b1, {random32(), random32()});
+    push_beat(1'b1, 1'b0, 1'b0, {random32(), random32()});
+    feeding = 1'b1;
+    fork
+      feeder(2500, 7, 8, 15000, 26000);
+    join_none
+    wait_core(200);
+
+    // Scan mode alone changes nothing
+    @(negedge core_clk);
+    #200ps;
+    scan_mode = 1'b1;
+    wait_core(100);
+    ahb_read_expect(A_GAIN, 32'h0000_3800, '1);
+    ahb_read_expect(A_BANK, 32'h0000_3F09, '1);
+    ahb_read_expect(A_STRAY, 32'd1, '1);
+    ahb_read_expect(A_STATUS, 32'd1, '1);
+
+    // The bypass hands core_rst_n to every flop, so dac_valid is low from the first core edge. The stream
+    // stops before the release, because the bypass also releases at once and would take a pair that the
+    // synchronizers hold off in functional mode.
+    @(negedge core_clk);
+    #200ps;
+    core_reset_assert();
+    fork
+      begin
+        #40ns;
+        feeding = 1'b0;
+        #80ns;
+        core_reset_release();
+      end
+      begin
+        #25ns;
+        access = make_transfer(1'b0, A_ID, 0);
+        ahb_access(access);
+        if (!access.error)
+          fail("read during a core reset in scan mode: expected ERROR");
+      end
+      begin
+        @(posedge core_clk);
+        forever begin
+          @(negedge core_clk);
+          if (core_rst_n)
+            break;
+          if (dac_valid !== 1'b0 || dac_first !== 1'b0 || dac_data !== '0)
+            fail($sformatf("core reset in scan mode: dac_valid %b dac_first %b dac_data %014h, expected zeros",
+                           dac_valid, dac_first, dac_data));
+        end
+      end
+    join
+    wait_core(20);
+    feeding = 1'b1;
+    fork
+      feeder(2500, 7, 8, 15000, 26000);
+    join_none
+    test_registers_short();
+
+    // Back in functional mode
+    @(negedge core_clk);
+    #200ps;
+    scan_mode = 1'b0;
+    corrected = corrected_vectors;
+    set_all_passes(10000, 1'b1);
+    commit(1'b1);
+    hop_now();
+    wait_core(300);
+    ahb_read_expect(A_BANK, 32'h0000_3F09, '1);
+    core_reset_pulse(reset_min_ns);
+    wait_core(60);
+    test_registers_short();
+    feeding = 1'b0;
+    wait_drained();
+    if (corrected_vectors == corrected)
+      fail("bench: no vector was corrected after scan mode");
+  endtask
+
+  // Columns of the operator in the arithmetic run
+  int arithmetic_columns [8] = '{2, 3, 5, 8, 9, 11, 12, 14};
+
+  // Element of the given amplitude with both components within 16 bits
+  function automatic logic [31:0] element_at(input int amplitude);
+    real low;
+    real angle;
+    int i;
+    int q;
+    low = (amplitude > 32767) ? $acos(32767.0 / real'(amplitude)) : 0.0;
+    angle = low + (1.5707963267948966 - 2.0 * low) * stimulus::unit();
+    i = $rtoi(real'(amplitude) * $cos(angle));
+    q = $rtoi(real'(amplitude) * $sin(angle));
+    if (random32() % 2 == 1)
+      i = -i;
+    if (random32() % 2 == 1)
+      q = -q;
+    return stimulus::element(i, q);
+  endfunction
+
+  // One of the eight rotations of (i, q), all of the same magnitude
+  function automatic logic [31:0] rotation(input int i, input int q);
+    int a;
+    int b;
+    a = (random32() % 2 == 1) ? -i : i;
+    b = (random32() % 2 == 1) ? -q : q;
+    return (random32() % 2 == 1) ? stimulus::element(b, a) : stimulus::element(a, b);
+  endfunction
+
+  // Element whose squared magnitude is within spread of m
+  function automatic logic [31:0] near_magnitude(input longint m, input int spread);
+    longint i;
+    longint q;
+    longint n;
+    for (int attempt = 0; attempt < 100000; attempt++) begin
+      i = stimulus::range(0, $rtoi($sqrt(real'(m))));
+      q = $rtoi($sqrt(real'(m - i * i)) + 0.5);
+      n = i * i + q * q;
+      if (n >= m - spread && n <= m + spread && q <= 32767)
+        return rotation(i, q);
+    end
+    fail("bench: no element near the magnitude");
+    return '0;
+  endfunction
+
+  // Coefficient that puts the Q sum of its lane with scalar c one below a carry out of the ten fraction
+  // bits. The chosen partial product (aI cQ, or aQ cI) is even, so a change in its lowest bit carries.
+  function automatic bit carry_coefficient(input logic [31:0] c, input bit iq_even, output logic [23:0] a);
+    longint c_i;
+    longint c_q;
+    longint a_i;
+    longint a_q;
+    longint sum;
+    c_i = real_part(c);
+    c_q = imag_part(c);
+    for (int attempt = 0; attempt < 64; attempt++) begin
+      a_i = stimulus::range(-40, 40);
+      for (a_q = -512; a_q < 512; a_q++) begin
+        sum = a_i * c_q + a_q * c_i + (round_eco ? 512 : 0);
+        if ((sum & 1023) == 1023 && ((iq_even ? a_i * c_q : a_q * c_i) & 1) == 0) begin
+          a = {a_q[11:0], a_i[11:0]};
+          return 1'b1;
+        end
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  // Two peaks on columns of one parity, which leaves the eight rows of the other parity free. On those
+  // rows both lanes' Q sums sit one below a carry, and the corrected Q component is 2 modulo 4, where a
+  // change of one moves the DAC word. The coefficients go into the custom operator.
+  function automatic bit lane_vector(input int column0, input int column1, input logic [15:0] threshold,
+                                     output vector_t x);
+    logic [31:0] scalar [2];
+    int column [2];
+    operator_t op;
+    vector_t y;
+    logic [23:0] a;
+    int row;
+    longint q;
+    bit odd;
+    column[0] = column0;
+    column[1] = column1;
+
+    // Scalars with odd components
+    odd = 1'b0;
+    for (int attempt = 0; attempt < 200 && !odd; attempt++) begin
+      stimulus::peak_vector(1500, column0, 26000, column1, 19000, x);
+      for (int k = 0; k < 2; k++)
+        scalar[k] = clip_scalar(element_of(x, column[k]), threshold);
+      odd = scalar[0][0] && scalar[0][16] && scalar[1][0] && scalar[1][16];
+    end
+    if (!odd)
+      return 1'b0;
+
+    // Coefficients, aI cQ even on every other row and aQ cI even on the rest
+    for (int j = 0; j < 8; j++) begin
+      row = 2 * j + 1 - column0 % 2;
+      for (int k = 0; k < 2; k++) begin
+        if (!carry_coefficient(scalar[k], j % 2 == 0, a))
+          return 1'b0;
+        operator_source[CUSTOM][{column[k][3:0], j[2:0]}][24 * (row % 2) +: 24] = a;
+      end
+    end
+
+    // Q components onto the rounding step
+    for (int i = 0; i < 128; i++)
+      op[i] = operator_source[CUSTOM][i];
+    pass_vector(x, threshold, op, PEAKS, round_eco, y);
+    for (int j = 0; j < 8; j++) begin
+      row = 2 * j + 1 - column0 % 2;
+      q = imag_part(element_of(y, row));
+      stimulus::place(x, row, int'(real_part(element_of(x, row))),
+                      int'(imag_part(element_of(x, row)) + (((2 - q) % 4) + 4) % 4));
+    end
+    pass_vector(x, threshold, op, PEAKS, round_eco, y);
+    for (int j = 0; j < 8; j++) begin
+      row = 2 * j + 1 - column0 % 2;
+      if ((imag_part(element_of(y, row)) & 3) != 2)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Three to six candidates on the loaded columns whose squared magnitudes differ only in the low bits,
+  // some of them equal, over a background below the threshold
+  function automatic void close_vector(input int threshold, output vector_t x);
+    int order [8];
+    int count;
+    int swap;
+    int pick;
+    longint m;
+    logic [31:0] first;
+    for (int e = 0; e < 16; e++)
+      x[e / 2][32 * (e % 2) +: 32] = element_at(stimulus::range(0, threshold / 2));
+    order = arithmetic_columns;
+    for (int i = 7; i > 0; i--) begin
+      pick = stimulus::range(0, i);
+      swap = order[i];
+      order[i] = order[pick];
+      order[pick] = swap;
+    end
+    count = stimulus::range(3, 6);
+    m = longint'(stimulus::range(threshold + 1500, 30000));
+    first = near_magnitude(m * m, 40);
+    m = longint'(magnitude(first));
+    x[order[0] / 2][32 * (order[0] % 2) +: 32] = first;
+    for (int k = 1; k < count; k++)
+      x[order[k] / 2][32 * (order[k] % 2) +: 32] = (random32() % 3 == 0) ?
+          rotation(int'(real_part(first)), int'(imag_part(first))) : near_magnitude(m, 40);
+  endfunction
+
+  // Peaks above a threshold of 32768 or more on loaded columns, and elements between the threshold less
+  // 32768 and the threshold elsewhere
+  function automatic void high_threshold_vector(input int threshold, output vector_t x);
+    int column;
+    int peaks;
+    for (int e = 0; e < 16; e++)
+      x[e / 2][32 * (e % 2) +: 32] = element_at(stimulus::range(threshold - 32768 + 100, threshold - 100));
+    peaks = stimulus::range(1, 2);
+    for (int k = 0; k < peaks; k++) begin
+      column = arithmetic_columns[stimulus::range(0, 7)];
+      x[column / 2][32 * (column % 2) +: 32] = element_at(stimulus::range(threshold + 100, 46300));
+    end
+  endfunction
+
+  // Each pass alone: lane sums at a carry, thresholds of 32768 and above, and close magnitudes
+  task automatic test_pass_arithmetic();
+    vector_t lane_even;
+    vector_t lane_odd;
+    vector_t x;
+    int high_thresholds [6] = '{32768, 46000, 36000, 40000, 33000, 44000};
+    int close_count;
+    close_count = 16;
+    void'($value$plusargs("close=%d", close_count));
+
+    // Operator with small coefficients, and the lane coefficients on four columns
+    for (int i = 0; i < 128; i++)
+      for (int c = 0; c < 4; c++)
+        operator_source[CUSTOM][i][12 * c +: 12] = 12'(stimulus::range(-300, 300));
+    if (!lane_vector(5, 11, 16'd12000, lane_even) || !lane_vector(8, 2, 16'd12000, lane_odd))
+      fail("bench: no coefficients put the lane sums one below a carry");
+    foreach (arithmetic_columns[i])
+      load_column(1'b1, CUSTOM, arithmetic_columns[i]);
+    commit(1'b1);
+    hop(20);
+    corrected_vectors = 0;
+
+    for (int p = 0; p < 6; p++) begin
+      if (p > 0)
+        set_pass(p - 1, 16'hFFFF, 1'b0);
+      set_pass(p, 12000, 1'b1);
+      push_vector(lane_even, 1'b0);
+      push_vector(lane_odd, 1'b0);
+      wait_drained();
+      set_pass(p, high_thresholds[p], 1'b1);
+      for (int v = 0; v < 3; v++) begin
+        high_threshold_vector(high_thresholds[p], x);
+        push_vector(x, 1'b0);
+      end
+      wait_drained();
+      set_pass(p, 9000, 1'b1);
+      for (int v = 0; v < close_count; v++) begin
+        close_vector(9000, x);
+        push_vector(x, 1'b0);
+      end
+      wait_drained();
+    end
+    $display("cfr_top_tb: %0d vectors corrected by one pass at a time", corrected_vectors);
+    if (corrected_vectors < 6 * (5 + close_count))
+      fail($sformatf("bench: only %0d vectors were corrected", corrected_vectors));
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -2987,6 +3288,25 @@ module cfr_top_tb;
       "random": begin
         start_up();
         test_random();
+      end
+      "scan_reset": begin
+        start_up();
+        test_scan_reset();
+      end
+      // Runs of two tests each, so that sign-off's limit on the number of runs holds
+      "pass_rules": begin
+        start_up();
+        test_pass_arithmetic();
+        test_pass_settings();
+      end
+      "held_writes": begin
+        start_up();
+        test_hreset_held_write();
+        test_commit_hop();
+      end
+      "pass_arithmetic": begin
+        start_up();
+        test_pass_arithmetic();
       end
       default: begin
         test_known = 1'b0;

@@ -15,9 +15,10 @@ a row under `cfr_top`.
 
 Both levels of the base revision are signed off: `signoff run` gives SIGNOFF PASS for `cfr_pass`
 and for `cfr_top`. The figures come from those runs and from `make own-checks`, all on the layouts
-of commit bca2b46 (records `pass-final`, `top-final` and `own-checks-bad-inputs` in
-[runs/](runs/runs.rst)). Timing of the top reads the passes through their Liberty views, and the
-flat rows time both levels together. Timing and power through the SRAMs rest on their
+of commit bca2b46 (records `pass-final`, `top-final`, `bench-mutants` and `own-checks-bad-inputs`
+in [runs/](runs/runs.rst)). The last whole sign-off of both levels ran with the benches of the
+commit that adds `bench-mutants`. Timing of the top reads the passes through their Liberty views,
+and the flat rows time both levels together. Timing and power through the SRAMs rest on their
 typical-only views, so they are estimates.
 
 | target | limit | `cfr_pass` | `cfr_top` |
@@ -39,7 +40,7 @@ typical-only views, so they are estimates.
 | size | about 24,000 a pass, 6,000 top (planned); 156,000 in all | 22,707 synthesized, 25,059 routed | 5,330 synthesized, 9,085 routed; 159,439 routed in all |
 | SRAMs | 30 | 5 | 30 |
 | coverage, lines and branches | at least 90% | 98.8%, 98.6% | 99.8%, 99.6% |
-| mutants caught, all and control | 85% and 70% | 27 of 30, 19 of 20 | 26 of 30, 20 of 20 |
+| mutants caught, all and control | 85% and 70% | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | 0 | 0 |
 | power at SS, workload run | (no limit) | 45.42 mW | 275.9 mW |
 
@@ -60,10 +61,9 @@ typical-only views, so they are estimates.
 
 Known weaknesses, each written down in its run record:
 
-- Surviving mutants: three in the pass's clamp of the scaled product (`cfr_scalar_unit`, lines
-  146 to 149, which no run reaches), one keeping `stat_bypass` through a reset, and at the top the
-  lowest bit of one lane product, the `scan_mode` reset bypass, bit 15 of pass 0's held threshold
-  and a peak-key bit of pass 4.
+- Surviving mutants (record `bench-mutants`): three in the pass's clamp of the scaled product
+  (`cfr_scalar_unit`, lines 146 to 149), which no legal input can reach, and at the top the test
+  enable of pass 5's settings clock gate stuck at 1, which no test catches yet.
 - Sign-off's proof of each final netlist against the RTL leaves some compare points to random
   simulation (832 of 9,308 lane-product points at the pass, 9 of 4,208 at the top). The own checks
   `equivalence_pass` and `equivalence_top` prove both final netlists equal to the RTL in full, with
