@@ -466,12 +466,13 @@ Register writes during traffic
    reached them first. A gain write applies to the vectors whose
    ``tile_first`` is sampled after the new value reaches the input stage.
 
-   Seen from the bus, every vector whose pair 0 is sampled at the ``tile_``
-   pins before the write's address phase keeps the old value in every pass,
-   and every vector sampled after the write's response uses the new one.
-   Vectors in between may take either value, but each takes it wholly for all
-   eight pairs, and once one vector has taken the new value no later vector
-   takes the old one.
+   Seen from the bus, at each pass, a vector whose pair 0 reaches that pass
+   before the write's address phase keeps the old value there, and one whose
+   pair 0 reaches it after the write's response uses the new one. Pair 0 of a
+   vector sampled at the ``tile_`` pins at edge n reaches pass p at edge
+   n + 4 + 22p. Vectors in between may take either value at that pass, but
+   each takes it wholly for all eight pairs, and once one vector has taken the
+   new value at a pass no later vector takes the old one there.
 
 Status events and clears
    A STATUS bit set by an event in the same cycle as a write that clears it

@@ -155,10 +155,14 @@ in flight, the checker accepts the old or the new value for each pass, and
 fails if a later vector goes back to the old one. The runs are those that
 sign-off takes from ``design.json``. All but ``r3_resets`` start with both
 resets held for their minimum length. Sign-off takes at most 12 runs, so two
-of them run two tests each: ``+test=pass_rules`` runs ``pass_arithmetic`` and
-then ``pass_settings``, and ``+test=held_writes`` runs ``hreset_held_write``
-and then ``commit_hop``. The table lists the tests, and each can also be run
-alone by its own name.
+of them run more than one test: ``+test=pass_rules`` runs ``pass_arithmetic``,
+``pass_settings`` and then ``settings_split``, and ``+test=held_writes`` runs
+``hreset_held_write`` and then ``commit_hop``. Between two tests of one run
+both resets are held for their minimum length, so that each test starts with
+bank 0 active and no bank committed, as it does alone. The table lists the
+tests, and each can also be run alone by its own name. Each run also fails if
+an operator image in ``tests/cases`` is missing or does not hold 128 words,
+which the simulator's two-state run would otherwise read as zeros.
 
 .. list-table::
    :header-rows: 1
@@ -186,6 +190,17 @@ alone by its own name.
        pass alone and to the first and last in turn, while vectors are
        between passes. Each pass applies a value from the first vector whose
        pair 0 reaches it afterwards
+   * - ``+test=settings_split``
+     - each pass enabled alone in turn under the four-beam projector, with
+       vectors back to back that hold a peak in pair 0 above both thresholds
+       of 10,000 and 14,000 and one element between them in every later
+       pair, the largest in pair 7. Threshold writes up and down, and writes
+       that enable the pass with the other threshold, have their address
+       phase on each of the eight offsets of the vector grid at that pass, so
+       that most of them reach the pass inside a vector. A vector split
+       between the two values matches neither whole-vector result and fails.
+       The run also fails unless, at every pass, the outputs place a write
+       of each kind on every offset between two adjacent vectors
    * - ``+test=r3_resets +verilator+rand+reset+2 +verilator+seed+7``
      - starts from a random state of every register and then holds both
        resets for 40 ns, with a BANK read in the first cycle after
@@ -364,7 +379,7 @@ levels of the base revision pass the whole sign-off (runs ``pass-final``,
 ``top-final`` and, with the tests added for surviving mutants,
 ``bench-mutants``), with every bench run on the RTL and on both netlists,
 coverage of 98.8% and 98.6% of the pass's lines and branches and 99.8% and
-99.6% of the top's, and 27 and 29 of 30 mutants caught. The surviving
+99.6% of the top's, and 27 and 30 of 30 mutants caught. The surviving
 mutants are listed in those records. Every own script passes on the final
 layouts, and each was seen to fail once on a bad input (run
 ``own-checks-bad-inputs``).

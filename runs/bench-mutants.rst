@@ -59,7 +59,7 @@ check failed (no vector corrected), because it relies on the state that
      - 27 of 30, 20 of 20
    * - top mutants, all and control
      - 26 of 30, 20 of 20
-     - 29 of 30, 20 of 20
+     - 30 of 30, 20 of 20
    * - pass coverage, lines and branches
      - 98.8%, 98.6%
      - 98.8%, 98.6%
@@ -67,7 +67,9 @@ check failed (no vector corrected), because it relies on the state that
      - 99.8%, 99.6%
      - 99.8%, 99.6%
 
-The whole sign-off passed again at both levels on the same layouts::
+The whole sign-off passed again at both levels on the same layouts, the top
+twice: once with the first new tests (29 of 30 mutants caught) and once more
+with the fixes below (30 of 30)::
 
   SIGNOFF PASS cfr_pass: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
   SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
@@ -76,16 +78,29 @@ The record check now compares each run with ``runs/signoff.csv`` and passes.
 The changed runs drew one new survivor at the top, mutant 14: the test enable
 of pass 5's settings clock gate stuck at 1, so that the settings registers
 load on every edge. A threshold write that lands inside a vector then splits
-the vector between the old and the new value. The benches accept either value
-for a vector that meets a write, and the top's traffic did not put elements
-between the two thresholds after the split, so it survived. It is open.
+the vector between the old and the new value, and no run put elements between
+the two thresholds after such a split. The test ``settings_split`` does, at
+every pass and every offset of the vector grid, and it fails on that fault in
+any of the six passes (``BENCH FAIL: 12 mismatches in test settings_split``
+with the fault in pass 5). A draw of mutants with it caught 30 of 30 and 20 of
+20, survivor 14 among them.
+
+Two faults of the bench itself came out on the way. Inside one run,
+``pass_settings`` followed ``pass_arithmetic``, whose marker had left bank 1
+active, so its loads were refused and no vector was corrected: the test
+passed while checking almost nothing. Both resets are now held between the
+tests of one run, and ``pass_rules`` corrects 1,226 vectors, about the sum of
+its three tests alone. And the top bench read its operator images without
+noticing a missing file, because the two-state simulator reads missing words
+as zeros: run from another folder, ``pass_settings`` passed with no vector
+corrected. Each image's words are now counted, and a missing or short image
+fails the run.
 
 The new tests ran on the RTL in the bench check and on both netlists in the
 whole sign-off. The argument for the clamp was also checked on 200,000 random
 legal elements and thresholds with the RTL's arithmetic, where the scaled
 product reached at most 65,537.
 
-After these runs the top bench's two copies of its set-up lines (in
-``r3_resets`` and ``scan_reset``) were folded into one task, which changes no
-stimulus. Sign-off's bench check passed again on all 12 runs; the whole
-sign-off was not repeated for it.
+The top bench's two copies of its set-up lines (in ``r3_resets`` and
+``scan_reset``) were folded into one task before the last whole sign-off of
+the top.

@@ -1876,6 +1876,19 @@ module cfr_top_tb;
       @(negedge hclk or posedge hclk);
   endtask
 
+  // Both resets for their minimum length between the tests of one run, so that each test starts from the
+  // state that start_up leaves (bank 0 active, no bank committed)
+  task automatic restart();
+    feeding = 1'b0;
+    wait_drained();
+    core_reset_assert();
+    fabric_reset_assert();
+    #($rtoi(reset_min_ns * 1000.0 + 0.5) * 1ps);
+    core_reset_release();
+    fabric_reset_release(null);
+    wait_core(16);
+  endtask
+
   task automatic core_reset_pulse(input real length_ns);
     core_reset_assert();
     #($rtoi(length_ns * 1000.0 + 0.5) * 1ps);
@@ -3203,9 +3216,186 @@ module cfr_top_tb;
       fail($sformatf("bench: only %0d vectors were corrected", corrected_vectors));
   endtask
 
+  // Thresholds of the split test
+  localparam int SPLIT_LOW = 10000;
+  localparam int SPLIT_HIGH = 14000;
+
+  // A peak in pair 0 above both thresholds, and in every later pair one element between them, the largest
+  // in pair 7. A vector whose pairs took two thresholds then matches neither whole-vector result: the peak's
+  // scalar follows pair 0's threshold, while the second peak is missing or moves.
+  function automatic void split_vector(output vector_t x);
+    int e;
+    for (int k = 0; k < 16; k++)
+      x[k / 2][32 * (k % 2) +: 32] = element_at(stimulus::range(0, SPLIT_LOW / 3));
+    e = int'(random32() % 2);
+    x[0][32 * e +: 32] = element_at(stimulus::range(SPLIT_HIGH + 6000, 30000));
+    for (int j = 1; j < 8; j++) begin
+      e = int'(random32() % 2);
+      x[j][32 * e +: 32] = element_at((j == 7) ? stimulus::range(SPLIT_HIGH - 1200, SPLIT_HIGH - 600) :
+                                                 stimulus::range(SPLIT_LOW + 600, SPLIT_HIGH - 2000));
+    end
+  endfunction
+
+  task automatic split_feeder();
+    vector_t x;
+    while (feeding) begin
+      if (stream_queue.size() < 24) begin
+        split_vector(x);
+        push_vector(x, 1'b0);
+      end
+      @(negedge core_clk);
+    end
+  endtask
+
+  // Writes of the split test, with the pass, the step and the vector grid at that pass (modulo 8)
+  transfer_c split_writes [$];
+  int split_pass [$];
+  int split_step [$];
+  int split_grid [$];
+
+  // PASS write whose address phase is sampled on the given offset of the vector grid at that pass. A write
+  // pushed at a rising hclk edge has its address phase sampled at the next one.
+  task automatic write_at_offset(input int pass, input int offset, input logic [31:0] value, input int step);
+    transfer_c x;
+    int grid;
+    int edge_index;
+    do begin
+      @(posedge hclk);
+      grid = (last_first_edge + PASS_OFFSET + PASS_LATENCY * pass) % 8;
+      edge_index = edge_at_or_after(now_ns() + HCLK_PERIOD_PS / 1000.0);
+    end while ((edge_index - grid + 8) % 8 != offset);
+    x = make_transfer(1'b1, A_PASS0 + 12'(4 * pass), value);
+    ahb_queue.push_back(x);
+    split_writes.push_back(x);
+    split_pass.push_back(pass);
+    split_step.push_back(step);
+    split_grid.push_back(grid);
+    ahb_wait(x);
+  endtask
+
+  // Aim: at every pass, threshold writes and enabling writes with their address phase on all eight offsets
+  // of the vector grid, each placed by the outputs between two adjacent vectors (the last to take the old
+  // value and the first to take the new one). The pass pins can't be seen from here, but for every write to
+  // land on a vector boundary the delay from the address phase to the pins would have to vary by a vector.
+  function automatic void split_aim();
+    int covered [6][2];
+    int resolved;
+    transfer_c x;
+    reg_write_c w;
+    int grid;
+    int offset;
+    int old_edge;
+    int new_edge;
+    for (int p = 0; p < 6; p++)
+      for (int k = 0; k < 2; k++)
+        covered[p][k] = 0;
+    resolved = 0;
+    foreach (split_writes[i]) begin
+      x = split_writes[i];
+      w = x.record;
+      if (!x.done || x.error || w == null || w.state != W_DONE)
+        continue;
+      grid = split_grid[i];
+      offset = (edge_at_or_after(x.t_start) - grid + 8) % 8;
+
+      // Vectors before the address phase keep the old value, and those after the answer take the new one
+      if (w.last_old > -1.0e29)
+        old_edge = edge_at_or_before(w.last_old);
+      else begin
+        old_edge = edge_at_or_after(x.t_start) - 1;
+        old_edge = old_edge - (old_edge - grid + 8) % 8;
+      end
+      if (w.first_new < 1.0e29)
+        new_edge = edge_at_or_before(w.first_new);
+      else begin
+        new_edge = edge_at_or_before(x.t_end) + 1;
+        new_edge = new_edge + (grid - new_edge % 8 + 8) % 8;
+      end
+      if (new_edge - old_edge == 8) begin
+        covered[split_pass[i]][split_step[i]] |= 1 << offset;
+        resolved++;
+      end
+    end
+    $display("cfr_top_tb: %0d of %0d split writes placed between adjacent vectors", resolved, split_writes.size());
+    for (int p = 0; p < 6; p++)
+      for (int k = 0; k < 2; k++)
+        if (covered[p][k] != 8'hFF)
+          fail($sformatf("bench: %s writes at pass %0d resolved at vector offsets %08b only, not all eight",
+                         (k == 0) ? "threshold" : "enable", p, covered[p][k][7:0]));
+  endfunction
+
+  // Threshold and enable changes that reach each pass inside a vector
+  task automatic test_settings_split();
+    bit bank;
+    logic [15:0] disabled_threshold;
+    logic [15:0] enabled_threshold;
+    wait_drained();
+    bank = !model_active();
+    ahb_write(A_GAIN, 32'h0000_4000);
+    set_all_passes(16'hFFFF, 1'b0);
+    load_words(bank, BEAM4, 0, 128);
+    commit(bank);
+    hop(20);
+    split_writes.delete();
+    split_pass.delete();
+    split_step.delete();
+    split_grid.delete();
+    feeding = 1'b1;
+    fork
+      split_feeder();
+    join_none
+    wait_core(40);
+
+    for (int p = 0; p < 6; p++) begin
+      if (p > 0)
+        set_pass(p - 1, 16'hFFFF, 1'b0);
+      set_pass(p, SPLIT_LOW, 1'b0);
+      set_pass(p, SPLIT_LOW, 1'b1);
+      wait_core(24);
+
+      // Threshold up and down at each offset
+      for (int offset = 0; offset < 8; offset++) begin
+        write_at_offset(p, offset, {1'b1, 15'd0, 16'(SPLIT_HIGH)}, 0);
+        write_at_offset(p, offset, {1'b1, 15'd0, 16'(SPLIT_LOW)}, 0);
+      end
+
+      // An enable change alone gives a whole-vector result either way, so each enabling write also moves
+      // the threshold, and a vector that it splits mixes the two thresholds.
+      for (int offset = 0; offset < 8; offset++) begin
+        disabled_threshold = (offset % 2) ? 16'(SPLIT_LOW) : 16'(SPLIT_HIGH);
+        enabled_threshold = (offset % 2) ? 16'(SPLIT_HIGH) : 16'(SPLIT_LOW);
+        set_pass(p, disabled_threshold, 1'b0);
+        wait_core(24);
+        write_at_offset(p, offset, {1'b1, 15'd0, enabled_threshold}, 1);
+      end
+    end
+    feeding = 1'b0;
+    wait_drained();
+    split_aim();
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
+
+  // Operator images
+  string operator_files [3] = '{"tests/cases/operator_beam1.hex", "tests/cases/operator_beam2.hex",
+                                "tests/cases/operator_beam4.hex"};
+
+  function automatic int operator_file_words(input string path);
+    int fd;
+    int words;
+    string line;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return -1;
+    words = 0;
+    while ($fgets(line, fd) > 0)
+      if (line.len() > 0 && line.substr(0, 1) != "//" && line[0] != "\n")
+        words++;
+    $fclose(fd);
+    return words;
+  endfunction
 
   initial begin
     vector_t closing;
@@ -3215,9 +3405,13 @@ module cfr_top_tb;
     stimulus::state = 64'h9E37_79B9_7F4A_7C15 ^ (64'(seed) * 64'hBF58_476D_1CE4_E5B9);
     void'(random32());
     settings_reset();
-    $readmemh("tests/cases/operator_beam1.hex", image_beam1);
-    $readmemh("tests/cases/operator_beam2.hex", image_beam2);
-    $readmemh("tests/cases/operator_beam4.hex", image_beam4);
+    // The simulator may run in two states, where a missing word reads as zero, so each file's words are counted.
+    foreach (operator_files[f])
+      if (operator_file_words(operator_files[f]) != 128)
+        fail($sformatf("operator image %s is missing or does not hold 128 words", operator_files[f]));
+    $readmemh(operator_files[0], image_beam1);
+    $readmemh(operator_files[1], image_beam2);
+    $readmemh(operator_files[2], image_beam4);
     for (int i = 0; i < 128; i++) begin
       operator_source[BEAM1][i] = image_beam1[i];
       operator_source[BEAM2][i] = image_beam2[i];
@@ -3297,16 +3491,24 @@ module cfr_top_tb;
       "pass_rules": begin
         start_up();
         test_pass_arithmetic();
+        restart();
         test_pass_settings();
+        restart();
+        test_settings_split();
       end
       "held_writes": begin
         start_up();
         test_hreset_held_write();
+        restart();
         test_commit_hop();
       end
       "pass_arithmetic": begin
         start_up();
         test_pass_arithmetic();
+      end
+      "settings_split": begin
+        start_up();
+        test_settings_split();
       end
       default: begin
         test_known = 1'b0;

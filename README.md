@@ -40,7 +40,7 @@ typical-only views, so they are estimates.
 | size | about 24,000 a pass, 6,000 top (planned); 156,000 in all | 22,707 synthesized, 25,059 routed | 5,330 synthesized, 9,085 routed; 159,439 routed in all |
 | SRAMs | 30 | 5 | 30 |
 | coverage, lines and branches | at least 90% | 98.8%, 98.6% | 99.8%, 99.6% |
-| mutants caught, all and control | 85% and 70% | 27 of 30, 20 of 20 | 29 of 30, 20 of 20 |
+| mutants caught, all and control | 85% and 70% | 27 of 30, 20 of 20 | 30 of 30, 20 of 20 |
 | DRC, LVS, routing | clean | 0 | 0 |
 | power at SS, workload run | (no limit) | 45.42 mW | 275.9 mW |
 
@@ -62,8 +62,8 @@ typical-only views, so they are estimates.
 Known weaknesses, each written down in its run record:
 
 - Surviving mutants (record `bench-mutants`): three in the pass's clamp of the scaled product
-  (`cfr_scalar_unit`, lines 146 to 149), which no legal input can reach, and at the top the test
-  enable of pass 5's settings clock gate stuck at 1, which no test catches yet.
+  (`cfr_scalar_unit`, lines 146 to 149), which no legal input can reach. The record gives the
+  bounds.
 - Sign-off's proof of each final netlist against the RTL leaves some compare points to random
   simulation (832 of 9,308 lane-product points at the pass, 9 of 4,208 at the top). The own checks
   `equivalence_pass` and `equivalence_top` prove both final netlists equal to the RTL in full, with
