@@ -56,7 +56,7 @@ typical-only views, so they are estimates.
 | ECO revision (rounded lane products), its views and its sign-off | open, not started |
 | `signoff run --release` | not run |
 | `signoff/pending` | one row of the project's own, `cell_plan`: the locked limits plan twice the specification's cell counts |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone in 6.7 minutes on 15 cores, at commit 10f9d02 |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone with an empty HOME in 6.5 minutes on 15 cores, at commit b1cf04a |
 | `make signoff` from a fresh clone | both levels rebuilt to DEFs identical to those of the figures, both SIGNOFF PASS with the record check, 13 of 13 own checks; 31 minutes on 15 cores, at commit 4eae6be |
 
 Known weaknesses, each written down in its run record:
