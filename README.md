@@ -16,8 +16,8 @@ a row under `cfr_top`.
 Both levels of the base revision are signed off: `signoff run` gives SIGNOFF PASS for `cfr_pass`
 and for `cfr_top`. The figures come from those runs and from `make own-checks`, all on the layouts
 of commit bca2b46 (records `pass-final`, `top-final`, `bench-mutants` and `own-checks-bad-inputs`
-in [runs/](runs/runs.rst)). The last whole sign-off of both levels ran with the benches of the
-commit that adds `bench-mutants`. Timing of the top reads the passes through their Liberty views,
+in [runs/](runs/runs.rst)). The last whole sign-off of both levels ran with the benches of commit
+b1cf04a. Timing of the top reads the passes through their Liberty views,
 and the flat rows time both levels together. Timing and power through the SRAMs rest on their
 typical-only views, so they are estimates.
 
