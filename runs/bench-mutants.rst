@@ -104,3 +104,9 @@ product reached at most 65,537.
 The top bench's two copies of its set-up lines (in ``r3_resets`` and
 ``scan_reset``) were folded into one task before the last whole sign-off of
 the top.
+
+With these benches, ``signoff run --release`` passed at both levels on the
+same layouts::
+
+  SIGNOFF PASS cfr_pass: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults

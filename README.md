@@ -54,7 +54,7 @@ typical-only views, so they are estimates.
 | own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence) | all pass on the final layouts, each seen to fail on a bad input |
 | hand-off views of both levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC) | built by `make layouts` |
 | ECO revision (rounded lane products), its views and its sign-off | open, not started |
-| `signoff run --release` | not run |
+| `signoff run --release` | SIGNOFF PASS at both levels of the base revision, on the layouts of bca2b46 with the benches of b1cf04a |
 | `signoff/pending` | one row of the project's own, `cell_plan`: the locked limits plan twice the specification's cell counts |
 | CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone with an empty HOME in 6.5 minutes on 15 cores, at commit b1cf04a |
 | `make signoff` from a fresh clone | both levels rebuilt to DEFs identical to those of the figures, both SIGNOFF PASS with the record check, 13 of 13 own checks; 31 minutes on 15 cores, at commit 4eae6be |
