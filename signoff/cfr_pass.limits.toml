@@ -34,3 +34,8 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 26
+
+# Outline of the partition at 54% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 9200

@@ -59,3 +59,8 @@ max = 8.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 164
+
+# Outline of the row of six partitions with their channels
+[[goal]]
+figure = "die_area_um2"
+max = 72800
