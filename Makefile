@@ -8,6 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 include flow/pass.mk
 include flow/top.mk
+include flow/eco.mk
 include flow/checks.mk
 
 SIGNOFF_JOBS ?= 8

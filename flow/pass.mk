@@ -116,12 +116,17 @@ $(PASS_BUILD)/routed_small.png: $(PASS_BUILD)/6_final.odb $(PASS_IMAGE_SCRIPTS)
 # The DEF is streamed with the kit's layer map, and each cell takes its layout from the kit's GDS.
 pass-gds: $(PASS_BUILD)/6_final.gds
 
-$(PASS_BUILD)/6_final.gds: $(PASS_BUILD)/6_final.odb flow/common/merge_gds.py $(PASS_SETTINGS) $(FLOW_KIT)
-	rm -f $@
-	klayout -zz -rd def_file=$(PASS_BUILD)/6_final.def -rd gds_file=$@ \
-	  -rd lyt=$(call PASS_SETTING,klayout_tech) -rd "lefs=$(call PASS_SETTING,tech_lef cell_lefs macro_lefs)" \
-	  -rd "cell_gds=$(call PASS_SETTING,cell_gds)" -rd "black_boxes=$(call PASS_SETTING,macro_names)" \
-	  -r flow/common/merge_gds.py > $(PASS_LOGS)/gds.log 2>&1 || { tail -20 $(PASS_LOGS)/gds.log; exit 1; }
+# $(call pass_gds,build folder)
+define pass_gds
+$(1)/6_final.gds: $(1)/6_final.odb flow/common/merge_gds.py $(PASS_SETTINGS) $(FLOW_KIT)
+	rm -f $$@ && mkdir -p $(1)/logs
+	klayout -zz -rd def_file=$(1)/6_final.def -rd gds_file=$$@ \
+	  -rd lyt=$$(call PASS_SETTING,klayout_tech) -rd "lefs=$$(call PASS_SETTING,tech_lef cell_lefs macro_lefs)" \
+	  -rd "cell_gds=$$(call PASS_SETTING,cell_gds)" -rd "black_boxes=$$(call PASS_SETTING,macro_names)" \
+	  -r flow/common/merge_gds.py > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+
+$(eval $(call pass_gds,$(PASS_BUILD)))
 
 # Hand-off views
 # Each corner's timing view comes from a session of its own, with constraints that leave out the driving

@@ -99,12 +99,17 @@ $(eval $(call layout_stage,TOP,6_final,flow/common/finish.tcl,$(TOP_BUILD)/5_2_r
 # The router's DEF is streamed with the kit's cell layouts and the routed pass's GDS.
 TOP_SETTING = $(shell TOP_PASS_VIEWS=$(abspath $(TOP_PASS_VIEWS)) tclsh flow/common/setting.tcl $(TOP_SETTINGS) $(1))
 
-$(TOP_BUILD)/6_final.gds: $(TOP_BUILD)/6_final.odb $(PASS_BUILD)/6_final.gds flow/common/merge_gds.py $(TOP_SETTINGS) $(FLOW_KIT)
-	rm -f $@
-	klayout -zz -rd def_file=$(TOP_BUILD)/6_final.def -rd gds_file=$@ \
-	  -rd lyt=$(call TOP_SETTING,klayout_tech) -rd "lefs=$(call TOP_SETTING,tech_lef cell_lefs macro_lefs)" \
-	  -rd "cell_gds=$(call TOP_SETTING,cell_gds) $(abspath $(PASS_BUILD)/6_final.gds)" -rd black_boxes= \
-	  -r flow/common/merge_gds.py > $(TOP_LOGS)/gds.log 2>&1 || { tail -20 $(TOP_LOGS)/gds.log; exit 1; }
+# $(call top_gds,build folder,pass GDS,pass views)
+define top_gds
+$(1)/6_final.gds: $(1)/6_final.odb $(2) flow/common/merge_gds.py $(TOP_SETTINGS) $(FLOW_KIT)
+	rm -f $$@ && mkdir -p $(1)/logs
+	klayout -zz -rd def_file=$(1)/6_final.def -rd gds_file=$$@ \
+	  -rd lyt=$$(call TOP_SETTING,klayout_tech) -rd "lefs=$$(shell TOP_PASS_VIEWS=$$(abspath $(3)) tclsh flow/common/setting.tcl $(TOP_SETTINGS) tech_lef cell_lefs macro_lefs)" \
+	  -rd "cell_gds=$$(call TOP_SETTING,cell_gds) $$(abspath $(2))" -rd black_boxes= \
+	  -r flow/common/merge_gds.py > $(1)/logs/gds.log 2>&1 || { tail -20 $(1)/logs/gds.log; exit 1; }
+endef
+
+$(eval $(call top_gds,$(TOP_BUILD),$(PASS_BUILD)/6_final.gds,$(TOP_PASS_VIEWS)))
 
 # Picture of the routed top
 top-routed-image: $(TOP_BUILD)/routed.png $(TOP_BUILD)/routed_small.png

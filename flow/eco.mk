@@ -1,0 +1,95 @@
+# The ECO revision: patched sources, and their sign-off descriptions (make include after flow/pass.mk and
+# flow/top.mk)
+
+ECO_BUILD := build/eco
+ECO_SOURCES := $(ECO_BUILD)/src
+ECO_PATCHES := $(sort $(wildcard eco/*.patch))
+ECO_COPIED := rtl model tb
+
+.PHONY: eco-sources
+
+# Patched copy
+# The base revision's sources stay as they are. The ECO's changes are patches in eco/, applied to a copy,
+# and the design descriptions of the copy name its files.
+eco-sources: $(ECO_BUILD)/cfr_pass.json $(ECO_BUILD)/design.json
+
+$(ECO_BUILD)/stamps/sources.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
+	$(call content_stamp,$(filter-out FORCE,$^))
+
+$(ECO_SOURCES)/patched: $(ECO_BUILD)/stamps/sources.sha
+	rm -rf $(ECO_SOURCES) && mkdir -p $(ECO_SOURCES)
+	cp -r $(ECO_COPIED) $(ECO_SOURCES)/
+	for patch in $(ECO_PATCHES); do patch -p1 -s -d $(ECO_SOURCES) < $$patch || exit 1; done
+	touch $@
+
+$(ECO_BUILD)/cfr_pass.json: designs/cfr_pass.json $(ECO_SOURCES)/patched
+	sed -E 's#"(rtl|model|tb)/#"$(ECO_SOURCES)/\1/#' $< > $@
+
+$(ECO_BUILD)/design.json: design.json $(ECO_SOURCES)/patched
+	sed -E 's#"(rtl|model|tb)/#"$(ECO_SOURCES)/\1/#' $< > $@
+
+# Synthesis of the patched RTL
+# The reference of the equivalence proofs and of sign-off's netlist checks. The layout is not made from it.
+PASS_ECO_BUILD := build/cfr_pass_eco
+PASS_ECO_RTL := $(addprefix $(ECO_SOURCES)/rtl/,$(addsuffix .sv,$(PASS_MODULES)))
+PASS_ECO_SETTINGS := flow/eco/settings.tcl
+PASS_ECO_NETLIST := $(PASS_ECO_BUILD)/synth/synth.v
+PASS_ECO_STAMPS := $(PASS_ECO_BUILD)/stamps
+PASS_ECO_LOGS := $(PASS_ECO_BUILD)/logs
+PASS_ECO_ENV := FLOW_SETTINGS=$(PASS_ECO_SETTINGS) FLOW_BUILD=$(PASS_ECO_BUILD) \
+  FLOW_SDC=$(PASS_ECO_BUILD)/synth/synth.sdc
+
+.PHONY: eco-pass eco-top eco-layouts
+
+$(PASS_ECO_STAMPS)/synth.sha: $(ECO_SOURCES)/patched $(PASS_SDC) $(PASS_SETTINGS) $(FLOW_KIT) tools/synth.tcl FORCE
+	$(call content_stamp,$(filter-out FORCE,$(PASS_ECO_RTL) $^))
+
+$(PASS_ECO_NETLIST): $(PASS_ECO_STAMPS)/synth.sha
+	rm -f $@
+	$(call synthesize,cfr_pass,$(PASS_ECO_RTL),$(PASS_SDC),$(PASS_ECO_BUILD)/synth,$(PASS_SETTINGS))
+
+# ECO stages on the routed base pass
+# The start is the base revision's final database as make rebuilds it. The edit stage makes the netlist
+# change and places the new cells, the routing stage draws the changed nets again and saves under the name
+# of the flow's routing stage, and the flow's own finishing stage, GDS, views and pictures follow.
+$(PASS_ECO_BUILD)/eco_base.odb: $(PASS_BUILD)/6_final.odb
+	mkdir -p $(PASS_ECO_BUILD)/reports $(PASS_ECO_LOGS)
+	cp $(PASS_BUILD)/6_final.odb $@
+	cp $(PASS_BUILD)/6_final.def $(PASS_ECO_BUILD)/eco_base.def
+
+$(PASS_ECO_STAMPS)/eco_1_edit.sha: flow/eco/edit.tcl
+$(eval $(call layout_stage,PASS_ECO,eco_1_edit,flow/eco/rounding.tcl,$(PASS_ECO_BUILD)/eco_base.odb))
+$(eval $(call layout_stage,PASS_ECO,5_2_route,flow/eco/route.tcl,$(PASS_ECO_BUILD)/eco_1_edit.odb))
+$(eval $(call layout_stage,PASS_ECO,6_final,flow/common/finish.tcl,$(PASS_ECO_BUILD)/5_2_route.odb))
+$(eval $(call pass_gds,$(PASS_ECO_BUILD)))
+$(eval $(call level_views,PASS_ECO,cfr_pass))
+
+PASS_ECO_IMAGE_SCRIPTS := flow/common/image.tcl $(PASS_ECO_SETTINGS) $(PASS_SETTINGS) $(FLOW_KIT)
+
+$(PASS_ECO_BUILD)/routed_small.png: $(PASS_ECO_BUILD)/6_final.odb $(PASS_ECO_IMAGE_SCRIPTS)
+	$(call draw,$(PASS_ECO_ENV),$(PASS_ECO_BUILD)/6_final.def,$@,0.25,$(PASS_ECO_LOGS))
+
+eco-pass: $(PASS_ECO_BUILD)/6_final.gds $(PASS_ECO_VIEW_FILES) $(PASS_ECO_BUILD)/routed_small.png
+
+# The top of the ECO revision
+# The base top's routed database stands as it is, with the ECO pass in each of its six places: its own
+# netlist, parasitics and synthesis are the base top's, and its GDS and views take the ECO pass's.
+TOP_ECO_BUILD := build/cfr_top_eco
+TOP_ECO_NETLIST := $(TOP_ECO_BUILD)/synth/synth.v
+TOP_ECO_LOGS := $(TOP_ECO_BUILD)/logs
+TOP_ECO_ENV := FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_BUILD=$(TOP_ECO_BUILD) FLOW_SDC=$(TOP_ECO_BUILD)/synth/synth.sdc \
+  TOP_PASS_VIEWS=$(PASS_ECO_VIEWS)
+
+$(TOP_ECO_NETLIST): $(TOP_NETLIST)
+	mkdir -p $(TOP_ECO_BUILD)/synth $(TOP_ECO_LOGS)
+	cp $(TOP_BUILD)/synth/synth.v $(TOP_BUILD)/synth/synth.sdc $(TOP_ECO_BUILD)/synth/
+
+$(TOP_ECO_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.odb $(TOP_ECO_NETLIST)
+	cp $(addprefix $(TOP_BUILD)/6_final.,odb def v spef) $(TOP_ECO_BUILD)/
+
+$(eval $(call top_gds,$(TOP_ECO_BUILD),$(PASS_ECO_BUILD)/6_final.gds,$(PASS_ECO_VIEWS)))
+$(eval $(call level_views,TOP_ECO,cfr_top))
+
+eco-top: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_VIEW_FILES)
+
+eco-layouts: eco-pass eco-top

@@ -1,0 +1,427 @@
+# Netlist edits of the ECO stage, on the open database
+
+source [file join [file dirname [info script]] .. common checks.tcl]
+
+set eco_added {}
+set eco_vt_now L
+set eco_removed {}
+set eco_count 0
+
+# Lookups
+proc register {name} {
+  set inst [$::block findInst "$name\$_DFF_P_"]
+  if {$inst eq "NULL"} {
+    error "no register $name"
+  }
+  return $inst
+}
+
+proc pin_net {inst pin} {
+  set net [[$inst findITerm $pin] getNet]
+  if {$net eq "NULL"} {
+    error "[$inst getName]/$pin is not connected"
+  }
+  return $net
+}
+
+proc master_of {inst} {
+  return [[$inst getMaster] getName]
+}
+
+# Input pins that a net drives, as {instance pin} pairs
+proc loads_of {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads [list [$iterm getInst] [[$iterm getMTerm] getName]]
+    }
+  }
+  return $loads
+}
+
+proc driver_of {net} {
+  set iterm [$net getFirstOutput]
+  if {$iterm eq "NULL"} {
+    return NULL
+  }
+  return [$iterm getInst]
+}
+
+# The output of an inverter that the net already drives, or an empty string
+proc inverted {net} {
+  foreach load [loads_of $net] {
+    lassign $load inst pin
+    if {[string match INVx* [master_of $inst]] && $pin eq "A"} {
+      return [pin_net $inst Y]
+    }
+  }
+  return ""
+}
+
+# New objects
+proc new_cell {master name} {
+  if {[string first _ASAP7_ $master] < 0} {
+    set master "${master}_ASAP7_75t_$::eco_vt_now"
+  }
+  set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    error "cell $name of $master was not made"
+  }
+  lappend ::eco_added $inst
+  return $inst
+}
+
+proc new_net {} {
+  incr ::eco_count
+  return [odb::dbNet_create $::block "eco_net_$::eco_count"]
+}
+
+# Every net whose pins change is noted, so that the routing stage draws it again.
+proc attach {inst pin net} {
+  [$inst findITerm $pin] connect $net
+  lappend ::eco_nets [$net getName]
+}
+
+proc detach {inst pin} {
+  set iterm [$inst findITerm $pin]
+  lappend ::eco_nets [[$iterm getNet] getName]
+  $iterm disconnect
+}
+set eco_nets {}
+
+# The same cell in another master of its kind
+proc resize {inst master} {
+  if {[master_of $inst] ne $master} {
+    lappend ::eco_resized [list [$inst getName] [master_of $inst] $master]
+    $inst swapMaster [[ord::get_db] findMaster $master]
+  }
+}
+set eco_resized {}
+
+# A new cell of the given master whose inputs are the given nets and whose outputs get new nets
+proc gate {master inputs outputs} {
+  incr ::eco_count
+  set inst [new_cell $master "eco_cell_$::eco_count"]
+  foreach {pin net} $inputs {
+    attach $inst $pin $net
+  }
+  set made {}
+  foreach pin $outputs {
+    set net [new_net]
+    attach $inst $pin $net
+    lappend made $net
+  }
+  return $made
+}
+
+# Round bit of one lane product
+# Bit k of the sum x + y + carry_in has the operands of the stage-19 adder. The stage flops give only
+# inverted outputs, so each bit takes its operands in the polarity for which inverters exist, and the carry
+# between two bits is made in the polarity that the next bit needs: MAJ keeps it, the carry of a full adder
+# (CON) inverts it. Bit 9 is the sum output of a full adder, which is the true sum when an odd number of its
+# inputs are inverted, so the carry into bit 9 is always made inverted.
+proc round_chain {lane part a b carry_in flop} {
+  for {set bit 0} {$bit < 10} {incr bit} {
+    set inverted_a [pin_net [register "$lane.$a\[$bit\]"] QN]
+    set inverted_b [pin_net [register "$lane.$b\[$bit\]"] QN]
+    if {$carry_in == 0} {
+      set operands($bit) [list inverted $inverted_a $inverted_b]
+    } elseif {[set true_a [inverted $inverted_a]] ne ""} {
+      set operands($bit) [list true $true_a $inverted_b]
+    } elseif {[set true_b [inverted $inverted_b]] ne ""} {
+      set operands($bit) [list inverted $inverted_a $true_b]
+    } else {
+      set true_a [lindex [gate INVx1 [list A $inverted_a] Y] 0]
+      set operands($bit) [list true $true_a $inverted_b]
+    }
+  }
+
+  # Bit 0 with the carry-in folded: x | y for a carry-in of 1, x & y for 0
+  lassign $operands(0) polarity x y
+  set wanted [lindex $operands(1) 0]
+  set key "$carry_in $polarity $wanted"
+  set first_gate [dict get {
+    "1 true true" OR2x2 "1 true inverted" NOR2x1 "1 inverted true" NAND2x1 "1 inverted inverted" AND2x2
+    "0 true true" AND2x2 "0 true inverted" NAND2x1 "0 inverted true" NOR2x1 "0 inverted inverted" OR2x2
+  } $key]
+  set carry [lindex [gate $first_gate [list A $x B $y] Y] 0]
+
+  # Bits 1 to 8
+  for {set bit 1} {$bit < 9} {incr bit} {
+    lassign $operands($bit) polarity x y
+    set wanted [expr {$bit < 8 ? [lindex $operands([expr {$bit + 1}]) 0] : "inverted"}]
+    if {$wanted eq $polarity} {
+      set carry [lindex [gate MAJx2 [list A $x B $y C $carry] Y] 0]
+    } else {
+      set carry [lindex [gate FAx1 [list A $x B $y CI $carry] CON] 0]
+    }
+  }
+
+  # Bit 9
+  lassign $operands(9) polarity x y
+  set round [new_net]
+  incr ::eco_count
+  set sum [new_cell FAx1 "eco_cell_$::eco_count"]
+  attach $sum A $x
+  attach $sum B $y
+  attach $sum CI $carry
+  attach $sum SN $round
+  attach $flop D $round
+  attach $flop QN [new_net]
+}
+
+# Cell functions, for the few kinds that the base subtract's bit-1 column holds
+set cell_functions {
+  INV {!$A} BUF {$A} AND2 {$A && $B} OR2 {$A || $B} NAND2 {!($A && $B)} NOR2 {!($A || $B)}
+  XOR2 {$A != $B} XNOR2 {$A == $B} AOI21 {!(($A1 && $A2) || $B)} OAI21 {!(($A1 || $A2) && $B)}
+  AO21 {($A1 && $A2) || $B} OA21 {($A1 || $A2) && $B}
+}
+
+proc cell_kind {inst} {
+  regsub {x[0-9p]+_ASAP7_75t_.*$} [master_of $inst] {} kind
+  return $kind
+}
+
+# Value of a net of the group when the two inputs u and v take the given values
+proc group_value {net u_net v_net u v} {
+  if {$net eq $u_net} {
+    return $u
+  }
+  if {$net eq $v_net} {
+    return $v
+  }
+  set inst [driver_of $net]
+  set kind [cell_kind $inst]
+  if {![dict exists $::cell_functions $kind]} {
+    error "no function known for [$inst getName] ($kind)"
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      set [[$iterm getMTerm] getName] [group_value [$iterm getNet] $u_net $v_net $u $v]
+    }
+  }
+  return [expr [dict get $::cell_functions $kind]]
+}
+
+# Stage-20 patch of one component
+# The new addends 1 - r0 and 1 - r1 join x[0] in the bit-0 column. Their sum bit takes x[0]'s place at the
+# existing bit-0 full adder, and their carry c takes the place of the constant 1 in the bit-1 column, where
+# each net that leaves the cells of ~t0[1] and ~t1[1] is matched by its function and given c. The round
+# flops start early, so the late input of each new gate is x[0] or c.
+proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_inverted} {
+  lassign $truncated_bit0 t0 t1
+  set adder ""
+  foreach load [loads_of $t0] {
+    lassign $load inst pin
+    if {[string match FAx* [master_of $inst]] && [lsearch -exact [lmap l [loads_of $t1] {lindex $l 0}] $inst] >= 0} {
+      set adder $inst
+    }
+  }
+  if {$adder eq ""} {
+    error "component $component: no full adder reads both truncated bit-0 nets"
+  }
+  set x_pin ""
+  foreach pin {A B CI} {
+    set net [pin_net $adder $pin]
+    if {$net ne $t0 && $net ne $t1} {
+      set x_pin $pin
+      set x_net $net
+    }
+  }
+  set x_inverter [driver_of $x_net]
+  if {![string match INVx* [master_of $x_inverter]] || [pin_net $x_inverter A] ne $x0_inverted} {
+    error "component $component: [$adder getName]/$x_pin is not x\[0\] through an inverter"
+  }
+
+  # Bit 0: sum x[0] ^ r0 ^ r1, carry (~r0 | ~r1) & (x[0] | (~r0 & ~r1))
+  lassign $round_inverted round0 round1
+  set round_sum [lindex [gate XOR2x1 [list A $round0 B $round1] Y] 0]
+  set sum0 [lindex [gate XNOR2x1 [list A $x0_inverted B $round_sum] Y] 0]
+  set neither [lindex [gate NAND2x1 [list A $round0 B $round1] Y] 0]
+  set both [lindex [gate NOR2x1 [list A $round0 B $round1] Y] 0]
+  set carry0 [lindex [gate AOI21x1 [list A1 $x0_inverted A2 $neither B $both] Y] 0]
+  detach $adder $x_pin
+  attach $adder $x_pin $sum0
+  resize $adder FAx1_ASAP7_75t_$::eco_vt_fast
+
+  # Bit 1: the cells that read only the truncated bit-1 nets and each other
+  lassign $truncated_bit1 u_net v_net
+  set group {}
+  set frontier [concat [loads_of $u_net] [loads_of $v_net]]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach load $frontier {
+      set inst [lindex $load 0]
+      if {[lsearch -exact $group $inst] >= 0 || [string match SDFH* [master_of $inst]]} {
+        continue
+      }
+      set inside 1
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal]} {
+          set net [$iterm getNet]
+          if {$net ne $u_net && $net ne $v_net && [lsearch -exact $group [driver_of $net]] < 0} {
+            set inside 0
+          }
+        }
+      }
+      if {$inside} {
+        lappend group $inst
+        set next [concat $next [loads_of [output_of $inst]]]
+      }
+    }
+    set frontier $next
+  }
+
+  # With the constant carry of 1 the sum is ~(u ^ v) and the carry u | v. With c in its place, either
+  # polarity of the sum becomes its XNOR with c, and the carry becomes the majority of u, v and c.
+  foreach inst $group {
+    set net [output_of $inst]
+    set outside {}
+    foreach load [loads_of $net] {
+      if {[lsearch -exact $group [lindex $load 0]] < 0} {
+        lappend outside $load
+      }
+    }
+    if {[llength $outside] == 0} {
+      continue
+    }
+    set table {}
+    foreach {u v} {0 0 0 1 1 0 1 1} {
+      lappend table [group_value $net $u_net $v_net $u $v]
+    }
+    switch -- $table {
+      {0 0 1 1} - {1 1 0 0} - {0 1 0 1} - {1 0 1 0} { continue }
+      {0 1 1 0} - {1 0 0 1} { set source [lindex [gate XNOR2x1 [list A $carry0 B $net] Y] 0] }
+      {0 1 1 1} { set source [lindex [gate MAJx2 [list A $u_net B $v_net C $carry0] Y] 0] }
+      {1 0 0 0} { set source [lindex [gate FAx1 [list A $u_net B $v_net CI $carry0] CON] 0] }
+      default { error "component $component: [$net getName] is no function of the bit-1 half adder ($table)" }
+    }
+    foreach load $outside {
+      lassign $load inst pin
+      detach $inst $pin
+      attach $inst $pin $source
+    }
+    lappend ::eco_dead_candidates {*}$group
+  }
+}
+
+# Cells of the base whose outputs no longer reach anything
+proc remove_dead_cells {} {
+  set names [lsort -unique [lmap inst $::eco_dead_candidates {$inst getName}]]
+  set removed 1
+  while {$removed} {
+    set removed 0
+    foreach name $names {
+      set inst [$::block findInst $name]
+      if {$inst eq "NULL"} {
+        continue
+      }
+      set used 0
+      set outputs {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          lappend outputs [$iterm getNet]
+          if {[llength [loads_of [$iterm getNet]]] > 0 || [llength [[$iterm getNet] getBTerms]] > 0} {
+            set used 1
+          }
+        }
+      }
+      if {!$used} {
+        lappend ::eco_removed [list $name [master_of $inst]]
+        foreach iterm [$inst getITerms] {
+          if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+            lappend ::eco_nets [[$iterm getNet] getName]
+          }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $outputs {
+          odb::dbNet_destroy $net
+        }
+        set removed 1
+      }
+    }
+  }
+}
+set eco_dead_candidates {}
+
+# Placement of the new cells
+# A new cell starts at the middle of the placed cells that it connects to, over signal nets; cells that
+# connect only to other new cells follow once those have places. In the strip, the start is moved
+# sideways into it, and the strip's blockage is taken away so that legalization can use it.
+proc place_new_cells {region} {
+  set strip ""
+  foreach blockage [$::block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      set strip [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      set strip_blockage $blockage
+    }
+  }
+  if {$region eq "strip"} {
+    if {$strip eq ""} {
+      error "no ECO strip in the database"
+    }
+    odb::dbBlockage_destroy $strip_blockage
+  }
+  set waiting $::eco_added
+  while {[llength $waiting] > 0} {
+    set still {}
+    foreach inst $waiting {
+      set xs {}
+      set ys {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set peer [$other getInst]
+          if {$peer ne $inst && [$peer getPlacementStatus] ne "NONE" && [$peer getPlacementStatus] ne "UNPLACED"} {
+            lassign [$peer getLocation] x y
+            lappend xs $x
+            lappend ys $y
+          }
+        }
+      }
+      if {[llength $xs] == 0} {
+        lappend still $inst
+        continue
+      }
+      set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+      set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+      if {$region eq "strip"} {
+        lassign $strip x_min y_min x_max y_max
+        set x [expr {max($x_min, min($x, $x_max - [[$inst getMaster] getWidth]))}]
+        set y [expr {max($y_min, min($y, $y_max - [[$inst getMaster] getHeight]))}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+    }
+    if {[llength $still] == [llength $waiting]} {
+      error "[llength $still] new cells connect to no placed cell"
+    }
+    set waiting $still
+  }
+}
+
+# Record of the edit: every added and removed cell, with its master and place
+proc write_edit_record {file} {
+  set record [open $file w]
+  foreach inst $::eco_added {
+    lassign [$inst getLocation] x y
+    puts $record [format "added %s %s %.3f %.3f" [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  foreach entry $::eco_removed {
+    puts $record "removed [join $entry]"
+  }
+  foreach entry $::eco_resized {
+    puts $record "resized [join $entry]"
+  }
+  foreach name [lsort -unique $::eco_nets] {
+    if {[$::block findNet $name] ne "NULL"} {
+      puts $record "net $name"
+    }
+  }
+  close $record
+  puts "eco: [llength $::eco_added] cells added, [llength $::eco_removed] removed"
+}

@@ -1,0 +1,101 @@
+# ECO of the rounding revision on the routed base pass: round flops and their carry chains, and the two new
+# addends of the stage-20 subtract. The specification's section "ECO" derives each step.
+
+set previous eco_base
+set timed_corners {SS FF}
+set clock_tree_built 1
+source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] edit.tcl]
+set block [ord::get_db_block]
+set reports [file join $build reports]
+file mkdir $reports
+
+# Filler cells come out, so that the new cells find free sites; the finishing stage fills again.
+remove_fillers
+
+# Every cell that exists now is locked, so that legalization can only place the new ones.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked [$inst getName]
+  }
+}
+
+# Round flops
+# Bit 9 of each lane product, in a flop of the name that synthesis of the patched RTL gives it. The flop
+# joins the clock leaf and scan-enable net of its lane's bit-10 flop. It starts the stage-20 carry chain
+# and drives three pins, so it is a strong one.
+set lanes {}
+foreach peak {0 1} {
+  foreach element {0 1} {
+    lappend lanes "g_peak\[$peak\].g_lane\[$element\].u_lane"
+  }
+}
+
+foreach lane $lanes {
+  set neighbour [register $lane.product_i\[10\]]
+  foreach part {i q} {
+    set flop [new_cell $round_flop_master "$lane.product_${part}\[9\]\$_DFF_P_"]
+    attach $flop CLK [pin_net $neighbour CLK]
+    attach $flop SE [pin_net $neighbour SE]
+    set round_flop($lane,$part) $flop
+  }
+}
+
+# Carry chains
+set eco_vt_now $eco_vt
+# I is bit 9 of product_ii - product_qq, that is of ii + ~qq + 1, and Q bit 9 of product_iq + product_qi.
+foreach lane $lanes {
+  round_chain $lane i product_ii product_qq 1 $round_flop($lane,i)
+  round_chain $lane q product_iq product_qi 0 $round_flop($lane,q)
+}
+
+# Subtract
+# These cells sit on the stage's carry chain, so they take the faster Vt.
+set eco_vt_now $eco_vt_fast
+# Component c of the result (even I, even Q, odd I, odd Q) takes element c/2 of both peaks.
+foreach component {0 1 2 3} {
+  set element [expr {$component / 2}]
+  set part [lindex {i q} [expr {$component % 2}]]
+  set lane0 "g_peak\[0\].g_lane\[$element\].u_lane"
+  set lane1 "g_peak\[1\].g_lane\[$element\].u_lane"
+  set x0 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component}]\]] QN]
+  subtract_patch $component $x0 \
+    [list [pin_net [register $lane0.product_${part}\[10\]] QN] [pin_net [register $lane1.product_${part}\[10\]] QN]] \
+    [list [pin_net [register $lane0.product_${part}\[11\]] QN] [pin_net [register $lane1.product_${part}\[11\]] QN]] \
+    [list [pin_net $round_flop($lane0,$part) QN] [pin_net $round_flop($lane1,$part) QN]]
+}
+
+# Scan
+# Each lane's two round flops go into the chain just ahead of its product_i[10] flop, so every chain keeps
+# its inversion parity.
+foreach lane $lanes {
+  set neighbour [register $lane.product_i\[10\]]
+  set incoming [pin_net $neighbour SI]
+  detach $neighbour SI
+  attach $round_flop($lane,i) SI $incoming
+  attach $round_flop($lane,q) SI [pin_net $round_flop($lane,i) QN]
+  attach $neighbour SI [pin_net $round_flop($lane,q) QN]
+}
+
+# Dead cells of the base subtract
+remove_dead_cells
+
+# Placement
+# Each new cell starts at the middle of the pins it connects to, inside the region that the settings give
+# the ECO, and legalization finds it the nearest free sites there.
+place_new_cells $eco_region
+detailed_placement
+foreach name $locked {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+write_edit_record [file join $reports eco_cells.txt]
+estimate_parasitics -placement
+report_stage eco_edit
+save_stage eco_1_edit

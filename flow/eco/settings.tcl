@@ -1,0 +1,10 @@
+# Settings of the ECO stages on the routed pass: the pass's own, and the ECO's below
+
+source [file join [file dirname [info script]] .. pass settings.tcl]
+
+# New logic cells take the first Vt, those on the stage-20 carry chain the second. New cells start in the
+# region named last (strip: the ECO strip east of the macro column; near: next to the cells they connect to).
+set eco_vt L
+set eco_vt_fast SL
+set eco_region near
+set round_flop_master SDFHx4_ASAP7_75t_SL
