@@ -13,6 +13,8 @@ CHECK_TOP_NETLIST ?= $(TOP_BUILD)/6_final.v
 CHECK_TOP_SPEF ?= $(TOP_BUILD)/6_final.spef
 CHECK_TOP_LAYOUT ?= $(TOP_BUILD)/6_final.odb
 CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
+CHECK_PASS_RTL ?= $(PASS_RTL)
+CHECK_PASS_STAGES ?= $(PASS_BUILD)/synth/stages
 CHECK_PASS_REPORT ?= build/signoff/cfr_pass/report.json
 CHECK_TOP_REPORT ?= build/signoff/cfr_top/report.json
 
@@ -84,8 +86,8 @@ $(call judge,reset_x_$(1),\
   $(CHECKS)/reset_x_$(1)/sim.log)
 endef
 
-run_reset_x_pass = $(call reset_x,pass,$(PASS_RTL))
-run_reset_x_top = $(call reset_x,top,$(TOP_RTL) $(PASS_RTL))
+run_reset_x_pass = $(call reset_x,pass,$(CHECK_PASS_RTL))
+run_reset_x_top = $(call reset_x,top,$(TOP_RTL) $(CHECK_PASS_RTL))
 
 # Flat timing
 # The top's netlist with each pass's netlist and parasitics under its instance, one corner a session
@@ -135,7 +137,7 @@ run_ir_sum = $(call judge,ir_sum,\
 # clocks glitches on clocks and resets are not looked for.
 .PHONY: equivalence-pass-final equivalence-top-final
 equivalence-pass-final:
-	$(call equivalence,cfr_pass,$(abspath $(PASS_RTL)),$(CHECK_PASS_NETLIST),$(PASS_BUILD)/synth/stages,$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
+	$(call equivalence,cfr_pass,$(abspath $(CHECK_PASS_RTL)),$(CHECK_PASS_NETLIST),$(CHECK_PASS_STAGES),$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
 
 equivalence-top-final: EQ_CLOCKS := 'core_clk', 'hclk'
 equivalence-top-final: EQ_CONSTANTS := scan_en: 0, scan_mode: 0

@@ -93,3 +93,16 @@ $(eval $(call level_views,TOP_ECO,cfr_top))
 eco-top: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_VIEW_FILES)
 
 eco-layouts: eco-pass eco-top
+
+# The project's own checks on the ECO revision, in a folder of their own, after both ECO sign-offs
+ECO_CHECK_VARIABLES := CHECKS=build/checks-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
+  CHECK_PASS_STAGES=$(PASS_ECO_BUILD)/synth/stages \
+  CHECK_PASS_NETLIST=$(PASS_ECO_BUILD)/6_final.v CHECK_PASS_SPEF=$(PASS_ECO_BUILD)/6_final.spef \
+  CHECK_PASS_LAYOUT=$(PASS_ECO_BUILD)/6_final.odb CHECK_PASS_DEF=$(PASS_ECO_BUILD)/6_final.def \
+  CHECK_TOP_NETLIST=$(TOP_ECO_BUILD)/6_final.v CHECK_TOP_SPEF=$(TOP_ECO_BUILD)/6_final.spef \
+  CHECK_TOP_LAYOUT=$(TOP_ECO_BUILD)/6_final.odb CHECK_TOP_DEF=$(TOP_ECO_BUILD)/6_final.def \
+  CHECK_PASS_REPORT=build/signoff/cfr_pass_eco/report.json CHECK_TOP_REPORT=build/signoff/cfr_top_eco/report.json
+
+.PHONY: own-checks-eco
+own-checks-eco: eco-sources
+	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARIABLES)
