@@ -9,7 +9,9 @@ include tools/tools.mk
 include flow/pass.mk
 include flow/top.mk
 include flow/eco.mk
+include flow/handoff.mk
 include flow/checks.mk
+include flow/closure.mk
 
 SIGNOFF_JOBS ?= 8
 
