@@ -11,69 +11,209 @@ interface*.
 Hand-off views
 --------------
 
-Two revisions are to be delivered. The base revision truncates the lane
-products and the ECO revision rounds them. They have the same ports, outline,
-pins and supply hookup, so either can be placed without changes around it.
-Only the base revision is built so far.
+Two revisions are delivered. The base revision truncates the lane products
+and the ECO revision rounds them. Both have the same ports, outline, pins and
+supply hookup, so either can be placed without changes around it. The section
+"Revisions" below says what differs.
 
-``make layouts`` builds both levels from a clean checkout, the pass first,
-because the top is built on the routed pass's views. ``make pass`` builds the
-pass's GDS, its views and its pictures, and ``make top`` the top's GDS and
-picture. The views land in the build folder, which is never committed, and
-the paths below start there (``build/``), except for the constraints under
-``flow/``.
+``make layouts`` builds both levels of the base revision from a clean
+checkout, the pass first, because the top is built on the routed pass's
+views. ``make handoff`` then gathers the views of both revisions into one
+folder a revision, ``build/handoff/base/`` and ``build/handoff/eco/``, and
+``make handoff-base`` or ``make handoff-eco`` does one of them. Each revision
+folder holds ``cfr_pass/``, ``cfr_top/`` and a list, ``manifest.txt``, that
+gives every file with its size, sha256 and contents. The target fails when a
+view is missing or empty, or when the folder holds a file that the list does
+not name. The views are built, never committed.
 
 .. list-table::
    :header-rows: 1
    :widths: 14 43 43
 
    * - view
-     - ``cfr_pass`` (``make pass-gds pass-views``)
-     - ``cfr_top`` (``make top-gds top-views``)
+     - ``cfr_pass/``
+     - ``cfr_top/``
    * - GDS
-     - ``cfr_pass/6_final.gds``, the routed pass with the kit's cell
-       layouts. The two memory macros have no layout in the kit and stay
-       empty cells
-     - ``cfr_top/6_final.gds``, the routed top with the routed pass's GDS
-       merged in
+     - ``cfr_pass.gds``, the routed pass with the kit's cell layouts. The two
+       memory macros have no layout in the kit and stay empty cells
+     - ``cfr_top.gds``, the routed top with the pass's GDS merged in
    * - LEF
-     - ``cfr_pass/views/cfr_pass.lef``, an abstract with signal pins on M4
-       and M6 (west and east) and M5 (north and south), supply pins on M6,
-       and every layer from M1 to M6 blocked over the whole area, so that
-       the top crosses a pass on M7 only
-     - ``cfr_top/views/cfr_top.lef``, an abstract with the signal pins on
-       the four edges, the M7 supply straps as pins, and every layer from M1
-       to M7 blocked over the whole area
+     - ``cfr_pass.lef``, an abstract with signal pins on M4 and M6 (west and
+       east) and M5 (north and south), supply pins on M6, and every layer
+       from M1 to M6 blocked over the whole area, so that the top crosses a
+       pass on M7 only
+     - ``cfr_top.lef``, an abstract with the signal pins on the four edges,
+       the M7 supply straps as pins, and every layer from M1 to M7 blocked
+       over the whole area
    * - Liberty
-     - ``cfr_pass/views/cfr_pass_ss.lib``, ``_tt.lib`` and ``_ff.lib``, timing
-       views at SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C),
-       each from a session of its own
-     - ``cfr_top/views/cfr_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``, built
-       in the same way on the passes' views
+     - ``cfr_pass_ss.lib``, ``_tt.lib`` and ``_ff.lib``, timing views at SS
+       (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C), each from a
+       session of its own
+     - ``cfr_top_ss.lib``, ``_tt.lib`` and ``_ff.lib``, built in the same way
+       on the passes' views
    * - netlist
-     - ``cfr_pass/views/cfr_pass.v``, the routed netlist with scan stitched,
+     - ``cfr_pass.v``, the routed netlist with scan stitched, without taps
+       and filler
+     - ``cfr_top.v``, the routed netlist with the passes as instances,
        without taps and filler
-     - ``cfr_top/views/cfr_top.v``, the routed netlist with the passes as
-       instances, without taps and filler
    * - SPEF
-     - ``cfr_pass/views/cfr_pass_ss.spef``, ``_tt.spef`` and ``_ff.spef``.
-       The kit has one set of extraction rules, so all three hold the same
-       parasitics
-     - ``cfr_top/views/cfr_top_ss.spef``, ``_tt.spef`` and ``_ff.spef``, the
-       top's own parasitics, without the passes' insides
+     - ``cfr_pass_ss.spef``, ``_tt.spef`` and ``_ff.spef``, each from its
+       corner's session
+     - ``cfr_top_ss.spef``, ``_tt.spef`` and ``_ff.spef``, the top's own
+       parasitics, without the passes' insides
    * - SDC
-     - ``cfr_pass/views/cfr_pass.sdc``, the constraints as the flow times
-       the pass (``func`` with ``scan_en`` free), and ``flow/cfr_pass.sdc``,
-       which gives ``func`` or ``shift`` when ``SIGNOFF_MODE`` names one
-     - ``cfr_top/views/cfr_top.sdc``, the constraints as the flow times the
-       top, and ``flow/cfr_top.sdc``, which gives ``func`` or ``shift`` in the
-       same way
+     - ``cfr_pass_func.sdc`` and ``cfr_pass_shift.sdc``, the sign-off
+       constraints of each mode
+     - ``cfr_top_func.sdc`` and ``cfr_top_shift.sdc``, likewise
 
-The pass's timing views are written from its constraints without the
-driving cells, which would otherwise be added to every arc. They rest on the
-operator macros' typical-only timing, so their figures through the macros are
-estimates. Every view of the ECO revision is still to be added to the
-Makefile.
+The kit has one set of extraction rules, so the three SPEF files of a level
+hold the same parasitics. Extraction is not exactly repeatable, though, and a
+few values in the pass's files differ slightly from one session to the next.
+
+The constraints of each mode come from a session of their own on the routed
+database. It reads ``flow/cfr_pass.sdc`` or ``flow/cfr_top.sdc`` with
+``SIGNOFF_MODE`` set to ``func`` or ``shift``, as sign-off does, and writes
+plain SDC. The source files count the port delays from the mean clock
+arrival at the registers, which they take from the layout's clock tree, so
+the written files name a register's clock pin as ``-reference_pin``. That
+register is the one nearest the mean at SS. Without ``SIGNOFF_MODE`` the
+source files give the flow's own ``func`` mode, with ``scan_en`` left free.
+
+The timing views are written in that flow mode, from constraints without the
+driving cells, which would otherwise be added to every arc. The pass's views
+rest on the operator macros' typical-only timing, so their figures through
+the macros are estimates.
+
+Revisions
+---------
+
+The ECO revision differs from the base only inside the pass. The ECO is a
+script on the routed pass database, which adds eight round flops at stage 19
+(two a lane) and changes the stage-20 subtract, as the specification's section
+"ECO" describes. The top keeps its own layout and places the ECO pass in the
+same six places. Its DEF is therefore the base top's, its GDS is merged with
+the ECO pass's GDS, and its views are written from the same top database with
+the ECO pass's views.
+
+Pins
+~~~~
+
+Nothing changes at the pins. Both levels keep their ports, pin shapes, pin
+order and outline, because the ECO moves no pin and the top is not placed
+again. The ``cfr_pass.lef`` and ``cfr_top.lef`` lines of the two revisions'
+lists should therefore carry the same sha256. A difference means that a pin
+or the outline has moved, and must be traced before the ECO is handed off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - file
+     - ``cfr_pass`` in the ECO revision
+     - ``cfr_top`` in the ECO revision
+   * - GDS
+     - differs, by the added and moved cells and their wires
+     - differs only in the merged pass
+   * - LEF
+     - same
+     - same
+   * - Liberty
+     - differs (see "Timing")
+     - differs only on arcs of ports that reach into the passes
+   * - netlist
+     - differs, by the cells of the ECO
+     - same, since it names the passes by their cell
+   * - SPEF
+     - differs around the ECO cells
+     - same layout, so the same parasitics
+   * - SDC
+     - same source. The reference register can differ, because the round
+       flops join existing clock leaves
+     - same source and the same top registers
+
+The ID register reads the same in both revisions, so software cannot tell
+them apart. The round flops join existing scan chains, two ahead of each
+lane's ``product_i[10]`` flop, so the chains that hold them are longer in the
+ECO revision. Scan patterns must be generated from the netlist of the
+revision that is used.
+
+Timing
+~~~~~~
+
+Inside the pass the eight round flops and the changed stage-20 adder bring
+new and changed paths, and the arcs of the pass's timing views that reach
+them change with them. The pass's ports are registered on both sides (see
+*Port budgets*), so its port arcs should move only as far as the round
+flops' load on the clock leaves moves the clock arrival. At the top the
+stream and bus ports meet registers of the top's own logic, so only the arcs
+of ``scan_en``, ``scan_in[7:0]`` and ``scan_out[7:0]``, which reach into the
+passes, can change.
+
+The port budgets of the two revisions are compared from their Liberty files
+once both hand-off folders exist. For each level, corner and group of ports,
+the comparison reads the worst setup and hold constraint over the group's
+inputs and the largest and smallest clock-to-output delay over its outputs,
+from ``cfr_pass_ss.lib`` (and ``_tt``, ``_ff``) of both folders, and gives the
+change. The budgets themselves are those of the specification's section
+"Timing budget", and the sign-off of each revision judges them.
+
+.. list-table:: Port arcs, base against ECO (figures pending: the ECO
+   revision's views are not built yet)
+   :header-rows: 1
+   :widths: 22 26 13 13 13 13
+
+   * - level and ports
+     - arc
+     - corner
+     - base
+     - ECO
+     - change
+   * - ``cfr_pass`` ``in_*``, ``load_*``, ``cfg_*``, ``core_rst_n``
+     - setup, hold
+     - SS, TT, FF
+     - pending
+     - pending
+     - pending
+   * - ``cfr_pass`` ``out_*``, ``stat_*``
+     - clock to output, max and min
+     - SS, TT, FF
+     - pending
+     - pending
+     - pending
+   * - ``cfr_pass`` ``scan_en``, ``scan_in*``, ``scan_out*``
+     - setup, hold, clock to output
+     - SS, TT, FF
+     - pending
+     - pending
+     - pending
+   * - ``cfr_top`` ``tile_*``, ``dac_*``, ``ahb_*``
+     - setup, hold, clock to output
+     - SS, TT, FF
+     - pending
+     - pending
+     - pending
+   * - ``cfr_top`` ``scan_en``, ``scan_in*``, ``scan_out*``
+     - setup, hold, clock to output
+     - SS, TT, FF
+     - pending
+     - pending
+     - pending
+
+Swapping the revisions
+~~~~~~~~~~~~~~~~~~~~~~
+
+Chip integration swaps one revision for the other by taking the other
+revision's hand-off folder. Where the top is used as a hard block, only
+``cfr_top.gds`` and the three ``cfr_top`` Liberty files change, and the LEF,
+netlist, SPEF and SDC of the top stay as they are. Where the chip is timed
+down into the passes, the pass's netlist, SPEF, Liberty and GDS are swapped
+as well. The floorplan, the routing to the pins, the supplies, clocks, resets
+and the software sequence stay the same.
+
+Each revision is signed off on its own at both levels. The base revision
+uses ``signoff/cfr_pass.toml`` and ``signoff/cfr_top.toml``, and the ECO
+revision ``signoff/cfr_pass_eco.toml`` and ``signoff/cfr_top_eco.toml``, with
+the same limits.
 
 Placement of the passes
 -----------------------
