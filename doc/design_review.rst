@@ -186,3 +186,87 @@ with cases aimed at the resets, the bridge and the load rules.
      - ``cfr_top_tb +test=pass_settings`` (in the run ``+test=pass_rules``),
        by the rule in *Southport-CFR interface*, section "Outcomes where
        requests meet"
+
+ECO
+---
+
+The plan of the ECO in the specification (section "ECO") was worked through
+before it was built, bit by bit against the base netlist, with cases aimed at
+ties, the saturation edges, reset, scan and the budgets. The last row was
+found while building it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - E1
+     - The patched RTL added the rounding bit to the 19-bit truncated value,
+       which wraps at 0x3FFFF, while the planned gates add it inside the
+       21-bit subtract. No product reaches the wrap, but the equivalence
+       proof leaves the product registers free, so the proof stayed
+       inconclusive. With x = 0, t0 = 0x3FFFF and r0 = 1 the RTL gives
+       0x7FFF and the gates 0x8000.
+     - high
+     - The patched correction is 20 bits wide, so the RTL computes exactly
+       what the gates do.
+     - the equivalence check of the own checks on the ECO revision
+       (``make own-checks-eco``), and sign-off's equiv and rtl checks of
+       ``cfr_pass_eco``
+   * - E2
+     - With the new cells in the ECO strip, 9 to 21 um west of the lanes and
+       the output stage, and inverters on the round bits, the stage-20
+       registers missed setup at SS: -115 ps by wire-load estimate, -236 ps
+       at placement in the first trial.
+     - high
+     - The new cells stand beside their pins, the round flops are SDFHx4
+       SLVT, the bit-0 column uses the round flops' inverted outputs
+       directly with x[0] as the late input, and the four bit-0 full
+       adders move to SLVT. The stage keeps 44.5 ps.
+     - run ``eco-final``, and sign-off's slack check of ``cfr_pass_eco``
+   * - E3
+     - Component 1's bit-1 column is a NOR2 and an AOI21, not an XOR2 and
+       an OR2, and the NOR2 gives the inverted carry. The plan's inverter
+       would have put that carry in the wrong polarity (x = 100 with a tie
+       on peak 0 gives 95, not 99).
+     - medium
+     - The script finds the bit-1 cells and matches each net that leaves
+       them by its function, so each polarity gets its own replacement.
+     - equivalence of the ECO netlist in full, and the ECO benches' rounding
+       tests
+   * - E4
+     - Chain cells placed toward the strip load the stage-18 outputs that
+       also feed the stage-19 adder (one stage-19 register fell from +49.9
+       to about -55 ps). The plan also quoted 23 ps for stage 19, which is
+       the stage-18 figure.
+     - medium
+     - Chain cells stand beside their operand flops. The stage-19 registers
+       keep at least 34.0 ps.
+     - run ``eco-final``
+   * - E5
+     - Both round flops of a lane went into the chain of its bit-10 flop, so
+       chains 6 and 7 grew by four and the chains no longer stayed within
+       one flop of each other.
+     - medium
+     - One round flop goes into each of the eight chains, so they hold 367
+       or 368 flops.
+     - the scan shift checks of the own checks on the ECO revision
+   * - E6
+     - The plan used the inverting majority cell, which the project's rules
+       bar, and so undercounted the cells.
+     - low
+     - A full adder's carry output inverts where a chain changes polarity.
+       116 cells are added in all.
+     - sign-off's frozen check of ``cfr_pass_eco`` (cells_added)
+   * - E7
+     - Taken in the polarity for which inverters exist, the bit-9 full
+       adder's sum is the complement of bit 9, which the synthesized
+       reference keeps true.
+     - low
+     - The carry into bit 9 is always made inverted, so the sum output is
+       the true bit 9.
+     - equivalence of the ECO netlist in full

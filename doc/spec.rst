@@ -480,7 +480,8 @@ scan pins under the middle of the row.
      - ``core_clk``
      - chain k of pass 0, then chain k of passes 1 to 5, stitched at the top
        through the south channels
-     - 366 or 367 flops per pass, 2,200 in all
+     - 366 or 367 flops per pass, 2,200 in all (367 or 368 and 2,206 in the
+       ECO revision)
    * - 8
      - ``core_clk``
      - the top's core-domain flops
@@ -492,7 +493,7 @@ scan pins under the middle of the row.
 
 The plan counted 4,500 scan flops per pass. Synthesis keeps 2,932, because
 the stream's delay runs through the delay-line macro rather than flops, so each
-pass chain holds 366 or 367 flops. At 100 MHz a full load of chains 0 to 7
+pass chain holds 366 or 367 flops, and one more in the ECO revision. At 100 MHz a full load of chains 0 to 7
 takes about 22 us.
 
 Clock gates
@@ -553,9 +554,9 @@ pins over the height of the column:
 
 * a hold band 5 um wide in front of the pins, kept free of logic by a soft
   blockage during global placement only, so that repair and hold buffers can
-  still use it (288 of the routed pass's 852 hold buffers stand there),
-* beside it, an ECO strip with a hard placement blockage that stays empty
-  until the ECO. Its width is 5% of the free area (the core less the macros)
+  still use it (191 of the routed pass's 851 hold buffers stand there, run ``pass-final``),
+* beside it, an ECO strip with a hard placement blockage, kept empty for the
+  ECO (the section "ECO" says why its cells stand elsewhere). Its width is 5% of the free area (the core less the macros)
   over the column's height, rounded up to whole sites.
 
 With the outline above, 5% of the 7,000 um2 of free area is 350 um2, a strip
@@ -759,9 +760,10 @@ ECO
 ---
 
 The base revision truncates each lane product. The ECO rounds it to nearest
-in all four lanes, about 100 gates and four flops in the lane product module.
-It waits on the prime contractor's review of the six-pass error budget, so
-both revisions ship and both are signed off at every level.
+in all four lanes, with ties toward plus infinity, as *Southport-CFR
+interface*, section "Pass arithmetic", defines it. It waits on the prime
+contractor's review of the six-pass error budget, so both revisions ship and
+both are signed off at every level.
 
 The frozen design's RTL and scripts stay as they are, so that make rebuilds
 its database. The ECO is a script on the routed pass database, and the RTL
@@ -772,3 +774,158 @@ netlist is proved equivalent to the patched RTL, and the top is then signed
 off again with the changed pass views. The configurations ``cfr_pass_eco`` and
 ``cfr_top_eco`` include the same limits as the base revision and add the
 frozen objects and the ECO's own targets.
+
+Why the change is made by hand
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The usual way is to synthesize the patched RTL and copy the fan-in cones of
+the changed registers into the database. Here that would not fit. Synthesis
+builds the subtract of cycle 20+j as one tree of adders with one carry chain,
+so rounding changes every cone of the 64 ``result`` registers, and it builds
+every module anew, so the rest of the netlist comes out different too (22,712
+cells become 22,788). The fan-in cones of the 64 ``result`` registers and the
+eight new flops hold 1,061 cells in the netlist of the patched RTL, against a
+budget of 150 added cells.
+
+The rounding is therefore added at the gate level, where the base netlist
+already has room for it, and the netlist synthesized from the patched RTL
+serves as the reference of sign-off's netlist checks. The ECO needs eight
+flops rather than the four of the first estimate, because the I and Q
+products of each of the four lanes have a rounding bit of their own.
+
+The patched RTL widens each lane's correction to 20 bits, so that adding the
+rounding bit never wraps. No product reaches the wrap, but the equivalence
+proof leaves the product registers free, and the gates below add the rounding
+bits inside the 21-bit subtract, where nothing wraps either. With the wider
+correction the patched RTL computes exactly what the gates do.
+
+Rounding bits
+~~~~~~~~~~~~~
+
+A lane product is rounded by adding its bit 9 to bits 28:10. Synthesis of
+the base revision removed bits 9:0 of the stage-19 product registers, since
+truncation never reads them. The ECO puts back bit 9 of each product,
+``product_i[9]`` and ``product_q[9]`` in each of the four lanes, under the
+names that synthesis of the patched RTL gives them.
+
+Bit 9 of the I product is bit 9 of ``product_ii - product_qq``, which is
+``product_ii + ~product_qq + 1``, and of the Q product bit 9 of
+``product_iq + product_qi``. Each is formed in cycle 19+j from the stage-18
+registers by a ripple carry over bits 0 to 8: one two-input gate for bit 0
+with the carry-in folded, eight carry cells, and a full adder whose sum output
+gives bit 9. The scan flops have only an inverted output. The Q chain takes
+both operands inverted throughout. For the I chain, the stage-19 adder already
+has an inverter on one operand of every bit (on ``product_qq`` for bits 0 to
+5 and on ``product_ii`` for bits 6 to 9 in every lane), so each bit takes the
+polarity for which one exists. A carry keeps its polarity through a majority
+gate (MAJx2) and changes it through a full adder's carry output, since the
+project's rules bar the inverting majority cell. The sum output of a full
+adder is the true bit 9 when an odd number of its inputs are inverted, so the
+carry into bit 9 is always made inverted. The script adds an inverter only
+where a bit has none, and none was needed.
+
+Subtract
+~~~~~~~~
+
+With truncated values t and rounding bits r, the stage-20 sum of one
+component is
+
+   x - (t0 + r0) - (t1 + r1) = x + ~t0 + ~t1 + (1 - r0) + (1 - r1)
+
+The base revision's adder has the constant 2 of the two negations folded into
+its bit-1 column, as a half adder of ``~t0[1]`` and ``~t1[1]`` with a
+carry-in of 1. Components 0, 2 and 3 build it as an XOR2 for the sum and an
+OR2 for the carry, component 1 as an AOI21 for the sum and a NOR2 for the
+inverted carry. The ECO adds ``1 - r0`` and ``1 - r1`` to the bit-0 column
+instead, with x[0].
+
+The round flops start early and x[0] arrives through an inverter, so every
+new gate has x[0] or the new carry as its late input. At bit 0, an XOR2 of
+the round flops' outputs and an XNOR2 with ``~x[0]`` give the column's sum
+bit, which takes x[0]'s place at the carry-in of the existing bit-0 full
+adder. A NAND2, a NOR2 and an AOI21 give its carry c, which is
+``(~r0 | ~r1) & (x[0] | (~r0 & ~r1))``. At bit 1 the script finds the cells
+that read only ``~t0[1]`` and ``~t1[1]``, works out the function of every net
+that leaves them, and gives each the value it has with c in place of the
+constant. Either polarity of the sum becomes its XNOR2 with c, the carry
+becomes the majority of ``~t0[1]``, ``~t1[1]`` and c (MAJx2), and the inverted
+carry a full adder's carry output. The OR2 that gave the old carry is then
+unused and is removed. The rest of the carry chain and the saturation stay
+as they are. Per component that is seven cells added, and one removed where
+the carry was an OR2.
+
+Cells, places, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - part
+     - cells added
+     - cells removed or resized
+   * - eight round flops, SDFHx4 SLVT
+     - 8
+     -
+   * - eight carry chains of ten cells
+     - 80
+     -
+   * - four bit-0 and bit-1 patches of the subtract, SLVT
+     - 28
+     - 3 removed, 4 resized
+   * - in all
+     - 116
+     - 3 removed, 4 resized, none moved
+
+Each round flop drives four pins and starts the stage-20 carry chain, so it is
+a strong SLVT flop. The four existing bit-0 full adders, whose carry-in is now
+the new sum bit, move from LVT to SLVT in place.
+
+The new cells are placed beside the pins they connect to, in free sites
+among the lanes and the output stage, and no existing cell moves. They do not
+go into the ECO strip, although the floorplan kept it for them. Placement put
+the lanes' registers and the output stage near the ``out_`` pins, 9 to 21 um
+east of the strip, and a first trial with every new cell in the strip missed
+setup on the stage-20 registers by 236 ps at placement. The strip stays
+empty.
+
+The round flops go into the eight scan chains, one each, so the chains stay
+within one flop of each other (367 or 368 flops). Each goes in just ahead of
+the flop of a chain not yet taken that lies nearest its lane's bit-10 flop,
+and joins that flop's clock leaf and scan-enable net, so the hop out of it is
+between two sinks of one leaf. One flop in a chain turns the chain's
+inversion over, and the scan checks take each chain's inversion from the
+netlist.
+
+Timing
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - registers (run ``eco-final``)
+     - SS setup before
+     - SS setup after
+     - FF hold before
+     - FF hold after
+   * - stage-19 products, worst lane
+     - 48.2
+     - 34.0
+     - 29.5
+     - see the run
+   * - stage-20 ``result``, worst component
+     - 80.7
+     - 44.5
+     - 31.1
+     - see the run
+   * - the whole pass
+     - 17.5
+     - 17.5
+     - 13.4
+     - 10.3
+
+The figures are in picoseconds, on the flow's own extraction, and the run
+record ``eco-final`` gives them per lane and component with sign-off's. The
+worst hold is now on the hops out of the round flops, whose fast SLVT
+clock-to-output leaves 10.3 ps.

@@ -23,9 +23,9 @@ foreach inst [$block getInsts] {
 }
 
 # Round flops
-# Bit 9 of each lane product, in a flop of the name that synthesis of the patched RTL gives it. The flop
-# joins the clock leaf and scan-enable net of its lane's bit-10 flop. It starts the stage-20 carry chain
-# and drives three pins, so it is a strong one.
+# Bit 9 of each lane product, in a flop of the name that synthesis of the patched RTL gives it, written
+# with escaped brackets as the database writes the names of the netlist. It starts the stage-20 carry
+# chain and drives four pins, so it is a strong one. Its clock and scan come below, with its chain.
 set lanes {}
 foreach peak {0 1} {
   foreach element {0 1} {
@@ -36,9 +36,8 @@ foreach peak {0 1} {
 foreach lane $lanes {
   set neighbour [register $lane.product_i\[10\]]
   foreach part {i q} {
-    set flop [new_cell $round_flop_master "$lane.product_${part}\[9\]\$_DFF_P_"]
-    attach $flop CLK [pin_net $neighbour CLK]
-    attach $flop SE [pin_net $neighbour SE]
+    set name [string map {[ \\[ ] \\]} "$lane.product_${part}\[9\]"]
+    set flop [new_cell $round_flop_master "$name\$_DFF_P_"]
     set round_flop($lane,$part) $flop
   }
 }
@@ -67,16 +66,48 @@ foreach component {0 1 2 3} {
     [list [pin_net $round_flop($lane0,$part) QN] [pin_net $round_flop($lane1,$part) QN]]
 }
 
-# Scan
-# Each lane's two round flops go into the chain just ahead of its product_i[10] flop, so every chain keeps
-# its inversion parity.
+# Clock and scan
+# The eight round flops go into the eight chains, one each, so that the chains stay within one flop of each
+# other. Each goes in just ahead of the flop of a chain not yet taken that lies nearest its lane's bit-10
+# flop, and joins that flop's clock leaf and scan-enable net, so the hop out of it is between two sinks of
+# one leaf.
+set chain_of {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  foreach flop [trace_chain $block $chain $synchronizer_stages] {
+    dict set chain_of [$flop getName] $chain
+  }
+}
+if {[llength $failures]} {
+  error "scan chains of the base: [join $failures {; }]"
+}
+
+set taken {}
 foreach lane $lanes {
-  set neighbour [register $lane.product_i\[10\]]
-  set incoming [pin_net $neighbour SI]
-  detach $neighbour SI
-  attach $round_flop($lane,i) SI $incoming
-  attach $round_flop($lane,q) SI [pin_net $round_flop($lane,i) QN]
-  attach $neighbour SI [pin_net $round_flop($lane,q) QN]
+  lassign [[register $lane.product_i\[10\]] getLocation] x0 y0
+  foreach part {i q} {
+    set flop $round_flop($lane,$part)
+    set best ""
+    dict for {name chain} $chain_of {
+      if {[lsearch -exact $taken $chain] >= 0} {
+        continue
+      }
+      lassign [[$block findInst $name] getLocation] x y
+      set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best [$block findInst $name]
+        set best_distance $distance
+      }
+    }
+    set chain [dict get $chain_of [$best getName]]
+    lappend taken $chain
+    attach $flop CLK [pin_net $best CLK]
+    attach $flop SE [pin_net $best SE]
+    set incoming [pin_net $best SI]
+    detach $best SI
+    attach $flop SI $incoming
+    attach $best SI [pin_net $flop QN]
+    puts "eco: [$flop getName] joins chain $chain ahead of [$best getName], on [[pin_net $best CLK] getName]"
+  }
 }
 
 # Dead cells of the base subtract
