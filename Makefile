@@ -40,18 +40,22 @@ bench:
 early: pass-place
 	signoff run signoff/cfr_pass.toml --early $(PASS_BUILD)/3_place.def --out build/signoff/cfr_pass.early -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of every level, the pass first, then the project's own scripts. Every step runs, and the
-# target fails if any of them failed.
-signoff: layouts
+# Whole sign-off of every level of both revisions, each pass before its top, then the project's own
+# scripts on each revision and the hand-off folders. Every step runs, and the target fails if any of them
+# failed.
+signoff: layouts eco-layouts
 	status=0; \
-	signoff run signoff/cfr_pass.toml --out build/signoff/cfr_pass -j $(SIGNOFF_JOBS) || status=1; \
-	signoff run signoff/cfr_top.toml --out build/signoff/cfr_top -j $(SIGNOFF_JOBS) || status=1; \
+	for design in cfr_pass cfr_top cfr_pass_eco cfr_top_eco; do \
+	  signoff run signoff/$$design.toml --out build/signoff/$$design -j $(SIGNOFF_JOBS) || status=1; \
+	done; \
 	$(MAKE) -k own-checks || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 # What CI runs on every landing. The top is placed on views estimated from the placed pass, so CI needs no
 # routed pass. Every step runs; the last line counts them.
-CI_STEPS := bench pass-check early "top-check top-early TOP_PASS_VIEWS=$(TOP_ESTIMATE)"
+CI_STEPS := bench eco-bench pass-check early "top-check top-early TOP_PASS_VIEWS=$(TOP_ESTIMATE)"
 
 ci:
 	@passed=0; failed=0; \

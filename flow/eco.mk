@@ -106,3 +106,11 @@ ECO_CHECK_VARIABLES := CHECKS=build/checks-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" 
 .PHONY: own-checks-eco
 own-checks-eco: eco-sources
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARIABLES)
+
+# Sign-off's bench checks of the ECO revision's patched copy, for CI
+ECO_BENCH_CHECKS := lock,design,bench
+
+.PHONY: eco-bench
+eco-bench: eco-sources
+	signoff run signoff/cfr_pass_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_pass_eco.bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/cfr_top_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_top_eco.bench -j $(SIGNOFF_JOBS)
