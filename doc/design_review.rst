@@ -226,7 +226,7 @@ found while building it.
      - The new cells stand beside their pins, the round flops are SDFHx4
        SLVT, the bit-0 column uses the round flops' inverted outputs
        directly with x[0] as the late input, and the four bit-0 full
-       adders move to SLVT. The stage keeps 44.5 ps.
+       adders move to SLVT. The stage keeps 56.8 ps.
      - run ``eco-final``, and sign-off's slack check of ``cfr_pass_eco``
    * - E3
      - Component 1's bit-1 column is a NOR2 and an AOI21, not an XOR2 and
@@ -245,7 +245,7 @@ found while building it.
        the stage-18 figure.
      - medium
      - Chain cells stand beside their operand flops. The stage-19 registers
-       keep at least 34.0 ps.
+       keep at least 34.6 ps.
      - run ``eco-final``
    * - E5
      - Both round flops of a lane went into the chain of its bit-10 flop, so
@@ -253,14 +253,15 @@ found while building it.
        one flop of each other.
      - medium
      - One round flop goes into each of the eight chains, so they hold 367
-       or 368 flops.
+       or 368 flops, and stays on its lane's clock leaf. The hop out of each
+       gets a buffer for hold.
      - the scan shift checks of the own checks on the ECO revision
    * - E6
      - The plan used the inverting majority cell, which the project's rules
        bar, and so undercounted the cells.
      - low
      - A full adder's carry output inverts where a chain changes polarity.
-       116 cells are added in all.
+       124 cells are added in all, hold buffers included.
      - sign-off's frozen check of ``cfr_pass_eco`` (cells_added)
    * - E7
      - Taken in the polarity for which inverters exist, the bit-9 full

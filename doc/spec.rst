@@ -873,8 +873,11 @@ Cells, places, clock and scan
    * - four bit-0 and bit-1 patches of the subtract, SLVT
      - 28
      - 3 removed, 4 resized
+   * - buffers on the scan hops out of the round flops
+     - 8
+     -
    * - in all
-     - 116
+     - 124
      - 3 removed, 4 resized, none moved
 
 Each round flop drives four pins and starts the stage-20 carry chain, so it is
@@ -889,13 +892,17 @@ east of the strip, and a first trial with every new cell in the strip missed
 setup on the stage-20 registers by 236 ps at placement. The strip stays
 empty.
 
-The round flops go into the eight scan chains, one each, so the chains stay
-within one flop of each other (367 or 368 flops). Each goes in just ahead of
-the flop of a chain not yet taken that lies nearest its lane's bit-10 flop,
-and joins that flop's clock leaf and scan-enable net, so the hop out of it is
-between two sinks of one leaf. One flop in a chain turns the chain's
-inversion over, and the scan checks take each chain's inversion from the
-netlist.
+Each round flop joins the clock leaf and scan-enable net of its lane's
+bit-10 flop, a register of the same lane and stage beside it. The round flops
+go into the eight scan chains, one each, so the chains stay within one flop of
+each other (367 or 368 flops). Each goes in just ahead of the flop of a chain
+not yet taken that lies nearest its lane's bit-10 flop. The chains were
+stitched by location and chains 0 to 3 hold the west half of the pass, so four
+round flops reach their chains over a long scan wire, which the 10 ns shift
+period allows. One flop in a chain turns the chain's inversion over, and the
+scan checks take each chain's inversion from the netlist. The hop out of each
+round flop gets a buffer (BUFx2), because the fast SLVT flop left only 8 ps of
+hold on it at FF.
 
 Timing
 ~~~~~~
@@ -904,28 +911,27 @@ Timing
    :header-rows: 1
    :widths: 40 15 15 15 15
 
-   * - registers (run ``eco-final``)
+   * - registers
      - SS setup before
      - SS setup after
      - FF hold before
      - FF hold after
    * - stage-19 products, worst lane
      - 48.2
-     - 34.0
+     - 34.6
      - 29.5
-     - see the run
+     - 29.6
    * - stage-20 ``result``, worst component
      - 80.7
-     - 44.5
+     - 56.8
      - 31.1
-     - see the run
+     - 31.3
    * - the whole pass
      - 17.5
      - 17.5
      - 13.4
-     - 10.3
+     - 13.4
 
-The figures are in picoseconds, on the flow's own extraction, and the run
-record ``eco-final`` gives them per lane and component with sign-off's. The
-worst hold is now on the hops out of the round flops, whose fast SLVT
-clock-to-output leaves 10.3 ps.
+The figures are in picoseconds, from ``make closure`` on the flow's own
+extraction of the base and the ECO layouts, and the run record ``eco-final``
+gives them per lane and component with sign-off's.

@@ -69,7 +69,8 @@ PASS_ECO_IMAGE_SCRIPTS := flow/common/image.tcl $(PASS_ECO_SETTINGS) $(PASS_SETT
 $(PASS_ECO_BUILD)/routed_small.png: $(PASS_ECO_BUILD)/6_final.odb $(PASS_ECO_IMAGE_SCRIPTS)
 	$(call draw,$(PASS_ECO_ENV),$(PASS_ECO_BUILD)/6_final.def,$@,0.25,$(PASS_ECO_LOGS))
 
-eco-pass: $(PASS_ECO_BUILD)/6_final.gds $(PASS_ECO_VIEW_FILES) $(PASS_ECO_BUILD)/routed_small.png
+eco-pass: $(PASS_ECO_BUILD)/6_final.gds $(PASS_ECO_VIEW_FILES) $(PASS_ECO_BUILD)/routed_small.png \
+  $(PASS_ECO_BUILD)/eco_region.png
 
 # The top of the ECO revision
 # The base top's routed database stands as it is, with the ECO pass in each of its six places: its own
@@ -114,3 +115,10 @@ ECO_BENCH_CHECKS := lock,design,bench
 eco-bench: eco-sources
 	signoff run signoff/cfr_pass_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_pass_eco.bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/cfr_top_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_top_eco.bench -j $(SIGNOFF_JOBS)
+
+# Picture of the ECO's region, with only the new cells, their wires and the macros
+$(PASS_ECO_BUILD)/eco_region.png: $(PASS_ECO_BUILD)/6_final.odb flow/eco/image.tcl $(PASS_ECO_IMAGE_SCRIPTS)
+	$(PASS_ECO_ENV) IMAGE_DEF=$(PASS_ECO_BUILD)/6_final.def IMAGE_FILE=$@ IMAGE_RESOLUTION=0.06 \
+	  IMAGE_CELLS=$(PASS_ECO_BUILD)/reports/eco_cells.txt QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_splash flow/eco/image.tcl > $(PASS_ECO_LOGS)/eco_region.png.log 2>&1 || \
+	  { tail -20 $(PASS_ECO_LOGS)/eco_region.png.log; exit 1; }

@@ -67,10 +67,13 @@ foreach component {0 1 2 3} {
 }
 
 # Clock and scan
-# The eight round flops go into the eight chains, one each, so that the chains stay within one flop of each
-# other. Each goes in just ahead of the flop of a chain not yet taken that lies nearest its lane's bit-10
-# flop, and joins that flop's clock leaf and scan-enable net, so the hop out of it is between two sinks of
-# one leaf.
+# Each round flop joins the clock leaf and scan-enable net of its lane's bit-10 flop, a register of the
+# same lane and stage next to it. The eight round flops go into the eight chains, one each, so that the
+# chains stay within one flop of each other. Each goes in just ahead of the flop of a chain not yet taken
+# that lies nearest that bit-10 flop. Chains 0 to 3 hold the west half of the pass, so four of the round
+# flops reach their chains over a long scan wire, which shift mode's period allows. The hop out of each
+# round flop gets a buffer: without it the fast SLVT flop left only 8 ps of hold there at FF.
+set eco_vt_now $eco_vt
 set chain_of {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   foreach flop [trace_chain $block $chain $synchronizer_stages] {
@@ -83,7 +86,8 @@ if {[llength $failures]} {
 
 set taken {}
 foreach lane $lanes {
-  lassign [[register $lane.product_i\[10\]] getLocation] x0 y0
+  set neighbour [register $lane.product_i\[10\]]
+  lassign [$neighbour getLocation] x0 y0
   foreach part {i q} {
     set flop $round_flop($lane,$part)
     set best ""
@@ -100,13 +104,13 @@ foreach lane $lanes {
     }
     set chain [dict get $chain_of [$best getName]]
     lappend taken $chain
-    attach $flop CLK [pin_net $best CLK]
-    attach $flop SE [pin_net $best SE]
+    attach $flop CLK [pin_net $neighbour CLK]
+    attach $flop SE [pin_net $neighbour SE]
     set incoming [pin_net $best SI]
     detach $best SI
     attach $flop SI $incoming
-    attach $best SI [pin_net $flop QN]
-    puts "eco: [$flop getName] joins chain $chain ahead of [$best getName], on [[pin_net $best CLK] getName]"
+    attach $best SI [lindex [gate BUFx2 [list A [pin_net $flop QN]] Y] 0]
+    puts "eco: [$flop getName] joins chain $chain ahead of [$best getName], on [[pin_net $flop CLK] getName]"
   }
 }
 
