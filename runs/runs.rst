@@ -116,3 +116,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,660 um2, 1,181 um2
+   * - base-outline
+     - whole sign-off of both levels with the outline goals, ``--record`` and ``--release``
+     - +24.1, +28.4
+     - 0
+     - +12.9, +13.3
+     - 0, 1 track
+     - 0
+     - 3,660 um2, 1,181 um2
