@@ -14,6 +14,7 @@ include flow/checks.mk
 include flow/closure.mk
 
 SIGNOFF_JOBS ?= 8
+SIGNOFF_FLAGS ?=
 
 .PHONY: all top layouts doc-images bench early ci signoff clean
 
@@ -25,9 +26,10 @@ top: top-gds top-views top-routed-image
 layouts: pass top
 
 # The small routed pictures in doc/images are copies of the ones that the layouts make
-doc-images: layouts
+doc-images: layouts eco-layouts
 	cp $(PASS_BUILD)/routed_small.png doc/images/cfr_pass.png
 	cp $(TOP_BUILD)/routed_small.png doc/images/cfr_top.png
+	cp $(PASS_ECO_BUILD)/eco_region.png doc/images/cfr_pass_eco_region.png
 
 # Sign-off checks of the sources alone, at both levels: benches, coverage and mutants
 BENCH_CHECKS := lock,design,bench,coverage,mutants
@@ -42,11 +44,11 @@ early: pass-place
 
 # Whole sign-off of every level of both revisions, each pass before its top, then the project's own
 # scripts on each revision and the hand-off folders. Every step runs, and the target fails if any of them
-# failed.
+# failed. SIGNOFF_FLAGS=--release holds every run to the release bars.
 signoff: layouts eco-layouts
 	status=0; \
 	for design in cfr_pass cfr_top cfr_pass_eco cfr_top_eco; do \
-	  signoff run signoff/$$design.toml --out build/signoff/$$design -j $(SIGNOFF_JOBS) || status=1; \
+	  signoff run signoff/$$design.toml $(SIGNOFF_FLAGS) --out build/signoff/$$design -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
@@ -67,4 +69,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/cfr_pass build/cfr_top build/signoff
+	rm -rf build/cfr_pass build/cfr_top build/eco build/cfr_pass_eco build/cfr_top_eco build/handoff build/closure build/signoff

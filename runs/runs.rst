@@ -124,3 +124,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,660 um2, 1,181 um2
+   * - eco-final
+     - ECO revision, both levels, whole sign-off with ``--record``
+     - +24.1, +28.4
+     - 0
+     - +12.9, +12.7
+     - 0, 1 track
+     - 0
+     - 3,679 um2, 1,181 um2
