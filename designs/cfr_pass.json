@@ -54,7 +54,8 @@
    "+test=banks",
    "+test=reset",
    "+test=random +seed=1",
-   "+test=random +seed=2"
+   "+test=random +seed=2",
+   "+test=rounding"
   ]
  },
  "spec": "doc/spec.rst",

@@ -108,7 +108,108 @@ Correction
    out.I = sat16(x.I - dI0 - dI1), out.Q = sat16(x.Q - dQ0 - dQ1)
 
    with d = 0 for a peak that does not exist. The ECO revision rounds each
-   product to nearest instead, d = (prod + 512) >>> 10, in all four lanes.
+   product to nearest instead, as "Product rounding" below defines.
+
+Product rounding
+   A lane product is a 29-bit signed value, bits 28:0, with 10 fraction bits.
+   The base revision takes bits 28:10 as d, which rounds toward minus
+   infinity. The ECO revision takes the same bits and adds bit 9, the first
+   fraction bit, as the rounding bit. Bits 8:0 are not used.
+
+   d = prod[28:10] + prod[9] = (prod + 512) >>> 10
+
+   A product whose bits 9:0 are exactly 512 lies halfway between two
+   integers and rounds toward plus infinity, so +1.5 LSB (1,536) gives 2 and
+   -1.5 LSB (-1,536) gives -1. The rule holds for the I and the Q product of all four
+   lanes (two peaks times two elements), and each lane is rounded on its own.
+   The subtract and the saturation do not change. Both peaks' values are
+   subtracted from x at full width and the sum is saturated once, so before
+   saturation the two revisions differ by 0, 1 or 2.
+
+   No overflow can occur. A 12-bit coefficient component times a 16-bit
+   scalar component is at most 2048 x 32768 = 2^26 in magnitude, so a lane
+   product is at most 2^27 in magnitude. Only the Q product reaches +2^27, with
+   aI = aQ = -2048 and cI = cQ = -32768. So prod + 512 stays below 2^28, d lies between -131,070 and 131,072 in both revisions (19 bits), and
+   x - d0 - d1 is at most 294,912 in magnitude (21 bits) before the
+   saturation.
+
+   The examples below take one peak (d1 = 0). The ties come from a
+   coefficient of 0.5 (512) times a scalar component of 3 or -3.
+
+   .. list-table::
+      :header-rows: 1
+      :widths: 12 14 10 10 10 22 22
+
+      * - x.I
+        - prodI
+        - bits 9:0
+        - d base
+        - d ECO
+        - out.I base
+        - out.I ECO
+      * - 100
+        - 1,536
+        - 512
+        - 1
+        - 2
+        - 99
+        - 98
+      * - 100
+        - -1,536
+        - 512
+        - -2
+        - -1
+        - 102
+        - 101
+      * - 100
+        - 1,535
+        - 511
+        - 1
+        - 1
+        - 99
+        - 99
+      * - 100
+        - 1,537
+        - 513
+        - 1
+        - 2
+        - 99
+        - 98
+      * - 100
+        - -1,535
+        - 513
+        - -2
+        - -1
+        - 102
+        - 101
+      * - 32,765
+        - -1,536
+        - 512
+        - -2
+        - -1
+        - 32,767
+        - 32,766
+      * - 32,766
+        - -1,536
+        - 512
+        - -2
+        - -1
+        - 32,767 (sum 32,768)
+        - 32,767
+      * - -32,767
+        - 1,536
+        - 512
+        - 1
+        - 2
+        - -32,768
+        - -32,768 (sum -32,769)
+      * - -32,766
+        - 1,536
+        - 512
+        - 1
+        - 2
+        - -32,767
+        - -32,768
 
 A vector is corrected when it is well formed, the enable captured with its
 pair 0 is 1, and the pass's bank-usable flag is set when its read-stage

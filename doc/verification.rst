@@ -26,14 +26,18 @@ both benches can call it without a foreign interface. It gives, as functions:
 
 The state that decides whether a vector is corrected (enable, active bank,
 bank-usable flag, committed flags, the malformed-vector rule) is kept by the
-benches, following the interface's rules. Both benches take the plusarg
-``+eco`` to check the rounding rule of the ECO revision, so its configuration
-can run the same tests.
+benches, following the interface's rules. The model takes the product rule
+as an argument. The benches check the base revision's truncation, and with the
+plusarg ``+eco`` they check the ECO's rounding instead (see "ECO revision"
+below).
 
 Before its test, every run of the pass bench checks the model on hand-worked
 cases: table entries, clipping scalars at T = 20,000, 15,000 and 0, the gain
 and DAC rounding at saturation, the tie order, an element exactly at the
-threshold, and two rows of a corrected vector under both product rules.
+threshold, and two rows of a corrected vector under both product rules. It
+also checks the examples of product rounding in *Southport-CFR interface*,
+section "Pass arithmetic", under both rules, and the rounding of the largest
+lane products.
 
 Test operators and stimulus
 ---------------------------
@@ -61,7 +65,9 @@ names the generator.
 The benches also make random operators of their own. The pass bench draws
 each coefficient as a random 12-bit value, as -2048, as 2047, or as a small
 value within 300 of zero. The top bench's operator for lane saturation draws
-each coefficient from 2047, -2048, 1024 and a random value.
+each coefficient from 2047, -2048, 1024 and a random value. For the rounding
+tests both benches build an operator around peak scalars of their own
+choosing, as ``+test=rounding`` describes.
 
 Stimulus draws Gaussian and uniform elements and places peaks on chosen
 elements, including pairs 0 and 7, equal magnitudes in one pair and across
@@ -139,6 +145,23 @@ that sign-off takes from ``designs/cfr_pass.json``.
      - 4,000 cycles of random settings, committed flags, word and bank
        writes, vectors, idles, short vectors, orphan pairs and stray markers,
        with one reset at a random point
+   * - ``+test=rounding``
+     - lane products at a tie, one below and one above it in every lane, and
+       sums at the saturation edges. At T = 0 a peak's scalar is the element
+       itself, so six sets of two peak columns get scalars that we choose
+       and coefficients made for them. One set has coefficients of 0.5,
+       -0.5, 0.5j and -0.5j and odd scalar components, so every product is
+       a tie. In four sets each lane of each row aims at bits 9:0 of 512,
+       511 or 513 with a chosen sign. The last set has full-scale scalars
+       and extreme coefficients and reaches the largest product, 2^27. Each
+       set sends a vector whose other rows come out near zero, and six
+       whose rows sum to one inside, at and one past either edge (32,766
+       to 32,768 and -32,767 to -32,769) in I or in Q. This is done with
+       two operators, one in each bank. The run fails unless every lane
+       (two peaks, two elements, I and Q) has ties of both signs that
+       saturate in neither revision and products at 511 and at 513 of both
+       signs, every output component has every edge sum, and the product
+       of 2^27 lands in a sum that does not saturate
 
 Top testbench
 -------------
@@ -156,10 +179,11 @@ fails if a later vector goes back to the old one. The runs are those that
 sign-off takes from ``design.json``. All but ``r3_resets`` start with both
 resets held for their minimum length. Sign-off takes at most 12 runs, so two
 of them run more than one test: ``+test=pass_rules`` runs ``pass_arithmetic``,
-``pass_settings`` and then ``settings_split``, and ``+test=held_writes`` runs
-``hreset_held_write`` and then ``commit_hop``. Between two tests of one run
-both resets are held for their minimum length, so that each test starts with
-bank 0 active and no bank committed, as it does alone. The table lists the
+``pass_settings``, ``settings_split`` and then ``pass_rounding``, and
+``+test=held_writes`` runs ``hreset_held_write`` and then ``commit_hop``.
+Between two tests of one run both resets are held for their minimum length,
+so that each test starts with bank 0 active and no bank committed, as it does
+alone. The table lists the
 tests, and each can also be run alone by its own name. Each run also fails if
 an operator image in ``tests/cases`` is missing or does not hold 128 words,
 which the simulator's two-state run would otherwise read as zeros.
@@ -261,11 +285,42 @@ which the simulator's two-state run would otherwise read as zeros.
        with peaks above it and the other elements between the threshold less
        32,768 and the threshold, and 16 vectors of three to six candidates
        whose squared magnitudes are equal or differ by at most 80
+   * - ``+test=pass_rounding``
+     - six sets made as in the pass bench's ``+test=rounding``, in one
+       operator, with a gain of 1.0 and each pass enabled alone at T = 0.
+       Each pass takes every set's near-zero vector, with the other rows'
+       outputs at 1 or 2 modulo 4, where a change of one in the pass output
+       moves the DAC word (up or down). It also takes one set's vectors at
+       the edges. Because the DAC drops two bits, these sum to 32,761,
+       32,762, 32,767 and 32,768, and to -32,766 to -32,769. The run fails
+       unless every lane has ties of both signs on which the two revisions
+       give different DAC words and products at 511 and at 513 on outputs of
+       1 and of 2 modulo 4, every output component has every edge sum, and
+       the product of 2^27 lands in a sum that does not saturate
 
 Where the interface leaves an outcome free, the benches accept either result
 and check only what is fixed. A settings write near a vector boundary, an
 access right after a reset, and a write that meets a marker are the main
 cases.
+
+ECO revision
+------------
+
+The ECO's changes to the RTL and to the benches are patches in ``eco/``.
+``make eco-sources`` copies ``rtl/``, ``model/`` and ``tb/`` to
+``build/eco/src``, applies every patch there, and writes the design
+descriptions of the copy, which the configurations ``cfr_pass_eco`` and
+``cfr_top_eco`` name. ``eco/rtl_rounding.patch`` rounds the lane products,
+and ``eco/bench_rounding.patch`` makes rounding the default of both copied
+benches. Sign-off therefore runs the same plusargs on both revisions, and on
+the copy they check the rounded result. The copied benches check truncation
+again with ``+base``. The model is the same file in both revisions.
+
+The bench-side checks need no layout. ``make eco-bench`` makes the copy and
+runs sign-off's lock, design and bench checks of ``cfr_pass_eco`` and
+``cfr_top_eco``, and CI runs it on every landing. Sign-off with
+``--only mutants`` on the same configurations draws its mutants from the
+patched RTL.
 
 Figures and pass criteria
 -------------------------
@@ -384,6 +439,22 @@ mutants are listed in those records. Every own script passes on the final
 layouts, and each was seen to fail once on a bad input (run
 ``own-checks-bad-inputs``).
 
-The ECO revision runs the same benches with ``+eco``, the same scripts, and a
-proof that its routed netlist is equivalent to the patched RTL. None of it has
-run yet.
+The ECO revision runs the same benches on the patched copy, the same
+scripts, and a proof that its routed netlist is equivalent to the patched
+RTL. With the rounding tests added, sign-off's lock, design and bench checks
+pass for ``cfr_pass``, ``cfr_top``, ``cfr_pass_eco`` and ``cfr_top_eco``, every
+run of both benches in both revisions. The ECO's mutants, drawn from the
+patched RTL, are 27 of 30 and 20 of 20 caught at the pass and 30 of 30 and
+20 of 20 at the top. The three survivors at the pass are the clamp of
+``scaled`` in ``cfr_scalar_unit`` again, which no input can reach (run
+``bench-mutants``). Coverage and the netlist runs of the ECO benches were not
+part of these runs.
+
+To see the rounding tests fail, we changed the model's rounding to ties toward
+minus infinity, (prod + 511) >>> 10, in a scratch copy of the patched
+sources. Every run of the ECO pass bench then fails, ``+test=rounding`` with
+40 mismatches, first on the model's own examples and then on the first
+vector of 0.5 coefficients. Nine of the top bench's twelve runs fail,
+``+test=pass_rules`` among them, and ``+test=pass_rounding`` alone fails on
+the first vector that it sends. A scratch RTL that rounds ties down instead
+fails ``+test=rounding`` and ``+test=pass_rounding`` in the same way.

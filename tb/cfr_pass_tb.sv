@@ -712,6 +712,7 @@ module cfr_pass_tb;
     int peak1;
     bit has0;
     bit has1;
+    longint examples [9][4];
 
     if (rsqrt_entry(16) != 65536 || rsqrt_entry(17) != 63579 || rsqrt_entry(53) != 36008 || rsqrt_entry(64) != 32768)
       mismatch("model: reciprocal square root table");
@@ -761,6 +762,18 @@ module cfr_pass_tb;
     pass_vector(x, 16'd10000, op, 2, 1'b1, y);
     if (y[1] != {32'd0, element(100 + 4999, 200 - 2500)})
       mismatch($sformatf("model: rounded pass_vector row 2 gives %h", y[1]));
+
+    // Product rounding as the interface's examples give it: x, product, then the base and the ECO output
+    examples = '{'{100, 1536, 99, 98}, '{100, -1536, 102, 101}, '{100, 1535, 99, 99}, '{100, 1537, 99, 98},
+                 '{100, -1535, 102, 101}, '{32765, -1536, 32767, 32766}, '{32766, -1536, 32767, 32767},
+                 '{-32767, 1536, -32768, -32768}, '{-32766, 1536, -32767, -32768}};
+    for (int i = 0; i < 9; i++)
+      for (int r = 0; r < 2; r++)
+        if (longint'($signed(sat16(examples[i][0] - lane_product_shift(examples[i][1], r[0])))) != examples[i][2 + r])
+          mismatch($sformatf("model: x = %0d less product %0d gives %h with rounding %0d", examples[i][0],
+                             examples[i][1], sat16(examples[i][0] - lane_product_shift(examples[i][1], r[0])), r));
+    if (lane_product_shift(64'sd1 <<< 27, 1'b1) != 131072 || lane_product_shift(-(64'sd1 <<< 27) + 2048, 1'b1) != -131070)
+      mismatch("model: rounding of the largest lane products");
   endtask
 
   // Tests
@@ -1251,6 +1264,327 @@ module cfr_pass_tb;
     require(vectors_changed > 20 && malformed_pairs > 20 && swaps > 5, "random traffic");
   endtask
 
+  // Lane rounding
+  // At T = 0 every nonzero element is a candidate and its clipping scalar is the element itself, so the two
+  // largest elements of a vector set both scalars exactly.
+  localparam int SETS = 6;
+  localparam int CENTER_LIMIT = 23000;
+  localparam int SPREAD = 2000;
+
+  operator_t   rounding_op;
+  int          set_column [SETS][2];
+  logic [31:0] set_scalar [SETS][2];
+
+  // Aims, counted from the model as each vector is built
+  int tie_rows  [2][2][2][2];     // peak, element, component, negative product
+  int near_rows [2][2][2][2][2];  // peak, element, component, 513 rather than 511, negative product
+  int largest_rows;               // product of 2^27 in a sum that does not saturate
+  int edge_rows [2][2][6];        // component, element, sum of 32766, 32767, 32768, -32767, -32768, -32769
+
+  function automatic longint inverse_1024(input longint value);
+    for (longint i = 1; i < 1024; i += 2)
+      if (((value * i) & 1023) == 1)
+        return i;
+    return 0;
+  endfunction
+
+  function automatic longint lane_product(input logic [23:0] a, input logic [31:0] c, input bit q_part);
+    longint a_i;
+    longint a_q;
+    a_i = longint'($signed(a[11:0]));
+    a_q = longint'($signed(a[23:12]));
+    if (q_part)
+      return a_i * imag_part(c) + a_q * real_part(c);
+    return a_i * real_part(c) - a_q * imag_part(c);
+  endfunction
+
+  function automatic void put_coefficient(input int row, input int column, input logic [23:0] a);
+    rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24] = a;
+  endfunction
+
+  // Sum of both peaks' subtracted values in one component of row e
+  function automatic longint row_correction(input int set, input int e, input bit q_part, input bit rounding);
+    longint d;
+    d = 0;
+    for (int k = 0; k < 2; k++)
+      d += lane_product_shift(lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q_part),
+                              rounding);
+    return d;
+  endfunction
+
+  function automatic bit row_fits(input int set, input int e);
+    longint d;
+    for (int q = 0; q < 2; q++)
+      for (int r = 0; r < 2; r++) begin
+        d = row_correction(set, e, q, r);
+        if (d < 0)
+          d = -d;
+        if (d + SPREAD > CENTER_LIMIT)
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] odd_scalar();
+    int i_part;
+    int q_part;
+    i_part = 24001 + 2 * int'($urandom_range(4382, 0));
+    q_part = 24001 + 2 * int'($urandom_range(4382, 0));
+    return element($urandom_range(1, 0) ? -i_part : i_part, $urandom_range(1, 0) ? -q_part : q_part);
+  endfunction
+
+  // Coefficient whose I or Q product with c has bits 9:0 equal to residue, with the given sign. The other
+  // component is a small random value, and c must have an odd I component.
+  task automatic residue_coefficient(input logic [31:0] c, input bit q_part, input longint residue, input bit negative,
+                                     output logic [23:0] a);
+    longint inverse;
+    longint free;
+    longint fixed;
+    longint product;
+    inverse = inverse_1024(real_part(c));
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      free = longint'(uniform(64));
+      if (q_part)
+        fixed = ((residue - free * imag_part(c)) * inverse) & 1023;
+      else
+        fixed = ((residue + free * imag_part(c)) * inverse) & 1023;
+      if (fixed >= 512)
+        fixed -= 1024;
+      a = q_part ? {fixed[11:0], free[11:0]} : {free[11:0], fixed[11:0]};
+      product = lane_product(a, c, q_part);
+      if ((product & 1023) == residue && (product < 0) == negative)
+        return;
+    end
+    mismatch("bench: no coefficient gives the lane product residue");
+  endtask
+
+  // Aim of lane k in row 2j + p: ties of either sign in I and Q, then 511 and 513 in I and Q
+  task automatic aimed_coefficient(input logic [31:0] c, input int aim, input bit near_negative, output logic [23:0] a);
+    if (aim < 4)
+      residue_coefficient(c, aim / 2, 512, aim % 2, a);
+    else
+      residue_coefficient(c, (aim - 4) / 2, (aim % 2) ? 513 : 511, near_negative ^ (aim % 2), a);
+  endtask
+
+  // Kind 0: coefficients of 0.5, -0.5, 0.5j and -0.5j, so every lane product of the set is a tie. Kind 1:
+  // each lane of each row aims at a tie or at one below or above a tie. Kind 2: full-scale scalars and
+  // extreme coefficients, with the largest product of all (2^27).
+  task automatic build_set(input int set, input int kind, input bit near_negative);
+    logic [23:0] halves [4];
+    logic [23:0] a [2];
+    logic [11:0] extreme [2];
+    int row;
+    bit fits;
+    halves = '{{12'd0, 12'd512}, {12'd0, 12'hE00}, {12'd512, 12'd0}, {12'hE00, 12'd0}};
+    extreme = '{12'h800, 12'h7FF};
+
+    if (kind == 2) begin
+      set_scalar[set][0] = element(-32768, -32768);
+      set_scalar[set][1] = element(-32767, -32768);
+    end else begin
+      do begin
+        set_scalar[set][0] = odd_scalar();
+        set_scalar[set][1] = odd_scalar();
+      end while (magnitude(set_scalar[set][0]) == magnitude(set_scalar[set][1]));
+      if (magnitude(set_scalar[set][0]) < magnitude(set_scalar[set][1])) begin
+        set_scalar[set][0] = set_scalar[set][1];
+        set_scalar[set][1] = odd_scalar();
+        while (magnitude(set_scalar[set][1]) >= magnitude(set_scalar[set][0]))
+          set_scalar[set][1] = odd_scalar();
+      end
+    end
+
+    for (int j = 0; j < 8; j++)
+      for (int p = 0; p < 2; p++) begin
+        row = 2 * j + p;
+        fits = 1'b0;
+        for (int attempt = 0; attempt < 100 && !fits; attempt++) begin
+          if (kind == 0) begin
+            a[0] = halves[$urandom_range(3, 0)];
+            a[1] = halves[$urandom_range(3, 0)];
+          end else if (kind == 1) begin
+            aimed_coefficient(set_scalar[set][0], (j + set) % 8, near_negative, a[0]);
+            aimed_coefficient(set_scalar[set][1], (j + set + 3) % 8, near_negative, a[1]);
+          end else begin
+            a[0] = (j == 1) ? {12'h800, 12'h800} : {extreme[$urandom_range(1, 0)], extreme[$urandom_range(1, 0)]};
+            a[1] = {a[0][23] ? 12'h7FF : 12'h801, a[0][11] ? 12'h7FF : 12'h801};
+            // Both lanes at full scale and the same sign, so the sum is far past the edge
+            if (j == 0)
+              a[1] = a[0];
+          end
+          put_coefficient(row, set_column[set][0], a[0]);
+          put_coefficient(row, set_column[set][1], a[1]);
+          fits = row_fits(set, row) || (kind == 2 && j == 0);
+        end
+        if (!fits)
+          mismatch($sformatf("bench: no coefficients of set %0d keep row %0d small", set, row));
+      end
+  endtask
+
+  function automatic int limit(input longint value, input int bound);
+    if (value > bound)
+      return bound;
+    if (value < -bound)
+      return -bound;
+    return int'(value);
+  endfunction
+
+  // Mode 0: every row but the peaks comes out near zero. Mode 1: one component of every such row sums to
+  // offset 0, 1 or 2 from a saturation edge (inside, at or past it), and the other is small.
+  function automatic vector_t rounding_vector(input int set, input int mode, input bit q_part, input int offset);
+    vector_t x;
+    longint d [2];
+    longint value;
+    int e_value [2];
+    for (int e = 0; e < ELEMENTS; e++) begin
+      for (int q = 0; q < 2; q++)
+        d[q] = row_correction(set, e, q, round_eco);
+      if (mode == 0) begin
+        e_value[0] = limit(d[0] + uniform(SPREAD), CENTER_LIMIT);
+        e_value[1] = limit(d[1] + uniform(SPREAD), CENTER_LIMIT);
+      end else begin
+        value = 32766 + offset + d[q_part];
+        if (value > 32767)
+          value = -32767 - offset + d[q_part];
+        if (value < -32768 || value > 32767)
+          value = limit(d[q_part], CENTER_LIMIT);
+        e_value[q_part] = int'(value);
+        e_value[!q_part] = uniform(SPREAD);
+      end
+      put(x, e, element(e_value[0], e_value[1]));
+    end
+    put(x, set_column[set][0], set_scalar[set][0]);
+    put(x, set_column[set][1], set_scalar[set][1]);
+    return x;
+  endfunction
+
+  // Both revisions' sums before saturation, and what the vector reaches
+  task automatic count_rounding_aims(input int set, input vector_t x);
+    int column0;
+    int column1;
+    bit exists0;
+    bit exists1;
+    longint sum [2];
+    longint product;
+    longint residue;
+    logic [31:0] sample;
+    bit unsaturated;
+    find_peaks(x, 16'd0, PEAKS, column0, exists0, column1, exists1);
+    if (!(exists0 && exists1 && column0 == set_column[set][0] && column1 == set_column[set][1]))
+      mismatch($sformatf("bench: rounding vector of set %0d has peaks %0d and %0d", set, column0, column1));
+    for (int e = 0; e < ELEMENTS; e++)
+      for (int q = 0; q < 2; q++) begin
+        sample = element_of(x, e);
+        for (int r = 0; r < 2; r++)
+          sum[r] = (q ? imag_part(sample) : real_part(sample)) - row_correction(set, e, q, r);
+        unsaturated = sum[0] >= -32768 && sum[0] <= 32767 && sum[1] >= -32768 && sum[1] <= 32767;
+        for (int k = 0; k < 2; k++) begin
+          product = lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q);
+          residue = product & 1023;
+          if (product == 64'sd1 <<< 27 && sum[round_eco] >= -32768 && sum[round_eco] <= 32767)
+            largest_rows++;
+          if (unsaturated && residue == 512)
+            tie_rows[k][e % 2][q][product < 0]++;
+          if (unsaturated && (residue == 511 || residue == 513))
+            near_rows[k][e % 2][q][residue == 513][product < 0]++;
+        end
+        case (sum[round_eco])
+          32766:  edge_rows[q][e % 2][0]++;
+          32767:  edge_rows[q][e % 2][1]++;
+          32768:  edge_rows[q][e % 2][2]++;
+          -32767: edge_rows[q][e % 2][3]++;
+          -32768: edge_rows[q][e % 2][4]++;
+          -32769: edge_rows[q][e % 2][5]++;
+          default: ;
+        endcase
+      end
+  endtask
+
+  task automatic test_rounding();
+    vector_t x;
+    int columns [SETS * 2];
+    int kinds [SETS];
+    int fewest [3];
+    string lane;
+    columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
+    kinds = '{0, 1, 1, 1, 1, 2};
+    for (int set = 0; set < SETS; set++)
+      for (int k = 0; k < 2; k++)
+        set_column[set][k] = columns[2 * set + k];
+    largest_rows = 0;
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 2; q++) begin
+          for (int s = 0; s < 2; s++) begin
+            tie_rows[k][p][q][s] = 0;
+            for (int n = 0; n < 2; n++)
+              near_rows[k][p][q][n][s] = 0;
+          end
+          for (int i = 0; i < 6; i++)
+            edge_rows[q][p][i] = 0;
+        end
+    enable_request = 1'b1;
+    threshold_request = 16'd0;
+
+    // Two operators with their own scalars, one in each bank
+    for (int round = 0; round < 2; round++) begin
+      for (int a = 0; a < 128; a++)
+        rounding_op[a] = 48'd0;
+      for (int set = 0; set < SETS; set++)
+        build_set(set, kinds[set], (set + round) % 2 == 1);
+      enable_bank(!active_bank, rounding_op);
+      swap_bank(1'b0);
+      enable_request = 1'b1;
+
+      for (int set = 0; set < SETS; set++) begin
+        x = rounding_vector(set, 0, 1'b0, 0);
+        count_rounding_aims(set, x);
+        send_vector(x, 1'b0);
+        for (int q = 0; q < 2; q++)
+          for (int offset = 0; offset < 3; offset++) begin
+            x = rounding_vector(set, 1, q, offset);
+            count_rounding_aims(set, x);
+            send_vector(x, 1'b0);
+          end
+      end
+    end
+    flush();
+
+    fewest = '{1000000, 1000000, 1000000};
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 2; q++)
+          for (int s = 0; s < 2; s++) begin
+            fewest[0] = (tie_rows[k][p][q][s] < fewest[0]) ? tie_rows[k][p][q][s] : fewest[0];
+            for (int n = 0; n < 2; n++)
+              fewest[1] = (near_rows[k][p][q][n][s] < fewest[1]) ? near_rows[k][p][q][n][s] : fewest[1];
+            for (int i = 0; i < 3; i++)
+              fewest[2] = (edge_rows[q][p][3 * s + i] < fewest[2]) ? edge_rows[q][p][3 * s + i] : fewest[2];
+          end
+    $display("NOTE rounding: fewest rows of one lane and kind %0d (ties) and %0d (511 and 513), fewest sums at one edge value in one component %0d",
+             fewest[0], fewest[1], fewest[2]);
+
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 2; q++) begin
+          lane = $sformatf("peak %0d, %s element, %s", k, p ? "odd" : "even", q ? "Q" : "I");
+          for (int s = 0; s < 2; s++) begin
+            require(tie_rows[k][p][q][s] > 0, $sformatf("%s tie of %s product, %s", s ? "negative" : "positive",
+                                                        q ? "Q" : "I", lane));
+            for (int n = 0; n < 2; n++)
+              require(near_rows[k][p][q][n][s] > 0, $sformatf("%s product with bits 9:0 at %0d, %s",
+                                                              s ? "negative" : "positive", n ? 513 : 511, lane));
+          end
+        end
+    for (int q = 0; q < 2; q++)
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 6; i++)
+          require(edge_rows[q][p][i] > 0, $sformatf("%s sum %0d in the %s element", q ? "Q" : "I",
+                                                    (i < 3) ? 32766 + i : -32764 - i, p ? "odd" : "even"));
+    require(largest_rows > 0, "lane product of 2^27 in a sum that does not saturate");
+    require(vectors_changed >= 2 * SETS * 7, "rounding vectors corrected");
+  endtask
+
   function automatic string delay_text(input logic [31:0] delays);
     string text;
     text = "";
@@ -1359,6 +1693,7 @@ module cfr_pass_tb;
       "banks":        test_banks();
       "reset":        test_reset();
       "random":       test_random(4000);
+      "rounding":     test_rounding();
       default:        mismatch({"unknown test ", test_name});
     endcase
 

@@ -3374,6 +3374,363 @@ module cfr_top_tb;
     split_aim();
   endtask
 
+  // Lane rounding
+  // At T = 0 every nonzero element is a candidate and its clipping scalar is the element itself, so the two
+  // largest elements of a vector set both scalars exactly. With a gain of 1.0 and one pass enabled, a pass
+  // output v reaches the DAC as (v + 2) >>> 2, so an output of 1 modulo 4 shows a change of +1 there and one
+  // of 2 modulo 4 a change of -1.
+  localparam int SETS = 6;
+  localparam int CENTER_LIMIT = 23000;
+  localparam int SPREAD = 2000;
+
+  operator_t   rounding_op;
+  int          set_column [SETS][2];
+  logic [31:0] set_scalar [SETS][2];
+
+  // Aims, counted from the model as each vector is built
+  int tie_rows  [2][2][2][2];     // peak, element, component, negative product, where the revisions' DAC words differ
+  int near_rows [2][2][2][2][2];  // peak, element, component, 513 rather than 511, output 2 rather than 1 modulo 4
+  int largest_rows;               // product of 2^27 in a sum that does not saturate
+  int edge_rows [2][2][8];        // component, element, sum at one of the edge values below
+
+  function automatic longint edge_value(input int index);
+    case (index)
+      0: return 32761;
+      1: return 32762;
+      2: return 32767;
+      3: return 32768;
+      4: return -32766;
+      5: return -32767;
+      6: return -32768;
+      default: return -32769;
+    endcase
+  endfunction
+
+  function automatic longint inverse_1024(input longint value);
+    for (longint i = 1; i < 1024; i += 2)
+      if (((value * i) & 1023) == 1)
+        return i;
+    return 0;
+  endfunction
+
+  function automatic longint lane_product(input logic [23:0] a, input logic [31:0] c, input bit q_part);
+    longint a_i;
+    longint a_q;
+    a_i = longint'($signed(a[11:0]));
+    a_q = longint'($signed(a[23:12]));
+    if (q_part)
+      return a_i * imag_part(c) + a_q * real_part(c);
+    return a_i * real_part(c) - a_q * imag_part(c);
+  endfunction
+
+  function automatic void put_coefficient(input int row, input int column, input logic [23:0] a);
+    rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24] = a;
+  endfunction
+
+  // Sum of both peaks' subtracted values in one component of row e
+  function automatic longint row_correction(input int set, input int e, input bit q_part, input bit rounding);
+    longint d;
+    d = 0;
+    for (int k = 0; k < 2; k++)
+      d += lane_product_shift(lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q_part),
+                              rounding);
+    return d;
+  endfunction
+
+  function automatic bit row_fits(input int set, input int e);
+    longint d;
+    for (int q = 0; q < 2; q++)
+      for (int r = 0; r < 2; r++) begin
+        d = row_correction(set, e, q, r);
+        if (d < 0)
+          d = -d;
+        if (d + SPREAD > CENTER_LIMIT)
+          return 1'b0;
+      end
+    return 1'b1;
+  endfunction
+
+  function automatic logic [31:0] odd_scalar();
+    int i_part;
+    int q_part;
+    i_part = 24001 + 2 * stimulus::range(0, 4382);
+    q_part = 24001 + 2 * stimulus::range(0, 4382);
+    return stimulus::element((random32() % 2 == 1) ? -i_part : i_part, (random32() % 2 == 1) ? -q_part : q_part);
+  endfunction
+
+  // Coefficient whose I or Q product with c has bits 9:0 equal to residue, with the given sign. The other
+  // component is a small random value, and c must have an odd I component.
+  function automatic logic [23:0] residue_coefficient(input logic [31:0] c, input bit q_part, input longint residue,
+                                                      input bit negative);
+    longint inverse;
+    longint free;
+    longint fixed;
+    longint product;
+    logic [23:0] a;
+    inverse = inverse_1024(real_part(c));
+    for (int attempt = 0; attempt < 400; attempt++) begin
+      free = longint'(stimulus::range(-64, 64));
+      if (q_part)
+        fixed = ((residue - free * imag_part(c)) * inverse) & 1023;
+      else
+        fixed = ((residue + free * imag_part(c)) * inverse) & 1023;
+      if (fixed >= 512)
+        fixed -= 1024;
+      a = q_part ? {fixed[11:0], free[11:0]} : {free[11:0], fixed[11:0]};
+      product = lane_product(a, c, q_part);
+      if ((product & 1023) == residue && (product < 0) == negative)
+        return a;
+    end
+    fail("bench: no coefficient gives the lane product residue");
+    return 24'd0;
+  endfunction
+
+  // Aims of one lane: ties of either sign in I and Q, then 511 and 513 in I and Q
+  function automatic logic [23:0] aimed_coefficient(input logic [31:0] c, input int aim, input bit near_negative);
+    if (aim < 4)
+      return residue_coefficient(c, aim / 2, 512, aim % 2);
+    return residue_coefficient(c, (aim - 4) / 2, (aim % 2) ? 513 : 511, near_negative ^ (aim % 2));
+  endfunction
+
+  // Kind 0: coefficients of 0.5, -0.5, 0.5j and -0.5j, so every lane product of the set is a tie. Kind 1:
+  // each lane of each row aims at a tie or at one below or above a tie. Kind 2: full-scale scalars and
+  // extreme coefficients, with the largest product of all (2^27).
+  function automatic void build_set(input int set, input int kind, input bit near_negative);
+    logic [23:0] halves [4];
+    logic [23:0] a [2];
+    logic [11:0] extreme [2];
+    logic [31:0] larger;
+    int row;
+    bit fits;
+    halves = '{{12'd0, 12'd512}, {12'd0, 12'hE00}, {12'd512, 12'd0}, {12'hE00, 12'd0}};
+    extreme = '{12'h800, 12'h7FF};
+
+    if (kind == 2) begin
+      set_scalar[set][0] = stimulus::element(-32768, -32768);
+      set_scalar[set][1] = stimulus::element(-32767, -32768);
+    end else begin
+      set_scalar[set][0] = odd_scalar();
+      set_scalar[set][1] = odd_scalar();
+      while (magnitude(set_scalar[set][1]) == magnitude(set_scalar[set][0]))
+        set_scalar[set][1] = odd_scalar();
+      if (magnitude(set_scalar[set][0]) < magnitude(set_scalar[set][1])) begin
+        larger = set_scalar[set][1];
+        set_scalar[set][1] = set_scalar[set][0];
+        set_scalar[set][0] = larger;
+      end
+    end
+
+    for (int j = 0; j < 8; j++)
+      for (int p = 0; p < 2; p++) begin
+        row = 2 * j + p;
+        fits = 1'b0;
+        for (int attempt = 0; attempt < 100 && !fits; attempt++) begin
+          if (kind == 0) begin
+            a[0] = halves[stimulus::range(0, 3)];
+            a[1] = halves[stimulus::range(0, 3)];
+          end else if (kind == 1) begin
+            a[0] = aimed_coefficient(set_scalar[set][0], (j + set) % 8, near_negative);
+            a[1] = aimed_coefficient(set_scalar[set][1], (j + set + 3) % 8, near_negative);
+          end else begin
+            a[0] = (j == 1) ? {12'h800, 12'h800} : {extreme[stimulus::range(0, 1)], extreme[stimulus::range(0, 1)]};
+            a[1] = {a[0][23] ? 12'h7FF : 12'h801, a[0][11] ? 12'h7FF : 12'h801};
+            // Both lanes at full scale and the same sign, so the sum is far past the edge
+            if (j == 0)
+              a[1] = a[0];
+          end
+          put_coefficient(row, set_column[set][0], a[0]);
+          put_coefficient(row, set_column[set][1], a[1]);
+          fits = row_fits(set, row) || (kind == 2 && j == 0);
+        end
+        if (!fits)
+          fail($sformatf("bench: no coefficients of set %0d keep row %0d small", set, row));
+      end
+  endfunction
+
+  function automatic int limit(input longint value, input int bound);
+    if (value > bound)
+      return bound;
+    if (value < -bound)
+      return -bound;
+    return int'(value);
+  endfunction
+
+  // Mode 0: every row but the peaks comes out small and on a DAC step, 1 or 2 modulo 4 by row, component,
+  // set and index. Mode 1: one component of every such row sums to the edge value of the given index, and the
+  // other is small.
+  function automatic void rounding_vector(input int set, input int mode, input bit q_part, input int index,
+                                          output vector_t x);
+    longint d [2];
+    longint value;
+    int part [2];
+    for (int e = 0; e < 16; e++) begin
+      for (int q = 0; q < 2; q++)
+        d[q] = row_correction(set, e, q, round_eco);
+      if (mode == 0) begin
+        for (int q = 0; q < 2; q++)
+          part[q] = limit(d[q] + 4 * stimulus::range(-500, 500) + (((e / 2 + q + set + index) % 2 == 1) ? 1 : 2),
+                          CENTER_LIMIT);
+      end else begin
+        value = edge_value(index) + d[q_part];
+        if (value > 32767 || value < -32768)
+          value = edge_value(index + 4) + d[q_part];
+        if (value > 32767 || value < -32768)
+          value = limit(d[q_part], CENTER_LIMIT);
+        part[q_part] = int'(value);
+        part[!q_part] = stimulus::range(-SPREAD, SPREAD);
+      end
+      x[e / 2][32 * (e % 2) +: 32] = stimulus::element(part[0], part[1]);
+    end
+    for (int k = 0; k < 2; k++)
+      x[set_column[set][k] / 2][32 * (set_column[set][k] % 2) +: 32] = set_scalar[set][k];
+  endfunction
+
+  function automatic int dac_value(input longint sum);
+    longint d;
+    d = (longint'($signed(sat16(sum))) + 2) >>> 2;
+    return (d > 8191) ? 8191 : int'(d);
+  endfunction
+
+  // Both revisions' sums before saturation, and what the vector reaches
+  function automatic void count_rounding_aims(input int set, input vector_t x);
+    int column0;
+    int column1;
+    bit exists0;
+    bit exists1;
+    longint sum [2];
+    longint product;
+    longint residue;
+    logic [31:0] sample;
+    bit unsaturated;
+    find_peaks(x, 16'd0, PEAKS, column0, exists0, column1, exists1);
+    if (!(exists0 && exists1 && column0 == set_column[set][0] && column1 == set_column[set][1]))
+      fail($sformatf("bench: rounding vector of set %0d has peaks %0d and %0d", set, column0, column1));
+    for (int e = 0; e < 16; e++)
+      for (int q = 0; q < 2; q++) begin
+        sample = element_of(x, e);
+        for (int r = 0; r < 2; r++)
+          sum[r] = (q ? imag_part(sample) : real_part(sample)) - row_correction(set, e, q, r);
+        unsaturated = sum[round_eco] >= -32768 && sum[round_eco] <= 32767;
+        for (int k = 0; k < 2; k++) begin
+          product = lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q);
+          residue = product & 1023;
+          if (product == 64'sd1 <<< 27 && sum[round_eco] >= -32768 && sum[round_eco] <= 32767)
+            largest_rows++;
+          if (residue == 512 && dac_value(sum[0]) != dac_value(sum[1]))
+            tie_rows[k][e % 2][q][product < 0]++;
+          if (unsaturated && (residue == 511 || residue == 513) && (sum[round_eco] & 3) inside {1, 2})
+            near_rows[k][e % 2][q][residue == 513][(sum[round_eco] & 3) == 2]++;
+        end
+        for (int i = 0; i < 8; i++)
+          if (sum[round_eco] == edge_value(i))
+            edge_rows[q][e % 2][i]++;
+      end
+  endfunction
+
+  // Each pass alone: lane products at and beside ties in every lane, and sums at the saturation edges
+  task automatic test_pass_rounding();
+    vector_t x;
+    bit bank;
+    int columns [SETS * 2];
+    int kinds [SETS];
+    int corrected;
+    int fewest [3];
+    string lane;
+    columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
+    kinds = '{0, 1, 1, 1, 1, 2};
+    for (int set = 0; set < SETS; set++)
+      for (int k = 0; k < 2; k++)
+        set_column[set][k] = columns[2 * set + k];
+    largest_rows = 0;
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 2; q++) begin
+          for (int s = 0; s < 2; s++) begin
+            tie_rows[k][p][q][s] = 0;
+            for (int n = 0; n < 2; n++)
+              near_rows[k][p][q][n][s] = 0;
+          end
+          for (int i = 0; i < 8; i++)
+            edge_rows[q][p][i] = 0;
+        end
+
+    // Operator with the sets' columns, in the standby bank
+    wait_drained();
+    bank = !model_active();
+    ahb_write(A_GAIN, 32'h0000_4000);
+    set_all_passes(16'hFFFF, 1'b0);
+    for (int a = 0; a < 128; a++)
+      rounding_op[a] = '0;
+    for (int set = 0; set < SETS; set++)
+      build_set(set, kinds[set], set % 2 == 1);
+    for (int a = 0; a < 128; a++)
+      operator_source[CUSTOM][a] = rounding_op[a];
+    for (int set = 0; set < SETS; set++)
+      for (int k = 0; k < 2; k++)
+        load_column(bank, CUSTOM, set_column[set][k]);
+    commit(bank);
+    hop(20);
+    corrected = corrected_vectors;
+
+    // Every set's vector near zero through each pass, and one set's edges
+    for (int p = 0; p < 6; p++) begin
+      if (p > 0)
+        set_pass(p - 1, 16'hFFFF, 1'b0);
+      set_pass(p, 0, 1'b1);
+      for (int set = 0; set < SETS; set++) begin
+        rounding_vector(set, 0, 1'b0, p, x);
+        count_rounding_aims(set, x);
+        push_vector(x, 1'b0);
+      end
+      for (int q = 0; q < 2; q++)
+        for (int index = 0; index < 4; index++) begin
+          rounding_vector(p, 1, q, index, x);
+          count_rounding_aims(p, x);
+          push_vector(x, 1'b0);
+        end
+      wait_drained();
+    end
+    set_pass(5, 16'hFFFF, 1'b0);
+
+    fewest = '{1000000, 1000000, 1000000};
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 2; q++)
+          for (int s = 0; s < 2; s++) begin
+            fewest[0] = (tie_rows[k][p][q][s] < fewest[0]) ? tie_rows[k][p][q][s] : fewest[0];
+            for (int n = 0; n < 2; n++)
+              fewest[1] = (near_rows[k][p][q][n][s] < fewest[1]) ? near_rows[k][p][q][n][s] : fewest[1];
+            for (int i = 0; i < 4; i++)
+              fewest[2] = (edge_rows[q][p][4 * s + i] < fewest[2]) ? edge_rows[q][p][4 * s + i] : fewest[2];
+          end
+    $display("cfr_top_tb: rounding, fewest rows of one lane and kind %0d (ties) and %0d (511 and 513), fewest sums at one edge value in one component %0d",
+             fewest[0], fewest[1], fewest[2]);
+
+    for (int k = 0; k < 2; k++)
+      for (int p = 0; p < 2; p++)
+        for (int q = 0; q < 2; q++) begin
+          lane = $sformatf("peak %0d, %s element, %s", k, p ? "odd" : "even", q ? "Q" : "I");
+          for (int s = 0; s < 2; s++) begin
+            if (tie_rows[k][p][q][s] == 0)
+              fail($sformatf("bench: no %s tie that moves the DAC word, %s", s ? "negative" : "positive", lane));
+            for (int n = 0; n < 2; n++)
+              if (near_rows[k][p][q][n][s] == 0)
+                fail($sformatf("bench: no product with bits 9:0 at %0d on an output of %0d modulo 4, %s",
+                               n ? 513 : 511, s ? 2 : 1, lane));
+          end
+        end
+    for (int q = 0; q < 2; q++)
+      for (int p = 0; p < 2; p++)
+        for (int i = 0; i < 8; i++)
+          if (edge_rows[q][p][i] == 0)
+            fail($sformatf("bench: no %s sum of %0d in the %s element", q ? "Q" : "I", edge_value(i), p ? "odd" : "even"));
+    if (largest_rows == 0)
+      fail("bench: no lane product of 2^27 in a sum that does not saturate");
+    $display("cfr_top_tb: %0d rounding vectors corrected", corrected_vectors - corrected);
+    if (corrected_vectors - corrected < 6 * (SETS + 8))
+      fail("bench: rounding vectors were left uncorrected");
+  endtask
+
   //--------------------------------------------------------------------------
   // Run
   //--------------------------------------------------------------------------
@@ -3495,6 +3852,8 @@ module cfr_top_tb;
         test_pass_settings();
         restart();
         test_settings_split();
+        restart();
+        test_pass_rounding();
       end
       "held_writes": begin
         start_up();
@@ -3509,6 +3868,10 @@ module cfr_top_tb;
       "settings_split": begin
         start_up();
         test_settings_split();
+      end
+      "pass_rounding": begin
+        start_up();
+        test_pass_rounding();
       end
       default: begin
         test_known = 1'b0;
