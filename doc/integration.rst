@@ -132,9 +132,8 @@ or the outline has moved, and must be traced before the ECO is handed off.
      - same source and the same top registers
 
 The ID register reads the same in both revisions, so software cannot tell
-them apart. The round flops join existing scan chains, two ahead of each
-lane's ``product_i[10]`` flop, so the chains that hold them are longer in the
-ECO revision. Scan patterns must be generated from the netlist of the
+them apart. The round flops join existing scan chains, one in each, so every pass chain
+is one flop longer in the ECO revision (367 or 368 flops). Scan patterns must be generated from the netlist of the
 revision that is used.
 
 Timing
@@ -157,47 +156,45 @@ from ``cfr_pass_ss.lib`` (and ``_tt``, ``_ff``) of both folders, and gives the
 change. The budgets themselves are those of the specification's section
 "Timing budget", and the sign-off of each revision judges them.
 
-.. list-table:: Port arcs, base against ECO (figures pending: the ECO
-   revision's views are not built yet)
+.. list-table:: Port arcs at SS, the largest value of each table over the group's pins (ps), base against ECO
    :header-rows: 1
-   :widths: 22 26 13 13 13 13
+   :widths: 22 26 16 16 20
 
    * - level and ports
      - arc
-     - corner
      - base
      - ECO
-     - change
+     - largest change, SS, TT or FF
    * - ``cfr_pass`` ``in_*``, ``load_*``, ``cfg_*``, ``core_rst_n``
      - setup, hold
-     - SS, TT, FF
-     - pending
-     - pending
-     - pending
+     - 123.5, 100.5
+     - 123.5, 100.6
+     - 0.2
    * - ``cfr_pass`` ``out_*``, ``stat_*``
-     - clock to output, max and min
-     - SS, TT, FF
-     - pending
-     - pending
-     - pending
+     - clock to output
+     - 701.8
+     - 701.8
+     - 0
    * - ``cfr_pass`` ``scan_en``, ``scan_in*``, ``scan_out*``
      - setup, hold, clock to output
-     - SS, TT, FF
-     - pending
-     - pending
-     - pending
+     - 232.4, 115.1, 709.1
+     - 232.3, 115.1, 709.1
+     - 0.6 (hold at FF)
    * - ``cfr_top`` ``tile_*``, ``dac_*``, ``ahb_*``
      - setup, hold, clock to output
-     - SS, TT, FF
-     - pending
-     - pending
-     - pending
+     - 338.8, 184.7, 613.8
+     - 338.8, 184.7, 613.8
+     - 0
    * - ``cfr_top`` ``scan_en``, ``scan_in*``, ``scan_out*``
      - setup, hold, clock to output
-     - SS, TT, FF
-     - pending
-     - pending
-     - pending
+     - 381.1, 181.7, 878.1
+     - 381.1, 182.8, 878.1
+     - 1.1 (hold at SS)
+
+The figures were read from the Liberty files of both revisions' views, built
+by ``make layouts eco-layouts`` at commit 212cc5d. The stream, bus and DAC
+arcs do not move, and the scan arcs move by about a picosecond, as expected
+from the new sinks on the clock leaves and the new hops in the chains.
 
 Swapping the revisions
 ~~~~~~~~~~~~~~~~~~~~~~
