@@ -322,6 +322,14 @@ runs sign-off's lock, design and bench checks of ``cfr_pass_eco`` and
 ``--only mutants`` on the same configurations draws its mutants from the
 patched RTL.
 
+``make own-checks-eco`` runs the same own scripts on the ECO revision, in
+``build/checks-eco``: the scan shift through every chain of the ECO pass (the
+round flops included) and of the top built on it, the four-state reset runs
+of the patched RTL, flat timing of the ECO top with the ECO pass, the SLVT
+shares, utilization, channels, the IR sum from the ECO sign-off reports, and
+the full proof of each ECO netlist against the patched RTL. The proof of the
+ECO pass's netlist against the base RTL fails, as it should.
+
 Figures and pass criteria
 -------------------------
 
@@ -458,3 +466,7 @@ vector of 0.5 coefficients. Nine of the top bench's twelve runs fail,
 ``+test=pass_rules`` among them, and ``+test=pass_rounding`` alone fails on
 the first vector that it sends. A scratch RTL that rounds ties down instead
 fails ``+test=rounding`` and ``+test=pass_rounding`` in the same way.
+
+Both levels of the ECO revision then passed the whole sign-off (run
+``eco-final``), coverage and the netlist runs of its benches included, and
+every own script passes on its layouts.
