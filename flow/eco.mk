@@ -93,7 +93,7 @@ $(eval $(call level_views,TOP_ECO,cfr_top))
 
 eco-top: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_VIEW_FILES)
 
-eco-layouts: eco-pass eco-top
+eco-layouts: eco-sources eco-pass eco-top
 
 # The project's own checks on the ECO revision, in a folder of their own, after both ECO sign-offs
 ECO_CHECK_VARIABLES := CHECKS=build/checks-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
