@@ -132,3 +132,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,679 um2, 1,181 um2
+   * - release-1.0
+     - fresh clone, both revisions, whole sign-off with ``--release``
+     - +24.1, +28.4
+     - 0
+     - +12.9, +12.7
+     - 0, 1 track
+     - 0
+     - 3,660 and 3,679 um2, 1,181 um2

@@ -1,0 +1,56 @@
+Release 1.0: both revisions from a fresh clone
+==============================================
+
+A fresh clone of commit 212cc5d, with an empty build folder, ran the release
+target::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+It rebuilt both revisions. The four final DEFs came out byte for byte equal
+to those of the figures in the README (runs ``base-outline`` and
+``eco-final``). The base revision passed at both levels with the release
+bars, and the project's own scripts passed on it, 13 of 13::
+
+  SIGNOFF PASS cfr_pass: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  own checks: 13 of 13 pass
+
+The two ECO sign-offs then stopped at once, every check with the same error::
+
+  ERROR design       0 of 1 items passed, 0 s
+        error run: design: there is no file build/eco/cfr_pass.json
+  SIGNOFF FAIL cfr_pass_eco (not signed off): 1 passed; failed: design, bench, ...
+
+The design descriptions of the patched copy were written only by the target
+``eco-sources``, which ``make signoff`` reached later, through the own checks.
+In a working folder they had always been there. The own checks of the ECO
+revision then passed 12 of 13; ``ir_sum`` failed, as it should, because the
+ECO sign-off reports had no IR result. The hand-off folders of both revisions
+were built, 22 views each with their lists. The whole target took 57.6
+minutes on 15 cores, while CI ran on another clone beside it.
+
+Commit 3cd97d7 makes ``eco-layouts`` depend on ``eco-sources``. Pulled into
+the same clone, the two ECO sign-offs and the IR sum ran again::
+
+  signoff run signoff/cfr_pass_eco.toml --release --out build/signoff/cfr_pass_eco -j 14
+  SIGNOFF PASS cfr_pass_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  signoff run signoff/cfr_top_eco.toml --release --out build/signoff/cfr_top_eco -j 14
+  SIGNOFF PASS cfr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  ir_sum PASS VDD 1.04 + 0.53 = 1.57%, VSS 1.00 + 0.50 = 1.50% against 3%
+
+The two runs took 35.5 minutes on 14 jobs, with the record, frozen, levels
+and goals checks passing and the figures of ``eco-final`` unchanged. So every
+level of both revisions gives SIGNOFF PASS with the release bars, and the own
+scripts pass on both, from one fresh clone, but not yet from one
+uninterrupted ``make signoff``: that run is still to be repeated with the
+fixed target.
+
+CI (``.ci/run`` on another fresh clone of commit 212cc5d, with an empty HOME)
+passed all five of its steps, the ECO revision's bench checks among them::
+
+  ci: 5 passed, 0 failed
+  real	37m38.831s
+
+It ran beside the release target, so its 37.6 minutes say little about the
+20-minute aim. Alone, the base revision's steps took 6.5 minutes before the
+ECO's bench step was added; CI has not been timed alone since.
