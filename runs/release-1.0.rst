@@ -52,5 +52,8 @@ passed all five of its steps, the ECO revision's bench checks among them::
   real	37m38.831s
 
 It ran beside the release target, so its 37.6 minutes say little about the
-20-minute aim. Alone, the base revision's steps took 6.5 minutes before the
-ECO's bench step was added; CI has not been timed alone since.
+20-minute aim. Run alone on a fresh clone of commit c313db3, it passed again,
+5 of 5, in 28.8 minutes on 15 cores, which misses the aim. The bench step,
+with coverage and mutants of both levels and the new rounding tests, took 16
+minutes, and the ECO's bench step 11, against 6.5 minutes for all of CI
+before the rounding tests and the ECO step came in.

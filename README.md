@@ -57,7 +57,7 @@ together. Timing and power through the SRAMs rest on their typical-only views, s
 | hand-off views of both revisions and levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the records `pass-final` and `top-final` |
 | `signoff/pending` | empty, and removed |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 212cc5d with an empty HOME, all five steps including the ECO benches, in 37.6 minutes beside the release run; not timed alone against the 20-minute aim since the ECO step was added (run `release-1.0`) |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit c313db3 with an empty HOME, all five steps including the ECO benches, in 28.8 minutes alone on 15 cores: over the 20-minute aim, since the benches with the rounding tests (16 minutes with mutants) and the ECO benches (11 minutes) take most of it (run `release-1.0`) |
 | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | at commit 212cc5d it rebuilt both revisions to the DEFs of the figures, passed both base levels and 13 of 13 own checks, and built both hand-off folders, but ran the ECO sign-offs before their design descriptions existed; after the fix (commit 3cd97d7) both ECO levels passed with `--release` in the same clone. One uninterrupted run of the fixed target is still to be made (run `release-1.0`) |
 
 Known weaknesses, each written down in its run record:
