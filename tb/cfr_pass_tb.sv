@@ -1282,6 +1282,8 @@ module cfr_pass_tb;
   int edge_rows [2][2][6];        // component, element, sum of 32766, 32767, 32768, -32767, -32768, -32769
 
   function automatic longint inverse_1024(input longint value);
+    // The searches stay loops, because unrolled they made the bench slow to compile
+    /*verilator unroll_disable*/
     for (longint i = 1; i < 1024; i += 2)
       if (((value * i) & 1023) == 1)
         return i;
@@ -1302,12 +1304,17 @@ module cfr_pass_tb;
     rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24] = a;
   endfunction
 
+  // Read in place, because a copy of the whole operator at every call made the bench slow to compile
+  function automatic logic [23:0] get_coefficient(input int row, input int column);
+    return rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24];
+  endfunction
+
   // Sum of both peaks' subtracted values in one component of row e
   function automatic longint row_correction(input int set, input int e, input bit q_part, input bit rounding);
     longint d;
     d = 0;
     for (int k = 0; k < 2; k++)
-      d += lane_product_shift(lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q_part),
+      d += lane_product_shift(lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q_part),
                               rounding);
     return d;
   endfunction
@@ -1342,6 +1349,7 @@ module cfr_pass_tb;
     longint fixed;
     longint product;
     inverse = inverse_1024(real_part(c));
+    /*verilator unroll_disable*/
     for (int attempt = 0; attempt < 400; attempt++) begin
       free = longint'(uniform(64));
       if (q_part)
@@ -1394,6 +1402,7 @@ module cfr_pass_tb;
       end
     end
 
+    /*verilator unroll_disable*/
     for (int j = 0; j < 8; j++)
       for (int p = 0; p < 2; p++) begin
         row = 2 * j + p;
@@ -1479,7 +1488,7 @@ module cfr_pass_tb;
           sum[r] = (q ? imag_part(sample) : real_part(sample)) - row_correction(set, e, q, r);
         unsaturated = sum[0] >= -32768 && sum[0] <= 32767 && sum[1] >= -32768 && sum[1] <= 32767;
         for (int k = 0; k < 2; k++) begin
-          product = lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q);
+          product = lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q);
           residue = product & 1023;
           if (product == 64'sd1 <<< 27 && sum[round_eco] >= -32768 && sum[round_eco] <= 32767)
             largest_rows++;
@@ -1594,6 +1603,78 @@ module cfr_pass_tb;
     return (text == "") ? " none" : text;
   endfunction
 
+  // Each test runs in a process of its own, so that the simulator compiles each apart and not as one
+  // function holding every test
+  typedef enum int {NO_TEST, WORKLOAD_TEST, BACK_TO_BACK_TEST, SETTINGS_TEST, LATENCY_TEST, HOP_TEST, MALFORMED_TEST,
+                    CORNERS_TEST, BANKS_TEST, RESET_TEST, RANDOM_TEST, ROUNDING_TEST} test_e;
+  test_e running_test = NO_TEST;
+
+  initial forever begin
+    wait (running_test == WORKLOAD_TEST);
+    test_workload();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == BACK_TO_BACK_TEST);
+    test_back_to_back();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == SETTINGS_TEST);
+    test_settings();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == LATENCY_TEST);
+    test_latency();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == HOP_TEST);
+    test_hop();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == MALFORMED_TEST);
+    test_malformed();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == CORNERS_TEST);
+    test_corners();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == BANKS_TEST);
+    test_banks();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == RESET_TEST);
+    test_reset();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == RANDOM_TEST);
+    test_random(4000);
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == ROUNDING_TEST);
+    test_rounding();
+    running_test = NO_TEST;
+  end
+
   // Main
   initial begin
     int seed;
@@ -1683,19 +1764,20 @@ module cfr_pass_tb;
     latency_in_edge = 0;
 
     case (test_name)
-      "workload":     test_workload();
-      "back_to_back": test_back_to_back();
-      "settings":     test_settings();
-      "latency":      test_latency();
-      "hop":          test_hop();
-      "malformed":    test_malformed();
-      "corners":      test_corners();
-      "banks":        test_banks();
-      "reset":        test_reset();
-      "random":       test_random(4000);
-      "rounding":     test_rounding();
+      "workload":     running_test = WORKLOAD_TEST;
+      "back_to_back": running_test = BACK_TO_BACK_TEST;
+      "settings":     running_test = SETTINGS_TEST;
+      "latency":      running_test = LATENCY_TEST;
+      "hop":          running_test = HOP_TEST;
+      "malformed":    running_test = MALFORMED_TEST;
+      "corners":      running_test = CORNERS_TEST;
+      "banks":        running_test = BANKS_TEST;
+      "reset":        running_test = RESET_TEST;
+      "random":       running_test = RANDOM_TEST;
+      "rounding":     running_test = ROUNDING_TEST;
       default:        mismatch({"unknown test ", test_name});
     endcase
+    wait (running_test == NO_TEST);
 
     if (latency_cycles > 0)
       $display("FIGURE latency_cycles %0d", latency_cycles);

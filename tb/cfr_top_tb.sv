@@ -3407,6 +3407,8 @@ module cfr_top_tb;
   endfunction
 
   function automatic longint inverse_1024(input longint value);
+    // The searches stay loops, because unrolled they made the bench slow to compile
+    /*verilator unroll_disable*/
     for (longint i = 1; i < 1024; i += 2)
       if (((value * i) & 1023) == 1)
         return i;
@@ -3427,12 +3429,17 @@ module cfr_top_tb;
     rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24] = a;
   endfunction
 
+  // Read in place, because a copy of the whole operator at every call made the bench slow to compile
+  function automatic logic [23:0] get_coefficient(input int row, input int column);
+    return rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24];
+  endfunction
+
   // Sum of both peaks' subtracted values in one component of row e
   function automatic longint row_correction(input int set, input int e, input bit q_part, input bit rounding);
     longint d;
     d = 0;
     for (int k = 0; k < 2; k++)
-      d += lane_product_shift(lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q_part),
+      d += lane_product_shift(lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q_part),
                               rounding);
     return d;
   endfunction
@@ -3468,6 +3475,7 @@ module cfr_top_tb;
     longint product;
     logic [23:0] a;
     inverse = inverse_1024(real_part(c));
+    /*verilator unroll_disable*/
     for (int attempt = 0; attempt < 400; attempt++) begin
       free = longint'(stimulus::range(-64, 64));
       if (q_part)
@@ -3520,6 +3528,7 @@ module cfr_top_tb;
       end
     end
 
+    /*verilator unroll_disable*/
     for (int j = 0; j < 8; j++)
       for (int p = 0; p < 2; p++) begin
         row = 2 * j + p;
@@ -3612,7 +3621,7 @@ module cfr_top_tb;
           sum[r] = (q ? imag_part(sample) : real_part(sample)) - row_correction(set, e, q, r);
         unsaturated = sum[round_eco] >= -32768 && sum[round_eco] <= 32767;
         for (int k = 0; k < 2; k++) begin
-          product = lane_product(coefficient(rounding_op, e, set_column[set][k]), set_scalar[set][k], q);
+          product = lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q);
           residue = product & 1023;
           if (product == 64'sd1 <<< 27 && sum[round_eco] >= -32768 && sum[round_eco] <= 32767)
             largest_rows++;
@@ -3754,6 +3763,112 @@ module cfr_top_tb;
     return words;
   endfunction
 
+  // Each test runs in a process of its own, so that the simulator compiles each apart and not as one
+  // function holding every test
+  typedef enum int {NO_TEST, WORKLOAD, REGISTERS, R2_SETTINGS, PASS_SETTINGS, R3_RESETS, R4_FULL_SCALE, R6_HOP,
+                    R7_HOP_LOAD, HOP_STORM, HRESET_HELD_WRITE, COMMIT_HOP, RANDOM, SCAN_RESET, PASS_ARITHMETIC,
+                    SETTINGS_SPLIT, PASS_ROUNDING} test_e;
+  test_e running_test = NO_TEST;
+  test_e steps [$];
+
+  initial forever begin
+    wait (running_test == WORKLOAD);
+    test_workload();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == REGISTERS);
+    test_registers();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == R2_SETTINGS);
+    test_settings();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == PASS_SETTINGS);
+    test_pass_settings();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == R3_RESETS);
+    test_random_start();
+    test_resets();
+    test_reset_sweep();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == R4_FULL_SCALE);
+    test_full_scale();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == R6_HOP);
+    test_banks();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == R7_HOP_LOAD);
+    test_hop_load();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == HOP_STORM);
+    test_hop_storm();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == HRESET_HELD_WRITE);
+    test_hreset_held_write();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == COMMIT_HOP);
+    test_commit_hop();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == RANDOM);
+    test_random();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == SCAN_RESET);
+    test_scan_reset();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == PASS_ARITHMETIC);
+    test_pass_arithmetic();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == SETTINGS_SPLIT);
+    test_settings_split();
+    running_test = NO_TEST;
+  end
+
+  initial forever begin
+    wait (running_test == PASS_ROUNDING);
+    test_pass_rounding();
+    running_test = NO_TEST;
+  end
+
   initial begin
     vector_t closing;
     void'($value$plusargs("seed=%d", seed));
@@ -3791,93 +3906,30 @@ module cfr_top_tb;
     $display("cfr_top_tb: test %s, seed %0d, core period %0.4f ns", test_name, seed, core_period_ns);
     test_known = 1'b1;
     case (test_name)
-      "workload": begin
-        start_up();
-        test_workload();
-      end
-      "registers": begin
-        start_up();
-        test_registers();
-      end
-      "r2_settings": begin
-        start_up();
-        test_settings();
-      end
-      "pass_settings": begin
-        start_up();
-        test_pass_settings();
-      end
-      "r3_resets": begin
-        test_random_start();
-        test_resets();
-        test_reset_sweep();
-      end
-      "r4_full_scale": begin
-        start_up();
-        test_full_scale();
-      end
-      "r6_hop": begin
-        start_up();
-        test_banks();
-      end
-      "r7_hop_load": begin
-        start_up();
-        test_hop_load();
-      end
-      "hop_storm": begin
-        start_up();
-        test_hop_storm();
-      end
-      "hreset_held_write": begin
-        start_up();
-        test_hreset_held_write();
-      end
-      "commit_hop": begin
-        start_up();
-        test_commit_hop();
-      end
-      "random": begin
-        start_up();
-        test_random();
-      end
-      "scan_reset": begin
-        start_up();
-        test_scan_reset();
-      end
-      // Runs of two tests each, so that sign-off's limit on the number of runs holds
-      "pass_rules": begin
-        start_up();
-        test_pass_arithmetic();
-        restart();
-        test_pass_settings();
-        restart();
-        test_settings_split();
-        restart();
-        test_pass_rounding();
-      end
-      "held_writes": begin
-        start_up();
-        test_hreset_held_write();
-        restart();
-        test_commit_hop();
-      end
-      "pass_arithmetic": begin
-        start_up();
-        test_pass_arithmetic();
-      end
-      "settings_split": begin
-        start_up();
-        test_settings_split();
-      end
-      "pass_rounding": begin
-        start_up();
-        test_pass_rounding();
-      end
-      default: begin
-        test_known = 1'b0;
-        fail($sformatf("unknown test %s", test_name));
-      end
+      // Runs of several tests each, so that sign-off's limit on the number of runs holds
+      "pass_rules":
+        steps = '{PASS_ARITHMETIC, PASS_SETTINGS, SETTINGS_SPLIT, PASS_ROUNDING};
+      "held_writes":
+        steps = '{HRESET_HELD_WRITE, COMMIT_HOP};
+      default:
+        for (test_e t = WORKLOAD; t != NO_TEST; t = t.next())
+          if (t.name() == test_name.toupper())
+            steps = '{t};
     endcase
+    if (steps.size() == 0) begin
+      test_known = 1'b0;
+      fail($sformatf("unknown test %s", test_name));
+    end
+    foreach (steps[i]) begin
+      if (steps[i] != R3_RESETS) begin
+        if (i == 0)
+          start_up();
+        else
+          restart();
+      end
+      running_test = steps[i];
+      wait (running_test == NO_TEST);
+    end
     // Closing vectors for the latency
     for (int v = 0; v < 2; v++) begin
       stimulus::peak_vector(400, 0, 0, 0, 0, closing);
