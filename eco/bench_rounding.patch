@@ -1,6 +1,6 @@
 --- a/tb/cfr_pass_tb.sv
 +++ b/tb/cfr_pass_tb.sv
-@@ -1680,7 +1680,8 @@
+@@ -1632,7 +1632,8 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
@@ -21,7 +21,7 @@
    int errors = 0;
    bit checking = 1'b0;
    bit finished = 1'b0;
-@@ -3871,7 +3871,8 @@
+@@ -3823,7 +3823,8 @@
    initial begin
      vector_t closing;
      void'($value$plusargs("seed=%d", seed));
