@@ -140,3 +140,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,660 and 3,679 um2, 1,181 um2
+   * - bench-compile
+     - benches and CI only, no layout
+     -
+     -
+     -
+     -
+     -
+     -

@@ -18,7 +18,7 @@ Release 1.0. Both revisions are signed off at both levels: `signoff run` gives S
 products, and the ECO revision rounds them to nearest, made by a scripted change of the routed base
 pass (see the specification, section "ECO"). The figures come from the sign-off runs and from the
 project's own scripts on the layouts of commit c038c0a, which commit 3cd97d7 rebuilds unchanged (records `base-outline`, `eco-final`,
-`pass-final`, `top-final`, `release-1.0`, `bench-mutants` and `own-checks-bad-inputs` in [runs/](runs/runs.rst)).
+`pass-final`, `top-final`, `release-1.0`, `bench-mutants`, `bench-compile` and `own-checks-bad-inputs` in [runs/](runs/runs.rst)).
 Timing of a top reads the passes through their Liberty views, and the flat rows time both levels
 together. Timing and power through the SRAMs rest on their typical-only views, so they are estimates.
 
@@ -57,7 +57,7 @@ together. Timing and power through the SRAMs rest on their typical-only views, s
 | hand-off views of both revisions and levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the records `pass-final` and `top-final` |
 | `signoff/pending` | empty, and removed |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit c313db3 with an empty HOME, all five steps including the ECO benches, in 28.8 minutes alone on 15 cores: over the 20-minute aim, since the benches with the rounding tests (16 minutes with mutants) and the ECO benches (11 minutes) take most of it (run `release-1.0`) |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 02b5efb with an empty HOME, all five steps including the ECO benches, in 6.7 minutes alone on 15 cores, within the 20-minute aim (run `bench-compile`; before the benches were made quick to compile it took 28.8 minutes, run `release-1.0`) |
 | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | at commit 212cc5d it rebuilt both revisions to the DEFs of the figures, passed both base levels and 13 of 13 own checks, and built both hand-off folders, but ran the ECO sign-offs before their design descriptions existed; after the fix (commit 3cd97d7) both ECO levels passed with `--release` in the same clone. One uninterrupted run of the fixed target is still to be made (run `release-1.0`) |
 
 Known weaknesses, each written down in its run record:
