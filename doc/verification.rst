@@ -67,7 +67,8 @@ each coefficient as a random 12-bit value, as -2048, as 2047, or as a small
 value within 300 of zero. The top bench's operator for lane saturation draws
 each coefficient from 2047, -2048, 1024 and a random value. For the rounding
 tests both benches build an operator around peak scalars of their own
-choosing, as ``+test=rounding`` describes.
+choosing, as ``+test=rounding`` describes. The lane product, the row sums
+and the row fit that both use stand once, in ``tb/rounding_rows.svh``.
 
 Stimulus draws Gaussian and uniform elements and places peaks on chosen
 elements, including pairs 0 and 7, equal magnitudes in one pair and across
@@ -187,6 +188,12 @@ alone. The table lists the
 tests, and each can also be run alone by its own name. Each run also fails if
 an operator image in ``tests/cases`` is missing or does not hold 128 words,
 which the simulator's two-state run would otherwise read as zeros.
+
+In both benches each test runs in a process of its own, which the main block
+starts and waits for. The simulator that sign-off uses inlines every task
+into its caller, and with all tests under one block the top bench became a
+single function that took over ten minutes to compile (run
+``bench-compile``).
 
 .. list-table::
    :header-rows: 1
