@@ -1,6 +1,45 @@
 Release 1.0: both revisions from a fresh clone
 ==============================================
 
+A fresh clone of commit 02b5efb, with an empty build folder, ran the release
+target once, uninterrupted, alone on the machine::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+It rebuilt both revisions from the committed files, signed off all four
+levels with the release bars, ran the project's own scripts on both
+revisions and built both hand-off folders, and exited 0 after 42.7 minutes
+on 15 cores::
+
+  SIGNOFF PASS cfr_pass: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  SIGNOFF PASS cfr_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS cfr_pass_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+  SIGNOFF PASS cfr_top_eco: 31 passed; not applicable: antenna, rebuilt, faults
+  own checks: 13 of 13 pass      (base revision)
+  own checks: 13 of 13 pass      (ECO revision)
+
+The record check passed at every level (16, 19, 16 and 19 figures against
+``runs/signoff.csv``), as did the goals at every level, the frozen check of
+both ECO levels and the levels check of both tops. The four final DEFs are
+byte for byte those of the README's figures (the layouts of commit c038c0a),
+and the four GDS files hold the same geometry, cell for cell, by KLayout's
+layout comparison; their bytes differ only in the time stamps. Every figure
+in the four sign-off reports equals the one in the reports behind the README,
+apart from ``rtl_simulation_s``, the simulator's wall time. The base and ECO
+hand-off folders each hold their 22 views and a list of 22 lines with sizes
+and checksums.
+
+Commit 02b5efb differs from the layouts' commit only in the benches, which
+were made quick to compile (run ``bench-compile``) and check exactly what
+they checked before.
+
+A run of commit e0ea791 had been started before that fix. It was stopped
+during the top's sign-off, after ``cfr_pass`` had given SIGNOFF PASS, so
+that the release run would be of the commit with the new benches.
+
+The first attempt
+-----------------
+
 A fresh clone of commit 212cc5d, with an empty build folder, ran the release
 target::
 
@@ -41,9 +80,8 @@ the same clone, the two ECO sign-offs and the IR sum ran again::
 The two runs took 35.5 minutes on 14 jobs, with the record, frozen, levels
 and goals checks passing and the figures of ``eco-final`` unchanged. So every
 level of both revisions gives SIGNOFF PASS with the release bars, and the own
-scripts pass on both, from one fresh clone, but not yet from one
-uninterrupted ``make signoff``: that run is still to be repeated with the
-fixed target.
+scripts pass on both, from one fresh clone, but that was not yet one
+uninterrupted ``make signoff``. The run at the head of this record is.
 
 CI (``.ci/run`` on another fresh clone of commit 212cc5d, with an empty HOME)
 passed all five of its steps, the ECO revision's bench checks among them::
@@ -53,7 +91,9 @@ passed all five of its steps, the ECO revision's bench checks among them::
 
 It ran beside the release target, so its 37.6 minutes say little about the
 20-minute aim. Run alone on a fresh clone of commit c313db3, it passed again,
-5 of 5, in 28.8 minutes on 15 cores, which misses the aim. The bench step,
+5 of 5, in 28.8 minutes on 15 cores, which missed the aim. The bench step,
 with coverage and mutants of both levels and the new rounding tests, took 16
 minutes, and the ECO's bench step 11, against 6.5 minutes for all of CI
-before the rounding tests and the ECO step came in.
+before the rounding tests and the ECO step came in. Nearly all of it was the
+benches' compile time. After the fix of run ``bench-compile``, CI alone on a
+fresh clone of commit 02b5efb passed 5 of 5 in 6.7 minutes.

@@ -133,7 +133,7 @@ this table.
      - 0
      - 3,679 um2, 1,181 um2
    * - release-1.0
-     - fresh clone, both revisions, whole sign-off with ``--release``
+     - fresh clone, one ``make signoff`` with ``--release``: both revisions, own checks, hand-off
      - +24.1, +28.4
      - 0
      - +12.9, +12.7

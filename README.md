@@ -17,7 +17,8 @@ Release 1.0. Both revisions are signed off at both levels: `signoff run` gives S
 `cfr_pass`, `cfr_top`, `cfr_pass_eco` and `cfr_top_eco`. The base revision truncates the lane
 products, and the ECO revision rounds them to nearest, made by a scripted change of the routed base
 pass (see the specification, section "ECO"). The figures come from the sign-off runs and from the
-project's own scripts on the layouts of commit c038c0a, which commit 3cd97d7 rebuilds unchanged (records `base-outline`, `eco-final`,
+project's own scripts on the layouts of commit c038c0a, which the release run of commit 02b5efb rebuilt
+unchanged from a fresh clone, with every sign-off figure the same (records `base-outline`, `eco-final`,
 `pass-final`, `top-final`, `release-1.0`, `bench-mutants`, `bench-compile` and `own-checks-bad-inputs` in [runs/](runs/runs.rst)).
 Timing of a top reads the passes through their Liberty views, and the flat rows time both levels
 together. Timing and power through the SRAMs rest on their typical-only views, so they are estimates.
@@ -50,15 +51,15 @@ together. Timing and power through the SRAMs rest on their typical-only views, s
 | item | state |
 |---|---|
 | specification, interface, budgets, review table | written; the RTL is frozen at commit 6d2e4f8, and the ECO's change stands in `eco/` as patches |
-| base revision, `cfr_pass` and `cfr_top` | signed off (SIGNOFF PASS), with `--record` and `--release`, runs `pass-final`, `top-final` and `base-outline` |
-| ECO revision, `cfr_pass_eco` and `cfr_top_eco` | signed off (SIGNOFF PASS) with `--record`, run `eco-final`, and with `--release` from a fresh clone, run `release-1.0` |
+| base revision, `cfr_pass` and `cfr_top` | signed off (SIGNOFF PASS), with `--record` and `--release`, runs `pass-final`, `top-final` and `base-outline`, and again in the release run, run `release-1.0` |
+| ECO revision, `cfr_pass_eco` and `cfr_top_eco` | signed off (SIGNOFF PASS) with `--record`, run `eco-final`, and with `--release` in the release run from a fresh clone, run `release-1.0` |
 | ECO netlist against the patched RTL | proved equal in full by the equivalence tool, and by sign-off's equiv and rtl checks |
 | own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence) | all pass on both revisions (`make own-checks`, `make own-checks-eco`), each seen to fail on a bad input |
 | hand-off views of both revisions and levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the records `pass-final` and `top-final` |
 | `signoff/pending` | empty, and removed |
 | CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 02b5efb with an empty HOME, all five steps including the ECO benches, in 6.7 minutes alone on 15 cores, within the 20-minute aim (run `bench-compile`; before the benches were made quick to compile it took 28.8 minutes, run `release-1.0`) |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | at commit 212cc5d it rebuilt both revisions to the DEFs of the figures, passed both base levels and 13 of 13 own checks, and built both hand-off folders, but ran the ECO sign-offs before their design descriptions existed; after the fix (commit 3cd97d7) both ECO levels passed with `--release` in the same clone. One uninterrupted run of the fixed target is still to be made (run `release-1.0`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | passes in one uninterrupted run of commit 02b5efb (42.7 minutes on 15 cores): SIGNOFF PASS at all four levels with the record check, 13 of 13 own checks on each revision, both hand-off folders built; the final DEFs are byte for byte those of the figures and every sign-off figure is the same (run `release-1.0`) |
 
 Known weaknesses, each written down in its run record:
 
