@@ -162,7 +162,13 @@ that sign-off takes from ``designs/cfr_pass.json``.
        (two peaks, two elements, I and Q) has ties of both signs that
        saturate in neither revision and products at 511 and at 513 of both
        signs, every output component has every edge sum, and the product
-       of 2^27 lands in a sum that does not saturate
+       of 2^27 lands in a sum that does not saturate. The first five sets
+       are then made again at a random T from 3,000 to 9,000, where the
+       scalars come from the reciprocal square root. The bench draws peaks
+       until both components of each scalar are odd and sends only the
+       near-zero vectors, because no threshold above zero gives full-scale
+       scalars. Every lane must again have ties and products at 511 and
+       513 of both signs
 
 Top testbench
 -------------

@@ -1,6 +1,6 @@
 --- a/tb/cfr_pass_tb.sv
 +++ b/tb/cfr_pass_tb.sv
-@@ -1632,7 +1632,8 @@
+@@ -1694,7 +1694,8 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));

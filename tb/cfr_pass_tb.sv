@@ -1266,14 +1266,17 @@ module cfr_pass_tb;
 
   // Lane rounding
   // At T = 0 every nonzero element is a candidate and its clipping scalar is the element itself, so the two
-  // largest elements of a vector set both scalars exactly.
+  // largest elements of a vector set both scalars exactly. Above zero the scalars come from the reciprocal
+  // square root, and the bench draws peaks until both components of each scalar are odd.
   localparam int SETS = 6;
   localparam int CENTER_LIMIT = 23000;
   localparam int SPREAD = 2000;
 
   operator_t   rounding_op;
   int          set_column [SETS][2];
+  logic [31:0] set_peak [SETS][2];
   logic [31:0] set_scalar [SETS][2];
+  logic [15:0] rounding_threshold;
 
   // Aims, counted from the model as each vector is built
   int tie_rows  [2][2][2][2];     // peak, element, component, negative product
@@ -1289,6 +1292,30 @@ module cfr_pass_tb;
     i_part = 24001 + 2 * int'($urandom_range(4382, 0));
     q_part = 24001 + 2 * int'($urandom_range(4382, 0));
     return element($urandom_range(1, 0) ? -i_part : i_part, $urandom_range(1, 0) ? -q_part : q_part);
+  endfunction
+
+  // Smallest or largest magnitude of the sets' scalars, rounded down to a whole number
+  function automatic int scalar_size(input bit largest);
+    int size;
+    int m;
+    size = largest ? 0 : 1 << 30;
+    for (int set = 0; set < SETS - 1; set++)
+      for (int k = 0; k < 2; k++) begin
+        m = int'($floor($sqrt(real'(magnitude(set_scalar[set][k])))));
+        size = (largest ? (m > size) : (m < size)) ? m : size;
+      end
+    return size;
+  endfunction
+
+  // Peak whose clipping scalar at the rounding threshold has odd components
+  function automatic logic [31:0] odd_peak();
+    logic [31:0] peak;
+    logic [31:0] c;
+    do begin
+      peak = odd_scalar();
+      c = clip_scalar(peak, rounding_threshold);
+    end while (!(c[0] && c[16]));
+    return peak;
   endfunction
 
   // Coefficient whose I or Q product with c has bits 9:0 equal to residue, with the given sign. The other
@@ -1338,20 +1365,22 @@ module cfr_pass_tb;
     extreme = '{12'h800, 12'h7FF};
 
     if (kind == 2) begin
-      set_scalar[set][0] = element(-32768, -32768);
-      set_scalar[set][1] = element(-32767, -32768);
+      set_peak[set][0] = element(-32768, -32768);
+      set_peak[set][1] = element(-32767, -32768);
     end else begin
       do begin
-        set_scalar[set][0] = odd_scalar();
-        set_scalar[set][1] = odd_scalar();
-      end while (magnitude(set_scalar[set][0]) == magnitude(set_scalar[set][1]));
-      if (magnitude(set_scalar[set][0]) < magnitude(set_scalar[set][1])) begin
-        set_scalar[set][0] = set_scalar[set][1];
-        set_scalar[set][1] = odd_scalar();
-        while (magnitude(set_scalar[set][1]) >= magnitude(set_scalar[set][0]))
-          set_scalar[set][1] = odd_scalar();
+        set_peak[set][0] = odd_peak();
+        set_peak[set][1] = odd_peak();
+      end while (magnitude(set_peak[set][0]) == magnitude(set_peak[set][1]));
+      if (magnitude(set_peak[set][0]) < magnitude(set_peak[set][1])) begin
+        set_peak[set][0] = set_peak[set][1];
+        set_peak[set][1] = odd_peak();
+        while (magnitude(set_peak[set][1]) >= magnitude(set_peak[set][0]))
+          set_peak[set][1] = odd_peak();
       end
     end
+    for (int k = 0; k < 2; k++)
+      set_scalar[set][k] = clip_scalar(set_peak[set][k], rounding_threshold);
 
     /*verilator unroll_disable*/
     for (int j = 0; j < 8; j++)
@@ -1413,8 +1442,8 @@ module cfr_pass_tb;
       end
       put(x, e, element(e_value[0], e_value[1]));
     end
-    put(x, set_column[set][0], set_scalar[set][0]);
-    put(x, set_column[set][1], set_scalar[set][1]);
+    put(x, set_column[set][0], set_peak[set][0]);
+    put(x, set_column[set][1], set_peak[set][1]);
     return x;
   endfunction
 
@@ -1429,7 +1458,7 @@ module cfr_pass_tb;
     longint residue;
     logic [31:0] sample;
     bit unsaturated;
-    find_peaks(x, 16'd0, PEAKS, column0, exists0, column1, exists1);
+    find_peaks(x, rounding_threshold, PEAKS, column0, exists0, column1, exists1);
     if (!(exists0 && exists1 && column0 == set_column[set][0] && column1 == set_column[set][1]))
       mismatch($sformatf("bench: rounding vector of set %0d has peaks %0d and %0d", set, column0, column1));
     for (int e = 0; e < ELEMENTS; e++)
@@ -1460,17 +1489,7 @@ module cfr_pass_tb;
       end
   endtask
 
-  task automatic test_rounding();
-    vector_t x;
-    int columns [SETS * 2];
-    int kinds [SETS];
-    int fewest [3];
-    string lane;
-    columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
-    kinds = '{0, 1, 1, 1, 1, 2};
-    for (int set = 0; set < SETS; set++)
-      for (int k = 0; k < 2; k++)
-        set_column[set][k] = columns[2 * set + k];
+  task automatic clear_rounding_aims();
     largest_rows = 0;
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++)
@@ -1483,33 +1502,10 @@ module cfr_pass_tb;
           for (int i = 0; i < 6; i++)
             edge_rows[q][p][i] = 0;
         end
-    enable_request = 1'b1;
-    threshold_request = 16'd0;
+  endtask
 
-    // Two operators with their own scalars, one in each bank
-    for (int round = 0; round < 2; round++) begin
-      for (int a = 0; a < 128; a++)
-        rounding_op[a] = 48'd0;
-      for (int set = 0; set < SETS; set++)
-        build_set(set, kinds[set], (set + round) % 2 == 1);
-      enable_bank(!active_bank, rounding_op);
-      swap_bank(1'b0);
-      enable_request = 1'b1;
-
-      for (int set = 0; set < SETS; set++) begin
-        x = rounding_vector(set, 0, 1'b0, 0);
-        count_rounding_aims(set, x);
-        send_vector(x, 1'b0);
-        for (int q = 0; q < 2; q++)
-          for (int offset = 0; offset < 3; offset++) begin
-            x = rounding_vector(set, 1, q, offset);
-            count_rounding_aims(set, x);
-            send_vector(x, 1'b0);
-          end
-      end
-    end
-    flush();
-
+  // Fewest rows of one lane with a tie, with 511 or 513, and fewest sums at one edge value
+  function automatic void fewest_aims(output int fewest [3]);
     fewest = '{1000000, 1000000, 1000000};
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++)
@@ -1521,13 +1517,15 @@ module cfr_pass_tb;
             for (int i = 0; i < 3; i++)
               fewest[2] = (edge_rows[q][p][3 * s + i] < fewest[2]) ? edge_rows[q][p][3 * s + i] : fewest[2];
           end
-    $display("NOTE rounding: fewest rows of one lane and kind %0d (ties) and %0d (511 and 513), fewest sums at one edge value in one component %0d",
-             fewest[0], fewest[1], fewest[2]);
+  endfunction
 
+  // Ties, 511 and 513 of both signs in every lane
+  task automatic require_rounding_aims(input string phase);
+    string lane;
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++)
         for (int q = 0; q < 2; q++) begin
-          lane = $sformatf("peak %0d, %s element, %s", k, p ? "odd" : "even", q ? "Q" : "I");
+          lane = $sformatf("peak %0d, %s element, %s%s", k, p ? "odd" : "even", q ? "Q" : "I", phase);
           for (int s = 0; s < 2; s++) begin
             require(tie_rows[k][p][q][s] > 0, $sformatf("%s tie of %s product, %s", s ? "negative" : "positive",
                                                         q ? "Q" : "I", lane));
@@ -1536,6 +1534,57 @@ module cfr_pass_tb;
                                                               s ? "negative" : "positive", n ? 513 : 511, lane));
           end
         end
+  endtask
+
+  // Both banks in turn, each with an operator of the given sets and their own scalars
+  task automatic send_rounding_sets(input int kinds [SETS], input int sets, input bit edges);
+    vector_t x;
+    for (int round = 0; round < 2; round++) begin
+      for (int a = 0; a < 128; a++)
+        rounding_op[a] = 48'd0;
+      for (int set = 0; set < sets; set++)
+        build_set(set, kinds[set], (set + round) % 2 == 1);
+      enable_bank(!active_bank, rounding_op);
+      swap_bank(1'b0);
+      enable_request = 1'b1;
+
+      for (int set = 0; set < sets; set++) begin
+        x = rounding_vector(set, 0, 1'b0, 0);
+        count_rounding_aims(set, x);
+        send_vector(x, 1'b0);
+        if (edges)
+          for (int q = 0; q < 2; q++)
+            for (int offset = 0; offset < 3; offset++) begin
+              x = rounding_vector(set, 1, q, offset);
+              count_rounding_aims(set, x);
+              send_vector(x, 1'b0);
+            end
+      end
+    end
+    flush();
+  endtask
+
+  task automatic test_rounding();
+    int columns [SETS * 2];
+    int kinds [SETS];
+    int fewest [3];
+    int changed;
+    columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
+    kinds = '{0, 1, 1, 1, 1, 2};
+    for (int set = 0; set < SETS; set++)
+      for (int k = 0; k < 2; k++)
+        set_column[set][k] = columns[2 * set + k];
+    clear_rounding_aims();
+    rounding_threshold = 16'd0;
+    enable_request = 1'b1;
+    threshold_request = rounding_threshold;
+    send_rounding_sets(kinds, SETS, 1'b1);
+
+    fewest_aims(fewest);
+    $display("NOTE rounding: fewest rows of one lane and kind %0d (ties) and %0d (511 and 513), fewest sums at one edge value in one component %0d",
+             fewest[0], fewest[1], fewest[2]);
+
+    require_rounding_aims("");
     for (int q = 0; q < 2; q++)
       for (int p = 0; p < 2; p++)
         for (int i = 0; i < 6; i++)
@@ -1543,6 +1592,19 @@ module cfr_pass_tb;
                                                     (i < 3) ? 32766 + i : -32764 - i, p ? "odd" : "even"));
     require(largest_rows > 0, "lane product of 2^27 in a sum that does not saturate");
     require(vectors_changed >= 2 * SETS * 7, "rounding vectors corrected");
+
+    // Again above zero, with near-zero rows only, since the edges and the largest product need scalars
+    // at full scale, which no threshold above zero gives
+    rounding_threshold = 16'($urandom_range(9000, 3000));
+    threshold_request = rounding_threshold;
+    clear_rounding_aims();
+    changed = vectors_changed;
+    send_rounding_sets(kinds, SETS - 1, 1'b0);
+    fewest_aims(fewest);
+    $display("NOTE rounding at T = %0d: scalars of %0d to %0d in magnitude, fewest rows of one lane and kind %0d (ties) and %0d (511 and 513)",
+             rounding_threshold, scalar_size(1'b0), scalar_size(1'b1), fewest[0], fewest[1]);
+    require_rounding_aims($sformatf(", T = %0d", rounding_threshold));
+    require(vectors_changed - changed >= 2 * (SETS - 1), "rounding vectors above zero corrected");
   endtask
 
   function automatic string delay_text(input logic [31:0] delays);
