@@ -148,3 +148,11 @@ this table.
      -
      -
      -
+   * - rounding-threshold
+     - pass bench, coverage, mutants and netlist runs of both revisions, on the layouts of c038c0a
+     -
+     -
+     -
+     -
+     -
+     -

@@ -70,8 +70,9 @@ Known weaknesses, each written down in its run record:
   simulation (832 of 9,308 lane-product points at the pass, 9 of 4,208 at the top). The own checks
   prove both final netlists of each revision equal to their RTL in full, with scan held off; at the
   top, glitches on clocks and resets are not looked for.
-- The rounding tests set every threshold to 0, so that they choose the peak scalars; rounding meets
-  real clipping scalars only in the random runs, which reach ties by chance. The top bench sees the
+- The top's rounding test sets every threshold to 0, so that it chooses the peak scalars. The pass's
+  runs again at a threshold above zero, with scalars from the reciprocal square root, but reaches the
+  saturation edges and the largest product only at 0, which alone gives full-scale scalars. The top bench sees the
   saturation edges only through the DAC's 14 bits, so the exact values 32,767 and -32,768 are
   checked at the pass alone. The ECO copies of the benches are never run with `+base`.
 - The ECO's new cells do not stand in the ECO strip that the floorplan kept for them, which lies 9 to
