@@ -12,7 +12,7 @@
  
 --- a/tb/cfr_top_tb.sv
 +++ b/tb/cfr_top_tb.sv
-@@ -127,7 +127,7 @@
+@@ -128,7 +128,7 @@
    bit test_known = 1'b0;
    bit debug = 1'b0;
    int seed = 1;
@@ -21,7 +21,7 @@
    int errors = 0;
    bit checking = 1'b0;
    bit finished = 1'b0;
-@@ -3823,7 +3823,8 @@
+@@ -3824,7 +3824,8 @@
    initial begin
      vector_t closing;
      void'($value$plusargs("seed=%d", seed));

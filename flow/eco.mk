@@ -111,10 +111,36 @@ own-checks-eco: eco-sources
 # Sign-off's bench checks of the ECO revision's patched copy, for CI
 ECO_BENCH_CHECKS := lock,design,bench
 
-.PHONY: eco-bench
+.PHONY: eco-bench eco-bench-base
 eco-bench: eco-sources
 	signoff run signoff/cfr_pass_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_pass_eco.bench -j $(SIGNOFF_JOBS)
 	signoff run signoff/cfr_top_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_top_eco.bench -j $(SIGNOFF_JOBS)
+	$(MAKE) --no-print-directory eco-bench-base
+
+# The copied benches in their +base mode on the base revision's RTL, every run of both. They must pass as
+# the base benches do, since the patch changes only which rule the copies check by default.
+ECO_BASE_RUNS := build/eco/base_runs
+ECO_BASE_FLAGS := +base
+
+eco-bench-base: eco-sources
+	rm -rf $(ECO_BASE_RUNS)
+	python3 checks/bench_lists.py designs/cfr_pass.json build/eco/src $(ECO_BASE_RUNS)/cfr_pass $(ECO_BASE_FLAGS)
+	python3 checks/bench_lists.py design.json build/eco/src $(ECO_BASE_RUNS)/cfr_top $(ECO_BASE_FLAGS)
+	@failed=0; total=0; \
+	for runs in $(ECO_BASE_RUNS)/cfr_pass/runs.txt $(ECO_BASE_RUNS)/cfr_top/runs.txt; do \
+	  folder=$$(dirname $$runs); \
+	  while read -r name top plusargs; do \
+	    total=$$((total + 1)); \
+	    if $(call simulate_check,$$folder/$$name.f,$$top,1,$$folder/$$name.log) < /dev/null && \
+	       grep -q '^BENCH PASS' $$folder/$$name.log; then \
+	      echo "$$folder/$$name PASS $$plusargs"; \
+	    else \
+	      failed=$$((failed + 1)); echo "$$folder/$$name FAIL $$plusargs"; \
+	    fi; \
+	  done < $$runs; \
+	done; \
+	echo "eco-bench-base: $$((total - failed)) of $$total runs pass"; \
+	[ $$failed -eq 0 ] && [ $$total -gt 0 ]
 
 # Picture of the ECO's region, with only the new cells, their wires and the macros
 $(PASS_ECO_BUILD)/eco_region.png: $(PASS_ECO_BUILD)/6_final.odb flow/eco/image.tcl $(PASS_ECO_IMAGE_SCRIPTS)

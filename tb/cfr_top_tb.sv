@@ -1,4 +1,5 @@
 // Self-checking testbench of cfr_top against the reference model
+`timescale 1ns / 1ps
 /* verilator lint_off ZERODLY */
 /* verilator lint_off WIDTHTRUNC */
 /* verilator lint_off WIDTHEXPAND */
