@@ -329,11 +329,18 @@ benches. Sign-off therefore runs the same plusargs on both revisions, and on
 the copy they check the rounded result. The copied benches check truncation
 again with ``+base``. The model is the same file in both revisions.
 
+``make eco-bench-base`` runs every run of both copied benches with ``+base``
+on the base revision's RTL, one file list a run written by
+``checks/bench_lists.py`` from the design descriptions. All 24 must pass, as
+the base benches do. Without ``+base`` 22 of the 24 fail. The two that pass,
+the top's ``registers`` and ``held_writes``, send no vector whose output the
+rounding changes (run ``eco-bench-base``).
+
 The bench-side checks need no layout. ``make eco-bench`` makes the copy and
 runs sign-off's lock, design and bench checks of ``cfr_pass_eco`` and
-``cfr_top_eco``, and CI runs it on every landing. Sign-off with
-``--only mutants`` on the same configurations draws its mutants from the
-patched RTL.
+``cfr_top_eco`` and then ``make eco-bench-base``, and CI runs it on every
+landing. Sign-off with ``--only mutants`` on the same configurations draws
+its mutants from the patched RTL.
 
 ``make own-checks-eco`` runs the same own scripts on the ECO revision, in
 ``build/checks-eco``: the scan shift through every chain of the ECO pass (the

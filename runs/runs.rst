@@ -156,3 +156,11 @@ this table.
      -
      -
      -
+   * - eco-bench-base
+     - the ECO copies of both benches with ``+base`` on the base RTL
+     -
+     -
+     -
+     -
+     -
+     -

@@ -21,7 +21,7 @@ project's own scripts on the layouts of commit c038c0a, which the release run of
 unchanged from a fresh clone, with every sign-off figure the same. Later commits change only the
 pass bench, whose rounding test also runs above zero threshold; its bench, coverage, mutant and netlist
 runs were repeated on both revisions with the same figures (records `base-outline`, `eco-final`,
-`pass-final`, `top-final`, `release-1.0`, `bench-mutants`, `bench-compile`, `rounding-threshold` and
+`pass-final`, `top-final`, `release-1.0`, `bench-mutants`, `bench-compile`, `rounding-threshold`, `eco-bench-base` and
 `own-checks-bad-inputs` in [runs/](runs/runs.rst)).
 Timing of a top reads the passes through their Liberty views, and the flat rows time both levels
 together. Timing and power through the SRAMs rest on their typical-only views, so they are estimates.
@@ -77,7 +77,7 @@ Known weaknesses, each written down in its run record:
   runs again at a threshold above zero, with scalars from the reciprocal square root, but reaches the
   saturation edges and the largest product only at 0, which alone gives full-scale scalars. The top bench sees the
   saturation edges only through the DAC's 14 bits, so the exact values 32,767 and -32,768 are
-  checked at the pass alone. The ECO copies of the benches are never run with `+base`.
+  checked at the pass alone.
 - The ECO's new cells do not stand in the ECO strip that the floorplan kept for them, which lies 9 to
   21 um west of the lanes; in the strip the stage-20 registers missed setup by 236 ps at placement.
   The strip stays empty. Four round flops reach scan chains 0 to 3 over long scan wires.
@@ -97,7 +97,7 @@ that each runs), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench checks of both levels (with mutants and coverage), bench checks of the ECO revision's patched copy, the pass flow to placement with its stop checks and equivalence proof, the top placed on views estimated from the placed pass, and the early sign-off of both placed levels |
+| `make ci` | the test command: bench checks of both levels (with mutants and coverage), bench checks of the ECO revision's patched copy and every run of its benches in `+base` mode on the base RTL, the pass flow to placement with its stop checks and equivalence proof, the top placed on views estimated from the placed pass, and the early sign-off of both placed levels |
 | `make layouts` | both levels of the base revision from synthesis to GDS and views (about 4 minutes on 15 cores) |
 | `make eco-layouts` | the ECO revision: the patched sources, their synthesis, the ECO stages on the routed base pass, the ECO pass's GDS and views, and the ECO top's GDS and views (about 2 minutes) |
 | `make handoff` | the hand-off folders of both revisions, `build/handoff/base` and `build/handoff/eco` |
