@@ -61,7 +61,7 @@ together. Timing and power through the SRAMs rest on their typical-only views, s
 | hand-off views of both revisions and levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the records `pass-final` and `top-final` |
 | `signoff/pending` | empty, and removed |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 1df3b8a with an empty HOME, all five steps including the ECO benches, in 6.7 minutes alone on 15 cores, within the 20-minute aim (run `bench-compile`; before the benches were made quick to compile it took 28.8 minutes, run `release-1.0`) |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit b0f141c with an empty HOME, all five steps including the ECO benches and their `+base` runs, in 6.9 minutes alone on 15 cores, within the 20-minute aim (run `bench-compile`; before the benches were made quick to compile it took 28.8 minutes, run `release-1.0`) |
 | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | passes in one uninterrupted run of commit 02b5efb (42.7 minutes on 15 cores): SIGNOFF PASS at all four levels with the record check, 13 of 13 own checks on each revision, both hand-off folders built; the final DEFs are byte for byte those of the figures and every sign-off figure is the same (run `release-1.0`) |
 
 Known weaknesses, each written down in its run record:
