@@ -20,8 +20,8 @@ pass (see the specification, section "ECO"). The figures come from the sign-off 
 project's own scripts on the layouts of commit c038c0a, which the release run of commit 02b5efb rebuilt
 unchanged from a fresh clone, with every sign-off figure the same. Later commits change only the
 benches and CI: the pass's rounding test also runs above zero threshold, and the top bench states its
-time scale. Sign-off's bench, coverage and mutant checks ran again on both levels, and the pass's netlist
-runs on both revisions, with the same figures; the whole sign-off was not repeated on them (records `base-outline`, `eco-final`,
+time scale. Sign-off's bench, coverage, mutant and netlist-simulation checks ran again at all four
+levels with the same figures; the whole sign-off was not repeated on them (records `base-outline`, `eco-final`,
 `pass-final`, `top-final`, `release-1.0`, `bench-mutants`, `bench-compile`, `rounding-threshold`, `eco-bench-base` and
 `own-checks-bad-inputs` in [runs/](runs/runs.rst)).
 Timing of a top reads the passes through their Liberty views, and the flat rows time both levels
