@@ -55,6 +55,6 @@ fails with 33 mismatches, 32 of them missed aims and the first of them::
 
   MISMATCH edge 1402: test did not reach its aim: positive product with bits 9:0 at 511, peak 0, even element, I, T = 4328
 
-What was not run: the top bench has no such phase, and its rounding test
-stays at T = 0. The whole sign-off was not run again on these benches; the
-release run (``release-1.0``) is of commit 02b5efb, before this change.
+The top bench has no such phase, and its rounding test stays at T = 0. The
+whole sign-off ran on these benches later, in the release run of commit
+07149ed (run ``release-1.0``), with the same note lines.
