@@ -1,6 +1,6 @@
 --- a/tb/cfr_pass_tb.sv
 +++ b/tb/cfr_pass_tb.sv
-@@ -1694,7 +1694,8 @@
+@@ -1647,7 +1647,8 @@
      seed = 1;
      void'($value$plusargs("seed=%d", seed));
      void'($urandom(seed));
@@ -21,7 +21,7 @@
    int errors = 0;
    bit checking = 1'b0;
    bit finished = 1'b0;
-@@ -3824,7 +3824,8 @@
+@@ -3830,7 +3830,8 @@
    initial begin
      vector_t closing;
      void'($value$plusargs("seed=%d", seed));

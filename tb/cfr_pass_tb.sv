@@ -1307,17 +1307,6 @@ module cfr_pass_tb;
     return size;
   endfunction
 
-  // Peak whose clipping scalar at the rounding threshold has odd components
-  function automatic logic [31:0] odd_peak();
-    logic [31:0] peak;
-    logic [31:0] c;
-    do begin
-      peak = odd_scalar();
-      c = clip_scalar(peak, rounding_threshold);
-    end while (!(c[0] && c[16]));
-    return peak;
-  endfunction
-
   // Coefficient whose I or Q product with c has bits 9:0 equal to residue, with the given sign. The other
   // component is a small random value, and c must have an odd I component.
   task automatic residue_coefficient(input logic [31:0] c, input bit q_part, input longint residue, input bit negative,
@@ -1489,36 +1478,6 @@ module cfr_pass_tb;
       end
   endtask
 
-  task automatic clear_rounding_aims();
-    largest_rows = 0;
-    for (int k = 0; k < 2; k++)
-      for (int p = 0; p < 2; p++)
-        for (int q = 0; q < 2; q++) begin
-          for (int s = 0; s < 2; s++) begin
-            tie_rows[k][p][q][s] = 0;
-            for (int n = 0; n < 2; n++)
-              near_rows[k][p][q][n][s] = 0;
-          end
-          for (int i = 0; i < 6; i++)
-            edge_rows[q][p][i] = 0;
-        end
-  endtask
-
-  // Fewest rows of one lane with a tie, with 511 or 513, and fewest sums at one edge value
-  function automatic void fewest_aims(output int fewest [3]);
-    fewest = '{1000000, 1000000, 1000000};
-    for (int k = 0; k < 2; k++)
-      for (int p = 0; p < 2; p++)
-        for (int q = 0; q < 2; q++)
-          for (int s = 0; s < 2; s++) begin
-            fewest[0] = (tie_rows[k][p][q][s] < fewest[0]) ? tie_rows[k][p][q][s] : fewest[0];
-            for (int n = 0; n < 2; n++)
-              fewest[1] = (near_rows[k][p][q][n][s] < fewest[1]) ? near_rows[k][p][q][n][s] : fewest[1];
-            for (int i = 0; i < 3; i++)
-              fewest[2] = (edge_rows[q][p][3 * s + i] < fewest[2]) ? edge_rows[q][p][3 * s + i] : fewest[2];
-          end
-  endfunction
-
   // Ties, 511 and 513 of both signs in every lane
   task automatic require_rounding_aims(input string phase);
     string lane;
@@ -1565,17 +1524,11 @@ module cfr_pass_tb;
   endtask
 
   task automatic test_rounding();
-    int columns [SETS * 2];
     int kinds [SETS];
     int fewest [3];
     int changed;
-    columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
     kinds = '{0, 1, 1, 1, 1, 2};
-    for (int set = 0; set < SETS; set++)
-      for (int k = 0; k < 2; k++)
-        set_column[set][k] = columns[2 * set + k];
-    clear_rounding_aims();
-    rounding_threshold = 16'd0;
+    start_rounding_sets();
     enable_request = 1'b1;
     threshold_request = rounding_threshold;
     send_rounding_sets(kinds, SETS, 1'b1);

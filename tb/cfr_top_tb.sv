@@ -3386,7 +3386,9 @@ module cfr_top_tb;
 
   operator_t   rounding_op;
   int          set_column [SETS][2];
+  logic [31:0] set_peak [SETS][2];
   logic [31:0] set_scalar [SETS][2];
+  logic [15:0] rounding_threshold;
 
   // Aims, counted from the model as each vector is built
   int tie_rows  [2][2][2][2];     // peak, element, component, negative product, where the revisions' DAC words differ
@@ -3466,19 +3468,21 @@ module cfr_top_tb;
     extreme = '{12'h800, 12'h7FF};
 
     if (kind == 2) begin
-      set_scalar[set][0] = stimulus::element(-32768, -32768);
-      set_scalar[set][1] = stimulus::element(-32767, -32768);
+      set_peak[set][0] = stimulus::element(-32768, -32768);
+      set_peak[set][1] = stimulus::element(-32767, -32768);
     end else begin
-      set_scalar[set][0] = odd_scalar();
-      set_scalar[set][1] = odd_scalar();
-      while (magnitude(set_scalar[set][1]) == magnitude(set_scalar[set][0]))
-        set_scalar[set][1] = odd_scalar();
-      if (magnitude(set_scalar[set][0]) < magnitude(set_scalar[set][1])) begin
-        larger = set_scalar[set][1];
-        set_scalar[set][1] = set_scalar[set][0];
-        set_scalar[set][0] = larger;
+      set_peak[set][0] = odd_peak();
+      set_peak[set][1] = odd_peak();
+      while (magnitude(set_peak[set][1]) == magnitude(set_peak[set][0]))
+        set_peak[set][1] = odd_peak();
+      if (magnitude(set_peak[set][0]) < magnitude(set_peak[set][1])) begin
+        larger = set_peak[set][1];
+        set_peak[set][1] = set_peak[set][0];
+        set_peak[set][0] = larger;
       end
     end
+    for (int k = 0; k < 2; k++)
+      set_scalar[set][k] = clip_scalar(set_peak[set][k], rounding_threshold);
 
     /*verilator unroll_disable*/
     for (int j = 0; j < 8; j++)
@@ -3543,7 +3547,7 @@ module cfr_top_tb;
       x[e / 2][32 * (e % 2) +: 32] = stimulus::element(part[0], part[1]);
     end
     for (int k = 0; k < 2; k++)
-      x[set_column[set][k] / 2][32 * (set_column[set][k] % 2) +: 32] = set_scalar[set][k];
+      x[set_column[set][k] / 2][32 * (set_column[set][k] % 2) +: 32] = set_peak[set][k];
   endfunction
 
   function automatic int dac_value(input longint sum);
@@ -3563,7 +3567,7 @@ module cfr_top_tb;
     longint residue;
     logic [31:0] sample;
     bit unsaturated;
-    find_peaks(x, 16'd0, PEAKS, column0, exists0, column1, exists1);
+    find_peaks(x, rounding_threshold, PEAKS, column0, exists0, column1, exists1);
     if (!(exists0 && exists1 && column0 == set_column[set][0] && column1 == set_column[set][1]))
       fail($sformatf("bench: rounding vector of set %0d has peaks %0d and %0d", set, column0, column1));
     for (int e = 0; e < 16; e++)
@@ -3588,89 +3592,13 @@ module cfr_top_tb;
       end
   endfunction
 
-  // Each pass alone: lane products at and beside ties in every lane, and sums at the saturation edges
-  task automatic test_pass_rounding();
-    vector_t x;
-    bit bank;
-    int columns [SETS * 2];
-    int kinds [SETS];
-    int corrected;
-    int fewest [3];
+  // Ties that move the DAC word, and 511 and 513 on outputs of 1 and 2 modulo 4, in every lane
+  function automatic void require_rounding_aims(input string phase);
     string lane;
-    columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
-    kinds = '{0, 1, 1, 1, 1, 2};
-    for (int set = 0; set < SETS; set++)
-      for (int k = 0; k < 2; k++)
-        set_column[set][k] = columns[2 * set + k];
-    largest_rows = 0;
     for (int k = 0; k < 2; k++)
       for (int p = 0; p < 2; p++)
         for (int q = 0; q < 2; q++) begin
-          for (int s = 0; s < 2; s++) begin
-            tie_rows[k][p][q][s] = 0;
-            for (int n = 0; n < 2; n++)
-              near_rows[k][p][q][n][s] = 0;
-          end
-          for (int i = 0; i < 8; i++)
-            edge_rows[q][p][i] = 0;
-        end
-
-    // Operator with the sets' columns, in the standby bank
-    wait_drained();
-    bank = !model_active();
-    ahb_write(A_GAIN, 32'h0000_4000);
-    set_all_passes(16'hFFFF, 1'b0);
-    for (int a = 0; a < 128; a++)
-      rounding_op[a] = '0;
-    for (int set = 0; set < SETS; set++)
-      build_set(set, kinds[set], set % 2 == 1);
-    for (int a = 0; a < 128; a++)
-      operator_source[CUSTOM][a] = rounding_op[a];
-    for (int set = 0; set < SETS; set++)
-      for (int k = 0; k < 2; k++)
-        load_column(bank, CUSTOM, set_column[set][k]);
-    commit(bank);
-    hop(20);
-    corrected = corrected_vectors;
-
-    // Every set's vector near zero through each pass, and one set's edges
-    for (int p = 0; p < 6; p++) begin
-      if (p > 0)
-        set_pass(p - 1, 16'hFFFF, 1'b0);
-      set_pass(p, 0, 1'b1);
-      for (int set = 0; set < SETS; set++) begin
-        rounding_vector(set, 0, 1'b0, p, x);
-        count_rounding_aims(set, x);
-        push_vector(x, 1'b0);
-      end
-      for (int q = 0; q < 2; q++)
-        for (int index = 0; index < 4; index++) begin
-          rounding_vector(p, 1, q, index, x);
-          count_rounding_aims(p, x);
-          push_vector(x, 1'b0);
-        end
-      wait_drained();
-    end
-    set_pass(5, 16'hFFFF, 1'b0);
-
-    fewest = '{1000000, 1000000, 1000000};
-    for (int k = 0; k < 2; k++)
-      for (int p = 0; p < 2; p++)
-        for (int q = 0; q < 2; q++)
-          for (int s = 0; s < 2; s++) begin
-            fewest[0] = (tie_rows[k][p][q][s] < fewest[0]) ? tie_rows[k][p][q][s] : fewest[0];
-            for (int n = 0; n < 2; n++)
-              fewest[1] = (near_rows[k][p][q][n][s] < fewest[1]) ? near_rows[k][p][q][n][s] : fewest[1];
-            for (int i = 0; i < 4; i++)
-              fewest[2] = (edge_rows[q][p][4 * s + i] < fewest[2]) ? edge_rows[q][p][4 * s + i] : fewest[2];
-          end
-    $display("cfr_top_tb: rounding, fewest rows of one lane and kind %0d (ties) and %0d (511 and 513), fewest sums at one edge value in one component %0d",
-             fewest[0], fewest[1], fewest[2]);
-
-    for (int k = 0; k < 2; k++)
-      for (int p = 0; p < 2; p++)
-        for (int q = 0; q < 2; q++) begin
-          lane = $sformatf("peak %0d, %s element, %s", k, p ? "odd" : "even", q ? "Q" : "I");
+          lane = $sformatf("peak %0d, %s element, %s%s", k, p ? "odd" : "even", q ? "Q" : "I", phase);
           for (int s = 0; s < 2; s++) begin
             if (tie_rows[k][p][q][s] == 0)
               fail($sformatf("bench: no %s tie that moves the DAC word, %s", s ? "negative" : "positive", lane));
@@ -3680,6 +3608,69 @@ module cfr_top_tb;
                                n ? 513 : 511, s ? 2 : 1, lane));
           end
         end
+  endfunction
+
+  // Operator of the first sets, in the standby bank
+  task automatic load_rounding_operator(input int kinds [SETS], input int sets);
+    bit bank;
+    bank = !model_active();
+    for (int a = 0; a < 128; a++)
+      rounding_op[a] = '0;
+    for (int set = 0; set < sets; set++)
+      build_set(set, kinds[set], set % 2 == 1);
+    for (int a = 0; a < 128; a++)
+      operator_source[CUSTOM][a] = rounding_op[a];
+    for (int set = 0; set < sets; set++)
+      for (int k = 0; k < 2; k++)
+        load_column(bank, CUSTOM, set_column[set][k]);
+    commit(bank);
+    hop(20);
+  endtask
+
+  // Every set's vector near zero through each pass alone, and with edges one set's edge sums
+  task automatic send_rounding_sets(input int sets, input bit edges);
+    vector_t x;
+    for (int p = 0; p < 6; p++) begin
+      if (p > 0)
+        set_pass(p - 1, 16'hFFFF, 1'b0);
+      set_pass(p, rounding_threshold, 1'b1);
+      for (int set = 0; set < sets; set++) begin
+        rounding_vector(set, 0, 1'b0, p, x);
+        count_rounding_aims(set, x);
+        push_vector(x, 1'b0);
+      end
+      if (edges)
+        for (int q = 0; q < 2; q++)
+          for (int index = 0; index < 4; index++) begin
+            rounding_vector(p, 1, q, index, x);
+            count_rounding_aims(p, x);
+            push_vector(x, 1'b0);
+          end
+      wait_drained();
+    end
+    set_pass(5, 16'hFFFF, 1'b0);
+  endtask
+
+  // Each pass alone: lane products at and beside ties in every lane, and sums at the saturation edges
+  task automatic test_pass_rounding();
+    int kinds [SETS];
+    int corrected;
+    int fewest [3];
+    kinds = '{0, 1, 1, 1, 1, 2};
+    start_rounding_sets();
+
+    wait_drained();
+    ahb_write(A_GAIN, 32'h0000_4000);
+    set_all_passes(16'hFFFF, 1'b0);
+    load_rounding_operator(kinds, SETS);
+    corrected = corrected_vectors;
+
+    send_rounding_sets(SETS, 1'b1);
+
+    fewest_aims(fewest);
+    $display("cfr_top_tb: rounding, fewest rows of one lane and kind %0d (ties) and %0d (511 and 513), fewest sums at one edge value in one component %0d",
+             fewest[0], fewest[1], fewest[2]);
+    require_rounding_aims("");
     for (int q = 0; q < 2; q++)
       for (int p = 0; p < 2; p++)
         for (int i = 0; i < 8; i++)
@@ -3690,6 +3681,21 @@ module cfr_top_tb;
     $display("cfr_top_tb: %0d rounding vectors corrected", corrected_vectors - corrected);
     if (corrected_vectors - corrected < 6 * (SETS + 8))
       fail("bench: rounding vectors were left uncorrected");
+
+    // Again above zero, where the scalars come from the reciprocal square root, with near-zero rows only,
+    // since the edges and the largest product need full-scale scalars
+    rounding_threshold = 16'(stimulus::range(3000, 9000));
+    clear_rounding_aims();
+    wait_drained();
+    load_rounding_operator(kinds, SETS - 1);
+    corrected = corrected_vectors;
+    send_rounding_sets(SETS - 1, 1'b0);
+    fewest_aims(fewest);
+    $display("cfr_top_tb: rounding at T = %0d, fewest rows of one lane and kind %0d (ties) and %0d (511 and 513)",
+             rounding_threshold, fewest[0], fewest[1]);
+    require_rounding_aims($sformatf(", T = %0d", rounding_threshold));
+    if (corrected_vectors - corrected < 6 * (SETS - 1))
+      fail("bench: rounding vectors above zero were left uncorrected");
   endtask
 
   //--------------------------------------------------------------------------

@@ -1,4 +1,5 @@
-// Rounding-set rows for both benches, whose modules declare rounding_op, set_column, set_scalar and the limits
+// Rounding-set rows and aims for both benches, whose modules declare rounding_op, set_column, set_scalar,
+// rounding_threshold, odd_scalar, the aim counts and the limits
 
 function automatic longint inverse_1024(input longint value);
   // The searches stay loops, because unrolled they made the bench slow to compile
@@ -49,4 +50,59 @@ function automatic bit row_fits(input int set, input int e);
         return 1'b0;
     end
   return 1'b1;
+endfunction
+
+// Peak whose clipping scalar at the rounding threshold has odd components
+function automatic logic [31:0] odd_peak();
+  logic [31:0] peak;
+  logic [31:0] c;
+  do begin
+    peak = odd_scalar();
+    c = clip_scalar(peak, rounding_threshold);
+  end while (!(c[0] && c[16]));
+  return peak;
+endfunction
+
+// Peak columns of the sets, every column once, no aims yet and T = 0
+function automatic void start_rounding_sets();
+  int columns [SETS * 2];
+  columns = '{3, 12, 0, 9, 6, 15, 10, 5, 13, 2, 7, 8};
+  for (int set = 0; set < SETS; set++)
+    for (int k = 0; k < 2; k++)
+      set_column[set][k] = columns[2 * set + k];
+  clear_rounding_aims();
+  rounding_threshold = 16'd0;
+endfunction
+
+function automatic void clear_rounding_aims();
+  largest_rows = 0;
+  for (int k = 0; k < 2; k++)
+    for (int p = 0; p < 2; p++)
+      for (int q = 0; q < 2; q++) begin
+        for (int s = 0; s < 2; s++) begin
+          tie_rows[k][p][q][s] = 0;
+          for (int n = 0; n < 2; n++)
+            near_rows[k][p][q][n][s] = 0;
+        end
+        for (int i = 0; i < $size(edge_rows, 3); i++)
+          edge_rows[q][p][i] = 0;
+      end
+endfunction
+
+// Fewest rows of one lane with a tie, with 511 or 513, and fewest sums at one edge value
+function automatic void fewest_aims(output int fewest [3]);
+  int half;
+  // Each sign has half of the edge values
+  half = $size(edge_rows, 3) / 2;
+  fewest = '{1000000, 1000000, 1000000};
+  for (int k = 0; k < 2; k++)
+    for (int p = 0; p < 2; p++)
+      for (int q = 0; q < 2; q++)
+        for (int s = 0; s < 2; s++) begin
+          fewest[0] = (tie_rows[k][p][q][s] < fewest[0]) ? tie_rows[k][p][q][s] : fewest[0];
+          for (int n = 0; n < 2; n++)
+            fewest[1] = (near_rows[k][p][q][n][s] < fewest[1]) ? near_rows[k][p][q][n][s] : fewest[1];
+          for (int i = 0; i < half; i++)
+            fewest[2] = (edge_rows[q][p][half * s + i] < fewest[2]) ? edge_rows[q][p][half * s + i] : fewest[2];
+        end
 endfunction
