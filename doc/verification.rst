@@ -68,7 +68,8 @@ value within 300 of zero. The top bench's operator for lane saturation draws
 each coefficient from 2047, -2048, 1024 and a random value. For the rounding
 tests both benches build an operator around peak scalars of their own
 choosing, as ``+test=rounding`` describes. The lane product, the row sums
-and the row fit that both use stand once, in ``tb/rounding_rows.svh``.
+and the row fit, the peak draw and the aim counts that both use stand once,
+in ``tb/rounding_rows.svh``.
 
 Stimulus draws Gaussian and uniform elements and places peaks on chosen
 elements, including pairs 0 and 7, equal magnitudes in one pair and across
@@ -309,7 +310,10 @@ single function that took over ten minutes to compile (run
        unless every lane has ties of both signs on which the two revisions
        give different DAC words and products at 511 and at 513 on outputs of
        1 and of 2 modulo 4, every output component has every edge sum, and
-       the product of 2^27 lands in a sum that does not saturate
+       the product of 2^27 lands in a sum that does not saturate. The first
+       five sets are then made again at a random T from 3,000 to 9,000, as
+       in the pass bench, and each pass alone takes their near-zero vectors
+       at that T. Every lane must again have such ties and near-ties
 
 Where the interface leaves an outcome free, the benches accept either result
 and check only what is fixed. A settings write near a vector boundary, an

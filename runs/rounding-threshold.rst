@@ -1,5 +1,5 @@
-Rounding test above zero threshold
-==================================
+Rounding tests above zero threshold
+===================================
 
 The pass bench's ``+test=rounding`` ran at T = 0 only. There a peak's
 clipping scalar is the peak itself, so the bench could choose the scalars,
@@ -55,6 +55,24 @@ fails with 33 mismatches, 32 of them missed aims and the first of them::
 
   MISMATCH edge 1402: test did not reach its aim: positive product with bits 9:0 at 511, peak 0, even element, I, T = 4328
 
-The top bench has no such phase, and its rounding test stays at T = 0. The
-whole sign-off ran on these benches later, in the release run of commit
+The whole sign-off ran on these benches later, in the release run of commit
 07149ed (run ``release-1.0``), with the same note lines.
+
+Top bench
+---------
+
+The top bench's ``+test=pass_rounding`` got the same phase (commit b744f9f).
+After the sets at T = 0, the first five sets are built again at a random T
+from 3,000 to 9,000, loaded as a new operator, and each pass alone takes
+their near-zero vectors at that T. Every lane must again show ties that move
+the DAC word and products at 511 and 513 on outputs of 1 and 2 modulo 4. The
+peak draw, the set columns and the aim counts moved into the shared include,
+and the runs at T = 0 print the same lines as before in both benches. In
+``+test=pass_rules``, on both revisions::
+
+  cfr_top_tb: rounding at T = 6447, fewest rows of one lane and kind 9 (ties) and 6 (511 and 513)
+
+With only one set sent above zero, a scratch copy fails with 33 mismatches,
+32 of them missed aims, the first of them::
+
+  MISMATCH 1 at 12919.373 ns (core cycle 14532): bench: no product with bits 9:0 at 511 on an output of 1 modulo 4, peak 0, even element, I, T = 8941

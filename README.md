@@ -60,7 +60,7 @@ together. Timing and power through the SRAMs rest on their typical-only views, s
 | hand-off views of both revisions and levels (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF at each corner, SDC of each mode) | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the records `pass-final` and `top-final` |
 | `signoff/pending` | empty, and removed |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit b0f141c with an empty HOME, all five steps including the ECO benches and their `+base` runs, in 6.9 minutes alone on 15 cores, within the 20-minute aim (run `bench-compile`; before the benches were made quick to compile it took 28.8 minutes, run `release-1.0`) |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit b744f9f with an empty HOME, all five steps including the ECO benches and their `+base` runs, in 6.5 minutes alone on 15 cores, within the 20-minute aim (run `bench-compile`; before the benches were made quick to compile it took 28.8 minutes, run `release-1.0`) |
 | `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | passes in one uninterrupted run of commit 07149ed (44.5 minutes on 15 cores): SIGNOFF PASS at all four levels with the record check, 13 of 13 own checks on each revision, both hand-off folders built; the final DEFs are byte for byte those of the figures and every sign-off figure is the same (run `release-1.0`) |
 
 Known weaknesses, each written down in its run record:
@@ -72,11 +72,10 @@ Known weaknesses, each written down in its run record:
   simulation (832 of 9,308 lane-product points at the pass, 9 of 4,208 at the top). The own checks
   prove both final netlists of each revision equal to their RTL in full, with scan held off; at the
   top, glitches on clocks and resets are not looked for.
-- The top's rounding test sets every threshold to 0, so that it chooses the peak scalars. The pass's
-  runs again at a threshold above zero, with scalars from the reciprocal square root, but reaches the
-  saturation edges and the largest product only at 0, which alone gives full-scale scalars. The top bench sees the
-  saturation edges only through the DAC's 14 bits, so the exact values 32,767 and -32,768 are
-  checked at the pass alone.
+- Both rounding tests run at T = 0 and again at one threshold above zero, with scalars from the
+  reciprocal square root, but they reach the saturation edges and the largest product only at 0, which
+  alone gives full-scale scalars. The top bench sees the saturation edges only through the DAC's 14
+  bits, so the exact values 32,767 and -32,768 are checked at the pass alone.
 - The ECO's new cells do not stand in the ECO strip that the floorplan kept for them, which lies 9 to
   21 um west of the lanes; in the strip the stage-20 registers missed setup by 236 ps at placement.
   The strip stays empty. Four round flops reach scan chains 0 to 3 over long scan wires.
