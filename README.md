@@ -98,6 +98,7 @@ that each runs), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD
 | `make ci` | the test command: bench checks of both levels (with mutants and coverage), bench checks of the ECO revision's patched copy and every run of its benches in `+base` mode on the base RTL, the pass flow to placement with its stop checks and equivalence proof, the top placed on views estimated from the placed pass, and the early sign-off of both placed levels |
 | `make layouts` | both levels of the base revision from synthesis to GDS and views (about 4 minutes on 15 cores) |
 | `make eco-layouts` | the ECO revision: the patched sources, their synthesis, the ECO stages on the routed base pass, the ECO pass's GDS and views, and the ECO top's GDS and views (about 2 minutes) |
+| `make eco-bench`, `make eco-bench-base` | sign-off's bench checks of the ECO revision's patched copy, and every run of the copied benches in `+base` mode on the base RTL (the second is part of the first) |
 | `make handoff` | the hand-off folders of both revisions, `build/handoff/base` and `build/handoff/eco` |
 | `make doc-images` | copies the small routed pictures and the ECO region's picture into `doc/images` |
 | `make signoff` | both revisions' layouts, then the whole sign-off of `cfr_pass`, `cfr_top`, `cfr_pass_eco` and `cfr_top_eco`, the project's own scripts on both revisions and the hand-off folders; fails if any step fails |
