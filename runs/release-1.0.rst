@@ -1,14 +1,14 @@
 Release 1.0: both revisions from a fresh clone
 ==============================================
 
-A fresh clone of commit 07149ed, with an empty build folder, ran the release
+A fresh clone of commit b744f9f, with an empty build folder, ran the release
 target once, uninterrupted, alone on the machine::
 
   make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
 
 It rebuilt both revisions from the committed files, signed off all four
 levels with the release bars, ran the project's own scripts on both
-revisions and built both hand-off folders, and exited 0 after 44.5 minutes
+revisions and built both hand-off folders, and exited 0 after 42.5 minutes
 on 15 cores::
 
   SIGNOFF PASS cfr_pass: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
@@ -27,23 +27,24 @@ layout comparison; their bytes differ only in the time stamps. Every figure
 in the four sign-off reports equals the one in the reports behind the README,
 apart from ``rtl_simulation_s``, the simulator's wall time. The base and ECO
 hand-off folders each hold their 22 views and a list of 22 lines with sizes
-and checksums. The pass benches' rounding runs include the phase above zero
+and checksums. The rounding runs of both benches include the phase above zero
 threshold (run ``rounding-threshold``)::
 
   NOTE rounding at T = 4328: scalars of 33219 to 39381 in magnitude, fewest rows of one lane and kind 13 (ties) and 2 (511 and 513)
+  cfr_top_tb: rounding at T = 6447, fewest rows of one lane and kind 9 (ties) and 6 (511 and 513)
 
-Commit 07149ed differs from the layouts' commit only in the benches, their
+Commit b744f9f differs from the layouts' commit only in the benches, their
 records and CI: the benches were made quick to compile (run
-``bench-compile``), the pass's rounding test runs again above zero threshold,
-the top bench states its time scale, and the ECO copies of the benches run
-in their base mode (run ``eco-bench-base``).
+``bench-compile``), both rounding tests run again above zero threshold, the
+top bench states its time scale, and the ECO copies of the benches run in
+their base mode (run ``eco-bench-base``).
 
-Two earlier release runs in this form passed or were stopped. A run of
+Three earlier release runs in this form passed or were stopped. A run of
 commit e0ea791 was stopped during the top's sign-off, after ``cfr_pass`` had
 given SIGNOFF PASS, so that the release run would be of the commit with the
-new benches. A run of commit 02b5efb passed in the same way, every level and
-both sets of own checks, in 42.7 minutes; the benches changed after it, so
-it was run again at 07149ed.
+new benches. Runs of commits 02b5efb and 07149ed passed in the same way,
+every level and both sets of own checks, in 42.7 and 44.5 minutes, with the
+same figures; the benches changed after each, so the run was repeated.
 
 The first attempt
 -----------------

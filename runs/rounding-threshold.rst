@@ -55,8 +55,8 @@ fails with 33 mismatches, 32 of them missed aims and the first of them::
 
   MISMATCH edge 1402: test did not reach its aim: positive product with bits 9:0 at 511, peak 0, even element, I, T = 4328
 
-The whole sign-off ran on these benches later, in the release run of commit
-07149ed (run ``release-1.0``), with the same note lines.
+The whole sign-off ran on these benches later, in the release runs of
+commits 07149ed and b744f9f (run ``release-1.0``), with the same note lines.
 
 Top bench
 ---------
@@ -68,7 +68,7 @@ their near-zero vectors at that T. Every lane must again show ties that move
 the DAC word and products at 511 and 513 on outputs of 1 and 2 modulo 4. The
 peak draw, the set columns and the aim counts moved into the shared include,
 and the runs at T = 0 print the same lines as before in both benches. In
-``+test=pass_rules``, on both revisions::
+``+test=pass_rules``, on both revisions, in the release run of b744f9f::
 
   cfr_top_tb: rounding at T = 6447, fewest rows of one lane and kind 9 (ties) and 6 (511 and 513)
 
