@@ -68,6 +68,8 @@ clones::
 In the new CI run the top's bench check took 28 s and its mutants 167 s, the
 pass's 21 s and 49 s, and each ECO bench check under 30 s.
 
-The set builders and aim counters of the two benches still differ in their
-random sources and in how they report an error, and share shapes but not
-lines; they were left apart.
+The set builders and aim counters of the two benches differed in their
+random sources and in how they report an error, and shared shapes but not
+lines, so they were left apart here. The peak draw and the aim counts moved
+into the include later (run ``rounding-threshold``); the set builders, the
+vector makers and the per-vector tallies still stand apart.
