@@ -354,6 +354,85 @@ shares, utilization, channels, the IR sum from the ECO sign-off reports, and
 the full proof of each ECO netlist against the patched RTL. The proof of the
 ECO pass's netlist against the base RTL fails, as it should.
 
+Clock gates
+-----------
+
+Release 1.1 gates the clocks of register groups in the pass (specification,
+section "Power"). Every gate except those of the scalar units is exact: a
+gated register holds exactly the value that release 1.0 would load in that
+cycle. The scalar units are exact only for candidates. A non-candidate's
+stages keep the previous candidate's values, so the units' own outputs differ
+from release 1.0, and only the outputs of the peak finder, the units and the
+selection taken together must stay the same. The benches see no difference.
+We also compare the gated RTL with the release 1.0 RTL in three proofs, which
+``make gate-proof`` runs with SymbiYosys. The target takes the 1.0 sources of
+the gated modules from the release commit, renames their modules and writes
+them to ``build/gate_proof/release``, so ``rtl/`` holds only the current
+sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - proof
+     - what is compared
+     - invariant
+   * - ``finder_select``
+     - the peak finder and the scalar selection, whose two releases take the
+       same free scalars. The pair data, T squared and the framing flags are
+       free. Outputs are the peak columns, the peak flags and both peak
+       scalars
+     - every register that both releases hold is equal, and each candidate
+       flag is set exactly when its key is not zero
+   * - ``lanes``
+     - the bank control, the lane read register (not gated) and the four
+       lanes with their gates, wired as in the pass. The macros' read data, the peak
+       scalars, the reset and every control input are free. Outputs are the
+       macro pins, the corrections, the apply and window flags and the
+       status outputs
+     - every register that both releases hold is equal. The read register
+       holds a word only in the cycle after a read, a closed gate of stage
+       18 finds it at zero, and a closed gate of stage 18 or 19 finds the
+       products or sums behind it at zero
+   * - ``assembly``
+     - the peak finder, both scalar units and the scalar selection. The pair
+       data, both thresholds and the framing flags are free. Outputs as in
+       ``finder_select``
+     - as in ``finder_select``, and a gated stage of a scalar unit must be
+       equal only while it holds a candidate, stage 8 only while the select
+       code of stage 8 takes that element. A select code that takes an
+       element finds that element's candidate flag set
+
+Each proof starts from any pair of states that meets its invariant (for
+example equal registers with each candidate flag made from its key), asserts
+the outputs and the invariant in every solver step, and proves them by
+k-induction. The clock is a free input, the inputs change only on its falling
+edges, and the clock-gating cell is taken with its latch, so a gated register
+loads exactly when the cell passes the edge. The reset is free in ``lanes``,
+so a reset at any point is covered there. In ``lanes`` the release 1.0 lanes
+take the new read register, which is the same input because the read
+registers of both releases are asserted equal, and this gives the multipliers
+of both releases the same operands. The threshold stages of the framing are
+in no proof. Their gate opens on the start flag delayed by one to three
+cycles through flops without reset, like the held threshold, so a reset
+between the capture of T and its stages changes nothing.
+
+``make gate-proof-bad`` proves three copies with a wrong gate and passes only
+if each proof fails: a running top two whose gate ignores the odd candidate,
+a scalar unit whose stage-4 gate opens one cycle early (on the flag of stage
+2), and a bank control whose stage-19 enables come one cycle early. Each
+fails at the first clock edge, on the invariant, within half a minute.
+
+``finder_select`` and ``lanes`` pass on z3, in about 1 and 8 seconds.
+``assembly`` has not been decided. The solvers stall at the first edge on the
+multipliers of stages 5 and 6: the two releases hold equal operands in
+separate registers, equal only for a candidate, so the solver has to show that
+two copies of each multiplier agree, and it bit-blasts both. It ran for 25
+minutes on z3 and for 20 minutes on yices without an answer. An undecided
+proof is a failure, so ``make gate-proof`` fails, and the claim that the
+gated scalar units leave the pass outputs unchanged rests on the benches and
+on ``finder_select`` until ``assembly`` decides.
+
 Figures and pass criteria
 -------------------------
 

@@ -24,8 +24,8 @@
  endmodule
 --- a/rtl/cfr_lane.sv
 +++ b/rtl/cfr_lane.sv
-@@ -3,8 +3,8 @@
-   input  logic        clock,
+@@ -4,8 +4,8 @@
+   input  logic        sum_clock,
    input  logic [23:0] coefficient,
    input  logic [31:0] scalar,
 -  output logic [18:0] correction_i,
@@ -37,7 +37,7 @@
    logic signed [11:0] coefficient_i;
 --- a/rtl/cfr_pass.sv
 +++ b/rtl/cfr_pass.sv
-@@ -190,7 +190,7 @@
+@@ -204,7 +204,7 @@
    );
  
    // Operator macros and lanes of each peak
@@ -46,14 +46,14 @@
  
    for (genvar peak = 0; peak < PEAKS; peak++) begin : g_peak
      for (genvar bank = 0; bank < 2; bank++) begin : g_bank
-@@ -209,8 +209,8 @@
-         .clock        (core_clk),
-         .coefficient  (coefficient[48*peak + 24*element +: 24]),
-         .scalar       (peak_scalar[peak]),
--        .correction_i (corrections[38*(2*peak + element) +: 19]),
--        .correction_q (corrections[38*(2*peak + element) + 19 +: 19])
-+        .correction_i (corrections[40*(2*peak + element) +: 20]),
-+        .correction_q (corrections[40*(2*peak + element) + 20 +: 20])
+@@ -243,8 +243,8 @@
+         .sum_clock     (sum_clock),
+         .coefficient   (coefficient[48*peak + 24*element +: 24]),
+         .scalar        (peak_scalar[peak]),
+-        .correction_i  (corrections[38*(2*peak + element) +: 19]),
+-        .correction_q  (corrections[38*(2*peak + element) + 19 +: 19])
++        .correction_i  (corrections[40*(2*peak + element) +: 20]),
++        .correction_q  (corrections[40*(2*peak + element) + 20 +: 20])
        );
      end
    end

@@ -16,6 +16,7 @@ module cfr_bank_control #(
   input  logic [1:0]             cfg_bank_valid,
   input  logic                   stage6_last,
   input  logic                   stage6_enable,
+  input  logic                   stage9_last,
   input  logic                   stage13_hop,
   input  logic [7:0]             peak_columns,
   input  logic [1:0]             peak_found,
@@ -25,6 +26,8 @@ module cfr_bank_control #(
   output logic [63:0]            ram_write_data,
   input  logic [128*PEAKS-1:0]   ram_read_data,
   output logic [48*PEAKS-1:0]    coefficient,
+  output logic [PEAKS-1:0]       stage18_enable,
+  output logic [PEAKS-1:0]       stage19_enable,
   output logic                   stage19_apply,
   output logic                   stage20_window,
   output logic                   stat_active_bank,
@@ -190,6 +193,20 @@ module cfr_bank_control #(
       else
         coefficient[48*peak +: 48] <= ram_read_data[128*peak +: 48];
     end
+  end
+
+  // Lane stage enables
+  // A peak's read register holds a word in the cycle after a read and zero otherwise, so its products change
+  // only in the two cycles after a read: stage 18 loads after a read and after the zero that follows it, and
+  // stage 19 one cycle later. Both also load once after the scalar register, which changes nothing in
+  // hardware (the products of a zero word stay zero), but lets a four-state simulation replace the unknown
+  // products that a zero word and the first vector's scalar would otherwise leave in place.
+  logic [PEAKS-1:0] read_enable_stage17;
+
+  always_ff @(posedge clock) begin
+    read_enable_stage17 <= read_enable_stage16;
+    stage18_enable      <= read_enable_stage16 | read_enable_stage17 | {PEAKS{stage9_last}};
+    stage19_enable      <= stage18_enable;
   end
 
   // Status

@@ -78,10 +78,28 @@ module cfr_framing (
   end
 
   // Threshold on its way to the scalar units
+  // The stages change only in the three cycles after T is captured. The delayed starts have no reset, like
+  // the held T, so a reset between the capture and the last stage still lets T through.
+  logic [3:1]  start_stage;
+  logic        threshold_enable;
+  logic        threshold_clock;
   logic [15:0] threshold_stage2;
   logic [15:0] threshold_stage3;
 
   always_ff @(posedge clock) begin
+    start_stage <= {start_stage[2:1], start};
+  end
+
+  assign threshold_enable = |start_stage;
+
+  cfr_clock_gate u_threshold_gate (
+    .clock       (clock),
+    .enable      (threshold_enable),
+    .test_enable (scan_en),
+    .gated_clock (threshold_clock)
+  );
+
+  always_ff @(posedge threshold_clock) begin
     threshold_stage2 <= threshold_held;
     threshold_stage3 <= threshold_stage2;
     threshold        <= threshold_stage3;

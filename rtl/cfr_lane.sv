@@ -1,6 +1,7 @@
-// One correction lane: operator coefficient times peak scalar, as a complex product
+// One correction lane: operator coefficient times peak scalar, as a complex product, on its peak's gated clocks
 module cfr_lane (
-  input  logic        clock,
+  input  logic        product_clock,
+  input  logic        sum_clock,
   input  logic [23:0] coefficient,
   input  logic [31:0] scalar,
   output logic [18:0] correction_i,
@@ -23,7 +24,7 @@ module cfr_lane (
   logic signed [27:0] product_iq;
   logic signed [27:0] product_qi;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge product_clock) begin
     product_ii <= coefficient_i * scalar_i;
     product_qq <= coefficient_q * scalar_q;
     product_iq <= coefficient_i * scalar_q;
@@ -34,7 +35,7 @@ module cfr_lane (
   logic signed [28:0] product_i;
   logic signed [28:0] product_q;
 
-  always_ff @(posedge clock) begin
+  always_ff @(posedge sum_clock) begin
     product_i <= product_ii - product_qq;
     product_q <= product_iq + product_qi;
   end

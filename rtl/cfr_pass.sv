@@ -95,12 +95,15 @@ module cfr_pass #(
   // Peak finder
   logic [31:0] key_even;
   logic [31:0] key_odd;
+  logic        candidate_even;
+  logic        candidate_odd;
   logic [3:0]  select_code;
   logic [7:0]  peak_columns;
   logic [1:0]  peak_found;
 
   cfr_peak_finder u_peak_finder (
     .clock             (core_clk),
+    .scan_en           (scan_en),
     .pair_data         (pair_data),
     .threshold_squared (threshold_squared),
     .stage2_valid      (stage2_valid),
@@ -109,6 +112,8 @@ module cfr_pass #(
     .stage3_last       (stage3_last),
     .key_even          (key_even),
     .key_odd           (key_odd),
+    .candidate_even    (candidate_even),
+    .candidate_odd     (candidate_odd),
     .select_code       (select_code),
     .peak_columns      (peak_columns),
     .peak_found        (peak_found)
@@ -120,16 +125,20 @@ module cfr_pass #(
 
   cfr_scalar_unit u_scalar_even (
     .clock     (core_clk),
+    .scan_en   (scan_en),
     .element   (pair_data[31:0]),
     .key       (key_even),
+    .candidate (candidate_even),
     .threshold (threshold),
     .scalar    (scalar_even)
   );
 
   cfr_scalar_unit u_scalar_odd (
     .clock     (core_clk),
+    .scan_en   (scan_en),
     .element   (pair_data[63:32]),
     .key       (key_odd),
+    .candidate (candidate_odd),
     .threshold (threshold),
     .scalar    (scalar_odd)
   );
@@ -157,6 +166,8 @@ module cfr_pass #(
   logic [63:0]          ram_write_data;
   logic [128*PEAKS-1:0] ram_read_data;
   logic [48*PEAKS-1:0]  coefficient;
+  logic [PEAKS-1:0]     stage18_enable;
+  logic [PEAKS-1:0]     stage19_enable;
   logic                 stage19_apply;
   logic                 stage20_window;
 
@@ -172,6 +183,7 @@ module cfr_pass #(
     .cfg_bank_valid     (cfg_bank_valid),
     .stage6_last        (stage6_last),
     .stage6_enable      (stage6_enable),
+    .stage9_last        (stage9_last),
     .stage13_hop        (stage13_hop),
     .peak_columns       (peak_columns),
     .peak_found         (peak_found),
@@ -181,6 +193,8 @@ module cfr_pass #(
     .ram_write_data     (ram_write_data),
     .ram_read_data      (ram_read_data),
     .coefficient        (coefficient),
+    .stage18_enable     (stage18_enable),
+    .stage19_enable     (stage19_enable),
     .stage19_apply      (stage19_apply),
     .stage20_window     (stage20_window),
     .stat_active_bank   (stat_active_bank),
@@ -204,13 +218,33 @@ module cfr_pass #(
       );
     end
 
+    // Both lanes of a peak share its gates. Products change only in the two cycles after its read
+    // register loads, and the rounding revision keeps bit 9 of the products behind the same stage-19 gate.
+    logic product_clock;
+    logic sum_clock;
+
+    cfr_clock_gate u_product_gate (
+      .clock       (core_clk),
+      .enable      (stage18_enable[peak]),
+      .test_enable (scan_en),
+      .gated_clock (product_clock)
+    );
+
+    cfr_clock_gate u_sum_gate (
+      .clock       (core_clk),
+      .enable      (stage19_enable[peak]),
+      .test_enable (scan_en),
+      .gated_clock (sum_clock)
+    );
+
     for (genvar element = 0; element < 2; element++) begin : g_lane
       cfr_lane u_lane (
-        .clock        (core_clk),
-        .coefficient  (coefficient[48*peak + 24*element +: 24]),
-        .scalar       (peak_scalar[peak]),
-        .correction_i (corrections[38*(2*peak + element) +: 19]),
-        .correction_q (corrections[38*(2*peak + element) + 19 +: 19])
+        .product_clock (product_clock),
+        .sum_clock     (sum_clock),
+        .coefficient   (coefficient[48*peak + 24*element +: 24]),
+        .scalar        (peak_scalar[peak]),
+        .correction_i  (corrections[38*(2*peak + element) +: 19]),
+        .correction_q  (corrections[38*(2*peak + element) + 19 +: 19])
       );
     end
   end

@@ -6,6 +6,7 @@
 // the finished scalars.
 module cfr_peak_finder (
   input  logic        clock,
+  input  logic        scan_en,
   input  logic [63:0] pair_data,
   input  logic [31:0] threshold_squared,
   input  logic        stage2_valid,
@@ -14,6 +15,8 @@ module cfr_peak_finder (
   input  logic        stage3_last,
   output logic [31:0] key_even,
   output logic [31:0] key_odd,
+  output logic        candidate_even,
+  output logic        candidate_odd,
   output logic [3:0]  select_code,
   output logic [7:0]  peak_columns,
   output logic [1:0]  peak_found
@@ -47,16 +50,22 @@ module cfr_peak_finder (
     square_odd_q  <= odd_q * odd_q;
   end
 
-  // Magnitude keys, stage 2
+  // Magnitude keys and candidate flags, stage 2
   logic [31:0] magnitude_even;
   logic [31:0] magnitude_odd;
+  logic        over_even;
+  logic        over_odd;
 
   assign magnitude_even = square_even_i + square_even_q;
   assign magnitude_odd  = square_odd_i + square_odd_q;
+  assign over_even      = magnitude_even > threshold_squared;
+  assign over_odd       = magnitude_odd > threshold_squared;
 
   always_ff @(posedge clock) begin
-    key_even <= magnitude_even > threshold_squared ? magnitude_even : 32'd0;
-    key_odd  <= magnitude_odd > threshold_squared ? magnitude_odd : 32'd0;
+    key_even       <= over_even ? magnitude_even : 32'd0;
+    key_odd        <= over_odd ? magnitude_odd : 32'd0;
+    candidate_even <= over_even;
+    candidate_odd  <= over_odd;
   end
 
   // Running top two, stage 3
@@ -152,15 +161,30 @@ module cfr_peak_finder (
     end
   end
 
+  // A pair with no candidate has both keys zero, which never beats a held key, so the top two can only
+  // change at pair 0 or on a candidate. The gate's enable holds the valid flag as well.
+  logic top_two_enable;
+  logic top_two_clock;
+
+  assign top_two_enable = stage2_valid & (stage2_first | candidate_even | candidate_odd);
+
+  cfr_clock_gate u_top_two_gate (
+    .clock       (clock),
+    .enable      (top_two_enable),
+    .test_enable (scan_en),
+    .gated_clock (top_two_clock)
+  );
+
+  always_ff @(posedge top_two_clock) begin
+    first_key     <= next_first_key;
+    first_column  <= next_first_column;
+    first_found   <= next_first_found;
+    second_key    <= next_second_key;
+    second_column <= next_second_column;
+    second_found  <= next_second_found;
+  end
+
   always_ff @(posedge clock) begin
-    if (stage2_valid) begin
-      first_key     <= next_first_key;
-      first_column  <= next_first_column;
-      first_found   <= next_first_found;
-      second_key    <= next_second_key;
-      second_column <= next_second_column;
-      second_found  <= next_second_found;
-    end
     select_code <= {second_code, first_code};
   end
 

@@ -46,11 +46,23 @@ module cfr_scalar_select (
   assign held_first  = stage8_first ? 32'd0 : tracked_first;
   assign held_second = stage8_first ? 32'd0 : tracked_second;
 
-  always_ff @(posedge clock) begin
-    if (stage8_valid) begin
-      tracked_first  <= chosen(code_stage[8][1:0], held_first, held_second, scalar_even, scalar_odd);
-      tracked_second <= chosen(code_stage[8][3:2], held_first, held_second, scalar_even, scalar_odd);
-    end
+  // Only the code {KEEP_SECOND, KEEP_FIRST} leaves both slots as they are, so the tracker's gate opens on
+  // pair 0 and on every other code. The enable holds the valid flag as well.
+  logic tracker_enable;
+  logic tracker_clock;
+
+  assign tracker_enable = stage8_valid & (stage8_first | code_stage[8] != 4'b0100);
+
+  cfr_clock_gate u_tracker_gate (
+    .clock       (clock),
+    .enable      (tracker_enable),
+    .test_enable (scan_en),
+    .gated_clock (tracker_clock)
+  );
+
+  always_ff @(posedge tracker_clock) begin
+    tracked_first  <= chosen(code_stage[8][1:0], held_first, held_second, scalar_even, scalar_odd);
+    tracked_second <= chosen(code_stage[8][3:2], held_first, held_second, scalar_even, scalar_odd);
   end
 
   // Scalar register, once per vector

@@ -2,23 +2,54 @@
 // We normalize the magnitude key by an even shift, interpolate the reciprocal square root from the table,
 // form T v, and multiply it by the root in two 16-bit halves that the next stage adds. The rounding shift
 // by 16+k is done as a shift by 15+k, an increment and a halving, which gives the same value. The quotient
-// is clamped to 19 bits, which leaves the saturated scalar unchanged.
+// is clamped to 19 bits, which leaves the saturated scalar unchanged. Stages 3 to 8 load only for a
+// candidate, each through a clock gate of its own. A non-candidate leaves the previous candidate's values in
+// place, which is harmless because its key of zero never enters the top two and its scalar is never taken.
 module cfr_scalar_unit (
   input  logic        clock,
+  input  logic        scan_en,
   input  logic [31:0] element,
   input  logic [31:0] key,
+  input  logic        candidate,
   input  logic [15:0] threshold,
   output logic [31:0] scalar
 );
 
+  // Candidate flags beside the element
+  // The flags need no reset. They only decide whether data registers load, and each flag is made from the
+  // same compare as its element's key and moves with it, so it is right for every element after the first
+  // edge, whatever a reset did.
+  logic [7:3] candidate_stage;
+
+  always_ff @(posedge clock) begin
+    candidate_stage <= {candidate_stage[6:3], candidate};
+  end
+
+  // Stage clocks
+  logic [8:3] stage_enable;
+  logic [8:3] stage_clock;
+
+  assign stage_enable = {candidate_stage, candidate};
+
+  for (genvar stage = 3; stage <= 8; stage++) begin : g_stage_gate
+    cfr_clock_gate u_stage_gate (
+      .clock       (clock),
+      .enable      (stage_enable[stage]),
+      .test_enable (scan_en),
+      .gated_clock (stage_clock[stage])
+    );
+  end
+
   // Element on its way to the last stage
-  logic [31:0] element_stage [1:8];
+  // Stages 1 and 2 run before the candidate flag exists, and each later stage loads on its own stage clock.
+  // The stages are a packed array, because an unpacked one loaded on several clocks is read as a memory.
+  /* verilator lint_off MULTIDRIVEN */
+  logic [8:1][31:0] element_stage;
+  /* verilator lint_on MULTIDRIVEN */
 
   always_ff @(posedge clock) begin
     element_stage[1] <= element;
-    for (int stage = 2; stage <= 8; stage++) begin
-      element_stage[stage] <= element_stage[stage - 1];
-    end
+    element_stage[2] <= element_stage[1];
   end
 
   // Normalization, stage 3
@@ -45,10 +76,11 @@ module cfr_scalar_unit (
   assign normal  = shift2 ? after4[29:14] : after4[31:16];
 
   // The scale k = 15 - s/2 is the complement of the four shift decisions.
-  always_ff @(posedge clock) begin
-    table_index     <= normal[31:26];
-    fraction_stage3 <= normal[25:16];
-    scale_stage3    <= ~{shift16, shift8, shift4, shift2};
+  always_ff @(posedge stage_clock[3]) begin
+    table_index      <= normal[31:26];
+    fraction_stage3  <= normal[25:16];
+    scale_stage3     <= ~{shift16, shift8, shift4, shift2};
+    element_stage[3] <= element_stage[2];
   end
 
   // Table, stage 4
@@ -65,11 +97,12 @@ module cfr_scalar_unit (
     .step  (table_step)
   );
 
-  always_ff @(posedge clock) begin
-    base         <= table_base;
-    step         <= table_step;
-    fraction     <= fraction_stage3;
-    scale_stage4 <= scale_stage3;
+  always_ff @(posedge stage_clock[4]) begin
+    base             <= table_base;
+    step             <= table_step;
+    fraction         <= fraction_stage3;
+    scale_stage4     <= scale_stage3;
+    element_stage[4] <= element_stage[3];
   end
 
   // Interpolation and T v, stage 5
@@ -87,11 +120,12 @@ module cfr_scalar_unit (
   assign value_i          = element_stage[4][15:0];
   assign value_q          = element_stage[4][31:16];
 
-  always_ff @(posedge clock) begin
-    root         <= base - 17'(slope >> 10);
-    product_i    <= threshold_signed * value_i;
-    product_q    <= threshold_signed * value_q;
-    scale_stage5 <= scale_stage4;
+  always_ff @(posedge stage_clock[5]) begin
+    root             <= base - 17'(slope >> 10);
+    product_i        <= threshold_signed * value_i;
+    product_q        <= threshold_signed * value_q;
+    scale_stage5     <= scale_stage4;
+    element_stage[5] <= element_stage[4];
   end
 
   // Product halves, stage 6
@@ -108,12 +142,13 @@ module cfr_scalar_unit (
   assign high_q      = product_q[31:16];
   assign root_signed = {1'b0, root};
 
-  always_ff @(posedge clock) begin
-    partial_high_i <= high_i * root_signed;
-    partial_high_q <= high_q * root_signed;
-    partial_low_i  <= product_i[15:0] * root;
-    partial_low_q  <= product_q[15:0] * root;
-    scale_stage6   <= scale_stage5;
+  always_ff @(posedge stage_clock[6]) begin
+    partial_high_i   <= high_i * root_signed;
+    partial_high_q   <= high_q * root_signed;
+    partial_low_i    <= product_i[15:0] * root;
+    partial_low_q    <= product_q[15:0] * root;
+    scale_stage6     <= scale_stage5;
+    element_stage[6] <= element_stage[5];
   end
 
   // Full product q = (T v) r, stage 7
@@ -130,10 +165,11 @@ module cfr_scalar_unit (
   assign lower_i = {16'd0, partial_low_i};
   assign lower_q = {16'd0, partial_low_q};
 
-  always_ff @(posedge clock) begin
-    full_i <= upper_i + lower_i;
-    full_q <= upper_q + lower_q;
-    scale  <= scale_stage6;
+  always_ff @(posedge stage_clock[7]) begin
+    full_i           <= upper_i + lower_i;
+    full_q           <= upper_q + lower_q;
+    scale            <= scale_stage6;
+    element_stage[7] <= element_stage[6];
   end
 
   // Rounding shift and clamp, stage 8
@@ -156,9 +192,10 @@ module cfr_scalar_unit (
   logic signed [18:0] quotient_i;
   logic signed [18:0] quotient_q;
 
-  always_ff @(posedge clock) begin
-    quotient_i <= rounded_quotient(full_i, scale);
-    quotient_q <= rounded_quotient(full_q, scale);
+  always_ff @(posedge stage_clock[8]) begin
+    quotient_i       <= rounded_quotient(full_i, scale);
+    quotient_q       <= rounded_quotient(full_q, scale);
+    element_stage[8] <= element_stage[7];
   end
 
   // Scalar c = sat16(v - y), used by the selection in stage 9
