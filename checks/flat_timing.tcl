@@ -110,12 +110,17 @@ foreach mode $modes {
 close $report
 
 # Verdict
+# Setup must keep the goal of CHECK_SETUP_GOAL_PS (0 if unset), hold must not be negative.
+set goal [dict create setup 0.0 hold 0.0]
+if {[info exists ::env(CHECK_SETUP_GOAL_PS)]} {
+  dict set goal setup $::env(CHECK_SETUP_GOAL_PS)
+}
 set figures {}
 foreach side {setup hold} {
   set worst [lindex [lsort -real -index 1 [lsearch -all -inline -index 0 $results $side]] 0]
   lassign $worst side slack mode
-  lappend figures [format "%s %.1f ps in %s" $side $slack $mode]
-  if {$slack < 0} {
+  lappend figures [format "%s %.1f ps in %s (goal %.1f ps)" $side $slack $mode [dict get $goal $side]]
+  if {$slack < [dict get $goal $side]} {
     lappend failures $side
   }
 }

@@ -95,9 +95,11 @@ CHECK_FLAT_ENV = CHECK_THREADS=$(TOOL_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NET
   CHECK_PASS_NETLIST=$(CHECK_PASS_NETLIST) CHECK_PASS_SPEF=$(CHECK_PASS_SPEF) CHECK_TOP_SDC=$(TOP_SDC)
 
 # $(call flat_timing,corner)
+# Setup keeps the goal of release 1.1 (see the specification, "Power"), and hold 0.
+FLAT_SETUP_GOAL_PS ?= 15
 define flat_timing
 $(call judge,flat_timing_$(1),\
-  $(CHECK_FLAT_ENV) CHECK_CORNER=$(shell echo $(1) | tr a-z A-Z) \
+  $(CHECK_FLAT_ENV) CHECK_CORNER=$(shell echo $(1) | tr a-z A-Z) CHECK_SETUP_GOAL_PS=$(FLAT_SETUP_GOAL_PS) \
     CHECK_REPORT=$(CHECKS)/flat_timing_$(1)/paths.txt \
     $(call layout_check,checks/flat_timing.tcl,$(CHECKS)/flat_timing_$(1)/timing.log),\
   $(CHECKS)/flat_timing_$(1)/timing.log)
@@ -183,3 +185,57 @@ own-checks: $(CHECK_CELLS)/models.f
 	passed=$$(grep -c '^[a-z_]* PASS ' $(CHECKS)/summary.txt); \
 	echo "own checks: $$passed of $(words $(OWN_CHECKS)) pass"; \
 	test $$passed -eq $(words $(OWN_CHECKS))
+
+# Clock gates against release 1.0
+# Release 1.0's sources of the gated modules are taken from its commit under new module names, and each
+# proof compares the gated modules of rtl/ with them. gate-proof-bad proves three copies with a wrong gate
+# (the running top two blind to an odd candidate, the stage-4 gate of the scalar units and the stage-19 gate
+# of the lanes one cycle early), and passes only if every one of these proofs fails.
+GATE_PROOF := build/gate_proof
+GATE_PROOF_RELEASE := 2f3a440
+GATE_PROOF_MODULES := peak_finder scalar_unit rsqrt_table scalar_select clock_gate bank_control lane product_trunc
+GATE_PROOFS := finder_select lanes assembly
+GATE_PROOF_NAMES := $(shell echo $(GATE_PROOF_MODULES) | tr ' ' '|')
+
+.PHONY: gate-proof gate-proof-release gate-proof-bad
+
+gate-proof-release:
+	rm -rf $(GATE_PROOF) && mkdir -p $(GATE_PROOF)/release $(GATE_PROOF)/bad
+	for module in $(GATE_PROOF_MODULES); do \
+	  git show $(GATE_PROOF_RELEASE):rtl/cfr_$$module.sv | \
+	    sed -E 's/\bcfr_($(GATE_PROOF_NAMES))\b/release_\1/g' > $(GATE_PROOF)/release/release_$$module.sv || exit 1; \
+	done
+
+# sby exits with 0 only for a proof; a failed, undecided or timed-out proof fails the target.
+gate-proof: gate-proof-release
+	@failed=0; \
+	for proof in $(GATE_PROOFS); do \
+	  if sby -f -d $(GATE_PROOF)/$$proof checks/gate_proof/$$proof.sby > $(GATE_PROOF)/$$proof.log 2>&1; \
+	  then echo "gate-proof $$proof PASS"; \
+	  else failed=1; echo "gate-proof $$proof FAIL: $$(grep -m1 -E 'DONE' $(GATE_PROOF)/$$proof.log)"; fi; \
+	done; \
+	[ $$failed -eq 0 ]
+
+# The bad lines hold commas, so they are passed by name.
+GATE_BAD_TOP_OLD := assign top_two_enable = stage2_valid & (stage2_first | candidate_even | candidate_odd);
+GATE_BAD_TOP_NEW := assign top_two_enable = stage2_valid \& (stage2_first | candidate_even);
+GATE_BAD_STAGE_OLD := assign stage_enable = {candidate_stage, candidate};
+GATE_BAD_STAGE_NEW := assign stage_enable = {candidate_stage[7:4], candidate, candidate};
+GATE_BAD_LANE_OLD := stage19_enable      <= stage18_enable;
+GATE_BAD_LANE_NEW := stage19_enable      <= read_enable_stage16 | read_enable_stage17 | {PEAKS{stage9_last}};
+
+# $(call gate_proof_bad,proof,module,original line,bad line)
+define gate_proof_bad
+sed 's/$(3)/$(4)/' rtl/$(2).sv > $(GATE_PROOF)/bad/$(2).sv
+! cmp -s rtl/$(2).sv $(GATE_PROOF)/bad/$(2).sv
+sed 's#^rtl/$(2).sv#$(GATE_PROOF)/bad/$(2).sv#' checks/gate_proof/$(1).sby > $(GATE_PROOF)/bad/$(1).sby
+@sby -f -d $(GATE_PROOF)/bad/$(1) $(GATE_PROOF)/bad/$(1).sby > $(GATE_PROOF)/bad/$(1).log 2>&1; \
+status=$$?; grep -E 'failed assertion|DONE' $(GATE_PROOF)/bad/$(1).log; \
+if [ $$status -eq 2 ]; then echo "gate-proof-bad $(1) PASS: the wrong gate was found"; \
+else echo "gate-proof-bad $(1) FAIL: the proof of the wrong gate did not fail (exit $$status)"; exit 1; fi
+endef
+
+gate-proof-bad: gate-proof-release
+	$(call gate_proof_bad,finder_select,cfr_peak_finder,$(GATE_BAD_TOP_OLD),$(GATE_BAD_TOP_NEW))
+	$(call gate_proof_bad,assembly,cfr_scalar_unit,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE_NEW))
+	$(call gate_proof_bad,lanes,cfr_bank_control,$(GATE_BAD_LANE_OLD),$(GATE_BAD_LANE_NEW))

@@ -14,10 +14,11 @@ PASS_ENV := FLOW_SETTINGS=$(PASS_SETTINGS) FLOW_BUILD=$(PASS_BUILD) FLOW_SDC=$(P
 
 # Scripts in flow/common that serve both levels
 FLOW_KIT := flow/common/kit.tcl
-FLOW_STAGE_SCRIPTS := flow/common/open.tcl flow/common/stage.tcl flow/common/chains.tcl flow/common/summary.tcl $(FLOW_KIT)
+FLOW_STAGE_SCRIPTS := flow/common/open.tcl flow/common/stage.tcl flow/common/chains.tcl flow/common/summary.tcl \
+  flow/common/finish.tcl $(FLOW_KIT)
 
 .PHONY: synth floorplan place pass-synth pass-floorplan pass-place pass-check pass-image FORCE
-.PHONY: pass-cts pass-route pass-final pass-gds pass-views pass-routed-image pass
+.PHONY: pass-cts pass-route pass-recover pass-final pass-gds pass-views pass-routed-image pass
 
 synth: pass-synth
 floorplan: pass-floorplan
@@ -48,8 +49,10 @@ $(PASS_NETLIST): $(PASS_STAMPS)/synth.sha
 # serve both levels and learn the level's settings, build folder and constraints from FLOW_SETTINGS,
 # FLOW_BUILD and FLOW_SDC.
 # $(call layout_stage,level,stage,script,previous checkpoint), level PASS or TOP
+# Each stage also depends on the level's constraints as synthesis wrote them, and on $(level)_STAGE_INPUTS.
 define layout_stage
-$($(1)_STAMPS)/$(2).sha: $(3) $(FLOW_STAGE_SCRIPTS) $($(1)_SETTINGS) $($(1)_NETLIST) $(4) FORCE
+$($(1)_STAMPS)/$(2).sha: $(3) $(FLOW_STAGE_SCRIPTS) $($(1)_SETTINGS) $($(1)_NETLIST) $(dir $($(1)_NETLIST))synth.sdc \
+  $($(1)_STAGE_INPUTS) $(4) FORCE
 	$$(call content_stamp,$$(filter-out FORCE,$$^))
 
 $($(1)_BUILD)/$(2).odb: $($(1)_STAMPS)/$(2).sha
@@ -68,10 +71,12 @@ $(eval $(call layout_stage,PASS,3_place,flow/common/detail_place.tcl,$(PASS_BUIL
 $(eval $(call layout_stage,PASS,4_cts,flow/pass/clock_tree.tcl,$(PASS_BUILD)/3_place.odb))
 $(eval $(call layout_stage,PASS,5_1_global_route,flow/common/global_route.tcl,$(PASS_BUILD)/4_cts.odb))
 $(eval $(call layout_stage,PASS,5_2_route,flow/common/detail_route.tcl,$(PASS_BUILD)/5_1_global_route.odb))
-$(eval $(call layout_stage,PASS,6_final,flow/common/finish.tcl,$(PASS_BUILD)/5_2_route.odb))
+$(eval $(call layout_stage,PASS,5_3_recover,flow/common/vt_recover.tcl,$(PASS_BUILD)/5_2_route.odb))
+$(eval $(call layout_stage,PASS,6_final,flow/pass/finish.tcl,$(PASS_BUILD)/5_3_recover.odb))
 
 pass-cts: $(PASS_BUILD)/4_cts.odb
 pass-route: $(PASS_BUILD)/5_2_route.odb
+pass-recover: $(PASS_BUILD)/5_3_recover.odb
 pass-final: $(PASS_BUILD)/6_final.odb
 pass: pass-gds pass-views pass-image pass-routed-image
 

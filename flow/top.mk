@@ -18,6 +18,8 @@ TOP_LOGS := $(TOP_BUILD)/logs
 TOP_ESTIMATE := $(TOP_BUILD)/pass_estimate
 TOP_PASS_VIEWS ?= $(PASS_BUILD)/views
 TOP_PASS_FILES := $(TOP_PASS_VIEWS)/cfr_pass.lef $(addprefix $(TOP_PASS_VIEWS)/cfr_pass_,ss.lib tt.lib ff.lib)
+# The top's layout stages read the pass views, so they follow them.
+TOP_STAGE_INPUTS = $(TOP_PASS_FILES)
 TOP_ENV := FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_BUILD)/synth/synth.sdc \
   TOP_PASS_VIEWS=$(TOP_PASS_VIEWS)
 

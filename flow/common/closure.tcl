@@ -10,6 +10,8 @@ set check [dict get {max setup min hold} $delay]
 
 # The flow's SDC leaves scan_en free when no mode is named, so the record names func as sign-off does.
 set ::SIGNOFF_MODE func
+# The record times the constraints alone, without the room that the layout keeps for the ECO.
+set plain_constraints 1
 set clock_tree_built 1
 
 # Design and parasitics

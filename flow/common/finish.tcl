@@ -1,8 +1,12 @@
 # Filler cells, the final database and its timing on extracted parasitics
 
-set previous 5_2_route
+# A level whose routed database passes through one more stage names it in previous before it sources this.
+if {![info exists previous]} {
+  set previous 5_2_route
+}
 set timed_corners {SS FF}
 set clock_tree_built 1
+set plain_constraints 1
 source [file join [file dirname [info script]] open.tcl]
 set_thread_count $route_threads
 set reports [file join $build reports]

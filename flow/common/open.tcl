@@ -27,6 +27,7 @@ read_sdc $::env(FLOW_SDC)
 if {$clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
+apply_eco_headroom
 
 # Wires
 source $platform_dir/setRC.tcl

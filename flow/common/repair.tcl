@@ -8,6 +8,6 @@ estimate_parasitics -placement
 buffer_ports -buffer_cell $port_buffer
 
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 
 save_stage 3_3_repair

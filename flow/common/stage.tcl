@@ -16,3 +16,32 @@ proc save_stage {name} {
   write_db [file join $::build $name.odb]
   write_def [file join $::build $name.def]
 }
+
+# Room for a planned ECO
+# eco_setup_uncertainty pairs a register-name pattern with the setup uncertainty (ps) that its clock pins take
+# while the layout is made, in place of the clock's own. Repair and threshold recovery then leave those
+# registers' paths the room that the ECO will take. Sign-off and the final reports use the constraints alone.
+proc apply_eco_headroom {} {
+  if {![info exists ::eco_setup_uncertainty] || [info exists ::plain_constraints]} {
+    return
+  }
+  set block [ord::get_db_block]
+  foreach {pattern uncertainty} $::eco_setup_uncertainty {
+    set pins {}
+    foreach inst [$block getInsts] {
+      set name [string map {\\ {}} [$inst getName]]
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+        set pin [sta::find_pin $name/CLK]
+        if {$pin eq "NULL" || $pin eq ""} {
+          error "eco headroom: $name has no clock pin CLK"
+        }
+        lappend pins $pin
+      }
+    }
+    if {![llength $pins]} {
+      error "eco headroom: no register matches $pattern"
+    }
+    set_clock_uncertainty -setup $uncertainty $pins
+    puts "eco headroom: [llength $pins] registers $pattern take $uncertainty ps of setup uncertainty"
+  }
+}

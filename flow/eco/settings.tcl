@@ -2,6 +2,9 @@
 
 source [file join [file dirname [info script]] .. pass settings.tcl]
 
+# The room that the base layout kept for the ECO is the ECO's to take, so its stages time the constraints alone.
+unset -nocomplain eco_setup_uncertainty
+
 # New logic cells take the first Vt, those on the stage-20 carry chain the second. New cells start in the
 # region named last (strip: the ECO strip east of the macro column; near: next to the cells they connect to).
 set eco_vt L

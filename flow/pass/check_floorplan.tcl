@@ -128,7 +128,11 @@ foreach blockage [$block getBlockages] {
 if {!$soft_band} {
   fail "no soft blockage over the $hold_band um hold band in front of the macro pins"
 }
-if {![llength $strip]} {
+if {$eco_share == 0} {
+  if {[llength $strip]} {
+    fail "an ECO strip stands beside the hold band, although the ECO share is 0"
+  }
+} elseif {![llength $strip]} {
   fail "no ECO strip beside the hold band"
 } else {
   lassign $strip x0 y0 x1 y1

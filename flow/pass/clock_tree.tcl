@@ -67,6 +67,7 @@ dict for {macro iterms} $macro_clock_pins {
 set clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+apply_eco_headroom
 estimate_parasitics -placement
 report_clock_skew -digits 1
 report_worst_slack -max -digits 1
@@ -74,7 +75,7 @@ report_worst_slack -min -digits 1
 
 # Repair
 repair_design
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -102,7 +102,7 @@ set column_top [expr {$core_margin + ($core_height + $column_height) / 2}]
 
 # Hold band and ECO room
 # The band in front of the macro pins is kept free of logic during global placement only, so that repair and
-# hold buffers can still use it. The strip beyond it stays empty until the ECO.
+# hold buffers can still use it. With an ECO share above zero, a strip beyond it stays empty until the ECO.
 # A partial blockage would serve the ECO too, but the detailed placer clears such a region completely.
 set band_east [expr {$column_east + $hold_band}]
 create_blockage -soft -region [list $column_east [expr {$column_bottom - $macro_halo}] \
@@ -110,7 +110,9 @@ create_blockage -soft -region [list $column_east [expr {$column_bottom - $macro_
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set strip_height [expr {$column_top - $column_bottom}]
 set strip_width [expr {$site_width * ceil($eco_share * $free_area / $strip_height / $site_width)}]
-create_blockage -region [list $band_east $column_bottom [expr {$band_east + $strip_width}] $column_top]
+if {$strip_width > 0} {
+  create_blockage -region [list $band_east $column_bottom [expr {$band_east + $strip_width}] $column_top]
+}
 
 # Pins
 set_io_pin_constraint -mirrored_pins $mirrored_pins

@@ -41,14 +41,15 @@ set core_margin 1.08
 
 # Macro column
 # The west edge of the column stands at this share of the core width, which puts its centre a little west of
-# the middle. The band in front of the east-facing pins is kept for hold buffers, and a strip beside it keeps
-# a share of the free area empty for the ECO's cells next to the operator macros.
+# the middle. The band in front of the east-facing pins is kept for hold buffers. Release 1.0 kept 5% of the
+# free area empty beside it for the ECO, which placed its cells beside their pins instead; the room has gone
+# back to placement (see the specification, "ECO room").
 set column_west_share 0.30
 set macro_gap 0.54
 set column_clearance 4.32
 set macro_halo 1.08
 set hold_band 5.0
-set eco_share 0.05
+set eco_share 0
 
 # Pins
 # Each in_ pin faces the out_ pin of the same bit across the channel to the next pass.
@@ -91,18 +92,42 @@ set synchronizer_stages {*first_stage* *async_stage*}
 set place_density 0.70
 set port_buffer BUFx2_ASAP7_75t_R
 set place_seed 1
+# Setup repair aims 18 ps past zero on the flow's own extraction, which reads a few ps worse than sign-off's,
+# so that the flat timing, which reads the flow's parasitics, keeps the 15 ps goal of release 1.1.
+set setup_margin 18
 
 # Clock tree
 # SLVT buffers keep the insertion delay short, and with it what the 5% derates take from each path. The sink slew
 # stays under the 60 ps that sign-off allows at TT. Hold repair keeps a margin for the extracted wires, above the
-# 50 ps of hold that the macros' inputs ask at every corner.
+# 50 ps of hold that the macros' inputs ask at every corner. Release 1.0 kept 15 ps and ended at +12.9 ps at FF
+# in sign-off, with hold read 4 to 6 ps worse inside a pass when both levels are timed flat. A trial at 10 ps
+# ended at +8.3 ps alone and flat, with 400 hold buffers where 15 ps left 573 (record port-budgets), so release
+# 1.1 keeps 10 ps.
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
 set clock_root_buffer BUFx16f_ASAP7_75t_SL
 set clock_max_skew 20
 set clock_sink_slew 50
 set macro_clock_offset 1.0
-set hold_margin 15
+set hold_margin 10
 set route_threads 8
+
+# Room for the ECO
+# The ECO's rounding lengthens the paths into the lanes' stage-19 sums by about 14 ps and into the subtract
+# stage's result by about 24 ps (record eco-final). While the layout is made, those registers take the clock's
+# 25 ps of setup uncertainty plus that and a little more, so that the ECO still leaves them the 15 ps goal.
+set eco_setup_uncertainty {
+  {*u_lane.product_i\[*} 42
+  {*u_lane.product_q\[*} 42
+  u_output_stage.result* 52
+}
+
+# Threshold recovery on the routed pass
+# Rounds swap SLVT cells whose paths have more than 80, 50, 35 and 25 ps of setup slack to LVT. Every path keeps
+# 20 ps, 5 ps above the goal of 15, and the ECO's registers keep their room from above.
+set vt_recover_rounds {80 50 35 25}
+set vt_recover_margin 20
+set vt_recover_margins {}
+set vt_recover_keep_ports {scan_en}
 
 # Reports
 set summary_clocks {core_clk}
