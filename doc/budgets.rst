@@ -37,9 +37,75 @@ the next through the south channel. In shift mode that is 4 ns of 10 ns. In
 the flow, which times shift paths at the functional clock with ``scan_en``
 free, it is 355.5 ps.
 
-All minimum delays are 0. A hold check at a port then asks only that the pass's
-own part of the path is longer than the hold uncertainty of 8 ps, and the port
-buffers give that.
+Minimum delays
+~~~~~~~~~~~~~~
+
+Hold binds at FF, so the minimum delays are derived there. Each one is set by
+the side that drives the port. It is the time for which that side keeps the
+old data after its own mean clock arrival, which its sign-off holds it to, and
+the receiving side takes the same figure as its minimum input delay. Both
+levels time hold with early data against a late capture clock, with the 8 ps
+hold uncertainty and the 5% derates. The figures below come from the 1.0
+layouts (runs ``pass-final`` and ``top-final``) timed at FF with their
+parasitics, the pass alone and both levels flat, unless a line says otherwise.
+
+*Stream.* The pass's FF view gives ``out_data[0]`` the earliest clock to
+output, 137.6 ps from the ``core_clk`` pin. In the routed pass, ``out_``
+changes no earlier than 38.5 ps after the mean clock arrival at the registers
+(100.4 ps), and its hold check had 30.0 ps of slack at a minimum output delay
+of 0. We set the minimum output delay of ``out_`` to -15 ps. The check then
+asks the pass to hold ``out_`` for 15 ps plus the 8 ps of uncertainty after the
+late clock arrival at its reference register, which leaves it the flow's hold
+margin of 15 ps without padding.
+
+The next pass counts its input delay from its own reference, and that can lag
+the reference of the driving pass in two ways. The top's tree skews the two
+clock pins (neighbours differed by 2.1 ps at most in 1.0, and by 3.6 ps in run
+``port-budgets``, the layouts built with these budgets), and the 5% derates
+act in opposite directions on the roughly 35 ps of that tree which each pin
+has to itself, 3.5 ps. The 7.1 ps in all lies inside the 8 ps of uncertainty
+that the driving pass's check has already held back, so pass k+1 takes 15 ps
+as its minimum input delay on ``in_``. Pass 0 takes ``in_`` from the top's
+input stage, whose registers changed the data 38.5 ps after pass 0's mean
+clock arrival, so the same 15 ps holds there. Without their hold buffers the
+``in_`` paths inside the pass were 17.1 ps short at a minimum of 0, so at
+15 ps they are still within the hold margin (see below).
+
+*Status.* ``stat_`` goes to the top's register band and gets the same -15 ps.
+Its hold check had 37.8 ps of slack at 0. The top times the band's flops
+against the pass's FF view, whose earliest ``stat_`` arc is 147.0 ps from the
+clock pin.
+
+*Spine and reset.* ``load_`` and ``cfg_`` come from flops of the top's register
+band and ``core_rst_n`` from the core reset synchronizer. In the flat timing
+the earliest change at the first cell inside a pass came 50.6 ps (``load_``,
+pass 2), 57.3 ps (``cfg_``, pass 3) and 151.6 ps (``core_rst_n``, pass 2) after
+that pass's mean clock arrival. These figures already hold the skew of the
+top's tree. The derates on the part of the tree that the launching flop and
+the pass do not share take up to 3.5 ps more, so we take 40 ps for all three
+ports, 7 ps under the least of them. Without their hold buffers the paths
+inside the pass were 21.3 ps short at a minimum of 0, so 40 ps leaves them
+above the margin.
+
+*Scan.* Chain k leaves one pass on ``scan_out[k]`` and enters the next on
+``scan_in[k]`` through the south channel. The earliest ``scan_out`` change came
+66.0 ps after the mean, and its hold check had 57.5 ps of slack at 0. We set
+-40 ps at ``scan_out`` and 40 ps at ``scan_in``, by the reasoning of the
+stream, and the channel's wire only adds delay. The ``scan_in`` paths were
+19.7 ps short at 0 without their buffers. Pass 0's chains start at the top's
+``scan_in`` ports, whose minimum is the tester's 0, so the top pads those
+eight paths against the pass's view. ``scan_en`` comes from the top's port
+through its buffer tree and keeps 0. Its paths in the pass had 16.7 ps of hold
+slack at 0 without any buffer, and both sign-off modes hold it constant.
+A minimum delay does not scale with the period, so shift mode uses the same
+figures.
+
+In run ``port-budgets`` the pass carries 573 hold buffers, against 851 in
+1.0, and 67 of them are on port paths, against 346. Of those 67, 65 sit on
+``in_``, one buffer a bit. Without it the worst ``in_`` path would pass its
+check by 0.4 ps, which is less than the 15 ps margin that hold repair keeps on
+each side of the boundary. Flat at FF, every path into ``in_`` had 40.7 ps of
+hold slack or more.
 
 Drivers and loads
 ~~~~~~~~~~~~~~~~~
@@ -68,30 +134,35 @@ the pass width plus the channel (76 um), which gives 13.6 fF, so we take
      - driver or load
    * - ``in_*``
      - west
-     - 600 ps, 0
+     - 600 ps, 15 ps
      -
      - ``BUFx2_ASAP7_75t_R``
    * - ``load_*``, ``cfg_*``
      - north
-     - 600 ps, 0
+     - 600 ps, 40 ps
      -
      - ``BUFx2_ASAP7_75t_R``
    * - ``core_rst_n``, ``core_clk``
      - south
-     - 600 ps, 0 (reset)
+     - 600 ps, 40 ps (reset)
      -
      - ``BUFx2_ASAP7_75t_R``
    * - ``out_*``
      - east
      -
-     - 600 ps, 0
+     - 600 ps, -15 ps
      - 2 fF
    * - ``stat_*``
      - north
      -
-     - 600 ps, 0
+     - 600 ps, -15 ps
      - 2 fF
-   * - ``scan_en``, ``scan_in*``
+   * - ``scan_in*``
+     - south
+     - 40% of the period, 40 ps
+     -
+     - ``BUFx2_ASAP7_75t_R``
+   * - ``scan_en``
      - south
      - 40% of the period, 0
      -
@@ -99,7 +170,7 @@ the pass width plus the channel (76 um), which gives 13.6 fF, so we take
    * - ``scan_out*``
      - south
      -
-     - 40% of the period, 0
+     - 40% of the period, -40 ps
      - 14 fF
 
 Top
@@ -122,6 +193,14 @@ bounded as a crossing there and has no port budget. In shift mode
 ``scan_mode`` takes it past the synchronizers to every flop. The tester then
 drives it like the scan inputs, so its bound is the 6.0 ns that their 40%
 leaves of the 10 ns shift period.
+
+The minimum delays of the top's own ports stay 0. The specification bounds
+those of ``tile_``, ``dac_`` and ``ahb_`` at 0, and the tester and the fabric on
+the other side of the scan ports and ``hresetn`` lie outside the design.
+Hold repair gave the ``tile_`` inputs 194 buffers in run ``port-budgets`` for
+that reason. The boundaries with the passes are timed against the passes'
+views and, flat, on both netlists, so the top needs no budget of its own
+there.
 
 Every path between the two clocks is bounded in the same way, by a maximum
 delay of one functional ``core_clk`` period (888.8 ps) without clock latency,

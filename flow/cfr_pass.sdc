@@ -55,19 +55,28 @@ source /opt/signoff/sdc.tcl
 set core_ref [at_mean_arrival core_clk]
 
 # Stream, load spine, settings and reset
+# Each minimum delay is the time for which the driving side keeps its data after its own mean clock
+# arrival. in_ takes it from the neighbouring pass's out_, the rest from the top's register band and reset
+# synchronizer.
 set pass_inputs [get_ports {in_* load_* cfg_* core_rst_n}]
 set_input_delay {*}$core_ref -max 600 $pass_inputs
-set_input_delay {*}$core_ref -min 0 $pass_inputs
+set_input_delay {*}$core_ref -min 15 [get_ports in_*]
+set_input_delay {*}$core_ref -min 40 [get_ports {load_* cfg_* core_rst_n}]
 
 # Stream and status
+# A negative minimum delay makes the pass hold out_ and stat_ for 15 ps after its mean clock arrival, which
+# the next pass takes as its in_ minimum.
 set pass_outputs [get_ports {out_* stat_*}]
 set_output_delay {*}$core_ref -max 600 $pass_outputs
-set_output_delay {*}$core_ref -min 0 $pass_outputs
+set_output_delay {*}$core_ref -min -15 $pass_outputs
 
 # Scan
+# Chains hop from scan_out of one pass to scan_in of the next, so the 40 ps held at scan_out is the minimum
+# at scan_in. scan_en comes from the top's port, whose own minimum is 0.
 set scan_budget [expr {0.4 * $period}]
 set scan_inputs [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core_ref -max $scan_budget $scan_inputs
-set_input_delay {*}$core_ref -min 0 $scan_inputs
+set_input_delay {*}$core_ref -min 40 [get_ports scan_in*]
+set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_output_delay {*}$core_ref -max $scan_budget [get_ports scan_out*]
-set_output_delay {*}$core_ref -min 0 [get_ports scan_out*]
+set_output_delay {*}$core_ref -min -40 [get_ports scan_out*]
