@@ -16,10 +16,16 @@ model = ["tb/models/fakeram7_128x64.sv"]
 name = "fakeregfile_64x64"
 model = ["tb/models/fakeregfile_64x64.sv"]
 
-# Port budgets between passes and to the top's spine; both sides are registered (see the budgets document).
+# Port budgets between passes and to the top's spine; both sides are registered. Each minimum is what the
+# driving side holds its data for after its mean clock arrival (see the budgets document).
 [[timing.port]]
-name = ["in_*", "load_*", "cfg_*", "core_rst_n"]
-input_ns = [0.0, 0.6]
+name = ["in_*"]
+input_ns = [0.015, 0.6]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["load_*", "cfg_*", "core_rst_n"]
+input_ns = [0.040, 0.6]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -28,17 +34,38 @@ driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["out_*", "stat_*"]
-output_ns = [0.0, 0.6]
+output_ns = [-0.015, 0.6]
 load_ff = 2
 
+# Scan keeps 40% of the period as its maximum, and a fixed minimum from one pass's scan_out to the next
+# pass's scan_in.
 [[timing.port]]
-name = ["scan_en", "scan_in*"]
+name = ["scan_in*"]
+modes = ["func"]
+input_ns = [0.040, 0.35552]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_in*"]
+modes = ["shift"]
+input_ns = [0.040, 4.0]
+driver = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["scan_en"]
 input_pct = [0, 40]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_out*"]
-output_pct = [0, 40]
+modes = ["func"]
+output_ns = [-0.040, 0.35552]
+load_ff = 14
+
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["shift"]
+output_ns = [-0.040, 4.0]
 load_ff = 14
 
 [[inserted]]
@@ -46,3 +73,18 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
+
+# Goals of release 1.1 (see the specification, "Power"): the logic's power at SS on the workload run, apart
+# from the macros, and setup and hold kept above their limits so that no margin is traded for power.
+[[goal]]
+figure = "logic_power_mw"
+value = "power_mw - macro_power_mw"
+max = 8.5
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

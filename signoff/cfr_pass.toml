@@ -7,3 +7,7 @@ synth = "build/cfr_pass/synth/synth.v"
 def = "build/cfr_pass/6_final.def"
 gds = "build/cfr_pass/6_final.gds"
 
+# Faults of this design
+[[fault]]
+patch = "tests/faults/clock_gate_held_off.patch"
+fails = "bench"

@@ -23,3 +23,20 @@ max = 150
 [[goal]]
 figure = "cells_moved"
 max = 300
+
+# Faults of this design
+# The ECO's sources are a patched copy in the build folder, so a fault in a patch remakes that copy.
+[[fault]]
+patch = "tests/faults/eco_rounding_ties_down.patch"
+build = "make eco-sources"
+fails = "bench:run/test=rounding"
+
+# The ECO stages run again on the base pass's routed database, which make takes as it stands (-o), so the
+# base pass is neither rebuilt nor needed beyond the ECO's start.
+[[fault]]
+patch = "tests/faults/eco_round_flop_unchained.patch"
+build = "make -o build/cfr_pass/6_final.odb build/cfr_pass_eco/6_final.odb"
+needs = ["build/cfr_pass_eco/eco_base.odb", "build/cfr_pass_eco/synth/synth.v", "build/cfr_pass_eco/6_final.v"]
+command = "make check-scan-shift-pass CHECKS=build/checks-eco CHECK_PASS_NETLIST=build/cfr_pass_eco/6_final.v"
+says = "scan flops in no chain"
+release = true

@@ -119,3 +119,13 @@ hold = { scan_en = 0, scan_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan, and chains 8 and 9 are stitched by location after the first global placement"
+
+# Goals of release 1.1 (see the specification, "Power"): setup and hold kept above their limits at every level,
+# so that no margin of the passes' power recovery is taken from the top.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.015
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.0

@@ -14,3 +14,7 @@ synth = "build/cfr_top/synth/synth.v"
 def = "$top_def"
 gds = "build/cfr_top/6_final.gds"
 
+# Faults of this design
+[[fault]]
+patch = "tests/faults/clock_gate_held_off.patch"
+fails = "bench"

@@ -21,3 +21,9 @@ start = "build/cfr_top/5_2_route.def"
 keep = ["ports", "netlist", "clock_tree", "placement", "pins", "pin_order", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 reason = "the ECO changes the inside of the pass alone, and its abstract is the base pass's byte for byte"
+
+# Faults of this design
+[[fault]]
+patch = "tests/faults/eco_rounding_ties_down.patch"
+build = "make eco-sources"
+fails = "bench"
