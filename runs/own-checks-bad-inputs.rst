@@ -5,11 +5,12 @@ We ran each of the checks of ``make own-checks`` and the two checks at
 the stop after placement once on the current layouts, and then once on a bad
 copy of one of its inputs. The layouts were the routed pass and the routed top
 rebuilt after the top's M7 straps were put in step with the passes, with both
-sign-off reports made on them. Every bad copy was pointed at through the
-check's own make variable (``CHECKS=build/checks-bad``), and the copies are
-kept outside the repository in ``/var/cache/southport-cfr/negative``. Every
-bad run but one printed the line below and ended non-zero. The two
-equivalence checks were added after the others and tried in the same way.
+sign-off reports made on them. Every bad copy was made in a scratch folder
+that is not part of the checkout and was pointed at through the check's own
+make variable, and the verdicts went to the build folder
+(``CHECKS=build/checks-bad``). Every bad run but one printed the line below
+and ended non-zero. The two equivalence checks were added after the others and
+tried in the same way.
 
 .. list-table::
    :header-rows: 1
