@@ -26,10 +26,34 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
 # Each macro then gets a buffer of its own beside its clock pins, driven from the net that feeds the nearest
 # leaf buffer, so that it is clocked with the registers. A macro clock pin loads 25 fF, too much to add to a
 # leaf that already drives its share of the registers.
+# Only leaves of the plain tree serve: a leaf behind a clock gate would stop the macro's clock with its group.
+proc behind_gate {inst} {
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match ICG* $master]} {
+      return 1
+    }
+    if {[$inst findITerm A] eq "NULL"} {
+      return 0
+    }
+  }
+}
 set leaf_buffers {}
 foreach inst [$block getInsts] {
   set output [$inst getFirstOutput]
   if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  if {[$inst findITerm A] eq "NULL" || [behind_gate $inst]} {
     continue
   }
   foreach iterm [[$output getNet] getITerms] {

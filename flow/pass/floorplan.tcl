@@ -47,6 +47,10 @@ set core_area [expr {$macro_area + $cell_area * $area_growth / $target_utilizati
 set core_height [expr {max(sqrt($core_area * $aspect_ratio), $column_height + 2 * $column_clearance)}]
 set rows [expr {int(ceil($core_height / $row_height))}]
 set sites [expr {int(ceil($core_area / ($rows * $row_height) / $site_width))}]
+# A revision that keeps an earlier outline names its rows and sites.
+if {[info exists core_rows_sites]} {
+  lassign $core_rows_sites rows sites
+}
 set core_width [expr {$sites * $site_width}]
 set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]

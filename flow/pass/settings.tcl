@@ -25,10 +25,13 @@ set dont_use {
 }
 set synth_effort high
 
-# Layout keeps the same bars and adds no clock gates, but lets the scan flops be sized
+# Layout keeps the same bars and adds no clock gates (repair makes none), but lets the scan flops and the RTL's
+# clock gates be sized. A gate that drives a whole register group is slow at x1, and the tree then delays every
+# other branch to match it: with the gates held at x1 the pass's tree reached 220 ps and needed 982 hold
+# buffers, sized it reached 168 ps (record power-recovery).
 set layout_dont_use {
   *x1p*_ASAP7* *xp*_ASAP7*
-  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* ICG*
+  DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx*
 }
 
 # Floorplan
@@ -38,6 +41,9 @@ set target_utilization 0.54
 set area_growth 1.10
 set aspect_ratio 2.0
 set core_margin 1.08
+# Release 1.1 keeps release 1.0's outline (67.932 x 134.190 um), which the first synthesis sized, so the top's
+# row of passes, pins and grid stay as they are: 489 rows of 1,218 sites.
+set core_rows_sites {489 1218}
 
 # Macro column
 # The west edge of the column stands at this share of the core width, which puts its centre a little west of
@@ -85,6 +91,10 @@ set strap_m5_macro {width 0.12 spacing 0.072 pitch 2.16 offset 0.300}
 # Scan
 # Every plain flop (DFF) must have become a scan flop.
 set scan_chains 8
+# Within bands of this height (um) a chain takes the flops of one clock net one after another, so that few scan
+# hops cross between the subtrees of two clock gates, whose skew costs hold buffers (349 scan-hop buffers
+# without the bands, 112 with them, record power-recovery).
+set scan_group_band 13.5
 set plain_flops {^DFF}
 set synchronizer_stages {*first_stage* *async_stage*}
 
