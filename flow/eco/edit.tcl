@@ -182,13 +182,18 @@ proc cell_kind {inst} {
   return $kind
 }
 
-# Value of a net of the group when the two inputs u and v take the given values
-proc group_value {net u_net v_net u v} {
-  if {$net eq $u_net} {
-    return $u
+# An operand as the subtract adds it: its raw net, or an inverter of it where the raw net has the other polarity
+proc operand_net {raw inverted} {
+  if {!$inverted} {
+    return $raw
   }
-  if {$net eq $v_net} {
-    return $v
+  return [lindex [gate INVx1 [list A $raw] Y] 0]
+}
+
+# Value of a net of the group when its operand nets take the values of the dict (net -> 0 or 1)
+proc group_value {net values} {
+  if {[dict exists $values $net]} {
+    return [dict get $values $net]
   }
   set inst [driver_of $net]
   set kind [cell_kind $inst]
@@ -197,7 +202,7 @@ proc group_value {net u_net v_net u v} {
   }
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      set [[$iterm getMTerm] getName] [group_value [$iterm getNet] $u_net $v_net $u $v]
+      set [[$iterm getMTerm] getName] [group_value [$iterm getNet] $values]
     }
   }
   return [expr [dict get $::cell_functions $kind]]
@@ -208,35 +213,75 @@ proc group_value {net u_net v_net u v} {
 # existing bit-0 full adder, and their carry c takes the place of the constant 1 in the bit-1 column, where
 # each net that leaves the cells of ~t0[1] and ~t1[1] is matched by its function and given c. The round
 # flops start early, so the late input of each new gate is x[0] or c.
-proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_inverted} {
+proc subtract_patch {component x0_inverted x1_inverted truncated_bit0 truncated_bit1 round_inverted} {
+  # The bit-0 full adder reads the truncated bit-0 nets (the flops' inverted outputs) and x[0] through an
+  # inverter, or all three in the other polarity: the truncated bits through an inverter each and x[0]'s
+  # inverted output directly. A full adder with every input inverted gives inverted outputs, so the patch
+  # then feeds it the inverted new sum.
   lassign $truncated_bit0 t0 t1
   set adder ""
+  set polarity ""
   foreach load [loads_of $t0] {
     lassign $load inst pin
     if {[string match FAx* [master_of $inst]] && [lsearch -exact [lmap l [loads_of $t1] {lindex $l 0}] $inst] >= 0} {
       set adder $inst
+      set polarity inverted
+      set reads [list $t0 $t1]
     }
   }
   if {$adder eq ""} {
-    error "component $component: no full adder reads both truncated bit-0 nets"
+    set through {}
+    foreach net [list $t0 $t1] {
+      set found ""
+      foreach load [loads_of $net] {
+        if {[string match INVx* [master_of [lindex $load 0]]]} {
+          set found [output_of [lindex $load 0]]
+        }
+      }
+      lappend through $found
+    }
+    lassign $through n0 n1
+    if {$n0 ne "" && $n1 ne ""} {
+      foreach load [loads_of $n0] {
+        set inst [lindex $load 0]
+        if {[string match FAx* [master_of $inst]] && [lsearch -exact [lmap l [loads_of $n1] {lindex $l 0}] $inst] >= 0} {
+          set adder $inst
+          set polarity true
+          set reads [list $n0 $n1]
+        }
+      }
+    }
+  }
+  if {$adder eq ""} {
+    error "component $component: no full adder reads both truncated bit-0 nets, directly or through inverters"
   }
   set x_pin ""
   foreach pin {A B CI} {
     set net [pin_net $adder $pin]
-    if {$net ne $t0 && $net ne $t1} {
+    if {[lsearch -exact $reads $net] < 0} {
       set x_pin $pin
       set x_net $net
     }
   }
-  set x_inverter [driver_of $x_net]
-  if {![string match INVx* [master_of $x_inverter]] || [pin_net $x_inverter A] ne $x0_inverted} {
-    error "component $component: [$adder getName]/$x_pin is not x\[0\] through an inverter"
+  if {$polarity eq "inverted"} {
+    set x_inverter [driver_of $x_net]
+    if {![string match INVx* [master_of $x_inverter]] || [pin_net $x_inverter A] ne $x0_inverted} {
+      error "component $component: [$adder getName]/$x_pin is not x\[0\] through an inverter"
+    }
+  } elseif {$x_net ne $x0_inverted} {
+    error "component $component: [$adder getName]/$x_pin is not x\[0\] inverted"
   }
+  puts "eco: component $component, bit-0 adder [$adder getName] reads the truncated bits $polarity"
 
-  # Bit 0: sum x[0] ^ r0 ^ r1, carry (~r0 | ~r1) & (x[0] | (~r0 & ~r1))
+  # Bit 0: sum x[0] ^ r0 ^ r1 (inverted where the adder reads inverted inputs), carry
+  # (~r0 | ~r1) & (x[0] | (~r0 & ~r1))
   lassign $round_inverted round0 round1
   set round_sum [lindex [gate XOR2x1 [list A $round0 B $round1] Y] 0]
-  set sum0 [lindex [gate XNOR2x1 [list A $x0_inverted B $round_sum] Y] 0]
+  if {$polarity eq "inverted"} {
+    set sum0 [lindex [gate XNOR2x1 [list A $x0_inverted B $round_sum] Y] 0]
+  } else {
+    set sum0 [lindex [gate XOR2x1 [list A $x0_inverted B $round_sum] Y] 0]
+  }
   set neither [lindex [gate NAND2x1 [list A $round0 B $round1] Y] 0]
   set both [lindex [gate NOR2x1 [list A $round0 B $round1] Y] 0]
   set carry0 [lindex [gate AOI21x1 [list A1 $x0_inverted A2 $neither B $both] Y] 0]
@@ -244,10 +289,20 @@ proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_i
   attach $adder $x_pin $sum0
   resize $adder FAx1_ASAP7_75t_$::eco_vt_fast
 
-  # Bit 1: the cells that read only the truncated bit-1 nets and each other
+  # Bit 1: the column holds x[1], ~t0[1], ~t1[1], the bit-0 carry and the constant 1, which synthesis puts
+  # into a half adder of two of the three operands. The cells that read only the operands' nets (the truncated
+  # bits' inverted flop outputs, and x[1]'s) and each other are found, and each net that leaves them is
+  # matched by its function of the two operands that it depends on. With the constant 1 the sum is ~(p ^ q)
+  # and the carry p | q, for the operands p and q as the subtract adds them (x[1] true, the truncated bits
+  # inverted). With c in its place, either polarity of the sum becomes its XNOR with c, and the carry the
+  # majority of p, q and c.
   lassign $truncated_bit1 u_net v_net
+  set operands [dict create $u_net 0 $v_net 0 $x1_inverted 1]
   set group {}
-  set frontier [concat [loads_of $u_net] [loads_of $v_net]]
+  set frontier {}
+  foreach net [dict keys $operands] {
+    set frontier [concat $frontier [loads_of $net]]
+  }
   while {[llength $frontier] > 0} {
     set next {}
     foreach load $frontier {
@@ -259,7 +314,7 @@ proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_i
       foreach iterm [$inst getITerms] {
         if {[$iterm isInputSignal]} {
           set net [$iterm getNet]
-          if {$net ne $u_net && $net ne $v_net && [lsearch -exact $group [driver_of $net]] < 0} {
+          if {![dict exists $operands $net] && [lsearch -exact $group [driver_of $net]] < 0} {
             set inside 0
           }
         }
@@ -272,8 +327,7 @@ proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_i
     set frontier $next
   }
 
-  # With the constant carry of 1 the sum is ~(u ^ v) and the carry u | v. With c in its place, either
-  # polarity of the sum becomes its XNOR with c, and the carry becomes the majority of u, v and c.
+  set patched 0
   foreach inst $group {
     set net [output_of $inst]
     set outside {}
@@ -285,15 +339,47 @@ proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_i
     if {[llength $outside] == 0} {
       continue
     }
+    # Which operands the net depends on
+    set nets [dict keys $operands]
+    set support {}
+    foreach net_k $nets {
+      foreach values {{0 0} {0 1} {1 0} {1 1}} {
+        set others [lsearch -all -inline -not -exact $nets $net_k]
+        set low [dict create $net_k 0 [lindex $others 0] [lindex $values 0] [lindex $others 1] [lindex $values 1]]
+        set high [dict replace $low $net_k 1]
+        if {[group_value $net $low] != [group_value $net $high]} {
+          lappend support $net_k
+          break
+        }
+      }
+    }
+    if {[llength $support] < 2} {
+      continue
+    }
+    if {[llength $support] > 2} {
+      error "component $component: [$net getName] depends on all three operands of the bit-1 column"
+    }
+    lassign $support p_net q_net
+    set third [lindex [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $nets $p_net] $q_net] 0]
+    # Table over p and q as the subtract adds them: a raw net in the other polarity is inverted first
     set table {}
-    foreach {u v} {0 0 0 1 1 0 1 1} {
-      lappend table [group_value $net $u_net $v_net $u $v]
+    foreach {p q} {0 0 0 1 1 0 1 1} {
+      set values [dict create $p_net [expr {$p ^ [dict get $operands $p_net]}] \
+                              $q_net [expr {$q ^ [dict get $operands $q_net]}] $third 0]
+      lappend table [group_value $net $values]
     }
     switch -- $table {
-      {0 0 1 1} - {1 1 0 0} - {0 1 0 1} - {1 0 1 0} { continue }
-      {0 1 1 0} - {1 0 0 1} { set source [lindex [gate XNOR2x1 [list A $carry0 B $net] Y] 0] }
-      {0 1 1 1} { set source [lindex [gate MAJx2 [list A $u_net B $v_net C $carry0] Y] 0] }
-      {1 0 0 0} { set source [lindex [gate FAx1 [list A $u_net B $v_net CI $carry0] CON] 0] }
+      {0 1 1 0} - {1 0 0 1} {
+        set source [lindex [gate XNOR2x1 [list A $carry0 B $net] Y] 0]
+      }
+      {0 1 1 1} - {1 0 0 0} {
+        lassign [lmap raw [list $p_net $q_net] { operand_net $raw [dict get $operands $raw] }] p_operand q_operand
+        if {$table eq {0 1 1 1}} {
+          set source [lindex [gate MAJx2 [list A $p_operand B $q_operand C $carry0] Y] 0]
+        } else {
+          set source [lindex [gate FAx1 [list A $p_operand B $q_operand CI $carry0] CON] 0]
+        }
+      }
       default { error "component $component: [$net getName] is no function of the bit-1 half adder ($table)" }
     }
     foreach load $outside {
@@ -301,8 +387,12 @@ proc subtract_patch {component x0_inverted truncated_bit0 truncated_bit1 round_i
       detach $inst $pin
       attach $inst $pin $source
     }
-    lappend ::eco_dead_candidates {*}$group
+    incr patched
   }
+  if {$patched == 0} {
+    error "component $component: no half adder with the constant 1 found in the bit-1 column"
+  }
+  lappend ::eco_dead_candidates {*}$group
 }
 
 # Cells of the base whose outputs no longer reach anything

@@ -60,7 +60,8 @@ foreach component {0 1 2 3} {
   set lane0 "g_peak\[0\].g_lane\[$element\].u_lane"
   set lane1 "g_peak\[1\].g_lane\[$element\].u_lane"
   set x0 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component}]\]] QN]
-  subtract_patch $component $x0 \
+  set x1 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component + 1}]\]] QN]
+  subtract_patch $component $x0 $x1 \
     [list [pin_net [register $lane0.product_${part}\[10\]] QN] [pin_net [register $lane1.product_${part}\[10\]] QN]] \
     [list [pin_net [register $lane0.product_${part}\[11\]] QN] [pin_net [register $lane1.product_${part}\[11\]] QN]] \
     [list [pin_net $round_flop($lane0,$part) QN] [pin_net $round_flop($lane1,$part) QN]]
