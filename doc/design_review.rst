@@ -271,3 +271,89 @@ found while building it.
      - The carry into bit 9 is always made inverted, so the sum output is
        the true bit 9.
      - equivalence of the ECO netlist in full
+
+Release 1.1 power plan
+----------------------
+
+The plan of release 1.1 in the specification (section "Power": the clock
+gates, the port budgets' minimums, and threshold and size recovery) was worked
+through against the RTL of release 1.0, its documents and run records, before
+the RTL changed. The cases were a gated register across reset, a bank swap
+with a read window open or closing, vectors back to back with no, one or two
+peaks, bypass, scan shift and capture through a gated group, the enables'
+setup at SS and hold at FF, the ECO's round flops next to a gated group, and a
+port budget at its minimum.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - Recovery down to +15 ps of setup would take the room that the ECO
+       needs: its rounding lengthens the paths into the lanes' stage-19
+       sums by 13.6 ps and into the subtract stage's result by 23.9 ps
+       (run ``eco-final``), and the ECO may add only 150 cells with the tree
+       and placement frozen. Rebuilt without the ECO strip, the 1.0 RTL's
+       pass left those registers only 17.7 and 26.2 ps, so the ECO would
+       miss the goal at both.
+     - high
+     - While the layout is made, those registers take the clock's 25 ps of
+       setup uncertainty plus 17 ps (stage 19) and 27 ps (stage 20), so that
+       repair and recovery leave the ECO its room. Sign-off and the records
+       time the constraints alone. The ECO runs on the recovered 1.1 base.
+     - sign-off's timing of ``cfr_pass_eco`` and its goal of +15 ps, record
+       ``power-recovery``
+   * - P2
+     - Mutants of power-only enables: a scalar unit's candidate flag stuck at
+       1 loads every cycle, exactly as release 1.0 does, so no run of the
+       locked benches can fail on it. Sign-off replaces such a mutant only
+       when its proof decides that no output changes, which here needs the
+       peak finder's invariant through the scalar units' multipliers. The
+       pass already has three survivors (27 of 30), and the bar leaves room
+       for one more.
+     - medium
+     - Sign-off's mutants were run on the gated RTL before it was
+       integrated; the result stands in the record ``power-recovery``. A
+       survivor can't get a better test while the benches are locked, so it
+       would stay listed.
+     - sign-off's mutants of ``cfr_pass``
+   * - P3
+     - The threshold stages' gate, opened by the pair-0 flags that the reset
+       clears, stays shut when a reset falls between the capture of T and
+       its stages: ``threshold_held`` takes T of the cancelled vector, and
+       the three stages keep the old T where release 1.0 shows the new one.
+       No output changes, but the register-by-register claim fails.
+     - low
+     - The gate opens from the capture's enable delayed through three flops
+       without reset, like ``threshold_held`` itself. The scalar units are
+       proved against release 1.0 together with the peak finder and the
+       selection, since their own outputs differ for non-candidates by
+       design.
+     - the proof against release 1.0 (verification document, "Clock
+       gates"), ``cfr_pass_tb +test=reset``
+   * - P4
+     - A minimum input delay above 0 fails sign-off's constraint check while
+       the pass's sign-off configuration still gives 0 as the bound.
+     - low
+     - The configuration's port entries change with the constraints, and
+       the driving side's minimum is written in both.
+     - sign-off's sdc and timing checks of every level
+   * - P5
+     - The hold-buffer count cannot reach 500 from the port budgets alone:
+       851 - 346 = 505.
+     - low
+     - The record counts every class after the change and says where the
+       rest comes from.
+     - the closure record of the 1.1 pass
+   * - P6
+     - The expected savings add up to 3.6 mW, which gives 6.95 mW, not the
+       7.5 mW that the plan stated.
+     - low
+     - The plan states 3.6 mW less about 0.1 mW for the gates and their
+       enable flops, about 7.0 mW.
+     - sign-off's power run of the 1.1 pass

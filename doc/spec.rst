@@ -464,7 +464,11 @@ stitches the chains by location after a first global placement. The
 asynchronous flops of the reset synchronizers have no scan twin and stay out
 of the chains. In a pass the flops are cut into eight equal strips from west
 to east, and each chain climbs the west half of its strip and comes back down
-the east half, so it begins and ends near the scan pins on the south edge. At
+the east half, so it begins and ends near the scan pins on the south edge.
+Since release 1.1 a chain takes, within each band of 13.5 um of height, the
+flops of one clock net one after another, so that few scan hops cross from the
+subtree of one clock gate to another, whose skew costs hold buffers (record
+``power-recovery``). At
 the top, chains 8 and 9 follow a ring round the pass row, clockwise from the
 scan pins under the middle of the row.
 
@@ -480,8 +484,8 @@ scan pins under the middle of the row.
      - ``core_clk``
      - chain k of pass 0, then chain k of passes 1 to 5, stitched at the top
        through the south channels
-     - 366 or 367 flops per pass, 2,200 in all (367 or 368 and 2,206 in the
-       ECO revision)
+     - 369 or 370 flops per pass, 2,214 or 2,220 in all (370 or 371 and
+       2,220 or 2,226 in the ECO revision); release 1.0 had 366 or 367
    * - 8
      - ``core_clk``
      - the top's core-domain flops
@@ -491,9 +495,10 @@ scan pins under the middle of the row.
      - the AHB front end and the ``hclk`` half of the bridge
      - 76
 
-The plan counted 4,500 scan flops per pass. Synthesis keeps 2,932, because
-the stream's delay runs through the delay-line macro rather than flops, so each
-pass chain holds 366 or 367 flops, and one more in the ECO revision. At 100 MHz a full load of chains 0 to 7
+The plan counted 4,500 scan flops per pass. Synthesis keeps 2,953 in release
+1.1 (2,932 in 1.0, before the clock gates' 21 flag and enable flops), because
+the stream's delay runs through the delay-line macro rather than flops, so
+each pass chain holds 369 or 370 flops, and one more in the ECO revision. At 100 MHz a full load of chains 0 to 7
 takes about 22 us.
 
 Clock gates
@@ -502,7 +507,9 @@ Clock gates
 Every clock gate is an instance of ``cfr_clock_gate``, which wraps the kit's
 integrated clock-gating cell. Its test enable is tied to ``scan_en``, so every
 gated flop shifts in ``shift`` mode. Gated flops stay on the tree of their
-pass or of the top.
+pass or of the top. Release 1.1 has 21 gates in each pass (section "Power"
+says which groups they serve); the flow may size them but adds none, and the
+macros' clock buffers join only leaves of the plain tree.
 
 Floorplan
 ---------
@@ -555,15 +562,27 @@ pins over the height of the column:
 * a hold band 5 um wide in front of the pins, kept free of logic by a soft
   blockage during global placement only, so that repair and hold buffers can
   still use it (191 of the routed pass's 851 hold buffers stand there, run ``pass-final``),
-* beside it, an ECO strip with a hard placement blockage, kept empty for the
-  ECO (the section "ECO" says why its cells stand elsewhere). Its width is 5% of the free area (the core less the macros)
-  over the column's height, rounded up to whole sites.
+* in release 1.0 only, beside it, an ECO strip with a hard placement
+  blockage, kept empty for the ECO: 5% of the free area (the core less the
+  macros) over the column's height, rounded up to whole sites, 353.5 um2 of
+  rows 9 to 21 um west of the lanes.
 
-With the outline above, 5% of the 7,000 um2 of free area is 350 um2, a strip
-3.0 um wide. The ECO's cells (at most 150 added) need about 25 um2 at the
-average cell size of 0.15 um2, so the strip has room for them many times over
-next to the operator macros. A partial blockage would serve as well, but the
-detailed placer clears such a region completely.
+ECO room
+^^^^^^^^
+
+Release 1.1 gives the strip back to placement. The ECO record (run
+``eco-final``) shows that the strip served nothing: placement puts the lanes'
+registers and the output stage near the ``out_`` pins, 9 to 21 um east of the
+strip, and with every new cell in the strip the stage-20 registers missed setup
+by 236 ps at placement. The ECO placed all 124 of its cells beside their pins,
+in the free sites that 54% utilization leaves among the lanes and the output
+stage, and moved no existing cell. Moving the strip beside the stage-19 and
+stage-20 registers would need their places before placement has made them, and
+a keep-out among them would push them apart and lengthen the very paths that
+the ECO lengthens. So no room is kept: ``eco_share`` is 0, the floorplan
+check fails if a strip appears, and the ECO stage on the 1.1 base places its
+cells beside their pins as before (record ``eco-final`` for 1.0, and the ECO
+run on 1.1 in the record ``power-recovery``).
 
 Pins and layers
 ~~~~~~~~~~~~~~~
@@ -712,7 +731,209 @@ Vt mix
 
 SLVT cells may make up at most 32% of the cells at each level, so they are
 kept for the paths that need them. The share is counted by our own script,
-since sign-off does not measure it.
+since sign-off does not measure it. Since release 1.1 a stage on the routed
+pass swaps SLVT cells with setup slack back to LVT (section "Power"), which
+took the pass from 18.7% to 12.7%.
+
+Power
+-----
+
+Release 1.0 spends power in the pass that its function does not need. Release
+1.1 recovers it with clock gates, port budgets that let the hold buffers go,
+and Vt and size recovery, in that order. The goals of 1.1 stand in the pass's
+sign-off configuration: logic power (``power_mw - macro_power_mw``) at SS on the
+workload run of at most 8.5 mW, setup slack at SS of at least +15 ps at every
+level and in the flat timing, and hold slack at FF of at least 0. The closure
+record counts at most 500 hold buffers in the pass.
+
+Where the power goes in release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Sign-off's power run of the 1.0 pass (run ``release-1.0``, SS, the workload
+run's activity) gives 45.42 mW, of which the five macros take 34.85 mW and the
+logic 10.57 mW. The table groups the logic by the register groups that a clock
+gate could serve, from the run's instance table and the activity it was
+computed with (``scripts/power_groups.py``; the whole table is in the record
+``power-recovery``). "Changes" is the mean number of value changes of a bit of
+the group in a cycle. A flop that is clocked and holds its value still draws
+about 1.07 uW at SS, 3.1 mW over the 2,932 flops, and a flop behind a closed
+gate about 0.13 uW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 10 12 28
+
+   * - group
+     - flops
+     - mW
+     - changes
+     - what it holds and when it must load
+   * - scalar units, stages 3 to 8 (both)
+     - 1,098
+     - 1.94
+     - 0.03 to 0.5
+     - the scalar of every element, but only a candidate's (squared magnitude
+       above T squared) can be selected; on the workload about one element in
+       25 is a candidate (peak 0 is found in 44.6% of vectors, peak 1 in
+       11.9%)
+   * - scalar units, element stages 1 and 2
+     - 128
+     - 0.23
+     - 0.50
+     - the element before its candidate flag exists: every cycle
+   * - lane stage 18 (four lanes)
+     - 448
+     - 0.61
+     - 0.24 (peak 0), 0.07 (peak 1)
+     - products of coefficient and scalar: change only when the coefficient
+       register loaded in the cycle before; zero otherwise
+   * - lane stage 19
+     - 152
+     - 0.22
+     - as stage 18
+     - complex sums: change only one cycle after stage 18
+   * - lane read register (``coefficient``)
+     - 96
+     - 0.23
+     - 0.16
+     - a peak's operator word while its read is enabled, and zero once after
+   * - running top two of the peak finder
+     - 74
+     - 0.08
+     - 0.01 to 0.05
+     - change only at pair 0 or when a pair holds a candidate
+   * - scalar tracker
+     - 64
+     - 0.07
+     - 0.02 to 0.06
+     - change only at pair 0 or when a select code takes a new scalar
+   * - threshold on its way to the scalar units
+     - 48
+     - 0.08
+     - 0
+     - change only in the three cycles after T is captured with pair 0
+   * - other flops (stream, squares and keys, flags, delay-line read,
+       subtract, ports, loads)
+     - 826
+     - 1.20
+     - up to 0.5
+     - every cycle
+   * - clock tree (96 SLVT buffers)
+     -
+     - 1.59
+     -
+     - every sink, every cycle
+   * - combinational cells
+     -
+     - 3.98
+     -
+     - scalar units 1.30, peak finder 0.60, lanes 0.82, cells outside the
+       units (repair and port buffers) 0.93, the rest 0.33
+   * - hold buffers (852)
+     -
+     - 0.30
+     -
+     - 346 of them pad port paths
+   * - macros
+     -
+     - 34.85
+     -
+     - kept apart from the logic, see below
+
+Clock gates
+~~~~~~~~~~~
+
+Each gate is a ``cfr_clock_gate`` ahead of a whole register group, so that the
+clock tree can put the gate near the root and stop its subtree. Every enable
+comes from a flop. A group loads in every cycle in which its value can change
+or can reach an output; in every other cycle it holds a value that nothing
+reads or that equals what it would load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 15 15
+
+   * - group
+     - enable
+     - gates
+     - expected saving
+   * - scalar unit stage k, k = 3 to 8, with ``element_stage[k]``
+     - candidate flag of the element in stage k-1, registered beside its key
+       in the peak finder and carried down a flag pipeline
+     - 12
+     - about 1.7 mW in flops, 0.6 mW in the multipliers, 0.4 mW of tree
+   * - lane stage 18 and stage 19 of peak p (both elements)
+     - stage 18: peak p's read enable at the lane read register in either
+       of the two cycles before, or the scalar register's load in the cycle
+       before; stage 19: stage 18's enable one cycle later
+     - 4
+     - about 0.5 mW and 0.15 mW of tree
+   * - running top two
+     - pair valid, and pair 0 or a candidate in the pair
+     - 1
+     - about 0.06 mW
+   * - scalar tracker
+     - pair valid, and pair 0 or any select code other than "keep both"
+     - 1
+     - about 0.05 mW
+   * - threshold stages 2, 3 and 4
+     - the settings gate's enable (valid pair 0) one, two or three cycles
+       earlier, through plain flops without reset like the held T itself,
+       so that a reset between the capture of T and its stages changes
+       nothing
+     - 1
+     - about 0.06 mW
+
+The lane read register itself stays on the plain clock, as in release 1.0.
+A gate on it would save about 0.1 mW, but it has to load zero once after each
+read and during reset, and that enable logic left two faults that no run of
+the benches can see: in a trial, sign-off's mutants drew both and the pass
+fell to 25 of 30 (record ``power-recovery``). The lanes behind it are gated
+from its read enable's delayed copies instead. They also load once after the
+scalar register loads. In hardware that reloads the zero products of a zero
+word, but a four-state simulation would otherwise keep the unknown products
+of a zero word and the scalar from before the first vector.
+
+The scalar units are the one group whose gates are not exact register by
+register: a non-candidate's stages keep the previous candidate's values, and
+its scalar is never selected, because the top-two update takes an element only
+when its key beats a held key, and a non-candidate's key is zero. The pass's
+outputs are the same in every cycle. The other enables are exact register by
+register after the first vector: a gated register holds exactly the value that
+release 1.0 would load. The locked benches, the full equivalence proof of the
+netlist against the RTL, and the proof of each unit's outputs against the
+release 1.0 RTL, made on the peak finder, both scalar units and the
+selection together (see "Clock gates" in the verification document), check
+this.
+The savings in the table add up to 3.5 mW. Less about 0.1 mW for the gates and
+their enable flops, they should take the logic from 10.57 mW to about 7.1 mW.
+
+Port budgets and hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every minimum port delay of 1.0 was 0 ps from the mean clock arrival, as if the
+neighbouring flop switched in no time, and 346 of the pass's 851 hold buffers
+padded port paths. Release 1.1 derives each minimum from the side that drives
+the port (see the budgets document), so both sides of each boundary agree and
+the flat timing at FF confirms them. Repair then leaves out the hold buffers
+that the budgets no longer need.
+
+Vt and sizing
+~~~~~~~~~~~~~
+
+After the gates and the budgets, cells with setup slack go back from SLVT to
+LVT or RVT and are downsized, down to the +15 ps goal. Logic leakage is about
+0.5 mW of the 1.15 mW, so this comes last.
+
+Macros
+~~~~~~
+
+The kit's typical macro view charges its power on every clock edge, whatever
+the enable does, and sign-off adds 3 mW for each operator macro and 4 mW for the
+delay line. No macro clock is gated in 1.1: the delay line reads and writes
+every cycle, and a gate on an operator macro's clock would save only what the
+view charges, which this specification does not show for a real SRAM with its
+enable low. The records keep the macros' figure apart from the logic's.
 
 Cell plan
 ---------
@@ -750,11 +971,13 @@ corrected to 6,000 cells. Both counts are recorded in the run table.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 6d2e4f8, the last commit that changed ``rtl/``.
-Both levels of the base revision pass the whole sign-off on it (runs
-``pass-final`` and ``top-final``). A later change to the RTL needs a reason
-from a report, a review or a failing test, and the ECO is the only one
-planned.
+Release 1.0's RTL was frozen at commit 6d2e4f8; both levels of that base
+revision passed the whole sign-off on it (runs ``pass-final`` and
+``top-final``). Release 1.1 changes the pass's RTL for power alone (section
+"Power"), at commit 7b54ed7, which the locked benches, the equivalence proofs
+and the proofs against release 1.0 check (record ``power-recovery``). A later
+change to the RTL needs a reason from a report, a review or a failing test,
+and the ECO stays the only functional change planned.
 
 ECO
 ---
@@ -880,17 +1103,24 @@ Cells, places, clock and scan
      - 124
      - 3 removed, 4 resized, none moved
 
+The table gives the ECO on the 1.0 base. On the 1.1 base the stage adds 128
+cells, removes 2 and resizes 3, and moves none (record ``power-recovery``):
+synthesis of 1.1 gave two of the four components a bit-0 full adder that reads
+x[0] inverted and the truncated bits true, and put the bit-1 constant into a
+half adder of x[1] and one truncated bit. The stage finds both forms by their
+functions, so only the small patch cells differ.
+
 Each round flop drives four pins and starts the stage-20 carry chain, so it is
 a strong SLVT flop. The four existing bit-0 full adders, whose carry-in is now
 the new sum bit, move from LVT to SLVT in place.
 
 The new cells are placed beside the pins they connect to, in free sites
-among the lanes and the output stage, and no existing cell moves. They do not
-go into the ECO strip, although the floorplan kept it for them. Placement put
-the lanes' registers and the output stage near the ``out_`` pins, 9 to 21 um
-east of the strip, and a first trial with every new cell in the strip missed
-setup on the stage-20 registers by 236 ps at placement. The strip stays
-empty.
+among the lanes and the output stage, and no existing cell moves. On the 1.0
+base they did not go into the ECO strip that the floorplan kept for them:
+placement put the lanes' registers and the output stage near the ``out_``
+pins, 9 to 21 um east of the strip, and a first trial with every new cell in
+the strip missed setup on the stage-20 registers by 236 ps at placement. The
+1.1 base keeps no strip (see "ECO room").
 
 Each round flop joins the clock leaf and scan-enable net of its lane's
 bit-10 flop, a register of the same lane and stage beside it. The round flops

@@ -164,3 +164,19 @@ this table.
      -
      -
      -
+   * - port-budgets
+     - both levels routed on the 1.0 RTL with the new minimum budgets, sign-off timing only
+     - +27.3, +15.2
+     - 0
+     - +13.4, +14.3
+     -
+     -
+     -
+   * - power-recovery
+     - release 1.1, both revisions, whole sign-off with ``--record``, own checks, hand-off
+     - +25.6, +38.2
+     - 0
+     - +10.3, +13.1
+     - 0, 1 track
+     - 0
+     - 3,655.5 and 3,674.6 um2, 1,181.8 um2
