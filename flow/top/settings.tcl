@@ -94,6 +94,14 @@ set synchronizer_stages {*_sync.first_stage* *_sync.async_stage*}
 set place_density 0.60
 set port_buffer BUFx2_ASAP7_75t_R
 set keep_port_buffers 1
+# The stages round the row, as the floorplan places them and its check reads them
+set stage_sides {
+  u_input_stage.* west
+  u_dac_stage.*   east
+  u_ahb_slave.*   north
+  u_bridge_*      north
+  u_registers.*   north
+}
 set place_seed 1
 # Setup repair aims 20 ps past zero on the flow's own extraction, which the flat timing reads too, so that the
 # 15 ps goal of release 1.1 holds there. The input stage's gain sum, the top's slowest path, needs it most.
