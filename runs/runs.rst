@@ -180,3 +180,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,655.5 and 3,674.6 um2, 1,181.8 um2
+   * - release-1.1
+     - fresh clone, one ``make signoff`` with ``--release``: both revisions, own checks, hand-off
+     - +25.6, +38.2
+     - 0
+     - +10.3, +13.1
+     - 0, 1 track
+     - 0
+     - 3,655.5 and 3,674.6 um2, 1,181.8 um2

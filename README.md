@@ -20,8 +20,10 @@ pass (see the specification, section "ECO"). Release 1.1 keeps 1.0's function, o
 and grid, and recovers power in the pass with clock gates, port budgets from the driving side and
 threshold recovery (specification, section "Power"; record `power-recovery`). Release 1.0 stands at
 commit 2f3a440 and its figures are in brackets. The 1.1 figures come from the sign-off runs with
-`--record` and the project's own scripts on the layouts of commit RELEASE_COMMIT (record
-`power-recovery`); a release run rebuilt them from a fresh clone (record `release-1.1`). Timing of a
+`--record` and the project's own scripts on the layouts of commit 891f4aa (record
+`power-recovery`), which the release run of commit f1c1580 rebuilt byte for byte from a fresh clone
+with every sign-off figure the same (record `release-1.1`). The commits between them change the
+records, the documents and one placement step that moves no cell on these layouts. Timing of a
 top reads the passes through their Liberty views, and the flat rows time both levels together.
 Timing and power through the SRAMs rest on their typical-only views, so they are estimates.
 
@@ -63,8 +65,8 @@ Timing and power through the SRAMs rest on their typical-only views, so they are
 | hand-off views of both revisions and levels | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the record `power-recovery` |
 | `signoff/pending` | one project row: the pass's hold buffers |
-| CI (`.ci/run`, which runs `make ci`) | CI_STATUS |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | RELEASE_STATUS |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit f1c1580 with an empty HOME, all five steps, in 6.7 minutes alongside the release run, within the 20-minute aim (record `release-1.1`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | passes in one uninterrupted run of commit f1c1580 (42.7 minutes on 15 cores): SIGNOFF PASS at all four levels with the record check and the design's faults, 13 of 13 own checks on each revision, both hand-off folders built; the final DEFs are byte for byte those of the figures and every sign-off figure is the same (record `release-1.1`) |
 
 Known weaknesses, each written down in its run record:
 
