@@ -357,3 +357,172 @@ port budget at its minimum.
      - The plan states 3.6 mW less about 0.1 mW for the gates and their
        enable flops, about 7.0 mW.
      - sign-off's power run of the 1.1 pass
+
+Release 1.2 spare cells
+-----------------------
+
+The plan of release 1.2 in the specification (sections "Spare cells" and, in
+"ECO", "Metal-only change on the 1.2 base") was worked through against the
+requirements, the 1.1 ECO's scripts and record, and a first placed trial of
+the spares, before the metal-only stage was written. The cases were a spare
+flop joining a leaf behind a lane's stage-19 clock gate, a used spare whose
+tie stays connected, an unused spare's inputs after the ECO, a scan chain one
+flop longer with its hop into the next pass, hold on a rewired scan hop, a
+spare too far from its pins for the stage's setup, the metal fill that a
+change of wiring disturbs, and the top's views of the ECO pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - R1
+     - Each lane's group stood at its two bit-10 registers, but its carry
+       chains read the 40 stage-18 flops of bits 0 to 9, which stand 23 to
+       40 um away (up to 46 um). Each of 160 stage-18 outputs would gain a
+       branch of that length, about 25 to 50 ps on the stage-19 paths, with
+       no resizing left to win it back. The first metal-only trial showed it:
+       lane 0.1's stage 19 fell from +63.3 to +10.4 ps at SS.
+     - high
+     - Each lane has two groups: the chain cells at the mean place of its
+       stage-18 low bits, and the round flops and hop buffers at its bit-10
+       pair. Each chain cell is taken nearest the cells that drive its
+       inputs.
+     - the closure record of the ECO pass (stage 19 at SS), record
+       ``spare-cells``
+   * - R2
+     - Spare flops with a tied clock, in no chain, fail the project's own
+       checks: the floorplan check gave 40 times "scan flop ... is in no
+       chain", the check at the stop after placement 40 unclocked register
+       pins, and the scan check of the netlist would fail the same way. The
+       spares' supply pins were also unconnected, since the spare stage did
+       not join them to the grid. Exempting spares by name would hide an
+       unchained round flop, which keeps its spare name.
+     - high
+     - The spare stage joins every new cell to the supplies. The three
+       checks pass a scan flop off the chains, and an unclocked register,
+       only when it is a spare whose clock pin is still on a spare tie net;
+       a used spare flop is held to every rule. Clocking and chaining the
+       spare flops in the base, which the review proposed instead, would
+       keep the clock tree and the chains out of the ECO, but the plan keeps
+       them off until they are used, so it was not taken.
+     - ``make pass-check`` and ``top-check`` on the 1.2 base; the fault
+       ``eco_round_flop_unchained`` (a round flop left off its chain) still
+       caught by the scan check
+   * - R3
+     - In the trial every spare flop had become an SDFHx1 of RVT: the
+       repair after placement swapped 9,257 cells' thresholds and sized the
+       flops, which were not yet dont_touch. The ECO then found no SDFHx4 of
+       SLVT for a round flop.
+     - high
+     - Every spare is dont_touch from its creation; the flops give it up
+       only while the clock tree is built, since a dont_touch flop stops the
+       tree builder. Threshold recovery skips spares.
+     - the ECO stage, which takes spares by master and stops when a group
+       has none of the type it needs; the hand-off spare list
+   * - R4
+     - The bit-10 flops of all four lanes lie in chains 5 and 6, so "ahead of
+       the chain flop nearest it" puts all eight round flops into two chains,
+       and 1.1's "one per chain" rule needs four hops from the west half.
+     - medium
+     - A round flop joins the chain flop nearest itself, and a chain takes
+       two round flops at most, so the eight go into four chains of the east
+       half and no hop crosses the pass. The specification gives the chain
+       lengths.
+     - the scan check of the ECO pass (chain lengths), record ``spare-cells``
+   * - R5
+     - The 1.1 ECO's rerouted nets used every layer from M1 to M6, and the
+       router also drew nets that the edit never touched, so "the layers that
+       change are the masks" left nothing for the frozen layer list. The
+       stage still removed the fill cells and ran detailed placement.
+     - high
+     - The metal-only stage keeps the fill and every cell, and keeps the
+       wire of each net that only gains pins; only nets that lose a pin lose
+       their wire. The changed layers are measured by sign-off's frozen check
+       and every layer above them is held. Holding masks below M6 needs the
+       router's top layer lowered, which redraws every net with wire above it
+       (7,015 nets in a trial), so the change keeps M1 to M6 (listed as open).
+       The configuration holds base_layers and the four cell counts at 0.
+     - sign-off's frozen check and goals of ``cfr_pass_eco``; the fault
+       ``eco_spare_moved``
+   * - R6
+     - The groups left no margin on some types that 1.1 used (OR2x2 2 of 2,
+       XOR2 and XNOR2 2 of 2 in a component), and the ECO stage would then
+       take a cell from another lane's group without saying so.
+     - medium
+     - One more OR2x2 and MAJx2 in each lane group, and XOR2, XNOR2 and FAx1
+       in each component group. The stage takes spares from the group it
+       works for only, and stops if that has none.
+     - the ECO stage's record of spares used by group
+   * - R7
+     - Used spares keep their names, so the closure record, which finds the
+       stage-19 registers by name, would leave the round flops out, and the
+       frozen exception still named ``product_i[9]``.
+     - medium
+     - The closure record lists each lane's round flops by use (a spare flop
+       of the lane's flop group whose clock has left the tie); the frozen
+       exception names the spare flops.
+     - the closure record of the ECO pass; sign-off's frozen check
+   * - R8
+     - The first stage took every tied pin of a used spare off its tie, so a
+       pin that the function does not use would float; sign-off's proof reads
+       an undriven pin as 0, like the tie, and would not see it.
+     - medium
+     - A pin leaves the tie only when it is connected. A base cell that the
+       change no longer uses keeps its place with its inputs on the nearest
+       spare tie net and its output open.
+     - the fault ``eco_spare_left_tied`` (a used spare with an input left on
+       its tie) for sign-off's equivalence
+   * - R9
+     - A round flop on its lane's bit-10 leaf: handled. ``product_i`` is on
+       the stage-19 gate's clock, so the round flop loads in exactly the
+       cycles of the product registers; the leaves take two to four more
+       sinks.
+     - none
+     - none needed
+     - sign-off's equivalence of ``cfr_pass_eco``
+   * - R10
+     - Hold on a rewired hop: the hop out of each round flop gets a spare
+       buffer as in 1.1; the hop into it has none.
+     - low
+     - The hop into a round flop comes from a flop a few um away through the
+       base's own wire; its hold is in the closure record.
+     - the closure record of the ECO pass at FF
+   * - R11
+     - The leakage in the plan is the Liberty's default figure; with the
+       spares' inputs low it is 3.0, 10.8 and 1.8 uW. Either way it is
+       negligible.
+     - low
+     - The specification gives both.
+     - specification, "What the spares cost"
+   * - R12
+     - Metal fill: the flow has none, only fill cells, which base_layers
+       covers. Handled.
+     - none
+     - none needed
+     - sign-off's frozen check
+   * - R13
+     - The top's views of the ECO pass: pins and abstract unchanged, the
+       round flops sit inside chains, so the scan arcs stay. Handled.
+     - none
+     - none needed
+     - sign-off's frozen check of ``cfr_top_eco``
+   * - R14
+     - At the top, a set could be seeded from a cell that global placement
+       left over a pass, before the stage cells are pulled back to their
+       sides.
+     - low
+     - A cell over a macro or pass does not seed a set.
+     - the spare map of the top
+   * - R15
+     - The spare stage counts a window's logic after global placement and
+       the spare map at the end: one top window held 32 cells at the stage
+       and 44 at the end, so it got no set and the map failed.
+     - medium
+     - The stage places a set wherever 20 cells stand, half the map's
+       threshold of 40.
+     - the spare map of both levels

@@ -979,6 +979,171 @@ and the proofs against release 1.0 check (record ``power-recovery``). A later
 change to the RTL needs a reason from a report, a review or a failing test,
 and the ECO stays the only functional change planned.
 
+Spare cells
+-----------
+
+Release 1.2 puts spare cells into both levels of a new base revision, so that
+the rounding ECO and fixes not yet known can be made by a change of metal
+alone, after the base layers are made. The functions, outline, macros, pins,
+grid and pin order stay as in 1.1, and so do the goals of 1.1.
+
+Spares for the rounding
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The rounding ECO on the 1.1 base used these cells (record ``power-recovery``,
+the stage's cell list): per lane, two OR2x2 for bit 0 of the two carry chains,
+15 MAJx2 and one FAx1 as carry cells, two FAx1 for bit 9, two SDFHx4 round
+flops and two BUFx2 on their scan hops; per component of the stage-20
+subtract, on average 1.5 XOR2x1, 1.5 XNOR2x1, one NAND2x1, NOR2x1, AOI21x1
+and INVx1, half a MAJx2 and half a FAx1, and three of the four bit-0 full
+adders moved to SLVT. A spare can't be made where it is wanted, so each group
+holds more than that and covers the other polarities that synthesis could
+give a bit. A lane's carry chains read its stage-18 registers' bits 0 to 9,
+which placement puts 20 to 40 um from its stage-19 registers, so each lane has
+two groups: the chain cells beside the stage-18 low bits, the round flops and
+their hop buffers beside the stage-19 bit-10 pair.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 10 16
+
+   * - group, place (four of each)
+     - cells
+     - Vt
+     - area, um2
+   * - lane chain, at the mean place of the lane's 40 stage-18 registers of
+       bits 0 to 9
+     - OR2x2 3, NOR2x1, NAND2x1, AND2x2, MAJx2 20, FAx1 4, INVx1 2
+     - LVT
+     - 4.05
+   * - lane flops, at the mean place of the lane's ``product_i[10]`` and
+       ``product_q[10]``
+     - SDFHx4 3 (SLVT), BUFx2 3 (LVT)
+     - SLVT, LVT
+     - 1.57
+   * - component, at the mean place of its ``result`` bits 0 and 1
+     - XOR2x1 3, XNOR2x1 3, NAND2x1 2, NOR2x1 2, AOI21x1 2, INVx1 2,
+       MAJx2 2, FAx1 3
+     - SLVT
+     - 2.59
+
+The margin is a quarter or more on every type the ECO used, at least one of
+each, and a third full adder in each component group so that a bit-0 full
+adder that needs SLVT can be replaced by a spare rather than resized. The
+round flops and the subtract's cells take SLVT as in 1.1, where the stage-20
+carry chain needed it; the carry chains and the scan-hop buffers take LVT, as
+their 1.1 cells did.
+
+Generic spares
+~~~~~~~~~~~~~~
+
+For fixes that nobody knows yet, each level holds a generic set in every
+window of its core that holds its logic. A set is one of each of INVx2,
+BUFx4, NAND2x1, NOR2x1, AOI21x1, OAI21x1, XOR2x1, AO22x1, SDFHx1, TIEHIx1 and
+TIELOx1, all LVT: 11 cells and 1.33 um2, with the set's own tie cell 1.37 um2.
+The kit has no two-input mux, so AO22x1 with the set's inverter on the select
+stands in for MUX2. BUFx4 can drive a repaired net or serve as hold delay,
+the flop can take a register, and the free tie cells give constants.
+
+The windows divide the core into equal tiles about 20 um on a side at the
+pass (4 x 7 tiles of 16.44 x 18.86 um) and about 40 um at the top
+(12 x 4 tiles of 38.8 x 38.0 um). The top's logic lies in strips 6 to 12 um
+wide (input stage, DAC stage, register band), so a 40 um tile there covers
+about as much row area of logic as a 20 um tile of the pass. A window holds
+logic when at least 40 of the level's own cells stand in it. The spare stage
+counts them after global placement, when some windows still hold fewer than
+at the end, so it places a set wherever 20 stand. The set stands at the cell
+of that logic nearest the logic's mean place, leaving out cells that global
+placement left over a macro or a pass, so a set never lands on one. That makes 28 sets at
+the pass, where every tile holds logic, and at the top about 17: about four
+along the input stage, two or three along the DAC stage and ten or eleven
+along the register band. The same windows are what the spare map checks at
+hand-off.
+
+We take 1 to 3% of the standard-cell area as the usual range. The pass's
+spares come to 1.9% of its 3,656 um2 (28 generic sets, 38.4 um2, and the
+rounding groups, 31.0 um2 with their ties). The rounding groups are sized by
+a known change; the generic sets by the map, one set a window, since a spare
+helps only near the fix. At the top, about 17 sets are 23 um2 or 2.0% of its
+1,181 um2.
+
+How a spare sits in the base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* Names start with ``spare_``: ``spare_g<column>_<row>_<n>_<type>`` for a
+  generic set, ``spare_lane<p><e>_<n>_<type>``, ``spare_flop<p><e>_<n>_<type>``
+  and ``spare_comp<c>_<n>_<type>`` for the rounding groups, and
+  ``spare_tie_<group>_<n>`` for the tie cells that hold their inputs, on the
+  nets ``spare_tie_net_<group>_<n>``. Scripts find them by that prefix, and
+  their type by their master.
+* Every input pin is tied low by a TIELOx1 of its own group: one for each
+  generic set, and one for each eight cells of a rounding group, so that a
+  tie net stays short and cutting one pin off it leaves the others held. Outputs are open. A TIEHIx1 or TIELOx1 spare
+  has no input and its output is open too.
+* A spare flop (SDFHx1 or SDFHx4) has its CLK, D, SE and SI tied low. The
+  kit's scan flops have no reset pin. It stands off the clock tree, since the
+  tree builder takes only the sinks of the clock nets, and off the scan
+  chains, since the chains are stitched before the spares exist. A tied flop
+  holds whatever it powered up with; its output is open, so nothing reads it.
+* Every spare, tie cell and tie net is dont_touch from the moment it
+  exists, so that repair neither buffers a tie net nor sizes or swaps a
+  spare. The flops give it up only while the clock tree is built, because a
+  dont_touch flop stops the tree builder. Threshold recovery leaves every
+  spare's Vt as it is.
+* The project's checks of the stop after placement and of scan (the chains
+  of the floorplan check and of the netlist, and check_setup's unclocked
+  registers) pass a flop off the chains and unclocked only when it is a
+  spare whose clock pin is still on a spare tie net. A used spare flop is
+  held to every rule.
+* Spares take part in placement legality, the supply grid, DRC, LVS, IR drop
+  and power like every other cell, and the closure record does not count
+  them as hold buffers.
+
+When a spare is used, its pins come off the tie net and join the nets of the
+fix; its unused pins and all unused spares stay tied. A cell of the base that
+the change no longer uses stays in place, its inputs move to a spare tie net
+nearby and its output is left open. A spare flop that takes a register joins
+the clock leaf of the registers it works with (a round flop that of its
+lane's bit-10 flop, behind the same clock gate), that leaf's scan-enable net,
+and a scan chain by a rewired hop.
+
+What the spares cost
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - cells
+     - area, um2
+     - share of cell area
+     - leakage at SS, uW
+   * - pass, generic
+     - 336
+     - 38.4
+     - 1.05%
+     - 3.7
+   * - pass, rounding
+     - 236
+     - 31.0
+     - 0.85%
+     - 12.5
+   * - top, generic (about 17 sets)
+     - 204
+     - 23.3
+     - 2.0%
+     - 2.2
+
+The leakage is the Liberty's at SS, each cell with its inputs low; the
+rounding groups' SLVT flops and gates take most of it. It is 0.3% of the
+pass's 6.40 mW of logic power. The pass's utilization (cells over the core
+less the macros, as defined in "Pass outline") was 53.1% in 1.1; the spares
+add about 1.0 point, to about 54.1%, against the 54% that the outline was
+sized for. The outline stays, so the spares take free sites among the logic
+rather than a larger die. Measured figures replace these estimates in the
+records once the base is built (record ``spare-cells``).
+
 ECO
 ---
 
@@ -1133,6 +1298,44 @@ period allows. One flop in a chain turns the chain's inversion over, and the
 scan checks take each chain's inversion from the netlist. The hop out of each
 round flop gets a buffer (BUFx2), because the fast SLVT flop left only 8 ps of
 hold on it at FF.
+
+Metal-only change on the 1.2 base
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+From release 1.2 the ECO changes connections only: no cell is added, removed,
+moved or resized, and the base layers of the routed 1.2 pass stay as they
+are, fill cells included. The stage starts from the routed 1.2 pass and
+builds the same logic as above out of spare cells:
+
+* For each cell that the 1.1 stage would add, it takes the free spare of that
+  type (and Vt) nearest the middle of the pins it will connect, from the
+  group beside the lane or component first and from the generic sets after,
+  cuts the spare's inputs off their tie net and connects it.
+* The round flops are the lane groups' SDFHx4 spares. Each joins the clock
+  leaf and scan-enable net of its lane's bit-10 flop (behind the lane's
+  stage-19 clock gate, so it is clocked exactly when the product registers
+  are), and a scan chain by a rewired hop: the flop goes in ahead of the
+  chain flop nearest it, and a spare BUFx2 of the group buffers the hop out
+  of it for hold.
+* Where the 1.1 stage resized a bit-0 full adder to SLVT, the stage leaves it
+  as it is if the stage-20 registers meet setup with the LVT adder, and
+  otherwise moves its function onto a spare SLVT FAx1 of the component group.
+* A cell that the change no longer uses (the OR2 of the old bit-1 carry)
+  stays in place; its inputs move onto the nearest spare tie net and its
+  output is left open.
+* The changed nets lose their wires and are routed again, incrementally, on
+  as few layers as the change needs; every other wire stays. The layers that
+  change are the masks of the ECO, and sign-off's frozen check holds every
+  other metal and via layer, the base layers, the clock tree (but for the
+  used spare flops' clock pins), ports, pins, pin order and outline.
+
+Timing can then change only through the choice of spares and the routes:
+setup at SS must stay at least +15 ps and hold at FF at least 0, and spare
+buffers serve for hold. The proof of the routed netlist against the patched
+RTL, the ECO revision's benches and the scan shift through the round flops
+stand as for the 1.1 ECO. If three well-founded attempts fail, release 1.2
+ships the placement ECO on the 1.2 base, as 1.1 did, and the metal-only
+goals stay pending.
 
 Timing
 ~~~~~~
