@@ -84,6 +84,11 @@ def trace(connectivity, chain, pass_chains):
                 raise ChainError(f"chain {chain}: scan_out[{bit}] of {instance} is open")
 
 
+def unused_spare(connectivity, name):
+    clock = connectivity.pin_net(name, "CLK")
+    return name.startswith("spare_") and clock is not None and clock.startswith("spare_tie_")
+
+
 def level_chains(level, module, count, pass_chains):
     connectivity = Connectivity(module)
     chains = {}
@@ -99,7 +104,9 @@ def level_chains(level, module, count, pass_chains):
         chained.update(flops)
         route = " ".join(passes) if passes else f"{len(flops)} flops"
         print(f"{level} chain {chain}: {length} flops, {inversions} inversions ({route})")
-    unchained = [name for master, name, _ in module.instances if SCAN_FLOP.match(master) and name not in chained]
+    # A spare flop is off the chains until it is used: its clock is still held by a spare tie net.
+    unchained = [name for master, name, _ in module.instances
+                 if SCAN_FLOP.match(master) and name not in chained and not unused_spare(connectivity, name)]
     if unchained:
         raise ChainError(f"{level} has {len(unchained)} scan flops in no chain, {unchained[0]} first")
     return chains

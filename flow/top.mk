@@ -59,8 +59,9 @@ $(eval $(call layout_stage,TOP,2_2_grid,flow/top/grid.tcl,$(TOP_BUILD)/2_1_floor
 $(eval $(call layout_stage,TOP,2_3_scan,flow/common/scan.tcl,$(TOP_BUILD)/2_2_grid.odb))
 $(eval $(call layout_stage,TOP,3_1_stitch,flow/top/stitch.tcl,$(TOP_BUILD)/2_3_scan.odb))
 $(eval $(call layout_stage,TOP,3_2_global_place,flow/common/global_place.tcl,$(TOP_BUILD)/3_1_stitch.odb))
-$(eval $(call layout_stage,TOP,3_3_repair,flow/common/repair.tcl,$(TOP_BUILD)/3_2_global_place.odb))
-$(eval $(call layout_stage,TOP,3_place,flow/common/detail_place.tcl,$(TOP_BUILD)/3_3_repair.odb))
+$(eval $(call layout_stage,TOP,3_3_spares,flow/common/spares.tcl,$(TOP_BUILD)/3_2_global_place.odb))
+$(eval $(call layout_stage,TOP,3_4_repair,flow/common/repair.tcl,$(TOP_BUILD)/3_3_spares.odb))
+$(eval $(call layout_stage,TOP,3_place,flow/common/detail_place.tcl,$(TOP_BUILD)/3_4_repair.odb))
 
 # Checks at the stop after placement
 # Constraints, passes and supplies, then the floorplan and scan targets.

@@ -321,6 +321,44 @@ proc trace_chain {block chain synchronizer_stages} {
   return $flops
 }
 
+# A spare flop is off the clock tree and the chains until it is used: its clock pin is still on a spare tie net.
+proc unused_spare {cell} {
+  if {![string match spare_* [$cell getName]]} {
+    return 0
+  }
+  set iterm [$cell findITerm CLK]
+  return [expr {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [string match spare_tie_* [[$iterm getNet] getName]]}]
+}
+
+# check_setup, with unused spare flops allowed as the only unclocked registers. The listing of unclocked pins
+# goes to the file given.
+proc check_setup_spares {listing args} {
+  set passed [check_setup -verbose -unconstrained_endpoints -multiple_clock -loops -generated_clocks {*}$args]
+  check_setup -verbose -no_clock > $listing
+  set file [open $listing]
+  set lines [split [read $file] \n]
+  close $file
+  set spares 0
+  foreach line $lines {
+    set pin [string trim $line]
+    if {$pin eq "" || [string match Warning* $pin]} {
+      continue
+    }
+    set cell NULL
+    if {[regexp {^(\S+)/CLK$} $pin -> name]} {
+      set cell [[ord::get_db_block] findInst $name]
+    }
+    if {$cell ne "NULL" && [unused_spare $cell]} {
+      incr spares
+    } else {
+      puts "unclocked: $pin"
+      set passed 0
+    }
+  }
+  puts "check_setup: $spares unused spare flops unclocked"
+  return $passed
+}
+
 # Every scan flop lies on a chain, and no plain flop is left. Returns the number of scan flops.
 proc check_scan_flops {cells plain_flops} {
   set count 0
@@ -328,7 +366,7 @@ proc check_scan_flops {cells plain_flops} {
     set master [[$cell getMaster] getName]
     if {[string match SDFH* $master]} {
       incr count
-      if {![dict exists $::chained [$cell getName]]} {
+      if {![dict exists $::chained [$cell getName]] && ![unused_spare $cell]} {
         fail "scan flop [$cell getName] is in no chain"
       }
     }

@@ -1,6 +1,6 @@
 # Detailed placement and the placed design's reports
 
-set previous 3_3_repair
+set previous 3_4_repair
 source [file join [file dirname [info script]] open.tcl]
 
 # Stages round the row of macros

@@ -48,3 +48,19 @@ set fill_cells {
   FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
   FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL
 }
+
+# Spare cells (see the specification, "Spare cells")
+# A generic set is one cell of each type below; the kit has no two-input mux, so AO22 with the set's inverter
+# stands in for one. A window of a level's core that holds at least spare_min_logic of the level's own cells
+# keeps a set; the spare stage counts after global placement, when some windows still hold fewer cells than
+# at the end, so it places a set wherever spare_seed_logic stand. A TIELO holds the inputs of each set, and of
+# each spare_tie_share cells of a rounding group.
+set spare_generic {
+  INVx2_ASAP7_75t_L BUFx4_ASAP7_75t_L NAND2x1_ASAP7_75t_L NOR2x1_ASAP7_75t_L AOI21x1_ASAP7_75t_L
+  OAI21x1_ASAP7_75t_L XOR2x1_ASAP7_75t_L AO22x1_ASAP7_75t_L SDFHx1_ASAP7_75t_L TIEHIx1_ASAP7_75t_L
+  TIELOx1_ASAP7_75t_L
+}
+set spare_min_logic 40
+set spare_seed_logic 20
+set spare_tie TIELOx1_ASAP7_75t_L
+set spare_tie_share 8

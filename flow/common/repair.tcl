@@ -1,6 +1,6 @@
 # Port buffers, repair of slew, load and fanout, then of setup
 
-set previous 3_2_global_place
+set previous 3_3_spares
 source [file join [file dirname [info script]] open.tcl]
 
 # Every switching port gets a buffer of its own next to its pin.
@@ -31,4 +31,4 @@ if {[info exists keep_port_buffers] && $keep_port_buffers} {
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 
-save_stage 3_3_repair
+save_stage 3_4_repair

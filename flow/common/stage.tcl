@@ -45,3 +45,16 @@ proc apply_eco_headroom {} {
     puts "eco headroom: [llength $pins] registers $pattern take $uncertainty ps of setup uncertainty"
   }
 }
+
+# Spare flops are dont_touch but while the clock tree is built, since a dont_touch flop stops the tree builder
+# and repair would otherwise size a flop that nothing times.
+proc spare_flops_dont_touch {value} {
+  set count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+      $inst setDoNotTouch $value
+      incr count
+    }
+  }
+  puts "spares: $count spare flops with dont_touch $value"
+}

@@ -20,8 +20,10 @@ foreach iterm [$clock_net getITerms] {
 }
 
 estimate_parasitics -placement
+spare_flops_dont_touch 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+spare_flops_dont_touch 1
 
 # Each macro then gets a buffer of its own beside its clock pins, driven from the net that feeds the nearest
 # leaf buffer, so that it is clocked with the registers. A macro clock pin loads 25 fF, too much to add to a

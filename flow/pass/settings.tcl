@@ -137,7 +137,38 @@ set eco_setup_uncertainty {
 set vt_recover_rounds {80 50 35 25}
 set vt_recover_margin 20
 set vt_recover_margins {}
-set vt_recover_keep_ports {scan_en}
+
+# Spare cells (see the specification, "Spare cells")
+# Generic sets stand in the windows of the core, equal tiles about spare_window um on a side.
+set spare_window 20.0
+# Rounding groups: the registers whose mean place a group takes (a regular expression over instance names, in
+# which {p}, {e}, {c0} and {c1} stand for the group's index), and the cells as pairs of master and count. The
+# carry chains of a lane read its stage-18 registers' low bits, which stand 20 to 40 um from its stage-19
+# registers, so a lane has a group beside each: "lane" for the chains, "flop" for the round flops and the
+# buffers of their scan hops.
+set spare_groups {
+  lane {
+    indices {00 01 10 11}
+    registers {^g_peak\[{p}\]\.g_lane\[{e}\]\.u_lane\.product_(ii|qq|iq|qi)\[[0-9]\]\$_DFF_P_$}
+    cells {
+      OR2x2_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 1 MAJx2_ASAP7_75t_L 20
+      FAx1_ASAP7_75t_L 4 INVx1_ASAP7_75t_L 2
+    }
+  }
+  flop {
+    indices {00 01 10 11}
+    registers {^g_peak\[{p}\]\.g_lane\[{e}\]\.u_lane\.product_(i|q)\[10\]\$_DFF_P_$}
+    cells {SDFHx4_ASAP7_75t_SL 3 BUFx2_ASAP7_75t_L 3}
+  }
+  comp {
+    indices {0 1 2 3}
+    registers {^u_output_stage\.result\[({c0}|{c1})\]\$_DFF_P_$}
+    cells {
+      XOR2x1_ASAP7_75t_SL 3 XNOR2x1_ASAP7_75t_SL 3 NAND2x1_ASAP7_75t_SL 2 NOR2x1_ASAP7_75t_SL 2
+      AOI21x1_ASAP7_75t_SL 2 INVx1_ASAP7_75t_SL 2 MAJx2_ASAP7_75t_SL 2 FAx1_ASAP7_75t_SL 3
+    }
+  }
+}
 
 # Reports
 set summary_clocks {core_clk}

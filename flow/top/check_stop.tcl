@@ -15,7 +15,7 @@ read_sdc_checked $::env(FLOW_SDC)
 # Unconstrained endpoints, unclocked registers, loops
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
-if {![check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks]} {
+if {![check_setup_spares [file join $build reports check_setup_unclocked.txt]]} {
   fail "check_setup found unconstrained or unclocked paths (listed above)"
 }
 

@@ -8,8 +8,10 @@ set reports [file join $build reports]
 # The pass clock pins are sinks whose insertion delay comes from the pass views, so the tree reaches the
 # top's own flops that much later than the pass pins.
 estimate_parasitics -placement
+spare_flops_dont_touch 0
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew
+spare_flops_dont_touch 1
 
 # Constraints again, now that port budgets can follow the tree
 set clock_tree_built 1

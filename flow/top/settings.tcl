@@ -116,5 +116,10 @@ set clock_sink_slew 50
 set hold_margin 15
 set route_threads 4
 
+# Spare cells (see the specification, "Spare cells")
+# The top's logic lies in strips 6 to 12 um wide, so its windows are twice the pass's on a side.
+set spare_window 40.0
+set spare_groups {}
+
 # Reports
 set summary_clocks {core_clk hclk}
