@@ -31,11 +31,12 @@ pipeline the spine (it may take up to 18 cycles), so the same 600 ps holds for
 ``load_``, ``cfg_`` and ``stat_``. ``core_rst_n`` is the synchronized reset,
 driven by a plain flop of the top, and gets the same budget.
 
-The scan ports get 40% of the period on each side, which leaves 20% for the
+The chain ports get 40% of the period on each side, which leaves 20% for the
 chain's wire at the top, where chain k of one pass is stitched to chain k of
 the next through the south channel. In shift mode that is 4 ns of 10 ns. In
-the flow, which times shift paths at the functional clock with ``scan_en``
-free, it is 355.5 ps.
+the flow, which times the chains' shift hops at the functional clock with
+``scan_en`` free, it is 355.5 ps. ``scan_en`` has a budget of its own in
+shift-mode terms, which section *Scan enable* derives.
 
 Minimum delays
 ~~~~~~~~~~~~~~
@@ -164,7 +165,7 @@ the pass width plus the channel (76 um), which gives 13.6 fF, so we take
      - ``BUFx2_ASAP7_75t_R``
    * - ``scan_en``
      - south
-     - 40% of the period, 0
+     - 45% of the period, 0
      -
      - ``BUFx2_ASAP7_75t_R``
    * - ``scan_out*``
@@ -187,7 +188,7 @@ the input side and 1.88 ns on the output side. ``hresetn`` is timed like the
 other AHB inputs. The top's scan ports follow the pass rule of 40% of the
 period. Chain 9 holds the ``hclk`` flops, so ``scan_in[9]`` and
 ``scan_out[9]`` count from ``hclk``, and ``scan_en``, which reaches flops of
-both clocks, gets the budget against each of them. ``core_rst_n`` is asserted
+both clocks, gets the budget against each of them (see *Scan enable*). ``core_rst_n`` is asserted
 asynchronously at the top and goes straight to its synchronizers, so it is
 bounded as a crossing there and has no port budget. In shift mode
 ``scan_mode`` takes it past the synchronizers to every flop. The tester then
@@ -268,3 +269,93 @@ scan outputs leave the chip's test wrapper at its edge and take 2 fF.
 The passes' budgets leave the top most of each period on the nets between the
 passes and to its own registers, so the top's flat timing, with both levels'
 netlists and parasitics, is the check of every boundary path.
+
+Scan enable
+-----------
+
+``scan_en`` changes only when the tester moves between capture and shift,
+and both clocks then run at the 10 ns shift period. Its budgets are therefore
+shares of the shift period at both levels, chosen so that they add up through
+the top's buffer tree. The tester drives the top's port 40% of the shift
+period (4000 ps) after the mean clock arrival, the least that the
+specification's limit for the top's scan ports allows. The top's tree carries it to the ``scan_en``
+pin of each pass, and each pass assumes it there at 45% (4500 ps), so the
+top's tree may take 500 ps. Inside the pass, the tree to the SE pins of the
+scan flops and to the test enables of the clock gates has the rest of the
+shift cycle, 5500 ps less the 25 ps of setup uncertainty. The minimum stays 0
+at both levels, since a hold check does not depend on the period.
+
+Sign-off holds ``scan_en`` at 0 in ``func`` and at 1 in ``shift``, so it never
+times these paths. It only holds the maximum to at least 40% of each mode's
+period. The top keeps 40% (355.5 ps in ``func``, 4.0 ns in ``shift``) and the
+pass 45% (400.0 ps and 4.5 ns).
+
+The flow times ``scan_en`` in its one functional session, where ``scan_en`` is
+free so that the chains' shift hops are timed and get hold repair too. The
+clocks run there at their functional periods, so the shift cycle's setup check
+is rebuilt from the falling clock edge, half a period ahead of the capturing
+edge. The latest arrival is the shift budget less the shift period plus that
+half period, which leaves the tree the same time as a shift cycle. The earliest
+arrival keeps the rising edge and with it the hold check of shift mode. On the
+rising edge alone the maximum would lie below the minimum, and the router's
+timer swaps the two, which would move the hold check to -4611.2 ps.
+
+.. list-table:: Maximum input delay of ``scan_en`` in the flow
+   :header-rows: 1
+   :widths: 25 20 20 35
+
+   * - level, clock
+     - shift budget
+     - half period
+     - input delay from the falling edge
+   * - pass, ``core_clk``
+     - 4500 ps
+     - 444.4 ps
+     - -5055.6 ps
+   * - top, ``core_clk``
+     - 4000 ps
+     - 444.4 ps
+     - -5555.6 ps
+   * - top, ``hclk``
+     - 4000 ps
+     - 2000 ps
+     - -4000 ps
+
+The budget chain below was measured in run ``scan-enable`` on both routed
+levels at SS, with each level's own extraction and the flow's constraints,
+read again after the parasitics as in the closure record. A tree's delay runs
+from the port to the pin, and the slacks are the flow's, so they count a
+whole shift cycle.
+
+.. list-table:: ``scan_en`` budget chain at SS, in shift-mode terms
+   :header-rows: 1
+   :widths: 60 20
+
+   * - step
+     - ps
+   * - budget at the top's port
+     - 4000
+   * - top's tree, worst delay to a pass's ``scan_en`` pin (``u_pass0``)
+     - 376.8
+   * - latest arrival at a pass's ``scan_en`` pin
+     - 4376.8
+   * - budget assumed at the pass's ``scan_en`` port (123.2 ps to spare)
+     - 4500
+   * - pass's tree, worst delay to a clock gate's test enable
+     - 660.8
+   * - pass's tree, worst delay to a scan flop's SE pin
+     - 947.9
+   * - slack left in the pass at the clock gates
+     - 4665.3
+   * - slack left in the pass at the scan flops
+     - 4425.7
+   * - slack at the top's flow from its port through the pass's view
+     - 4508.8
+
+The top's flow times the whole path, from its port through its tree and the
+pass's timing view, so it would see a tree that took more than the pass has
+to spare. The 500 ps split is what lets each level close alone. With this much
+slack, repair builds the pass's tree from RVT buffers alone (143 of them) and
+the top's mostly so (12 of 226 are SLVT), and threshold recovery treats the
+pass's tree like any other logic. At FF the ``scan_en`` paths keep
+26.2 ps of hold slack in the pass and 71.7 ps at the top.

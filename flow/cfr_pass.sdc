@@ -70,13 +70,32 @@ set pass_outputs [get_ports {out_* stat_*}]
 set_output_delay {*}$core_ref -max 600 $pass_outputs
 set_output_delay {*}$core_ref -min -15 $pass_outputs
 
-# Scan
+# Scan chains
 # Chains hop from scan_out of one pass to scan_in of the next, so the 40 ps held at scan_out is the minimum
-# at scan_in. scan_en comes from the top's port, whose own minimum is 0.
+# at scan_in.
 set scan_budget [expr {0.4 * $period}]
-set scan_inputs [get_ports {scan_en scan_in*}]
-set_input_delay {*}$core_ref -max $scan_budget $scan_inputs
+set_input_delay {*}$core_ref -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_ref -min 40 [get_ports scan_in*]
-set_input_delay {*}$core_ref -min 0 [get_ports scan_en]
 set_output_delay {*}$core_ref -max $scan_budget [get_ports scan_out*]
 set_output_delay {*}$core_ref -min -40 [get_ports scan_out*]
+
+# Scan enable
+# scan_en switches only between capture and shift, with the 10 ns shift clock. It reaches this pin 45% of
+# the shift period (4500 ps) after the mean clock arrival: the top's 40% at its own port and up to 500 ps
+# of the top's tree. That leaves the pass's own tree 5500 ps, less the setup uncertainty. Sign-off holds
+# scan_en constant in both modes and takes 45% of the mode's period. Its minimum is the top port's 0.
+set shift_period 10000.0
+set scan_enable_share 0.45
+if {$scan_free} {
+  # The flow's one session runs core_clk at the functional period, so scan_en's latest arrival counts from
+  # the falling edge, 444.4 ps ahead of the capturing edge, at 4500 - 10000 + 444.4 = -5055.6 ps. That
+  # leaves the tree the same 5500 ps as in shift mode, and the earliest arrival keeps the rising edge and the
+  # hold check of shift mode. On one edge, the router's timer would swap a -max below the -min and time
+  # hold at -4611.2 ps.
+  set scan_enable_budget [expr {$scan_enable_share * $shift_period - $shift_period + $period / 2}]
+  set_input_delay {*}$core_ref -clock_fall -max $scan_enable_budget [get_ports scan_en]
+} else {
+  set scan_enable_budget [expr {$scan_enable_share * $period}]
+  set_input_delay {*}$core_ref -max $scan_enable_budget [get_ports scan_en]
+}
+set_input_delay {*}$core_ref -min 0 -add_delay [get_ports scan_en]

@@ -86,30 +86,54 @@ set ahb_outputs [get_ports -filter "direction == output" ahb_*]
 set_output_delay {*}$fabric_ref -max 2000 $ahb_outputs
 set_output_delay {*}$fabric_ref -min 0 $ahb_outputs
 
-# Scan
-# Chain 9 holds the hclk flops, so its ports count from hclk, and scan_en reaches flops of both clocks.
+# Scan chains
+# Chain 9 holds the hclk flops, so its ports count from hclk.
 set core_scan_budget [expr {0.4 * $core_period}]
 set fabric_scan_budget [expr {0.4 * $fabric_period}]
-set core_scan_inputs [get_ports {scan_en scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
-                                 scan_in[5] scan_in[6] scan_in[7] scan_in[8]}]
+set core_scan_inputs [get_ports {scan_mode scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5]
+                                 scan_in[6] scan_in[7] scan_in[8]}]
 set_input_delay {*}$core_ref -max $core_scan_budget $core_scan_inputs
 set_input_delay {*}$core_ref -min 0 $core_scan_inputs
 set_input_delay {*}$fabric_ref -max $fabric_scan_budget [get_ports {scan_in[9]}]
 set_input_delay {*}$fabric_ref -min 0 [get_ports {scan_in[9]}]
-set_input_delay {*}$fabric_ref -max $fabric_scan_budget -add_delay [get_ports scan_en]
+
+# Scan enable
+# scan_en switches only between capture and shift, with both clocks at the 10 ns shift period, and reaches
+# flops of both clocks. The tester drives it 40% of the shift period (4000 ps) after the mean clock arrival.
+# Each pass takes it at 4500 ps, which leaves the tree from this port to the passes' scan_en pins 500 ps.
+# Sign-off holds scan_en constant in both modes and takes 40% of the mode's periods.
+set shift_period 10000.0
+set scan_enable_share 0.4
+if {$scan_free} {
+  # The flow's one session runs both clocks at their functional periods, so scan_en's latest arrival counts
+  # from each clock's falling edge, half a period ahead of the capturing edge: 4000 - 10000 + 444.4 =
+  # -5555.6 ps on core_clk and 4000 - 10000 + 2000 = -4000 ps on hclk. That leaves the same 6000 ps as in
+  # shift mode, and the earliest arrival keeps the rising edge and the hold check of shift mode. On one
+  # edge, the router's timer would swap a -max below the -min.
+  set core_enable_budget [expr {$scan_enable_share * $shift_period - $shift_period + $core_period / 2}]
+  set fabric_enable_budget [expr {$scan_enable_share * $shift_period - $shift_period + $fabric_period / 2}]
+  set_input_delay {*}$core_ref -clock_fall -max $core_enable_budget [get_ports scan_en]
+  set_input_delay {*}$fabric_ref -clock_fall -max $fabric_enable_budget -add_delay [get_ports scan_en]
+} else {
+  set_input_delay {*}$core_ref -max [expr {$scan_enable_share * $core_period}] [get_ports scan_en]
+  set_input_delay {*}$fabric_ref -max [expr {$scan_enable_share * $fabric_period}] -add_delay [get_ports scan_en]
+}
+set_input_delay {*}$core_ref -min 0 -add_delay [get_ports scan_en]
 set_input_delay {*}$fabric_ref -min 0 -add_delay [get_ports scan_en]
-set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
-                                  scan_out[6] scan_out[7] scan_out[8]}]
-set_output_delay {*}$core_ref -max $core_scan_budget $core_scan_outputs
-set_output_delay {*}$core_ref -min 0 $core_scan_outputs
-set_output_delay {*}$fabric_ref -max $fabric_scan_budget [get_ports {scan_out[9]}]
-set_output_delay {*}$fabric_ref -min 0 [get_ports {scan_out[9]}]
 if {$scan_free} {
   # The flow times the shift paths at the functional periods, where the two clocks share no edge, so scan_en
   # is timed against each clock at that clock's own flops only.
   set_false_path -from [get_clocks hclk] -through [get_ports scan_en] -to [get_clocks core_clk]
   set_false_path -from [get_clocks core_clk] -through [get_ports scan_en] -to [get_clocks hclk]
 }
+
+# Scan outputs
+set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5]
+                                  scan_out[6] scan_out[7] scan_out[8]}]
+set_output_delay {*}$core_ref -max $core_scan_budget $core_scan_outputs
+set_output_delay {*}$core_ref -min 0 $core_scan_outputs
+set_output_delay {*}$fabric_ref -max $fabric_scan_budget [get_ports {scan_out[9]}]
+set_output_delay {*}$fabric_ref -min 0 [get_ports {scan_out[9]}]
 
 # Crossings
 # Every path between the two clocks, and from the asynchronous reset, is bounded by one functional core_clk

@@ -6,7 +6,7 @@
 # every path that fell below its margin gets its swapped cells back, the worst path first, until setup at SS
 # and hold at FF meet their margins again. Clock tree cells keep their threshold.
 #
-# Settings: vt_recover_keep_ports (ports whose buffer trees keep their threshold), vt_recover_rounds (the slack above which a round swaps a cell, ps, one round each),
+# Settings: vt_recover_rounds (the slack above which a round swaps a cell, ps, one round each),
 # vt_recover_margin (the setup slack every path keeps, ps) and vt_recover_margins (pairs of register-name
 # pattern and margin, for paths that a later change will lengthen).
 
@@ -37,46 +37,13 @@ proc clock_cell {inst} {
   return 0
 }
 
-# The buffer tree of scan_en keeps its threshold too. The flow times scan_en at the functional clock, and the
-# level above adds its own tree ahead of the pin, so the slack that the pass alone shows there belongs to the
-# level above (the top's setup from scan_en into the passes fell to -22.8 ps when this tree was recovered).
-proc buffer_tree {net} {
-  set result {}
-  set nets [list $net]
-  while {[llength $nets]} {
-    set next {}
-    foreach net $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} $master] && [lsearch -exact $result $inst] < 0} {
-          lappend result $inst
-          set output [$inst getFirstOutput]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
-        }
-      }
-    }
-    set nets $next
-  }
-  return $result
-}
-set kept_trees {}
-foreach port $vt_recover_keep_ports {
-  set bterm [$block findBTerm $port]
-  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-    error "recover: no port $port"
-  }
-  set kept_trees [concat $kept_trees [buffer_tree [$bterm getNet]]]
-}
-puts "recover: [llength $kept_trees] buffers behind $vt_recover_keep_ports keep their threshold"
-
 set db [ord::get_db]
 set candidates {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![string match *_ASAP7_75t_SL $master] || [clock_cell $inst] || [lsearch -exact $kept_trees $inst] >= 0} {
+  # Spares keep the threshold that the specification gives each type.
+  # Spares keep the threshold that the specification gives each type.
+  if {![string match *_ASAP7_75t_SL $master] || [clock_cell $inst] || [string match spare_* [$inst getName]]} {
     continue
   }
   set twin [$db findMaster [regsub {_SL$} $master _L]]
