@@ -8,21 +8,32 @@ synth = "build/cfr_pass_eco/synth/synth.v"
 def = "build/cfr_pass_eco/6_final.def"
 gds = "build/cfr_pass_eco/6_final.gds"
 
-# The ECO starts from the routed base pass as make rebuilds it. Macros, placement and the clock tree stay,
-# but for the cells that the ECO's own goals count.
+# The ECO starts from the routed base pass as make rebuilds it and changes connections only (see the
+# specification, "Metal-only change on the 1.2 base"). The base layers, fill included, the clock tree, ports,
+# pins, pin order and outline stay, but for the clock pins of the spare flops that become the round flops. The
+# change routes on M1 to M6, the pass's own routing layers, so the metal and via layers above them stay.
 [frozen]
 start = "build/cfr_pass/6_final.def"
-keep = ["clock_tree", "ports", "pins", "pin_order", "outline"]
-except = ["g_peak*.g_lane*.u_lane.product_i[9]$_DFF_P_", "g_peak*.g_lane*.u_lane.product_q[9]$_DFF_P_"]
-reason = "the eight round flops of the ECO are new sinks of existing clock leaves, the leaves of their lanes' bit-10 flops"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["spare_flop*_SDFHx4"]
+reason = "the round flops are spare flops of the base whose clock pins join existing clock leaves, the leaves of their lanes' bit-10 flops"
 
 [[goal]]
 figure = "cells_added"
-max = 150
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
 
 [[goal]]
 figure = "cells_moved"
-max = 300
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
 
 # Faults of this design
 # The ECO's sources are a patched copy in the build folder, so a fault in a patch remakes that copy.
@@ -40,3 +51,17 @@ needs = ["build/cfr_pass_eco/eco_base.odb", "build/cfr_pass_eco/synth/synth.v", 
 command = "make check-scan-shift-pass CHECKS=build/checks-eco CHECK_PASS_NETLIST=build/cfr_pass_eco/6_final.v"
 says = "scan flops in no chain"
 release = true
+
+# The metal-only change must keep every base cell where it stands.
+[[fault]]
+patch = "tests/faults/eco_spare_moved.patch"
+build = "make -o build/cfr_pass/6_final.odb build/cfr_pass_eco/6_final.odb"
+needs = ["build/cfr_pass_eco/eco_base.odb", "build/cfr_pass_eco/synth/synth.v"]
+fails = "frozen"
+
+# A used spare with an input left on its tie changes the function.
+[[fault]]
+patch = "tests/faults/eco_spare_left_tied.patch"
+build = "make -o build/cfr_pass/6_final.odb build/cfr_pass_eco/6_final.odb"
+needs = ["build/cfr_pass_eco/eco_base.odb", "build/cfr_pass_eco/synth/synth.v"]
+fails = "equiv"

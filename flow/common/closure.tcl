@@ -88,6 +88,7 @@ set work_names {
   {*u_lane.product_i\[* *u_lane.product_q\[*}        {lane complex sum}
   {*u_lane.product_*}                                {lane multiply}
   {*u_output_stage.result*}                          {truncate, subtract, saturate}
+  {spare_flop*}                                      {round bit}
   {*u_output_stage.*}                                {out_ register}
   {*u_scalar_*.partial_*}                            {multiply (T x) r}
   {*u_scalar_*.product_*}                            {multiply T x}
@@ -311,6 +312,17 @@ foreach peak {0 1} {
     }
     foreach part {i q} {
       lappend groups "lane $peak.$element" "stage 19 product_$part" [registers $lane.product_$part]
+    }
+    # The ECO's round flops are spare flops of the lane's flop group, in use once their clock leaves the tie.
+    set round {}
+    foreach name $::register_names {
+      if {[string match "spare_flop$peak$element\_*" $name] &&
+          ![string match spare_tie_* [get_full_name [get_nets -of_objects [get_pins $name/CLK]]]]} {
+        lappend round $name
+      }
+    }
+    if {[llength $round]} {
+      lappend groups "lane $peak.$element" "stage 19 round flops" $round
     }
   }
 }

@@ -58,10 +58,94 @@ proc inverted {net} {
   return ""
 }
 
+# Spare cells
+# In the metal-only mode (eco_mode spares) a cell of the edit is a free spare of its master, from the group
+# named by eco_group first and nearest the point eco_near, whose inputs come off their tie net. The spare
+# keeps its name and place.
+set eco_group ""
+set eco_near {0 0}
+set eco_taken {}
+proc spare_tie_net {net} {
+  return [expr {$net ne "NULL" && [string match spare_tie_* [$net getName]]}]
+}
+
+proc free_spare {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+      continue
+    }
+    if {[$iterm isOutputSignal] || ![spare_tie_net $net]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc take_spare {master} {
+  set best ""
+  lassign $::eco_near x0 y0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name] || [string match spare_tie_* $name] ||
+        [[$inst getMaster] getName] ne $master || [lsearch -exact $::eco_taken $inst] >= 0 || ![free_spare $inst]} {
+      continue
+    }
+    set in_group [expr {$::eco_group ne "" && [string match "spare_$::eco_group\_*" $name]}]
+    if {$::eco_group ne "" && !$in_group} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $in_group > $best_in_group || ($in_group == $best_in_group && $distance < $best_distance)} {
+      set best $inst
+      set best_in_group $in_group
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "no free spare of $master for group $::eco_group"
+  }
+  # A spare and its tie net are dont_touch in the base, so that repair leaves them; a used spare is a cell of
+  # the logic like any other. Each of its pins leaves the tie net only when it is connected (attach), so the
+  # pins that the function does not need stay tied.
+  $best setDoNotTouch 0
+  lappend ::eco_taken $best
+  return $best
+}
+
+# The spare tie net whose tie cell stands nearest a cell
+proc nearest_tie_net {inst} {
+  lassign [$inst getLocation] x0 y0
+  set best ""
+  foreach tie [$::block getInsts] {
+    if {![string match spare_tie_* [$tie getName]]} {
+      continue
+    }
+    lassign [$tie getLocation] x y
+    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $tie
+      set best_distance $distance
+    }
+  }
+  foreach iterm [$best getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
+    }
+  }
+  error "tie cell [$best getName] drives no net"
+}
+
 # New objects
 proc new_cell {master name} {
   if {[string first _ASAP7_ $master] < 0} {
     set master "${master}_ASAP7_75t_$::eco_vt_now"
+  }
+  if {$::eco_mode eq "spares"} {
+    set inst [take_spare $master]
+    lappend ::eco_added $inst
+    return $inst
   }
   set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
   if {$inst eq "NULL"} {
@@ -76,31 +160,62 @@ proc new_net {} {
   return [odb::dbNet_create $::block "eco_net_$::eco_count"]
 }
 
-# Every net whose pins change is noted, so that the routing stage draws it again.
+# Every net whose pins change is noted, so that the routing stage draws it again; a net that loses a pin is
+# noted as cut too, since its old wire still reaches that pin.
 proc attach {inst pin net} {
-  [$inst findITerm $pin] connect $net
+  set iterm [$inst findITerm $pin]
+  set tie [$iterm getNet]
+  if {[spare_tie_net $tie]} {
+    lappend ::eco_nets [$tie getName]
+    lappend ::eco_cut [$tie getName]
+    $tie setDoNotTouch 0
+    $iterm disconnect
+    $tie setDoNotTouch 1
+  }
+  $iterm connect $net
   lappend ::eco_nets [$net getName]
 }
 
 proc detach {inst pin} {
   set iterm [$inst findITerm $pin]
   lappend ::eco_nets [[$iterm getNet] getName]
+  lappend ::eco_cut [[$iterm getNet] getName]
   $iterm disconnect
 }
 set eco_nets {}
+set eco_cut {}
 
 # The same cell in another master of its kind
 proc resize {inst master} {
+  if {$::eco_mode eq "spares"} {
+    lappend ::eco_kept [list [$inst getName] [master_of $inst] $master]
+    return
+  }
   if {[master_of $inst] ne $master} {
     lappend ::eco_resized [list [$inst getName] [master_of $inst] $master]
     $inst swapMaster [[ord::get_db] findMaster $master]
   }
 }
 set eco_resized {}
+set eco_kept {}
 
 # A new cell of the given master whose inputs are the given nets and whose outputs get new nets
 proc gate {master inputs outputs} {
   incr ::eco_count
+  # A spare is taken nearest the cells that drive its inputs.
+  set xs {}
+  set ys {}
+  foreach {pin net} $inputs {
+    set driver [driver_of $net]
+    if {$driver ne "NULL"} {
+      lassign [$driver getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {[llength $xs]} {
+    set ::eco_near [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+  }
   set inst [new_cell $master "eco_cell_$::eco_count"]
   foreach {pin net} $inputs {
     attach $inst $pin $net
@@ -416,7 +531,36 @@ proc remove_dead_cells {} {
           }
         }
       }
-      if {!$used} {
+      if {!$used && $::eco_mode eq "spares"} {
+        # The cell stays in place: its inputs go onto the nearest spare tie net and its outputs are left open.
+        lappend ::eco_retired [list $name [master_of $inst]]
+        set tie [nearest_tie_net $inst]
+        foreach iterm [$inst getITerms] {
+          set net [$iterm getNet]
+          if {$net eq "NULL" || [$net getSigType] ni {SIGNAL CLOCK}} {
+            continue
+          }
+          if {[$iterm isInputSignal]} {
+            if {$net eq $tie} {
+              continue
+            }
+            lappend ::eco_nets [$net getName]
+            lappend ::eco_cut [$net getName]
+            $iterm disconnect
+            $tie setDoNotTouch 0
+            $iterm connect $tie
+            $tie setDoNotTouch 1
+            lappend ::eco_nets [$tie getName]
+          } else {
+            $iterm disconnect
+          }
+        }
+        foreach net $outputs {
+          odb::dbNet_destroy $net
+        }
+        set names [lsearch -all -inline -not -exact $names $name]
+        set removed 1
+      } elseif {!$used} {
         lappend ::eco_removed [list $name [master_of $inst]]
         foreach iterm [$inst getITerms] {
           if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
@@ -433,6 +577,7 @@ proc remove_dead_cells {} {
   }
 }
 set eco_dead_candidates {}
+set eco_retired {}
 
 # Placement of the new cells
 # A new cell starts at the middle of the placed cells that it connects to, over signal nets; cells that
@@ -499,7 +644,14 @@ proc write_edit_record {file} {
   set record [open $file w]
   foreach inst $::eco_added {
     lassign [$inst getLocation] x y
-    puts $record [format "added %s %s %.3f %.3f" [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set word [expr {$::eco_mode eq "spares" ? "used" : "added"}]
+    puts $record [format "%s %s %s %.3f %.3f" $word [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  }
+  foreach entry $::eco_retired {
+    puts $record "retired [join $entry]"
+  }
+  foreach entry $::eco_kept {
+    puts $record "kept [join $entry]"
   }
   foreach entry $::eco_removed {
     puts $record "removed [join $entry]"
@@ -512,6 +664,15 @@ proc write_edit_record {file} {
       puts $record "net $name"
     }
   }
+  foreach name [lsort -unique $::eco_cut] {
+    if {[$::block findNet $name] ne "NULL"} {
+      puts $record "cut $name"
+    }
+  }
   close $record
-  puts "eco: [llength $::eco_added] cells added, [llength $::eco_removed] removed"
+  if {$::eco_mode eq "spares"} {
+    puts "eco: [llength $::eco_added] spares used, [llength $::eco_retired] cells retired"
+  } else {
+    puts "eco: [llength $::eco_added] cells added, [llength $::eco_removed] removed"
+  }
 }

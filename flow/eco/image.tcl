@@ -16,7 +16,7 @@ set record [open $::env(IMAGE_CELLS)]
 set added {}
 foreach line [split [read $record] \n] {
   set words [split $line " "]
-  if {[lindex $words 0] eq "added"} {
+  if {[lindex $words 0] in {added used}} {
     dict set added [[$block findInst [lindex $words 1]] getName] 1
   }
 }

@@ -10,16 +10,30 @@ set block [ord::get_db_block]
 set reports [file join $build reports]
 file mkdir $reports
 
-# Filler cells come out, so that the new cells find free sites; the finishing stage fills again.
-remove_fillers
-
-# Every cell that exists now is locked, so that legalization can only place the new ones.
+# In the placement mode, filler cells come out so that the new cells find free sites (the finishing stage
+# fills again), and every cell that exists now is locked, so that legalization can only place the new ones.
+# In the metal-only mode every cell stays where it is, fill included.
 set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked [$inst getName]
+if {$eco_mode ne "spares"} {
+  remove_fillers
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked [$inst getName]
+    }
   }
+}
+
+# Spares of a group are taken nearest the group's registers.
+proc near_registers {names} {
+  set xs {}
+  set ys {}
+  foreach name $names {
+    lassign [[register $name] getLocation] x y
+    lappend xs $x
+    lappend ys $y
+  }
+  return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
 }
 
 # Round flops
@@ -35,6 +49,9 @@ foreach peak {0 1} {
 
 foreach lane $lanes {
   set neighbour [register $lane.product_i\[10\]]
+  regexp {g_peak\[(\d)\].g_lane\[(\d)\]} $lane -> peak element
+  set eco_group flop$peak$element
+  set eco_near [near_registers [list $lane.product_i\[10\] $lane.product_q\[10\]]]
   foreach part {i q} {
     set name [string map {[ \\[ ] \\]} "$lane.product_${part}\[9\]"]
     set flop [new_cell $round_flop_master "$name\$_DFF_P_"]
@@ -46,6 +63,9 @@ foreach lane $lanes {
 set eco_vt_now $eco_vt
 # I is bit 9 of product_ii - product_qq, that is of ii + ~qq + 1, and Q bit 9 of product_iq + product_qi.
 foreach lane $lanes {
+  regexp {g_peak\[(\d)\].g_lane\[(\d)\]} $lane -> peak element
+  set eco_group lane$peak$element
+  set eco_near [near_registers [list $lane.product_i\[10\] $lane.product_q\[10\]]]
   round_chain $lane i product_ii product_qq 1 $round_flop($lane,i)
   round_chain $lane q product_iq product_qi 0 $round_flop($lane,q)
 }
@@ -59,6 +79,9 @@ foreach component {0 1 2 3} {
   set part [lindex {i q} [expr {$component % 2}]]
   set lane0 "g_peak\[0\].g_lane\[$element\].u_lane"
   set lane1 "g_peak\[1\].g_lane\[$element\].u_lane"
+  set eco_group comp$component
+  set eco_near [near_registers [list u_output_stage.result\[[expr {16 * $component}]\] \
+    u_output_stage.result\[[expr {16 * $component + 1}]\]]]
   set x0 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component}]\]] QN]
   set x1 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component + 1}]\]] QN]
   subtract_patch $component $x0 $x1 \
@@ -85,15 +108,25 @@ if {[llength $failures]} {
   error "scan chains of the base: [join $failures {; }]"
 }
 
+# A spare round flop already has its place, so in the metal-only mode it joins the chain flop nearest
+# itself, and a chain may take two round flops, so that no hop runs across the pass.
+set per_chain [expr {$eco_mode eq "spares" ? 2 : 1}]
 set taken {}
 foreach lane $lanes {
   set neighbour [register $lane.product_i\[10\]]
-  lassign [$neighbour getLocation] x0 y0
+  regexp {g_peak\[(\d)\].g_lane\[(\d)\]} $lane -> peak element
+  set eco_group flop$peak$element
   foreach part {i q} {
     set flop $round_flop($lane,$part)
+    if {$eco_mode eq "spares"} {
+      lassign [$flop getLocation] x0 y0
+      set eco_near [list $x0 $y0]
+    } else {
+      lassign [$neighbour getLocation] x0 y0
+    }
     set best ""
     dict for {name chain} $chain_of {
-      if {[lsearch -exact $taken $chain] >= 0} {
+      if {[llength [lsearch -all -exact $taken $chain]] >= $per_chain} {
         continue
       }
       lassign [[$block findInst $name] getLocation] x y
@@ -121,12 +154,14 @@ remove_dead_cells
 # Placement
 # Each new cell starts at the middle of the pins it connects to, inside the region that the settings give
 # the ECO, and legalization finds it the nearest free sites there.
-place_new_cells $eco_region
-detailed_placement
-foreach name $locked {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL"} {
-    $inst setPlacementStatus PLACED
+if {$eco_mode ne "spares"} {
+  place_new_cells $eco_region
+  detailed_placement
+  foreach name $locked {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      $inst setPlacementStatus PLACED
+    }
   }
 }
 check_placement -verbose

@@ -1,5 +1,7 @@
-# Routing of the ECO: the nets whose pins changed lose their wires, global routing makes new guides, and
-# detailed routing draws those nets again around the wires that stay.
+# Routing of the ECO: the nets whose pins changed are drawn again, and every other wire stays. The placement
+# ECO takes the whole wire of each such net away first. The metal-only change keeps the wire of a net that
+# only gained pins, so that the router adds the new branches to it, and takes away the wire of a net that lost
+# a pin (cut), which still reaches that pin.
 
 set previous eco_1_edit
 set timed_corners {SS FF}
@@ -10,20 +12,34 @@ set block [ord::get_db_block]
 
 # Nets of the edit, from its record
 set record [open [file join $build reports eco_cells.txt]]
-set changed 0
-foreach line [split [read $record] \n] {
-  if {[lindex $line 0] eq "net"} {
-    set net [$block findNet [lindex $line 1]]
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-    incr changed
+set lines [split [read $record] \n]
+close $record
+set cut {}
+foreach line $lines {
+  if {[lindex $line 0] eq "cut"} {
+    dict set cut [lindex $line 1] 1
   }
 }
-close $record
-puts "eco: $changed nets to route again"
-
-global_route -congestion_report_file [file join $build reports eco_congestion.rpt]
+global_route -start_incremental
+set changed 0
+set cleared 0
+foreach line $lines {
+  if {[lindex $line 0] ne "net"} {
+    continue
+  }
+  set name [lindex $line 1]
+  set net [$block findNet $name]
+  incr changed
+  if {$eco_mode eq "spares" && ![dict exists $cut $name]} {
+    continue
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr cleared
+  }
+}
+puts "eco: $changed nets to route again, $cleared of them from scratch"
+global_route -end_incremental -congestion_report_file [file join $build reports eco_congestion.rpt]
 detailed_route -output_drc [file join $build reports eco_route_drc.rpt] -verbose 1
 check_wiring
 

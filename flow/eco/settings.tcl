@@ -10,4 +10,7 @@ unset -nocomplain eco_setup_uncertainty
 set eco_vt L
 set eco_vt_fast SL
 set eco_region near
+# Release 1.2 makes the ECO from the base's spare cells by a change of connections only (spares); the
+# placement ECO of 1.0 and 1.1 adds and places new cells (placement).
+set eco_mode spares
 set round_flop_master SDFHx4_ASAP7_75t_SL
