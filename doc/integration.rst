@@ -65,6 +65,10 @@ not name. The views are built, never committed.
      - ``cfr_pass_func.sdc`` and ``cfr_pass_shift.sdc``, the sign-off
        constraints of each mode
      - ``cfr_top_func.sdc`` and ``cfr_top_shift.sdc``, likewise
+   * - spare list
+     - ``cfr_pass_spares.txt``, every spare cell of the pass with its place
+       and whether it is used (see "Spare cells" below)
+     - ``cfr_top_spares.txt``, the top's own spare cells, likewise
 
 The kit has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. Extraction is not exactly repeatable, though, and a
@@ -130,6 +134,9 @@ or the outline has moved, and must be traced before the ECO is handed off.
      - same source. The reference register can differ, because the round
        flops join existing clock leaves
      - same source and the same top registers
+   * - spare list
+     - differs where the ECO has taken spares, which the list shows as used
+     - same
 
 The ID register reads the same in both revisions, so software cannot tell
 them apart. The round flops join existing scan chains, one in each, so every pass chain
@@ -232,6 +239,78 @@ are listed here for anyone who reviews the top or places the passes again.
 
 The top is closed with these positions. Moving a pass changes the channel
 timing and the load spine, and needs a new top run.
+
+Spare cells
+-----------
+
+Both levels carry spare cells, so that a later fix can be made by a change of
+metal alone. Each level holds a generic set in every window of its core that
+holds its own logic. The pass also holds the eight groups for the rounding
+change, one beside each lane's product registers and one beside each
+component's ``result`` registers. The set's cells, the groups and their costs
+are given in the specification, section "Spare cells". Every spare's name
+starts with ``spare_``. Its inputs are tied low by a ``spare_tie_`` TIELOx1
+of its own group, its outputs are open, and it is dont_touch.
+
+The check ``spare_map_pass`` (and ``spare_map_top``) of ``make own-checks``
+and ``make own-checks-eco`` divides the core into the same windows and fails
+where a window that holds logic lacks a free spare of any generic type. It
+also prints the map of the windows and the spares by type. A spare counts as
+free while its inputs are all on a spare tie net and no output drives a load.
+
+The list
+~~~~~~~~
+
+``cfr_pass_spares.txt`` and ``cfr_top_spares.txt`` have one line for each
+spare and each spare tie cell, read from the level's final DEF.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - column
+     - contents
+   * - level
+     - ``cfr_pass`` or ``cfr_top``
+   * - instance
+     - the name in the layout, for example ``spare_g2_3_6_XOR2x1``
+   * - master, type
+     - the cell, and its type without the Vt suffix
+   * - group
+     - ``g<column>_<row>`` for a generic set (the window counted from the
+       south-west corner), ``lane<p><e>`` or ``comp<c>`` for a rounding group
+   * - x, y, orient
+     - placement origin in um and orientation
+   * - state
+     - ``free``, ``used`` or ``tie``
+   * - nets
+     - for a used spare, the nets that its outputs drive and, after
+       ``from``, the inputs that left the tie net. For a tie cell, its tie
+       net and the number of pins on it
+
+Using a spare
+~~~~~~~~~~~~~
+
+A fix that keeps the base layers is made as follows.
+
+1. Find the place of the fix, and in the level's list the free spares of the
+   wanted type nearest to it. While the spare map passes, every window that
+   holds logic has a free spare of each generic type.
+2. Take the spare's inputs off its tie net and connect them and its outputs
+   to the nets of the fix. Inputs that the fix does not need stay on the tie
+   net. A cell of the base that the fix no longer uses stays in place, with
+   its inputs moved to a spare tie net nearby and its output left open.
+3. Route the changed nets only, with every cell and every other wire as it
+   is. No cell is placed, sized or buffered.
+4. Run sign-off on the changed level again, and hand its views over with a
+   new spare list.
+
+A pass is a hard block in the top, and its LEF blocks M1 to M6 over its whole
+area, so the top cannot wire into it. A fix inside a pass is therefore made
+in the pass's own database, and the pass's GDS, netlist, Liberty and SPEF are
+handed over again. The change then reaches all six instances, and the top's
+GDS is merged with the new pass as in the ECO revision. A fix in the top's
+own logic uses the top's spares and changes only the top's views.
 
 Supplies
 --------

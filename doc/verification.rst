@@ -517,6 +517,13 @@ fail once on a bad input before it is trusted.
      - the pass's worst static drop plus the top's on each rail, taken from
        the two levels' sign-off reports, which must have been made on the
        current layouts, at most 3%
+   * - ``spare_map_pass``, ``spare_map_top``
+     - every window of the level's core that holds logic, as the
+       specification's section "Spare cells" defines the windows, keeps a
+       free spare of each generic type. A spare is free while its inputs are
+       on a spare tie net and its outputs drive nothing. The check also
+       prints the map of the windows and the spares by type, free and used,
+       with their area
 
 Each check writes its verdict line to ``build/checks/NAME.txt``, and
 ``make own-checks`` gathers them in ``build/checks/summary.txt``. The line of

@@ -19,7 +19,8 @@ CHECK_PASS_REPORT ?= build/signoff/cfr_pass/report.json
 CHECK_TOP_REPORT ?= build/signoff/cfr_top/report.json
 
 OWN_CHECKS := scan_shift_pass scan_shift_top reset_x_pass reset_x_top flat_timing_ss flat_timing_ff \
-  slvt_share_pass slvt_share_top utilization_pass channels_top ir_sum equivalence_pass equivalence_top
+  slvt_share_pass slvt_share_top utilization_pass channels_top ir_sum equivalence_pass equivalence_top \
+  spare_map_pass spare_map_top
 CHECK_TARGETS := $(addprefix check-,$(subst _,-,$(OWN_CHECKS)))
 
 .PHONY: own-checks $(CHECK_TARGETS)
@@ -132,6 +133,25 @@ run_ir_sum = $(call judge,ir_sum,\
   python3 -B checks/ir_sum.py --pass-report $(CHECK_PASS_REPORT) --pass-layout $(CHECK_PASS_DEF) \
     --top-report $(CHECK_TOP_REPORT) --top-layout $(CHECK_TOP_DEF) > $(CHECKS)/ir_sum/ir.log 2>&1,\
   $(CHECKS)/ir_sum/ir.log)
+
+# Spare cells by window
+# Every window of the core that holds at least spare_min_logic of the level's own cells must keep a free spare
+# of each spare_generic type. The settings are read in the recipe, so that a missing one fails the check.
+# $(call spare_map,level,DEF,settings)
+define spare_map
+$(call judge,spare_map_$(1),\
+  { window=$$(tclsh flow/common/setting.tcl $(3) spare_window) && \
+    minimum=$$(tclsh flow/common/setting.tcl $(3) spare_min_logic) && \
+    generic=$$(tclsh flow/common/setting.tcl $(3) spare_generic) && \
+    blocks=$$(tclsh flow/common/setting.tcl $(3) macro_names) && \
+    lefs=$$(tclsh flow/common/setting.tcl $(3) tech_lef cell_lefs) && \
+    python3 -B checks/spare_map.py map --level $(1) --window "$$window" --min-logic "$$minimum" \
+      --generic "$$generic" --blocks "$$blocks" --lefs "$$lefs" $(2); } > $(CHECKS)/spare_map_$(1)/map.log 2>&1,\
+  $(CHECKS)/spare_map_$(1)/map.log)
+endef
+
+run_spare_map_pass = $(call spare_map,pass,$(CHECK_PASS_DEF),$(PASS_SETTINGS))
+run_spare_map_top = $(call spare_map,top,$(CHECK_TOP_DEF),$(TOP_SETTINGS))
 
 # Equivalence of the final netlists
 # Sign-off's own proof may leave compare points to random simulation, so each final netlist is also proved

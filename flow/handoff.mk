@@ -21,6 +21,7 @@ HANDOFF_ABOUT_tt.spef := parasitics from the TT session
 HANDOFF_ABOUT_ff.spef := parasitics from the FF session
 HANDOFF_ABOUT_func.sdc := constraints of functional mode, as signed off
 HANDOFF_ABOUT_shift.sdc := constraints of scan shift mode, as signed off
+HANDOFF_ABOUT_spares.txt := every spare cell with its master, place and use
 
 # One line of the list: path in the revision folder, size in bytes, sha256 and what it is. An empty file
 # fails the list.
@@ -31,15 +32,16 @@ handoff_entry = test -s $(1)/$(2) || { echo "handoff: $(1)/$(2) is empty" >&2; e
   '$(call handoff_about,$(patsubst %/,%,$(dir $(2))),$(notdir $(2)))'
 
 # Files of one level
-# The GDS and the views are copies of the level's own. The constraints of each mode come from a session of
-# their own on the routed database, with SIGNOFF_MODE naming the mode as at sign-off, so that the port
-# delays in them name the reference register of this layout and the file reads without the flow.
+# The GDS and the views are copies of the level's own, and the spare list is read from its final DEF. The
+# constraints of each mode come from a session of their own on the routed database, with SIGNOFF_MODE naming
+# the mode as at sign-off, so that the port delays in them name the reference register of this layout and the
+# file reads without the flow.
 handoff_views = $(1).lef $(1).v $(foreach corner,$(VIEW_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef)
 handoff_modes = $(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
 
 # $(call handoff_level,revision,design,build folder,settings,constraints,pass views or nothing,layouts target)
 define handoff_level
-$(1)_HANDOFF_FILES += $(addprefix $(2)/,$(2).gds $(call handoff_views,$(2)) $(call handoff_modes,$(2)))
+$(1)_HANDOFF_FILES += $(addprefix $(2)/,$(2).gds $(call handoff_views,$(2)) $(call handoff_modes,$(2)) $(2)_spares.txt)
 
 $(HANDOFF)/$(1)/$(2)/$(2).gds: $(3)/6_final.gds | $(7)
 	mkdir -p $$(@D)
@@ -57,6 +59,12 @@ $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_modes,$(2))): $(HANDOFF)/$(1)/$
 	FLOW_SETTINGS=$(4) FLOW_BUILD=$(HANDOFF)/work/$(1)/$(2)_$$* $(if $(6),TOP_PASS_VIEWS=$(6)) VIEW_NAME=$(2) \
 	  VIEW_SDC=$(5) SIGNOFF_MODE=$$* $$(call layout,flow/common/abstract.tcl,$(HANDOFF)/work/$(1)/$(2)_$$*/session.log)
 	cp $(HANDOFF)/work/$(1)/$(2)_$$*/views/$(2).sdc $$@
+
+$(HANDOFF)/$(1)/$(2)/$(2)_spares.txt: $(3)/6_final.odb $(4) $(FLOW_KIT) checks/spare_map.py | $(7)
+	mkdir -p $$(@D)
+	blocks=$$$$(tclsh flow/common/setting.tcl $(4) macro_names) && \
+	  lefs=$$$$(tclsh flow/common/setting.tcl $(4) tech_lef cell_lefs) && \
+	  python3 -B checks/spare_map.py list --blocks "$$$$blocks" --lefs "$$$$lefs" --output $$@ $(3)/6_final.def
 endef
 
 # Folder of one revision

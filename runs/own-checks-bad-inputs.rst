@@ -10,7 +10,9 @@ that is not part of the checkout and was pointed at through the check's own
 make variable, and the verdicts went to the build folder
 (``CHECKS=build/checks-bad``). Every bad run but one printed the line below
 and ended non-zero. The two equivalence checks were added after the others and
-tried in the same way.
+tried in the same way. The spare map was added with release 1.2 and tried on
+the first routed pass and top of that release, the first layouts with spare
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -102,6 +104,32 @@ tried in the same way.
        (``CHECK_TOP_NETLIST``)
      - ``FAIL no full proof``, the proof log ending not equivalent
      - ``PASS final netlist proved equal to the RTL in full``
+   * - spare_map_pass
+     - final pass DEF of release 1.2 without the generic set of window x2 y3,
+       its 11 cells ``spare_g2_3_*``, its tie cell and its tie net
+       (``CHECK_PASS_DEF``)
+     - ``FAIL window x2 y3 (33.97 to 50.41, 57.66 to 76.53 um) has 898 logic
+       cells and no free INVx2, BUFx4, AOI21x1, OAI21x1, XOR2x1, AO22x1,
+       SDFHx1, TIEHIx1, TIELOx1 (1 of 1 windows that fail)``
+     - ``PASS 28 of 28 windows with 40 or more logic cells hold a free spare
+       of each of the 11 generic types (4 x 7 windows), 536 spares, 536 free,
+       0 used, 60 tie cells``
+   * - spare_map_pass
+     - the same DEF with the output of ``spare_g1_4_6_XOR2x1`` driving the
+       load of net ``_0500_``, as a fix would use it
+     - ``FAIL window x1 y4 (17.52 to 33.97, 76.53 to 95.39 um) has 178 logic
+       cells and no free XOR2x1 (1 of 1 windows that fail)``
+     - as above
+   * - spare_map_top
+     - final top DEF of release 1.2 without the generic set of window x5 y3
+       (``CHECK_TOP_DEF``)
+     - ``FAIL window x5 y3 (195.10 to 233.90, 115.09 to 153.09 um) has 1693
+       logic cells and no free INVx2, BUFx4, NAND2x1, NOR2x1, AOI21x1,
+       OAI21x1, XOR2x1, AO22x1, SDFHx1, TIEHIx1, TIELOx1 (1 of 2 windows that
+       fail)``
+     - ``PASS 15 of 15 windows with 40 or more logic cells hold a free spare
+       of each of the 11 generic types (12 x 4 windows), 165 spares, 165
+       free, 0 used, 15 tie cells`` (after the fix below)
    * - pass-check
      - placed pass DEF with ``in_data[0]`` moved to the north edge on M5
        (``PASS_CHECK_DEF``)
@@ -151,3 +179,18 @@ parasitics. The slack verdict was seen to fail on the earlier top, before the
 strap and constraint changes, with ``flat_timing_ss FAIL setup -12.0 ps in
 shift`` at ``u_dac_stage.round_valid``. It was not given a bad input on the
 current layouts.
+
+In the first bad pass of the spare map, window x2 y3 still has a free NAND2x1
+and NOR2x1, because the rounding group of lane 00 stands in it, and the map
+counts every free spare of a generic type. The ECO revision's pass of the same
+build, where the rounding takes 128 spares of the lane and component groups,
+passes with 408 free and 128 used, since no generic set is touched. The ECO
+revision's top was still the top of release 1.1, without spares, and was not
+tried.
+
+The first top with spares failed on its real layout. The north-west window
+x0 y3 held 44 of the top's cells in the final layout but 32 after global
+placement, when the spare stage counted it, so it got no set; window x10 y3
+held exactly 40 at that stage. The spare stage now places a set wherever 20
+cells stand after global placement, half the map's threshold (specification,
+"Generic spares"), and the rebuilt top passes with 15 sets.
