@@ -188,3 +188,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,655.5 and 3,674.6 um2, 1,181.8 um2
+   * - top-hold-buffers
+     - release 1.0 rebuilt to routing at both levels, and the 1.1 top on its pass views, flow timing only
+     - +17.5, +21.3
+     - 0
+     - +12.5, +13.0
+     - 0, 1 track
+     - 0
+     - 3,659.9 and 1,181.0 um2
