@@ -677,7 +677,8 @@ puts $report [format "%-34s %6d %9.2f" total $total $total_area]
 puts $report ""
 puts $report "A buffer is followed through the buffers behind it. One that reaches more than one kind of pin is"
 puts $report "counted once, in the first class of the table that it reaches ($mixed buffers). A port path starts"
-puts $report "at an input port or ends at an output port."
+puts $report "at an input port or ends at an output port. Only the cells that hold repair made (holdN) count:"
+puts $report "no spare cell is a hold buffer, used or not."
 puts $report [format "%d stand in the hold band in front of the macro pins (x %.3f to %.3f um), %d in the band's columns" \
   $in_band [um [lindex $band 0]] [um [lindex $band 2]] $in_band_rows]
 puts $report "over the whole core height, and $in_strip in the ECO strip."

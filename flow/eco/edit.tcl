@@ -642,10 +642,25 @@ proc place_new_cells {region} {
 # Record of the edit: every added and removed cell, with its master and place
 proc write_edit_record {file} {
   set record [open $file w]
+  # Each cell with its place and the mean distance (um, x plus y) to the cells on its signal nets
   foreach inst $::eco_added {
     lassign [$inst getLocation] x y
     set word [expr {$::eco_mode eq "spares" ? "used" : "added"}]
-    puts $record [format "%s %s %s %.3f %.3f" $word [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    set distances {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] ne $inst} {
+          lassign [[$other getInst] getLocation] px py
+          lappend distances [expr {abs($px - $x) + abs($py - $y)}]
+        }
+      }
+    }
+    set mean [expr {[llength $distances] ? [tcl::mathop::+ {*}$distances] / double([llength $distances]) / 1000.0 : 0.0}]
+    puts $record [format "%s %s %s %.3f %.3f %.2f" $word [$inst getName] [master_of $inst] [expr {$x / 1000.0}] [expr {$y / 1000.0}] $mean]
   }
   foreach entry $::eco_retired {
     puts $record "retired [join $entry]"
