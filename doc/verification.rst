@@ -417,21 +417,69 @@ in no proof. Their gate opens on the start flag delayed by one to three
 cycles through flops without reset, like the held threshold, so a reset
 between the capture of T and its stages changes nothing.
 
-``make gate-proof-bad`` proves three copies with a wrong gate and passes only
-if each proof fails: a running top two whose gate ignores the odd candidate,
-a scalar unit whose stage-4 gate opens one cycle early (on the flag of stage
-2), and a bank control whose stage-19 enables come one cycle early. Each
-fails at the first clock edge, on the invariant, within half a minute.
+``assembly`` cannot be decided on the real multipliers. The two releases hold
+the operands of each multiplier in separate registers, which are equal only
+while the stage holds a candidate, and the solvers bit-blast both copies of
+the multiplier without finding that they agree. The first runs stalled at the
+first clock edge, for 25 minutes on z3 and 20 minutes on yices. Smaller cones
+did not help. One clock edge of a single scalar unit, from a state with equal
+stage-5 registers and the stage-5 flag set, stayed open for 15 minutes on z3.
+With one 16 x 17 bit product as the only goal it was still open when stopped
+after 150 seconds, while the same edge without the products passed at once.
 
-``finder_select`` and ``lanes`` pass on z3, in about 1 and 8 seconds.
-``assembly`` has not been decided. The solvers stall at the first edge on the
-multipliers of stages 5 and 6: the two releases hold equal operands in
-separate registers, equal only for a candidate, so the solver has to show that
-two copies of each multiplier agree, and it bit-blasts both. It ran for 25
-minutes on z3 and for 20 minutes on yices without an answer. An undecided
-proof is a failure, so ``make gate-proof`` fails, and the claim that the
-gated scalar units leave the pass outputs unchanged rests on the benches and
-on ``finder_select`` until ``assembly`` decides.
+Therefore ``make gate-proof`` runs ``assembly`` with every multiplication made
+an uninterpreted function of its width. The script
+``checks/gate_proof/uninterpreted_multiply.py`` stands in for the SMT checker:
+it rewrites the model that Yosys wrote and starts the checker on the copy.
+Yosys writes each multiplier as a function of its own, with both operands
+already extended to the result width, so one uninterpreted function per width
+(21 and 32 bits) serves every multiplier of both releases, and the solver gets
+equal products from equal operands by congruence alone.
+
+The claim is the same as before: from any pair of states that meets the
+invariant, the gated peak finder, scalar units and selection give the same
+peak columns, peak flags and peak scalars as release 1.0 in every cycle, for
+all inputs. A proof that holds for every function of those widths also holds
+for the real product, which is one of them. No part of the invariant needs to
+know what a product is (a candidate's key is not zero because it is greater
+than T squared, not because it is a sum of squares). The abstraction errs
+only the other way: a change to a multiplier's operands, widths or signedness
+in either release gives the function different arguments and fails the proof,
+even where the real products would still agree.
+
+``make gate-proof-bad`` proves four copies with a wrong gate and passes only
+if each proof fails: a running top two whose gate ignores the odd candidate, a
+scalar unit whose stage-4 gate opens one cycle early (on the flag of stage 2),
+the same with the stage-6 gate (on the flag of stage 4, so the partial
+products that come from uninterpreted multipliers load too early), and a bank
+control whose stage-19 enables come one cycle early. Each fails at the first
+clock edge, on the invariant (both scalar-unit copies on the even unit's
+registers). A trace of uninterpreted multipliers need not be a trace of the
+design, so the target replays every failing trace on the model with the real
+multipliers (``yosys-smtbmc --check-witness``), where the trace must force the
+same failure. It does for all four copies.
+
+Each proof has a time-out, 2 minutes for ``finder_select`` and ``lanes`` and
+10 minutes for ``assembly``, so an undecided proof ends as a failure and
+``make gate-proof`` ends within 15 minutes. ``assembly`` runs at depth 2 and
+the other two at depth 3. The times below are from the run
+``gate-proof-assembly``, with the base case and the induction of each proof
+side by side on two threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - target
+     - result
+     - time
+   * - ``make gate-proof``
+     - PASS, 3 of 3
+     - 1 min 23 s in all: ``finder_select`` 1 s, ``lanes`` 4 s,
+       ``assembly`` 1 min 16 s (base case 20 s, induction 74 s)
+   * - ``make gate-proof-bad``
+     - PASS, every wrong gate found and replayed
+     - 26 s in all
 
 Figures and pass criteria
 -------------------------

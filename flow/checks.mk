@@ -208,14 +208,19 @@ own-checks: $(CHECK_CELLS)/models.f
 
 # Clock gates against release 1.0
 # Release 1.0's sources of the gated modules are taken from its commit under new module names, and each
-# proof compares the gated modules of rtl/ with them. gate-proof-bad proves three copies with a wrong gate
-# (the running top two blind to an odd candidate, the stage-4 gate of the scalar units and the stage-19 gate
-# of the lanes one cycle early), and passes only if every one of these proofs fails.
+# proof compares the gated modules of rtl/ with them. gate-proof-bad proves four copies with a wrong gate
+# (the running top two blind to an odd candidate, the stage-4 and the stage-6 gate of the scalar units and
+# the stage-19 gate of the lanes one cycle early), and passes only if every one of these proofs fails on a
+# trace that also fails with real multipliers.
 GATE_PROOF := build/gate_proof
 GATE_PROOF_RELEASE := 2f3a440
 GATE_PROOF_MODULES := peak_finder scalar_unit rsqrt_table scalar_select clock_gate bank_control lane product_trunc
 GATE_PROOFS := finder_select lanes assembly
 GATE_PROOF_NAMES := $(shell echo $(GATE_PROOF_MODULES) | tr ' ' '|')
+
+# The solver cannot tell that two copies of a multiplier agree on operands that are equal only for a
+# candidate, so assembly is proved with every multiplication an uninterpreted function of its width.
+GATE_PROOF_OPTIONS_assembly := --smtbmc $(abspath checks/gate_proof/uninterpreted_multiply.py)
 
 .PHONY: gate-proof gate-proof-release gate-proof-bad
 
@@ -229,33 +234,42 @@ gate-proof-release:
 # sby exits with 0 only for a proof; a failed, undecided or timed-out proof fails the target.
 gate-proof: gate-proof-release
 	@failed=0; \
-	for proof in $(GATE_PROOFS); do \
-	  if sby -f -d $(GATE_PROOF)/$$proof checks/gate_proof/$$proof.sby > $(GATE_PROOF)/$$proof.log 2>&1; \
-	  then echo "gate-proof $$proof PASS"; \
-	  else failed=1; echo "gate-proof $$proof FAIL: $$(grep -m1 -E 'DONE' $(GATE_PROOF)/$$proof.log)"; fi; \
-	done; \
+	$(foreach proof,$(GATE_PROOFS),\
+	if sby -f $(GATE_PROOF_OPTIONS_$(proof)) -d $(GATE_PROOF)/$(proof) checks/gate_proof/$(proof).sby \
+	  > $(GATE_PROOF)/$(proof).log 2>&1; \
+	then echo "gate-proof $(proof) PASS in $$(sed -n 's/.*Elapsed clock time.*]: \([0-9:]*\) .*/\1/p' $(GATE_PROOF)/$(proof).log)"; \
+	else failed=1; echo "gate-proof $(proof) FAIL: $$(grep -m1 -E 'DONE' $(GATE_PROOF)/$(proof).log)"; fi;) \
 	[ $$failed -eq 0 ]
 
 # The bad lines hold commas, so they are passed by name.
 GATE_BAD_TOP_OLD := assign top_two_enable = stage2_valid & (stage2_first | candidate_even | candidate_odd);
 GATE_BAD_TOP_NEW := assign top_two_enable = stage2_valid \& (stage2_first | candidate_even);
 GATE_BAD_STAGE_OLD := assign stage_enable = {candidate_stage, candidate};
-GATE_BAD_STAGE_NEW := assign stage_enable = {candidate_stage[7:4], candidate, candidate};
+GATE_BAD_STAGE4_NEW := assign stage_enable = {candidate_stage[7:4], candidate, candidate};
+GATE_BAD_STAGE6_NEW := assign stage_enable = {candidate_stage[7:6], candidate_stage[4], candidate_stage[4:3], candidate};
 GATE_BAD_LANE_OLD := stage19_enable      <= stage18_enable;
 GATE_BAD_LANE_NEW := stage19_enable      <= read_enable_stage16 | read_enable_stage17 | {PEAKS{stage9_last}};
 
-# $(call gate_proof_bad,proof,module,original line,bad line)
+# Each failing trace is replayed on the model with real multipliers, where the witness must force the
+# same failure, so that a trace of the uninterpreted multipliers alone does not count.
+# $(call gate_proof_bad,copy,proof,module,original line,bad line)
 define gate_proof_bad
-sed 's/$(3)/$(4)/' rtl/$(2).sv > $(GATE_PROOF)/bad/$(2).sv
-! cmp -s rtl/$(2).sv $(GATE_PROOF)/bad/$(2).sv
-sed 's#^rtl/$(2).sv#$(GATE_PROOF)/bad/$(2).sv#' checks/gate_proof/$(1).sby > $(GATE_PROOF)/bad/$(1).sby
-@sby -f -d $(GATE_PROOF)/bad/$(1) $(GATE_PROOF)/bad/$(1).sby > $(GATE_PROOF)/bad/$(1).log 2>&1; \
-status=$$?; grep -E 'failed assertion|DONE' $(GATE_PROOF)/bad/$(1).log; \
-if [ $$status -eq 2 ]; then echo "gate-proof-bad $(1) PASS: the wrong gate was found"; \
-else echo "gate-proof-bad $(1) FAIL: the proof of the wrong gate did not fail (exit $$status)"; exit 1; fi
+mkdir -p $(GATE_PROOF)/bad/$(1)
+sed 's/$(4)/$(5)/' rtl/$(3).sv > $(GATE_PROOF)/bad/$(1)/$(3).sv
+! cmp -s rtl/$(3).sv $(GATE_PROOF)/bad/$(1)/$(3).sv
+sed 's#^rtl/$(3).sv#$(GATE_PROOF)/bad/$(1)/$(3).sv#' checks/gate_proof/$(2).sby > $(GATE_PROOF)/bad/$(1)/$(2).sby
+@sby -f $(GATE_PROOF_OPTIONS_$(2)) -d $(GATE_PROOF)/bad/$(1)/proof $(GATE_PROOF)/bad/$(1)/$(2).sby \
+  > $(GATE_PROOF)/bad/$(1)/proof.log 2>&1; \
+status=$$?; grep -E 'failed assertion|DONE' $(GATE_PROOF)/bad/$(1)/proof.log; \
+if [ $$status -ne 2 ]; then echo "gate-proof-bad $(1) FAIL: the proof of the wrong gate did not fail (exit $$status)"; exit 1; fi; \
+cd $(GATE_PROOF)/bad/$(1)/proof && yosys-smtbmc -s z3 --yw engine_0/trace.yw --check-witness model/design_smt2.smt2 \
+  > replay.log 2>&1; \
+if [ $$? -eq 0 ]; then echo "gate-proof-bad $(1) PASS: the wrong gate was found ($(2), trace replayed with real multipliers)"; \
+else echo "gate-proof-bad $(1) FAIL: the trace does not fail with real multipliers, see $(GATE_PROOF)/bad/$(1)/proof/replay.log"; exit 1; fi
 endef
 
 gate-proof-bad: gate-proof-release
-	$(call gate_proof_bad,finder_select,cfr_peak_finder,$(GATE_BAD_TOP_OLD),$(GATE_BAD_TOP_NEW))
-	$(call gate_proof_bad,assembly,cfr_scalar_unit,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE_NEW))
-	$(call gate_proof_bad,lanes,cfr_bank_control,$(GATE_BAD_LANE_OLD),$(GATE_BAD_LANE_NEW))
+	$(call gate_proof_bad,top_two,finder_select,cfr_peak_finder,$(GATE_BAD_TOP_OLD),$(GATE_BAD_TOP_NEW))
+	$(call gate_proof_bad,stage4,assembly,cfr_scalar_unit,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE4_NEW))
+	$(call gate_proof_bad,stage6,assembly,cfr_scalar_unit,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE6_NEW))
+	$(call gate_proof_bad,stage19,lanes,cfr_bank_control,$(GATE_BAD_LANE_OLD),$(GATE_BAD_LANE_NEW))

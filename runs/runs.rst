@@ -196,3 +196,11 @@ this table.
      - 0, 1 track
      - 0
      - 3,659.9 and 1,181.0 um2
+   * - gate-proof-assembly
+     - clock-gate proofs against release 1.0's RTL, no layout
+     -
+     -
+     -
+     -
+     -
+     -
