@@ -1110,39 +1110,42 @@ and a scan chain by a rewired hop.
 What the spares cost
 ~~~~~~~~~~~~~~~~~~~~
 
+Planned with the spare stage's own counts and the Liberty's areas, and
+measured on the routed 1.2 base by the spare map (record ``spare-cells``):
+
 .. list-table::
    :header-rows: 1
    :widths: 28 18 18 18 18
 
    * - level
-     - cells
+     - cells, tie cells
      - area, um2
      - share of cell area
      - leakage at SS, uW
-   * - pass, generic
-     - 336
+   * - pass, 28 generic sets
+     - 308, 28
      - 38.4
-     - 1.05%
+     - 1.0%
      - 3.7
-   * - pass, rounding
-     - 236
-     - 31.0
-     - 0.85%
-     - 12.5
-   * - top, generic (about 17 sets)
-     - 204
-     - 23.3
-     - 2.0%
-     - 2.2
+   * - pass, 12 rounding groups
+     - 228, 32
+     - 34.3
+     - 0.9%
+     - 14.2
+   * - top, 15 generic sets
+     - 165, 15
+     - 20.6
+     - 1.7%
+     - 2.0
 
-The leakage is the Liberty's at SS, each cell with its inputs low; the
-rounding groups' SLVT flops and gates take most of it. It is 0.3% of the
-pass's 6.40 mW of logic power. The pass's utilization (cells over the core
-less the macros, as defined in "Pass outline") was 53.1% in 1.1; the spares
-add about 1.0 point, to about 54.1%, against the 54% that the outline was
+The leakage is the Liberty's default figure at SS; with the inputs low it is
+about a sixth less. The rounding groups' SLVT flops and gates take most of it.
+It is 0.3% of the pass's 6.3 mW of logic power. At the pass the spares are
+72.7 um2, 1.95% of the 3,731 um2 of standard cells, and take the utilization
+(cells over the core less the macros, as defined in "Pass outline") from
+53.1% without them to 54.2% with them, against the 54% that the outline was
 sized for. The outline stays, so the spares take free sites among the logic
-rather than a larger die. Measured figures replace these estimates in the
-records once the base is built (record ``spare-cells``).
+rather than a larger die. At the top they are 1.7% of 1,217 um2.
 
 ECO
 ---
@@ -1308,34 +1311,44 @@ are, fill cells included. The stage starts from the routed 1.2 pass and
 builds the same logic as above out of spare cells:
 
 * For each cell that the 1.1 stage would add, it takes the free spare of that
-  type (and Vt) nearest the middle of the pins it will connect, from the
-  group beside the lane or component first and from the generic sets after,
-  cuts the spare's inputs off their tie net and connects it.
-* The round flops are the lane groups' SDFHx4 spares. Each joins the clock
+  master (type and Vt) from the group that serves the cell, nearest the cells
+  that drive its inputs, and connects it; each pin leaves the tie net only
+  when it is connected, so unused pins stay tied. A group that has no free
+  spare of the master stops the stage.
+* The round flops are the flop groups' SDFHx4 spares. Each joins the clock
   leaf and scan-enable net of its lane's bit-10 flop (behind the lane's
   stage-19 clock gate, so it is clocked exactly when the product registers
-  are), and a scan chain by a rewired hop: the flop goes in ahead of the
-  chain flop nearest it, and a spare BUFx2 of the group buffers the hop out
-  of it for hold.
+  are), and a scan chain by a rewired hop: it goes in ahead of the chain flop
+  nearest it, a chain taking two round flops at most, and a spare BUFx2 of
+  the group buffers the hop out of it for hold. The bit-10 flops of all four
+  lanes lie in the chains of the east half, so the eight round flops go into
+  four of them and no hop crosses the pass; those chains grow by two flops.
 * Where the 1.1 stage resized a bit-0 full adder to SLVT, the stage leaves it
-  as it is if the stage-20 registers meet setup with the LVT adder, and
-  otherwise moves its function onto a spare SLVT FAx1 of the component group.
-* A cell that the change no longer uses (the OR2 of the old bit-1 carry)
-  stays in place; its inputs move onto the nearest spare tie net and its
-  output is left open.
-* The changed nets lose their wires and are routed again, incrementally, on
-  as few layers as the change needs; every other wire stays. The layers that
-  change are the masks of the ECO, and sign-off's frozen check holds every
-  other metal and via layer, the base layers, the clock tree (but for the
-  used spare flops' clock pins), ports, pins, pin order and outline.
+  as it is, since the stage-20 registers meet setup with the LVT adder (the
+  component groups keep a spare SLVT FAx1 to take its place if a later base
+  needs it).
+* A cell that the change no longer uses (the OR2 of the old bit-1 carry, two
+  of them) stays in place; its inputs move onto the nearest spare tie net
+  and its output is left open.
+* A net that only gains pins keeps its wire and the router adds the new
+  branches; a net that loses a pin loses its wire and is drawn again, and so
+  are the new nets. Every other wire stays. The router draws on the pass's
+  own layers, M2 to M6 (with the pins on M1), so all six metals and the five
+  via layers between them change. Holding M4 and above would need the
+  router's top layer lowered, which draws every net with wire above it again
+  (7,015 nets in a trial), or the held nets' wires made fixed special wiring
+  in a session of their own. Of the 355 changed nets, 99 have wire on M4 to
+  M6 in the base, 21 of which lose a pin. Sign-off's frozen check holds the
+  base layers, the clock tree (but for the used spare flops' clock pins),
+  ports, pins, pin order, outline and the via and metal layers above M6.
 
 Timing can then change only through the choice of spares and the routes:
 setup at SS must stay at least +15 ps and hold at FF at least 0, and spare
 buffers serve for hold. The proof of the routed netlist against the patched
 RTL, the ECO revision's benches and the scan shift through the round flops
-stand as for the 1.1 ECO. If three well-founded attempts fail, release 1.2
-ships the placement ECO on the 1.2 base, as 1.1 did, and the metal-only
-goals stay pending.
+stand as for the 1.1 ECO. If three well-founded attempts had failed, release
+1.2 would have shipped the placement ECO on the 1.2 base, as 1.1 did; the
+stage keeps that mode (``eco_mode placement``).
 
 Timing
 ~~~~~~
