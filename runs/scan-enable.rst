@@ -22,7 +22,7 @@ top-check top-early``, and a script that reads each routed level at SS and FF
 with its own parasitics and the flow's constraints and reports the
 ``scan_en`` paths, trees and threshold counts. The first trial gave the
 maximum as -4611.2 ps on the rising edge: the router's timer then swapped it
-with the minimum of 0 (warning STA-3438), timed hold from ``scan_en`` at
+with the minimum of 0 (with a warning), timed hold from ``scan_en`` at
 -4593.5 ps, hold repair flagged 2,974 SE pins and threshold recovery stopped.
 The maximum now counts from the falling edge.
 
