@@ -204,3 +204,19 @@ this table.
      -
      -
      -
+   * - scan-enable
+     - 1.1 RTL, shift-mode ``scan_en`` budgets, both levels routed, no spares; sign-off timing and power only
+     - +27.1, +78.4
+     - 0
+     - +6.6, +13.5
+     - not read
+     - 0
+     - not read
+   * - spare-cells
+     - release 1.2: both levels with spares and the metal-only ECO, whole sign-off with ``--record``
+     - +26.8, +94.6
+     - 0
+     - +8.3, +12.7
+     - 3 tracks, 1 track
+     - 0
+     - 3,730.8 and 1,217.5 um2

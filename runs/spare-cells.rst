@@ -98,6 +98,10 @@ Base revision
      - VDD 1.58%, VSS 1.61% [1.51%, 1.54%] against 3%
      -
 
+Global routing of the pass ends with three gcell edges one track short
+(1.1 ended with none) and the top with one; detailed routing clears them and
+sign-off's routing and DRC checks find nothing.
+
 The pass's hold buffers fell from 561 to 426, under the goal of 500, once
 ``scan_en`` had its shift-mode budget (record ``scan-enable``: 434 without
 spares): the port paths went from 67 to 19 and the scan hops from 112 to 93.
