@@ -92,9 +92,11 @@ Revisions
 ---------
 
 The ECO revision differs from the base only inside the pass. The ECO is a
-script on the routed pass database, which adds eight round flops at stage 19
-(two a lane) and changes the stage-20 subtract, as the specification's section
-"ECO" describes. The top keeps its own layout and places the ECO pass in the
+script on the routed pass database that changes connections only: it takes
+eight spare flops as the round flops at stage 19 (two a lane) and spare gates
+for their carry chains and the stage-20 subtract, as the specification's
+section "ECO" describes. No cell is added, removed, moved or resized, so the
+base layers and the fill stay; metal M1 to M6 and vias V1 to V5 change. The top keeps its own layout and places the ECO pass in the
 same six places. Its DEF is therefore the base top's, its GDS is merged with
 the ECO pass's GDS, and its views are written from the same top database with
 the ECO pass's views.
@@ -116,7 +118,7 @@ or the outline has moved, and must be traced before the ECO is handed off.
      - ``cfr_pass`` in the ECO revision
      - ``cfr_top`` in the ECO revision
    * - GDS
-     - differs, by the added and moved cells and their wires
+     - differs on M1 to M6 and V1 to V5 only, by the wires of the changed nets
      - differs only in the merged pass
    * - LEF
      - same
@@ -125,10 +127,10 @@ or the outline has moved, and must be traced before the ECO is handed off.
      - differs (see "Timing")
      - differs only on arcs of ports that reach into the passes
    * - netlist
-     - differs, by the cells of the ECO
+     - differs in connections only: the spares that the ECO uses
      - same, since it names the passes by their cell
    * - SPEF
-     - differs around the ECO cells
+     - differs on the changed nets
      - same layout, so the same parasitics
    * - SDC
      - same source. The reference register can differ, because the round
@@ -139,8 +141,9 @@ or the outline has moved, and must be traced before the ECO is handed off.
      - same
 
 The ID register reads the same in both revisions, so software cannot tell
-them apart. The round flops join existing scan chains, one in each, so every pass chain
-is one flop longer in the ECO revision (367 or 368 flops). Scan patterns must be generated from the netlist of the
+them apart. The round flops join existing scan chains, two in each of chains 4 to 7, so
+those chains are two flops longer in the ECO revision (371 or 372 flops, the
+others 369). Scan patterns must be generated from the netlist of the
 revision that is used.
 
 Timing
@@ -245,9 +248,10 @@ Spare cells
 
 Both levels carry spare cells, so that a later fix can be made by a change of
 metal alone. Each level holds a generic set in every window of its core that
-holds its own logic. The pass also holds the eight groups for the rounding
-change, one beside each lane's product registers and one beside each
-component's ``result`` registers. The set's cells, the groups and their costs
+holds its own logic. The pass also holds the twelve groups for the rounding
+change: beside each lane's stage-18 registers (its carry chains), beside
+its stage-19 bit-10 registers (its round flops and their hop buffers), and
+beside each component's ``result`` registers. The set's cells, the groups and their costs
 are given in the specification, section "Spare cells". Every spare's name
 starts with ``spare_``. Its inputs are tied low by a ``spare_tie_`` TIELOx1
 of its own group, its outputs are open, and it is dont_touch.
@@ -278,7 +282,8 @@ spare and each spare tie cell, read from the level's final DEF.
      - the cell, and its type without the Vt suffix
    * - group
      - ``g<column>_<row>`` for a generic set (the window counted from the
-       south-west corner), ``lane<p><e>`` or ``comp<c>`` for a rounding group
+       south-west corner), ``lane<p><e>``, ``flop<p><e>`` or ``comp<c>`` for a
+       rounding group
    * - x, y, orient
      - placement origin in um and orientation
    * - state

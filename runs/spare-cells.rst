@@ -169,7 +169,8 @@ Each lane chain group gave 20 of its 32 cells, each flop group 4 of its 6 and
 each component group 8 of its 19; no generic set was touched, so the spare
 map of the ECO revision still finds every generic type in every window. The
 round flops joined chains 4 to 7, two each, ahead of the chain flop nearest
-each; those chains hold 371 or 372 flops and the others 369 or 370.
+each; those chains hold 371 or 372 flops (369 or 370 in the base) and chains
+0 to 3 keep 369 (own scan check of the ECO revision).
 
 .. list-table:: The stage's worst slack after the ECO, flow extraction (``make closure``), ps; 1.1's placement ECO in brackets
    :header-rows: 1
