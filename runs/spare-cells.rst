@@ -240,10 +240,12 @@ the new wires spliced back; that was not done.
 Faults
 ------
 
-* ``eco_spare_moved`` swaps the places of two spare flops of lane 1.1: both
-  stay legal, and sign-off's frozen check must fail. A first form moved a spare
-  one site east, onto fill, and the stage's own placement check stopped the
-  build before sign-off saw it.
+* ``eco_spare_moved`` swaps the places of a spare NAND2 and a spare NOR2 of
+  the same width in component 3's group: both stay legal, and sign-off's frozen
+  check must fail. A first form moved a spare one site east, onto fill, and
+  the stage's own placement check stopped the build before sign-off saw it; a
+  second swapped two spare flops of one master, which leaves the base layers
+  as they are, so the frozen check rightly passed and the faults check failed.
 * ``eco_spare_left_tied`` leaves the B input of each component's AOI21 spare on
   its tie: sign-off's equivalence must fail.
 
@@ -253,7 +255,7 @@ Checks of this run
 * ``signoff run signoff/cfr_pass.toml --record``: SIGNOFF PASS, 29 passed.
 * ``signoff run signoff/cfr_top.toml --record``: SIGNOFF PASS, 30 passed.
 * ``signoff run signoff/cfr_pass_eco.toml --record``: the faults check failed
-  on the first form of ``eco_spare_moved`` (above), every other check passed,
+  on the first two forms of ``eco_spare_moved`` (above), every other check passed,
   the frozen check (base layers, clock tree with the eight spare flops'
   clock pins excepted, ports, pins, pin order, outline, V6 to V9 and M7 to M9)
   and the four goals of 0 among them.
