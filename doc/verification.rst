@@ -560,7 +560,12 @@ fail once on a bad input before it is trusted.
        outputs left out. Sign-off's own proof may leave compare points to
        random simulation, and this one must decide every point. At the top
        the passes are compared at their pins, and with two clocks glitches
-       on clocks and resets are not looked for
+       on clocks and resets are not looked for. On the ECO revision the
+       pass's proof reads a copy of the final netlist in which the eight
+       spare flops that became round flops take the names of the registers
+       they stand for (the ECO stage's map, ``checks/register_names.py``);
+       under their spare names the proof ends undecided, with those
+       registers unpaired
    * - ``ir_sum``
      - the pass's worst static drop plus the top's on each rail, taken from
        the two levels' sign-off reports, which must have been made on the

@@ -6,6 +6,8 @@ CHECKS ?= build/checks
 # Inputs
 # The checks run on whatever layouts are current and never rebuild them. A missing input fails its check.
 CHECK_PASS_NETLIST ?= $(PASS_BUILD)/6_final.v
+# The netlist that the full equivalence proof reads: the final one, or a copy that names registers as the RTL's
+CHECK_PASS_PROOF_NETLIST ?= $(CHECK_PASS_NETLIST)
 CHECK_PASS_SPEF ?= $(PASS_BUILD)/6_final.spef
 CHECK_PASS_LAYOUT ?= $(PASS_BUILD)/6_final.odb
 CHECK_PASS_DEF ?= $(PASS_BUILD)/6_final.def
@@ -159,7 +161,7 @@ run_spare_map_top = $(call spare_map,top,$(CHECK_TOP_DEF),$(TOP_SETTINGS))
 # clocks glitches on clocks and resets are not looked for.
 .PHONY: equivalence-pass-final equivalence-top-final
 equivalence-pass-final:
-	$(call equivalence,cfr_pass,$(abspath $(CHECK_PASS_RTL)),$(CHECK_PASS_NETLIST),$(CHECK_PASS_STAGES),$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
+	$(call equivalence,cfr_pass,$(abspath $(CHECK_PASS_RTL)),$(CHECK_PASS_PROOF_NETLIST),$(CHECK_PASS_STAGES),$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
 
 equivalence-top-final: EQ_CLOCKS := 'core_clk', 'hclk'
 equivalence-top-final: EQ_CONSTANTS := scan_en: 0, scan_mode: 0

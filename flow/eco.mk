@@ -99,13 +99,19 @@ eco-layouts: eco-sources eco-pass eco-top
 ECO_CHECK_VARIABLES := CHECKS=build/checks-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
   CHECK_PASS_STAGES=$(PASS_ECO_BUILD)/synth/stages \
   CHECK_PASS_NETLIST=$(PASS_ECO_BUILD)/6_final.v CHECK_PASS_SPEF=$(PASS_ECO_BUILD)/6_final.spef \
+  CHECK_PASS_PROOF_NETLIST=$(PASS_ECO_BUILD)/6_final_registers.v \
   CHECK_PASS_LAYOUT=$(PASS_ECO_BUILD)/6_final.odb CHECK_PASS_DEF=$(PASS_ECO_BUILD)/6_final.def \
   CHECK_TOP_NETLIST=$(TOP_ECO_BUILD)/6_final.v CHECK_TOP_SPEF=$(TOP_ECO_BUILD)/6_final.spef \
   CHECK_TOP_LAYOUT=$(TOP_ECO_BUILD)/6_final.odb CHECK_TOP_DEF=$(TOP_ECO_BUILD)/6_final.def \
   CHECK_PASS_REPORT=build/signoff/cfr_pass_eco/report.json CHECK_TOP_REPORT=build/signoff/cfr_top_eco/report.json
 
+# The ECO's round flops are spares under their own names; the full proof reads a copy of the final netlist in
+# which they take the names of the registers they stand for (the ECO stage's map).
+$(PASS_ECO_BUILD)/6_final_registers.v: $(PASS_ECO_BUILD)/6_final.odb checks/register_names.py
+	python3 -B checks/register_names.py $(PASS_ECO_BUILD)/reports/eco_registers.txt $(PASS_ECO_BUILD)/6_final.v $@
+
 .PHONY: own-checks-eco
-own-checks-eco: eco-sources
+own-checks-eco: eco-sources $(PASS_ECO_BUILD)/6_final_registers.v
 	$(MAKE) --no-print-directory own-checks $(ECO_CHECK_VARIABLES)
 
 # Sign-off's bench checks of the ECO revision's patched copy, for CI

@@ -40,6 +40,7 @@ proc near_registers {names} {
 # Bit 9 of each lane product, in a flop of the name that synthesis of the patched RTL gives it, written
 # with escaped brackets as the database writes the names of the netlist. It starts the stage-20 carry
 # chain and drives four pins, so it is a strong one. Its clock and scan come below, with its chain.
+set eco_registers {}
 set lanes {}
 foreach peak {0 1} {
   foreach element {0 1} {
@@ -56,6 +57,7 @@ foreach lane $lanes {
     set name [string map {[ \\[ ] \\]} "$lane.product_${part}\[9\]"]
     set flop [new_cell $round_flop_master "$name\$_DFF_P_"]
     set round_flop($lane,$part) $flop
+    lappend eco_registers [$flop getName] "$name\$_DFF_P_"
   }
 }
 
@@ -167,6 +169,14 @@ if {$eco_mode ne "spares"} {
 check_placement -verbose
 
 write_edit_record [file join $reports eco_cells.txt]
+
+# The register that each round flop stands for, under the name that synthesis of the patched RTL gives it. A
+# used spare keeps its own name in the layout; the project's full equivalence proof reads this map.
+set map [open [file join $reports eco_registers.txt] w]
+foreach {spare register} $eco_registers {
+  puts $map "$spare [string map {\\ {}} $register]"
+}
+close $map
 estimate_parasitics -placement
 report_stage eco_edit
 save_stage eco_1_edit
