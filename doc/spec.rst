@@ -1158,9 +1158,12 @@ both are signed off at every level.
 
 The frozen design's RTL and scripts stay as they are, so that make rebuilds
 its database. The ECO is a script on the routed pass database, and the RTL
-change is a patch in ``eco/`` that make applies to a copy. Macros, clock tree
-and placement stay frozen, except for at most 150 added and 300 moved cells.
-The new flops join existing clock leaves and existing scan chains. The changed
+change is a patch in ``eco/`` that make applies to a copy. In releases 1.0
+and 1.1 macros, clock tree and placement stayed frozen, except for at most 150
+added and 300 moved cells. From release 1.2 the change is made of the base's
+spare cells and changes connections only ("Metal-only change on the 1.2
+base" below): no cell is added, removed, moved or resized. The round flops
+join existing clock leaves and existing scan chains. The changed
 netlist is proved equivalent to the patched RTL, and the top is then signed
 off again with the changed pass views. The configurations ``cfr_pass_eco`` and
 ``cfr_top_eco`` include the same limits as the base revision and add the
