@@ -220,3 +220,11 @@ this table.
      - 3 tracks, 1 track
      - 0
      - 3,730.8 and 1,217.5 um2
+   * - release-1.2
+     - fresh clone, one ``make signoff`` with ``--release``: both revisions, own checks, hand-off
+     - +26.8, +94.6
+     - 0
+     - +8.3, +12.7
+     - 3 tracks, 1 track
+     - 0
+     - 3,730.8 and 1,217.5 um2

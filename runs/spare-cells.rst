@@ -260,6 +260,9 @@ Checks of this run
   clock pins excepted, ports, pins, pin order, outline, V6 to V9 and M7 to M9)
   and the four goals of 0 among them.
 * ``make own-checks``: 15 of 15 pass on the base revision, the spare maps
-  among them.
+  among them. ``make own-checks-eco`` first failed its full proof of the ECO
+  pass (undecided, the round flops unpaired under their spare names); with the
+  proof reading a copy of the netlist in which those eight instances take
+  their registers' names, 15 of 15 pass (record ``release-1.2``).
 * ``make closure`` on the base and the ECO pass; ``make gate-proof`` (3 of 3)
   and ``make gate-proof-bad`` (4 of 4 wrong gates found).

@@ -22,7 +22,9 @@ is added, removed, moved or resized (specification, section "ECO", "Metal-only c
 base"). It also times `scan_en` in shift-mode terms in the flow (budgets document, "Scan enable").
 Release 1.1 stands at commit 9f1b45f and its figures are in brackets. The 1.2 figures come from the
 sign-off runs with `--record` and the project's own scripts on the layouts of commit 4284378 (record
-`spare-cells`); the commits after it change no layout. Timing of a top reads the passes through their
+`spare-cells`), which the release run of commit 8a3a1b2 rebuilt byte for byte from a fresh clone
+with every sign-off figure the same (record `release-1.2`); the commits between them change no
+layout. Timing of a top reads the passes through their
 Liberty views, and the flat rows time both levels together. Timing and power through the SRAMs rest
 on their typical-only views, so they are estimates.
 
@@ -58,16 +60,16 @@ on their typical-only views, so they are estimates.
 | item | state |
 |---|---|
 | specification, interface, budgets, review table | written; the spare plan of 1.2 and its review stand in the specification ("Spare cells", "Metal-only change on the 1.2 base") and the review table ("Release 1.2 spare cells", R1 to R15) |
-| base revision, `cfr_pass` and `cfr_top` | signed off (SIGNOFF PASS) with `--record` (record `spare-cells`) |
-| ECO revision, `cfr_pass_eco` and `cfr_top_eco` | signed off (SIGNOFF PASS) with `--record` on the 1.2 base (record `spare-cells`). The pass is a metal-only change: sign-off's frozen check holds the base layers, the clock tree (but for the eight round flops' clock pins), ports, pins, pin order, outline and the layers above M6, its goals hold cells added, removed, moved and resized at 0, and three faults of the ECO are caught (ties rounded downward, a spare moved, a used spare left on its tie) |
+| base revision, `cfr_pass` and `cfr_top` | signed off (SIGNOFF PASS) with `--record` (record `spare-cells`) and with `--release` in the release run (record `release-1.2`) |
+| ECO revision, `cfr_pass_eco` and `cfr_top_eco` | signed off (SIGNOFF PASS) with `--record` on the 1.2 base (record `spare-cells`) and with `--release` in the release run. The pass is a metal-only change: sign-off's frozen check holds the base layers, the clock tree (but for the eight round flops' clock pins), ports, pins, pin order, outline and the layers above M6, its goals hold cells added, removed, moved and resized at 0, and the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, and at a release a round flop left off its chain) |
 | goals | logic power 6.30 mW against at most 8.5 mW, setup at least +26.8 ps at every level and +20.0 ps flat against +15 ps, hold at least +8.1 ps, pass hold buffers 426 against at most 500, and the metal-only ECO's cell counts of 0: met |
 | clock gates against release 1.0 | `make gate-proof`: all three proofs pass (peak finder with selection, lanes, and the scalar units with every multiplication an uninterpreted function); `make gate-proof-bad` catches a wrong gate in all four bad copies (record `gate-proof-assembly`) |
 | own scripts (scan shift, four-state reset, flat timing with the 15 ps goal, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 pass on the base revision (`make own-checks`); 15 of 15 on the ECO revision (`make own-checks-eco`), whose full proof of the pass reads the final netlist with the eight round flops under their registers' names |
-| hand-off views of both revisions and levels | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list and both levels' spare lists (not yet built for release 1.2) |
+| hand-off views of both revisions and levels | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list of its 24 files and both levels' spare lists (release run, record `release-1.2`) |
 | closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the record `spare-cells` |
 | `signoff/pending` | none: every goal is met |
-| CI (`.ci/run`, which runs `make ci`) | not yet run on a commit of release 1.2 |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | not yet run for release 1.2 |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 8a3a1b2 with an empty HOME, all five steps, in 6.8 minutes alongside the release run, within the 20-minute aim (record `release-1.2`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | passes in one uninterrupted run of commit 8a3a1b2 (43.2 minutes on 15 cores): SIGNOFF PASS at all four levels with the lock, record and goals checks and the design's faults, 15 of 15 own checks on each revision, both hand-off folders built; the final DEFs are byte for byte those of the figures, the GDS files hold the same geometry, and every sign-off figure is the same (record `release-1.2`) |
 
 Known weaknesses, each written down in its run record:
 
