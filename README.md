@@ -49,7 +49,7 @@ on their typical-only views, so they are estimates.
 | static IR drop, per rail, both levels added | within 3% | 1.04% VDD, 1.00% VSS (limit 2%) | 0.55%, 0.61% (limit 1%); sum 1.58%, 1.61% [1.51%, 1.54%] | 1.04%, 1.00% | 0.55%, 0.61%; sum 1.58%, 1.61% |
 | size | about 24,000 a pass, 6,000 top (planned); 156,000 in all | 22,817 synthesized [22,794], 25,536 placed [25,040] | 5,338 synthesized [5,342], 9,291 placed [9,136]; 162,507 in all [159,376] | 22,767 synthesized (patched RTL), 25,536 placed | |
 | ECO: cells added, removed, moved, resized | goals of 1.2: 0 each | | | 0, 0, 0, 0 [128, 2, 0, 3]; 357 nets routed again [345] | 0 |
-| ECO: masks changed | fewer cost less | | | 11: M1-M6, V1-V5 [all, from the implants up]; V6-V9 and M7-M9 held | none |
+| ECO: masks changed | fewer cost less | | | 11: M1-M6, V1-V5 [all, from the implants up]; V6-V9 and M7-M9 held | none of the top's own; its GDS merges the ECO pass |
 | SRAMs | 30 | 5 | 30 | 5 | 30 |
 | coverage, lines and branches | at least 90% | 98.9%, 98.5% | 99.8%, 99.6% | 98.9%, 98.5% | 99.8%, 99.6% |
 | mutants caught, all and control | 85% and 70% | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
