@@ -5,6 +5,24 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := all
 .DELETE_ON_ERROR:
 
+# Speed grade
+# The standard grade runs the core clock at 1.125 GHz, the fast grade at 1.25 GHz, from the same RTL and
+# floorplan. GRADE=fast builds the fast grade's levels in folders of their own (build/cfr_pass_fast and so
+# on), and the constraints learn the grade from SPEED_GRADE, as sign-off's modes of those levels set it.
+GRADE ?= standard
+GRADE_SUFFIX := $(if $(filter fast,$(GRADE)),_fast)
+ifeq ($(filter standard fast,$(GRADE)),)
+$(error GRADE must be standard or fast, not $(GRADE))
+endif
+export SPEED_GRADE := $(GRADE)
+PASS_LEVEL := cfr_pass$(GRADE_SUFFIX)
+TOP_LEVEL := cfr_top$(GRADE_SUFFIX)
+
+# The fast grade's design descriptions are the standard grade's with the core clock at 0.8 ns, which its
+# bench runs take as +period_ns.
+FAST_PERIOD_NS := 0.8
+FAST_DESIGNS := build/fast
+
 include tools/tools.mk
 include flow/pass.mk
 include flow/top.mk
@@ -16,14 +34,22 @@ include flow/closure.mk
 SIGNOFF_JOBS ?= 8
 SIGNOFF_FLAGS ?=
 
-.PHONY: all top layouts doc-images bench early ci signoff clean
+.PHONY: all top layouts doc-images bench early ci signoff clean grade-designs
 
 all: layouts
+
+grade-designs: $(FAST_DESIGNS)/cfr_pass.json $(FAST_DESIGNS)/design.json
+
+$(FAST_DESIGNS)/cfr_pass.json: designs/cfr_pass.json scripts/grade_design.py
+	mkdir -p $(@D) && python3 -B scripts/grade_design.py $< $(FAST_PERIOD_NS) $@
+
+$(FAST_DESIGNS)/design.json: design.json scripts/grade_design.py
+	mkdir -p $(@D) && python3 -B scripts/grade_design.py $< $(FAST_PERIOD_NS) $@
 
 top: top-gds top-views top-routed-image
 
 # Both levels from synthesis to GDS; the top is built on the routed pass's views
-layouts: pass top
+layouts: grade-designs pass top
 
 # The small routed pictures in doc/images are copies of the ones that the layouts make
 doc-images: layouts eco-layouts
@@ -34,20 +60,24 @@ doc-images: layouts eco-layouts
 # Sign-off checks of the sources alone, at both levels: benches, coverage and mutants
 BENCH_CHECKS := lock,design,bench,coverage,mutants
 
-bench:
-	signoff run signoff/cfr_pass.toml --only $(BENCH_CHECKS) --out build/signoff/cfr_pass.bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/cfr_top.toml --only $(BENCH_CHECKS) --out build/signoff/cfr_top.bench -j $(SIGNOFF_JOBS)
+bench: grade-designs
+	signoff run signoff/$(PASS_LEVEL).toml --only $(BENCH_CHECKS) --out build/signoff/$(PASS_LEVEL).bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP_LEVEL).toml --only $(BENCH_CHECKS) --out build/signoff/$(TOP_LEVEL).bench -j $(SIGNOFF_JOBS)
 
 # Constraints and taps of the placed pass, and of the top's synthesized netlist
-early: pass-place
-	signoff run signoff/cfr_pass.toml --early $(PASS_BUILD)/3_place.def --out build/signoff/cfr_pass.early -j $(SIGNOFF_JOBS)
+early: grade-designs pass-place
+	signoff run signoff/$(PASS_LEVEL).toml --early $(PASS_BUILD)/3_place.def --out build/signoff/$(PASS_LEVEL).early \
+	  -j $(SIGNOFF_JOBS)
 
-# Whole sign-off of every level of both revisions, each pass before its top, then the project's own
-# scripts on each revision and the hand-off folders. Every step runs, and the target fails if any of them
+# Whole sign-off of every level of both revisions of one grade, each pass before its top, then the project's
+# own scripts on each revision and the hand-off folders. Every step runs, and the target fails if any of them
 # failed. SIGNOFF_FLAGS=--release holds every run to the release bars.
-signoff: layouts eco-layouts
+SIGNOFF_GRADES := standard fast
+
+.PHONY: signoff-grade
+signoff-grade: layouts eco-layouts
 	status=0; \
-	for design in cfr_pass cfr_top cfr_pass_eco cfr_top_eco; do \
+	for design in $(PASS_LEVEL) $(TOP_LEVEL) $(PASS_LEVEL)_eco $(TOP_LEVEL)_eco; do \
 	  signoff run signoff/$$design.toml $(SIGNOFF_FLAGS) --out build/signoff/$$design -j $(SIGNOFF_JOBS) || status=1; \
 	done; \
 	$(MAKE) -k own-checks || status=1; \
@@ -55,9 +85,18 @@ signoff: layouts eco-layouts
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
+# Both grades, one after the other
+signoff:
+	status=0; \
+	for grade in $(SIGNOFF_GRADES); do \
+	  $(MAKE) GRADE=$$grade signoff-grade || status=1; \
+	done; \
+	exit $$status
+
 # What CI runs on every landing. The top is placed on views estimated from the placed pass, so CI needs no
-# routed pass. Every step runs; the last line counts them.
-CI_STEPS := bench eco-bench pass-check early "top-check top-early TOP_PASS_VIEWS=$(TOP_ESTIMATE)"
+# routed pass. The fast grade's pass is placed and checked as well. Every step runs; the last line counts them.
+CI_STEPS := bench eco-bench pass-check early "top-check top-early TOP_PASS_VIEWS=$(TOP_ESTIMATE)" \
+  "pass-check early GRADE=fast"
 
 ci:
 	@passed=0; failed=0; \
@@ -69,4 +108,4 @@ ci:
 	[ $$failed -eq 0 ]
 
 clean:
-	rm -rf build/cfr_pass build/cfr_top build/eco build/cfr_pass_eco build/cfr_top_eco build/handoff build/closure build/signoff
+	rm -rf build/cfr_pass* build/cfr_top* build/eco build/handoff* build/closure* build/checks* build/signoff

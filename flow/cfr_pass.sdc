@@ -1,5 +1,19 @@
 # cfr_pass constraints (ps, fF)
 
+# Speed grade
+# The standard grade clocks the core at 1.125 GHz, the fast grade at 1.25 GHz. Sign-off names the grade in
+# SPEED_GRADE, as the flow's make does in the environment.
+set grade standard
+if {[info exists ::SPEED_GRADE]} {
+  set grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+}
+if {$grade ni {standard fast}} {
+  error "cfr_pass.sdc: unknown speed grade $grade"
+}
+set functional_period [dict get {standard 888.8 fast 800.0} $grade]
+
 # Mode
 # Sign-off names the mode in SIGNOFF_MODE. Without it the flow runs func with scan_en left free, so that the
 # shift paths from scan_en and through the chains are timed and get hold repair as well.
@@ -17,7 +31,7 @@ if {$mode ni {func shift}} {
 }
 
 # core_clk
-set period [dict get {func 888.8 shift 10000.0} $mode]
+set period [dict get [list func $functional_period shift 10000.0] $mode]
 create_clock -name core_clk -period $period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -72,8 +86,8 @@ set_output_delay {*}$core_ref -min -15 $pass_outputs
 
 # Scan chains
 # Chains hop from scan_out of one pass to scan_in of the next, so the 40 ps held at scan_out is the minimum
-# at scan_in.
-set scan_budget [expr {0.4 * $period}]
+# at scan_in. The functional budget is 40% of the standard grade's period at both grades.
+set scan_budget [dict get {func 355.52 shift 4000.0} $mode]
 set_input_delay {*}$core_ref -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_ref -min 40 [get_ports scan_in*]
 set_output_delay {*}$core_ref -max $scan_budget [get_ports scan_out*]
@@ -88,10 +102,10 @@ set shift_period 10000.0
 set scan_enable_share 0.45
 if {$scan_free} {
   # The flow's one session runs core_clk at the functional period, so scan_en's latest arrival counts from
-  # the falling edge, 444.4 ps ahead of the capturing edge, at 4500 - 10000 + 444.4 = -5055.6 ps. That
-  # leaves the tree the same 5500 ps as in shift mode, and the earliest arrival keeps the rising edge and the
-  # hold check of shift mode. On one edge, the router's timer would swap a -max below the -min and time
-  # hold at -4611.2 ps.
+  # the falling edge, half a period ahead of the capturing edge, at 4500 - 10000 + 444.4 = -5055.6 ps at the
+  # standard grade. That leaves the tree the same 5500 ps as in shift mode, and the earliest arrival keeps
+  # the rising edge and the hold check of shift mode. On one edge, the router's timer would swap a -max
+  # below the -min and time hold at -4611.2 ps.
   set scan_enable_budget [expr {$scan_enable_share * $shift_period - $shift_period + $period / 2}]
   set_input_delay {*}$core_ref -clock_fall -max $scan_enable_budget [get_ports scan_en]
 } else {

@@ -1,5 +1,19 @@
 # cfr_top constraints (ps, fF)
 
+# Speed grade
+# The standard grade clocks the core at 1.125 GHz, the fast grade at 1.25 GHz. Sign-off names the grade in
+# SPEED_GRADE, as the flow's make does in the environment.
+set grade standard
+if {[info exists ::SPEED_GRADE]} {
+  set grade $::SPEED_GRADE
+} elseif {[info exists ::env(SPEED_GRADE)]} {
+  set grade $::env(SPEED_GRADE)
+}
+if {$grade ni {standard fast}} {
+  error "cfr_top.sdc: unknown speed grade $grade"
+}
+set functional_period [dict get {standard 888.8 fast 800.0} $grade]
+
 # Mode
 # Sign-off names the mode in SIGNOFF_MODE. Without it the flow runs func with scan_en left free, so that the
 # shift paths from scan_en and through the chains are timed and get hold repair as well.
@@ -17,7 +31,7 @@ if {$mode ni {func shift}} {
 }
 
 # core_clk
-set core_period [dict get {func 888.8 shift 10000.0} $mode]
+set core_period [dict get [list func $functional_period shift 10000.0] $mode]
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 set_clock_uncertainty -setup 25 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
@@ -107,9 +121,9 @@ set scan_enable_share 0.4
 if {$scan_free} {
   # The flow's one session runs both clocks at their functional periods, so scan_en's latest arrival counts
   # from each clock's falling edge, half a period ahead of the capturing edge: 4000 - 10000 + 444.4 =
-  # -5555.6 ps on core_clk and 4000 - 10000 + 2000 = -4000 ps on hclk. That leaves the same 6000 ps as in
-  # shift mode, and the earliest arrival keeps the rising edge and the hold check of shift mode. On one
-  # edge, the router's timer would swap a -max below the -min.
+  # -5555.6 ps on core_clk at the standard grade and 4000 - 10000 + 2000 = -4000 ps on hclk. That leaves
+  # the same 6000 ps as in shift mode, and the earliest arrival keeps the rising edge and the hold check of
+  # shift mode. On one edge, the router's timer would swap a -max below the -min.
   set core_enable_budget [expr {$scan_enable_share * $shift_period - $shift_period + $core_period / 2}]
   set fabric_enable_budget [expr {$scan_enable_share * $shift_period - $shift_period + $fabric_period / 2}]
   set_input_delay {*}$core_ref -clock_fall -max $core_enable_budget [get_ports scan_en]
@@ -140,7 +154,7 @@ set_output_delay {*}$fabric_ref -min 0 [get_ports {scan_out[9]}]
 # period with no hold check. The bound only keeps the bits of a crossing close together, because the bridge
 # holds its payload for at least two cycles of the receiving clock before it is taken, and the
 # synchronizers resolve whatever arrives.
-set crossing_bound 888.8
+set crossing_bound $functional_period
 
 # Registers by module path. Synthesis still has the modules and joins the names with a slash, while the
 # netlist is flat and joins them with a dot.

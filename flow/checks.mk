@@ -1,7 +1,7 @@
 # The project's own checks, for the targets that sign-off does not measure (make include after flow/pass.mk
 # and flow/top.mk; the tools' commands come from tools/tools.mk)
 
-CHECKS ?= build/checks
+CHECKS ?= build/checks$(GRADE_SUFFIX)
 
 # Inputs
 # The checks run on whatever layouts are current and never rebuild them. A missing input fails its check.
@@ -17,8 +17,8 @@ CHECK_TOP_LAYOUT ?= $(TOP_BUILD)/6_final.odb
 CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 CHECK_PASS_RTL ?= $(PASS_RTL)
 CHECK_PASS_STAGES ?= $(PASS_BUILD)/synth/stages
-CHECK_PASS_REPORT ?= build/signoff/cfr_pass/report.json
-CHECK_TOP_REPORT ?= build/signoff/cfr_top/report.json
+CHECK_PASS_REPORT ?= build/signoff/$(PASS_LEVEL)/report.json
+CHECK_TOP_REPORT ?= build/signoff/$(TOP_LEVEL)/report.json
 
 OWN_CHECKS := scan_shift_pass scan_shift_top reset_x_pass reset_x_top flat_timing_ss flat_timing_ff \
   slvt_share_pass slvt_share_top utilization_pass channels_top ir_sum equivalence_pass equivalence_top \
@@ -98,8 +98,8 @@ CHECK_FLAT_ENV = CHECK_THREADS=$(TOOL_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NET
   CHECK_PASS_NETLIST=$(CHECK_PASS_NETLIST) CHECK_PASS_SPEF=$(CHECK_PASS_SPEF) CHECK_TOP_SDC=$(TOP_SDC)
 
 # $(call flat_timing,corner)
-# Setup keeps the goal of release 1.1 (see the specification, "Power"), and hold 0.
-FLAT_SETUP_GOAL_PS ?= 15
+# Setup keeps the goal of release 1.1 (see the specification, "Power"), 10 ps at the fast grade, and hold 0.
+FLAT_SETUP_GOAL_PS ?= $(if $(GRADE_SUFFIX),10,15)
 define flat_timing
 $(call judge,flat_timing_$(1),\
   $(CHECK_FLAT_ENV) CHECK_CORNER=$(shell echo $(1) | tr a-z A-Z) CHECK_SETUP_GOAL_PS=$(FLAT_SETUP_GOAL_PS) \

@@ -11,7 +11,7 @@ ECO_COPIED := rtl model tb
 # Patched copy
 # The base revision's sources stay as they are. The ECO's changes are patches in eco/, applied to a copy,
 # and the design descriptions of the copy name its files.
-eco-sources: $(ECO_BUILD)/cfr_pass.json $(ECO_BUILD)/design.json
+eco-sources: $(ECO_BUILD)/cfr_pass.json $(ECO_BUILD)/design.json $(ECO_BUILD)/fast/cfr_pass.json $(ECO_BUILD)/fast/design.json
 
 $(ECO_BUILD)/stamps/sources.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
@@ -28,9 +28,12 @@ $(ECO_BUILD)/cfr_pass.json: designs/cfr_pass.json $(ECO_SOURCES)/patched
 $(ECO_BUILD)/design.json: design.json $(ECO_SOURCES)/patched
 	sed -E 's#"(rtl|model|tb)/#"$(ECO_SOURCES)/\1/#' $< > $@
 
+$(ECO_BUILD)/fast/%.json: $(ECO_BUILD)/%.json scripts/grade_design.py
+	mkdir -p $(@D) && python3 -B scripts/grade_design.py $< $(FAST_PERIOD_NS) $@
+
 # Synthesis of the patched RTL
 # The reference of the equivalence proofs and of sign-off's netlist checks. The layout is not made from it.
-PASS_ECO_BUILD := build/cfr_pass_eco
+PASS_ECO_BUILD := build/$(PASS_LEVEL)_eco
 PASS_ECO_RTL := $(addprefix $(ECO_SOURCES)/rtl/,$(addsuffix .sv,$(PASS_MODULES)))
 PASS_ECO_SETTINGS := flow/eco/settings.tcl
 PASS_ECO_NETLIST := $(PASS_ECO_BUILD)/synth/synth.v
@@ -75,7 +78,7 @@ eco-pass: $(PASS_ECO_BUILD)/6_final.gds $(PASS_ECO_VIEW_FILES) $(PASS_ECO_BUILD)
 # The top of the ECO revision
 # The base top's routed database stands as it is, with the ECO pass in each of its six places: its own
 # netlist, parasitics and synthesis are the base top's, and its GDS and views take the ECO pass's.
-TOP_ECO_BUILD := build/cfr_top_eco
+TOP_ECO_BUILD := build/$(TOP_LEVEL)_eco
 TOP_ECO_NETLIST := $(TOP_ECO_BUILD)/synth/synth.v
 TOP_ECO_LOGS := $(TOP_ECO_BUILD)/logs
 TOP_ECO_ENV := FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_BUILD=$(TOP_ECO_BUILD) FLOW_SDC=$(TOP_ECO_BUILD)/synth/synth.sdc \
@@ -96,14 +99,14 @@ eco-top: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_VIEW_FILES)
 eco-layouts: eco-sources eco-pass eco-top
 
 # The project's own checks on the ECO revision, in a folder of their own, after both ECO sign-offs
-ECO_CHECK_VARIABLES := CHECKS=build/checks-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
+ECO_CHECK_VARIABLES := CHECKS=build/checks$(GRADE_SUFFIX)-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
   CHECK_PASS_STAGES=$(PASS_ECO_BUILD)/synth/stages \
   CHECK_PASS_NETLIST=$(PASS_ECO_BUILD)/6_final.v CHECK_PASS_SPEF=$(PASS_ECO_BUILD)/6_final.spef \
   CHECK_PASS_PROOF_NETLIST=$(PASS_ECO_BUILD)/6_final_registers.v \
   CHECK_PASS_LAYOUT=$(PASS_ECO_BUILD)/6_final.odb CHECK_PASS_DEF=$(PASS_ECO_BUILD)/6_final.def \
   CHECK_TOP_NETLIST=$(TOP_ECO_BUILD)/6_final.v CHECK_TOP_SPEF=$(TOP_ECO_BUILD)/6_final.spef \
   CHECK_TOP_LAYOUT=$(TOP_ECO_BUILD)/6_final.odb CHECK_TOP_DEF=$(TOP_ECO_BUILD)/6_final.def \
-  CHECK_PASS_REPORT=build/signoff/cfr_pass_eco/report.json CHECK_TOP_REPORT=build/signoff/cfr_top_eco/report.json
+  CHECK_PASS_REPORT=build/signoff/$(PASS_LEVEL)_eco/report.json CHECK_TOP_REPORT=build/signoff/$(TOP_LEVEL)_eco/report.json
 
 # The ECO's round flops are spares under their own names; the full proof reads a copy of the final netlist in
 # which they take the names of the registers they stand for (the ECO stage's map).
@@ -119,8 +122,10 @@ ECO_BENCH_CHECKS := lock,design,bench
 
 .PHONY: eco-bench eco-bench-base
 eco-bench: eco-sources
-	signoff run signoff/cfr_pass_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_pass_eco.bench -j $(SIGNOFF_JOBS)
-	signoff run signoff/cfr_top_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/cfr_top_eco.bench -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(PASS_LEVEL)_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/$(PASS_LEVEL)_eco.bench \
+	  -j $(SIGNOFF_JOBS)
+	signoff run signoff/$(TOP_LEVEL)_eco.toml --only $(ECO_BENCH_CHECKS) --out build/signoff/$(TOP_LEVEL)_eco.bench \
+	  -j $(SIGNOFF_JOBS)
 	$(MAKE) --no-print-directory eco-bench-base
 
 # The copied benches in their +base mode on the base revision's RTL, every run of both. They must pass as

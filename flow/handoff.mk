@@ -1,8 +1,6 @@
 # Hand-off folders of both revisions (make include after flow/pass.mk, flow/top.mk and flow/eco.mk)
 
-PASS_ECO_BUILD ?= build/cfr_pass_eco
-TOP_ECO_BUILD ?= build/cfr_top_eco
-HANDOFF := build/handoff
+HANDOFF := build/handoff$(GRADE_SUFFIX)
 HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-base handoff-eco
@@ -76,7 +74,7 @@ $(call handoff_level,$(1),cfr_pass,$(2),$(PASS_SETTINGS),$(PASS_SDC),,$(4))
 $(call handoff_level,$(1),cfr_top,$(3),$(TOP_SETTINGS),$(TOP_SDC),$(2)/views,$(4))
 
 $(HANDOFF)/$(1)/manifest.txt: $$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_FILES)) FORCE
-	{ echo "# Southport-CFR hand-off, $(1) revision, written by make handoff-$(1): file, bytes, sha256, contents"; \
+	{ echo "# Southport-CFR hand-off, $(GRADE) grade, $(1) revision, written by make handoff-$(1) GRADE=$(GRADE): file, bytes, sha256, contents"; \
 	  $$(foreach file,$$($(1)_HANDOFF_FILES),$$(call handoff_entry,$$(@D),$$(file));) } > $$@
 	cd $$(@D) && extra=$$$$(find . -type f | sed 's|^\./||' | grep -vxF $$(addprefix -e ,$$($(1)_HANDOFF_FILES) manifest.txt)); \
 	  [ -z "$$$$extra" ] || { echo "handoff: $$(@D) holds files that the list leaves out:" $$$$extra >&2; exit 1; }

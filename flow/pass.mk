@@ -1,6 +1,6 @@
 # cfr_pass: synthesis, layout and hand-off views (make include; the commands come from tools/tools.mk)
 
-PASS_BUILD := build/cfr_pass
+PASS_BUILD := build/$(PASS_LEVEL)
 PASS_MODULES := cfr_pass cfr_framing cfr_peak_finder cfr_scalar_unit cfr_rsqrt_table cfr_scalar_select \
   cfr_bank_control cfr_op_ram cfr_lane cfr_product_trunc cfr_delay_line cfr_delay_ram cfr_output_stage \
   cfr_clock_gate

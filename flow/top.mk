@@ -1,7 +1,7 @@
 # cfr_top: synthesis, layout and GDS (make include after flow/pass.mk, whose content stamps, layout stages,
 # pictures and settings it uses; the commands come from tools/tools.mk)
 
-TOP_BUILD := build/cfr_top
+TOP_BUILD := build/$(TOP_LEVEL)
 TOP_MODULES := cfr_top cfr_ahb_slave cfr_bridge_fabric cfr_bridge_core cfr_registers cfr_input_stage \
   cfr_dac_stage cfr_sync cfr_reset_sync
 TOP_RTL := $(addprefix rtl/,$(addsuffix .sv,$(TOP_MODULES)))
@@ -71,8 +71,8 @@ top-check: $(TOP_BUILD)/3_place.odb
 	$(TOP_ENV) $(call layout,flow/top/check_floorplan.tcl,$(TOP_LOGS)/check_floorplan.log)
 
 # Constraints and taps of the placed top at sign-off
-top-early: $(TOP_BUILD)/3_place.odb
-	signoff run signoff/cfr_top.toml --early $(TOP_BUILD)/3_place.def --out build/signoff/cfr_top.early \
+top-early: grade-designs $(TOP_BUILD)/3_place.odb
+	signoff run signoff/$(TOP_LEVEL).toml --early $(TOP_BUILD)/3_place.def --out build/signoff/$(TOP_LEVEL).early \
 	  -D pass_views=$(TOP_PASS_VIEWS) -j $(SIGNOFF_JOBS)
 
 # Picture of the placed top

@@ -1,12 +1,4 @@
-# cfr_pass: modes, macros, ports and exceptions, shared by the base and the ECO revision
-
-[[mode]]
-name = "func"
-sdc = ["flow/cfr_pass.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/cfr_pass.sdc"]
+# cfr_pass: macros, ports and exceptions, shared by both revisions of both speed grades
 
 [[macro]]
 name = "fakeram7_128x64"
@@ -75,15 +67,12 @@ stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched by location after the first global placement"
 
 # Goals of release 1.1 (see the specification, "Power"): the logic's power at SS on the workload run, apart
-# from the macros, and setup and hold kept above their limits so that no margin is traded for power.
+# from the macros, and hold kept above its limit so that no margin is traded for power. Each grade sets its
+# own setup goal.
 [[goal]]
 figure = "logic_power_mw"
 value = "power_mw - macro_power_mw"
 max = 8.5
-
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.015
 
 [[goal]]
 figure = "hold_slack_ns"

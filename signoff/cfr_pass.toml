@@ -1,5 +1,5 @@
 # cfr_pass: the hardened pass partition
-include = ["signoff/cfr_pass.limits.toml", "signoff/cfr_pass.common.toml"]
+include = ["signoff/cfr_pass.limits.toml", "signoff/cfr_pass.grade.toml", "signoff/cfr_pass.common.toml"]
 design = "designs/cfr_pass.json"
 
 [files]

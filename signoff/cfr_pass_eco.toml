@@ -1,6 +1,6 @@
 # cfr_pass_eco: the pass of the ECO revision, which rounds the lane products, made by a scripted change of
 # the routed base pass
-include = ["signoff/cfr_pass.limits.toml", "signoff/cfr_pass.common.toml"]
+include = ["signoff/cfr_pass.limits.toml", "signoff/cfr_pass.grade.toml", "signoff/cfr_pass.common.toml"]
 design = "build/eco/cfr_pass.json"
 
 [files]

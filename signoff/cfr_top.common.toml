@@ -1,12 +1,4 @@
-# cfr_top: modes, macros, ports and exceptions, shared by the base and the ECO revision
-
-[[mode]]
-name = "func"
-sdc = ["flow/cfr_top.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["flow/cfr_top.sdc"]
+# cfr_top: macros, ports and exceptions, shared by both revisions of both speed grades
 
 [[macro]]
 name = "cfr_pass"
@@ -120,12 +112,8 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the top's flops are swapped for scan flops after the floorplan, and chains 8 and 9 are stitched by location after the first global placement"
 
-# Goals of release 1.1 (see the specification, "Power"): setup and hold kept above their limits at every level,
-# so that no margin of the passes' power recovery is taken from the top.
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.015
-
+# Goals of release 1.1 (see the specification, "Power"): hold kept above its limit at every level, so that no
+# margin of the passes' power recovery is taken from the top. Each grade sets its own setup goal.
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0

@@ -254,6 +254,37 @@ set ends [worst_five]
 write_paths [file join $out paths_${check}_[string tolower $corner].txt] "Five worst $check paths" $ends
 puts [format "closure: %s %s worst %s slack %.1f ps" $design $corner $check [get_property [lindex $ends 0] slack]]
 
+# Slack by work
+# The worst path into every endpoint, grouped by the work that it ends, with the endpoints below 0, -25 and
+# -50 ps. A faster clock takes the same picoseconds from every path, so the table shows where it bites.
+set by_work {}
+set endpoint_count 0
+foreach path [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1] {
+  set slack [get_property $path slack]
+  set work [work_of [get_property $path endpoint]]
+  if {![dict exists $by_work $work]} {
+    dict set by_work $work [list $slack 0 0 0 0]
+  }
+  lassign [dict get $by_work $work] worst count below_0 below_25 below_50
+  dict set by_work $work [list [expr {min($worst, $slack)}] [incr count] \
+    [expr {$below_0 + ($slack < 0)}] [expr {$below_25 + ($slack < -25)}] [expr {$below_50 + ($slack < -50)}]]
+  incr endpoint_count
+}
+set report [open [file join $out work_${check}_[string tolower $corner].txt] w]
+puts $report "Worst $check slack by work, $design at $corner, mode func (ps)"
+puts $report ""
+puts $report [format "%-36s %9s %9s %7s %7s %7s" work worst endpoints "< 0" "< -25" "< -50"]
+set totals {0 0 0}
+foreach entry [lsort -real -index 1 [lmap {work values} $by_work { list $work {*}$values }]] {
+  lassign $entry work worst count below_0 below_25 below_50
+  puts $report [format "%-36s %9.1f %9d %7d %7d %7d" $work $worst $count $below_0 $below_25 $below_50]
+  set totals [lmap total $totals add [list $below_0 $below_25 $below_50] { expr {$total + $add} }]
+}
+puts $report [format "%-36s %9s %9d %7d %7d %7d" all "" $endpoint_count {*}$totals]
+close $report
+puts [format "closure: %s %s %s endpoints below 0, -25 and -50 ps: %d %d %d of %d" $design $corner $check \
+  {*}$totals $endpoint_count]
+
 # Flat, the passes' own paths fill the table six times over, so the paths that cross a pass's pins get a
 # table of their own.
 if {$design eq "flat"} {

@@ -1,0 +1,67 @@
+# cfr_pass_fast_eco: the fast grade's pass of the ECO revision, which rounds the lane products, made by a scripted change of
+# the routed base pass
+include = ["signoff/cfr_pass_fast.limits.toml", "signoff/cfr_pass_fast.grade.toml", "signoff/cfr_pass.common.toml"]
+design = "build/eco/fast/cfr_pass.json"
+
+[files]
+synth = "build/cfr_pass_fast_eco/synth/synth.v"
+def = "build/cfr_pass_fast_eco/6_final.def"
+gds = "build/cfr_pass_fast_eco/6_final.gds"
+
+# The ECO starts from the routed base pass as make rebuilds it and changes connections only (see the
+# specification, "Metal-only change on the 1.2 base"). The base layers, fill included, the clock tree, ports,
+# pins, pin order and outline stay, but for the clock pins of the spare flops that become the round flops. The
+# change routes on M1 to M6, the pass's own routing layers, so the metal and via layers above them stay.
+[frozen]
+start = "build/cfr_pass_fast/6_final.def"
+keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
+layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+except = ["spare_flop*_SDFHx4"]
+reason = "the round flops are spare flops of the base whose clock pins join existing clock leaves, the leaves of their lanes' bit-10 flops"
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# Faults of this design
+# The ECO's sources are a patched copy in the build folder, so a fault in a patch remakes that copy.
+[[fault]]
+patch = "tests/faults/eco_rounding_ties_down.patch"
+build = "make eco-sources GRADE=fast"
+fails = "bench:run/test=rounding"
+
+# The ECO stages run again on the base pass's routed database, which make takes as it stands (-o), so the
+# base pass is neither rebuilt nor needed beyond the ECO's start.
+[[fault]]
+patch = "tests/faults/eco_round_flop_unchained.patch"
+build = "make GRADE=fast -o build/cfr_pass_fast/6_final.odb build/cfr_pass_fast_eco/6_final.odb"
+needs = ["build/cfr_pass_fast_eco/eco_base.odb", "build/cfr_pass_fast_eco/synth/synth.v", "build/cfr_pass_fast_eco/6_final.v"]
+command = "make check-scan-shift-pass GRADE=fast CHECKS=build/checks_fast-eco CHECK_PASS_NETLIST=build/cfr_pass_fast_eco/6_final.v"
+says = "scan flops in no chain"
+release = true
+
+# The metal-only change must keep every base cell where it stands.
+[[fault]]
+patch = "tests/faults/eco_spare_moved.patch"
+build = "make GRADE=fast -o build/cfr_pass_fast/6_final.odb build/cfr_pass_fast_eco/6_final.odb"
+needs = ["build/cfr_pass_fast_eco/eco_base.odb", "build/cfr_pass_fast_eco/synth/synth.v"]
+fails = "frozen"
+
+# A used spare with an input left on its tie changes the function.
+[[fault]]
+patch = "tests/faults/eco_spare_left_tied.patch"
+build = "make GRADE=fast -o build/cfr_pass_fast/6_final.odb build/cfr_pass_fast_eco/6_final.odb"
+needs = ["build/cfr_pass_fast_eco/eco_base.odb", "build/cfr_pass_fast_eco/synth/synth.v"]
+fails = "equiv"
