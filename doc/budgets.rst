@@ -204,7 +204,8 @@ views and, flat, on both netlists, so the top needs no budget of its own
 there.
 
 Every path between the two clocks is bounded in the same way, by a maximum
-delay of one functional ``core_clk`` period (888.8 ps) without clock latency,
+delay of one functional ``core_clk`` period (888.8 ps, 800 ps at the fast
+grade) without clock latency,
 and has no hold check. The bound only keeps the bits of a crossing together,
 because the bridge holds its payload for at least two cycles of the receiving
 clock before it is taken. ``hresetn`` reaches the core domain only at its
@@ -359,3 +360,49 @@ slack, repair builds the pass's tree from RVT buffers alone (143 of them) and
 the top's mostly so (12 of 226 are SLVT), and threshold recovery treats the
 pass's tree like any other logic. At FF the ``scan_en`` paths keep
 26.2 ps of hold slack in the pass and 71.7 ps at the top.
+
+Fast grade
+----------
+
+The fast grade keeps every budget above in ns, so only the share of the
+800 ps period that each side keeps changes. No budget is widened or narrowed
+for it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - split
+     - standard grade (ps)
+     - fast grade (ps)
+   * - stream path between passes, period less uncertainty
+     - 863.8
+     - 775
+   * - each pass's part after the 600 ps on the other side
+     - 263.8
+     - 175
+   * - channel wire and the skew between the two passes' trees
+     - 336
+     - 425
+   * - functional scan budget at a pass's ``scan_in`` and ``scan_out``
+     - 355.52 (40%)
+     - 355.52 (44.4%)
+   * - left between two passes for the chain's wire at the top
+     - 152.8
+     - 64.0
+   * - top's own functional scan ports, 40% of the period
+     - 355.5
+     - 320
+   * - bound on the bridge's crossings, one functional period
+     - 888.8
+     - 800
+   * - ``scan_en`` latest arrival in the flow's session, pass and top
+     - -5055.6 and -5555.6
+     - -5100 and -5600
+
+The functional scan budgets matter only in the flow, which times the shift
+hops at the functional clock with ``scan_en`` free. In shift mode every budget
+is 4 ns of the 10 ns period at both grades, and ``scan_en`` keeps its 500 ps
+for the top's tree. The pass's ``out_`` register is 138.6 ps from its pin in
+the first placed run, inside the 175 ps.
+

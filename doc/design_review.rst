@@ -526,3 +526,88 @@ change of wiring disturbs, and the top's views of the ECO pass.
      - The stage places a set wherever 20 cells stand, half the map's
        threshold of 40.
      - the spare map of both levels
+
+Release 1.3 speed grade
+-----------------------
+
+The plan of the 1.25 GHz grade in the specification (section "Speed grade
+1.25 GHz") was worked through against the requirements, the interface and
+budgets documents, the RTL, both constraint files and the first fast layouts,
+before the grade was closed. The cases were a retimed stage that shifts a
+per-vector register's capture, a hop whose bank swap at cycle 14 meets a
+retimed read stage, the rounding ECO's spares after a lane changes, the
+register bridge, the reset length and the held write's time-out at 800 ps,
+hold on scan hops and macro inputs after upsizing, the top's ``dac_`` and
+``tile_`` budgets, the IR drop sum, and the pass's port budgets. No retimed
+stage is planned, so the first two cases hold as they are (the stage table and
+the capture cycles do not depend on the period), and the ECO at the fast grade
+takes 128 spares with no group short.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - S1
+     - The fallback that the plan named, the scalar units' partial products
+       moved into the idle cycles between 11 and 14, has no idle cycle for
+       pair 7: its T x is formed at 12, its partial products at 13 and 14,
+       and the scalar register loads at 17 for the first product at 18. One
+       more scalar stage either loads the register without pair 7 or makes
+       the first product read the previous vector's scalar, unless the read
+       window, the capture and the bank swap move a cycle together, which
+       makes a pass 23 cycles and the top 144.
+     - medium
+     - The specification no longer names that fallback. It says that a
+       stage added to the scalar path moves the window, the capture and the
+       swap together and costs a cycle a pass. The fast grade closed without
+       it.
+     - the fast levels' sign-off (no stage added)
+   * - S2
+     - The operator loading's hold window is a constant of 136 cycles, from
+       a pass latency of 22. The specification let a pass grow to 24 cycles.
+       At 24 the last pass swaps at 4 + 5 x 24 + 16 = 140 cycles, after the
+       window, and would drop a write that the other passes perform, with
+       an OKAY on the bus. This holds at both grades.
+     - medium
+     - No pass grows in release 1.3, and the latency stays 22 at both grades.
+       The specification now ties the window to that latency: a pass that
+       grows needs the window recomputed in the same change.
+     - the top bench's hop and held-write tests at 22 cycles, both grades
+   * - S3
+     - The fast pass's closure record counted 514 hold buffers against the
+       goal of 500 (426 at the standard grade): 161 on scan hops against 93
+       and 68 on port paths against 19, while threshold recovery swapped
+       4,787 cells back to LVT after hold repair.
+     - medium
+     - Fixed at the cause; see run ``speed-grade``.
+     - the closure record of the fast pass
+   * - S4
+     - The fast pass's first sign-off run ended FAIL on its record check
+       alone, since the run table had no row for it, and the record that the
+       specification cites did not yet exist.
+     - medium
+     - The fast levels are run with ``--record`` and the record
+       ``speed-grade`` is written.
+     - sign-off's record check of the four fast levels
+   * - S5
+     - The interface document gave only the standard period, and called the
+       40 ns reset 45 ``core_clk`` cycles, which is 36 ns at 800 ps.
+     - low
+     - The interface document now gives both grades: 40 ns is 50 cycles at
+       800 ps, and the held write's time-out is 128 ns.
+     - the top bench's reset tests at +period_ns=0.8
+   * - S6
+     - The budgets document derived the standard grade alone. At 800 ps a
+       pass keeps 175 ps of the stream's boundary (263.8 at the standard
+       grade) and the channel 425 ps, and the functional scan budget of
+       355.52 ps a side leaves 64 ps for the wire between passes against
+       153 ps. Nothing fails: the top's ``scan_out`` keeps +188 ps.
+     - low
+     - The budgets document gives the fast grade's splits.
+     - the flat timing check at ``GRADE=fast``
+

@@ -16,6 +16,14 @@ clock. "Cycle n" is the cycle that ends with edge n. Signed values are two's
 complement. ``>>>`` is an arithmetic shift right, so it rounds toward minus
 infinity. ``sat16(v)`` clamps v to [-32768, 32767].
 
+Both speed grades behave the same, cycle for cycle. The standard grade runs
+``core_clk`` at 888.8 ps (1.125 GHz) and the fast grade at 800 ps (1.25 GHz),
+and ``hclk`` and scan shift are the same at both. Every figure below that is
+given in cycles holds at both grades. Where a time in ns is given with its
+cycles, the cycles are the standard grade's, and at the fast grade they are
+the ns over 0.8: a 40 ns reset is 50 ``core_clk`` cycles there, and the held
+write's time-out of 160 ``core_clk`` cycles is 128 ns.
+
 Data formats
 ------------
 
@@ -234,7 +242,7 @@ and 2).
    * - ``core_clk``
      - in
      - south
-     - core clock, 888.8 ps (10 ns in shift)
+     - core clock, 888.8 ps, or 800 ps at the fast grade (10 ns in shift)
    * - ``core_rst_n``
      - in
      - south
@@ -326,7 +334,8 @@ and 2).
        are tied low
 
 Pass reset
-   ``core_rst_n`` must stay low for at least 45 cycles, which the top's
+   ``core_rst_n`` must stay low for at least 45 cycles (50 at the fast
+   grade), which the top's
    synchronizer always gives. It is registered like every other input, so the
    pass accepts pairs from the second edge that samples it high, and its
    outputs may show one more cycle of traffic after the first edge that
@@ -380,7 +389,7 @@ Every top port is registered at the top.
      - in
      - south
      -
-     - core clock, 888.8 ps (10 ns in shift)
+     - core clock, 888.8 ps, or 800 ps at the fast grade (10 ns in shift)
    * - ``core_rst_n``
      - in
      - south
@@ -611,6 +620,6 @@ first ``hclk`` cycle, and executes it once the core half of the bridge has
 left reset.
 
 Each reset must stay asserted for at least 40 ns, which is 10 ``hclk`` cycles
-and 45 ``core_clk`` cycles. That covers the synchronizer and plain stages into
+and 45 ``core_clk`` cycles (50 at the fast grade). That covers the synchronizer and plain stages into
 the other domain and the bridge's handshake. An access may start in the first
 cycle after either reset ends, and gets OKAY or ERROR by the rules above.

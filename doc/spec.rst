@@ -4,7 +4,8 @@ Southport-CFR specification
 Southport-CFR lowers the peak-to-average ratio of the beamformed stream of one
 16-element tile in a direct-radiating satellite array. The stream arrives at
 two complex 16-bit elements per cycle on a 1.125 GHz core clock, so a vector
-of 16 elements arrives every 8 cycles (140.625 MS/s per element). Six
+of 16 elements arrives every 8 cycles (140.625 MS/s per element). A fast
+grade runs the same design at 1.25 GHz (section "Speed grade 1.25 GHz"). Six
 identical passes work on every vector in turn. Each pass finds the two largest
 elements above its threshold, forms their clipping scalars, and subtracts the
 scalars times the matching columns of the tile's null-space projection
@@ -39,6 +40,10 @@ times.
    * - ``cfr_pass_eco``, ``cfr_top_eco``
      - sign-off configurations of the ECO revision, with the same limits as
        ``cfr_pass`` and ``cfr_top``
+   * - ``cfr_pass_fast``, ``cfr_top_fast``, ``cfr_pass_fast_eco``,
+       ``cfr_top_fast_eco``
+     - the same four at the fast grade, 1.25 GHz (section "Speed grade
+       1.25 GHz")
    * - ``core_clk``
      - core clock at both levels
    * - ``hclk``
@@ -162,8 +167,10 @@ and the read stage takes the vector's results once.
 Counting both port registers, a pair passes 22 register stages, so the pass
 latency is 22 cycles. The limit is 26. We allow the design to grow to 24
 cycles at most, which keeps two cycles in hand. If the scalar path or the
-multipliers need more stages after placement, the read window moves later by
-the same amount, up to that cap. The delay line writes each pair at j+1 and
+multipliers need more stages after placement, the read window, the capture of
+the per-vector values and the bank swap move later together by the same
+amount, up to that cap, and the hold window of operator loading (section
+"Operator loading") is recomputed in the same change. The delay line writes each pair at j+1 and
 reads it 17 words later at j+18, well within its 64 words.
 
 T x is formed at j+5, in the cycle before it is multiplied by r, rather than
@@ -326,7 +333,9 @@ While a hop marker is between the ``tile_`` register and the last pass's swap,
 operator writes and commits are held with wait states. The last pass swaps
 4 + 5 x 22 + 14 = 128 cycles after the ``tile_`` register samples the marker,
 and its previous vector reads the old bank for at most two more cycles. We
-hold for 136 cycles, which leaves six cycles of margin. A write still held 160
+hold for 136 cycles, which leaves six cycles of margin. The window follows
+from the pass latency of 22 cycles. A pass that grew by a cycle would make the
+last pass swap five cycles later, so the window would have to grow with it. A write still held 160
 core cycles after it reached the core domain gets an ERROR response and is
 not performed. A single marker never reaches that limit, and markers that keep
 arriving can't stall the bus indefinitely.
@@ -934,6 +943,153 @@ delay line. No macro clock is gated in 1.1: the delay line reads and writes
 every cycle, and a gate on an operator macro's clock would save only what the
 view charges, which this specification does not show for a real SRAM with its
 enable low. The records keep the macros' figure apart from the logic's.
+
+Speed grade 1.25 GHz
+--------------------
+
+A panel with wider bandwidth takes the same block at a core clock of
+1.25 GHz (800 ps). It still takes one vector every 8 cycles, so 156.25 MS/s
+per element, and it drops into the same chip floorplan and system timing. The
+fast grade is built from the same RTL with the same floorplan, and only the
+core clock's functional period differs. Its levels are ``cfr_pass_fast`` and
+``cfr_top_fast``, and ``cfr_pass_fast_eco`` and ``cfr_top_fast_eco`` for the
+ECO revision. ``make GRADE=fast`` builds them in folders of their own, and
+the constraints learn the grade from ``SPEED_GRADE``, which make exports and
+which each fast level's sign-off modes set.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - standard grade
+     - fast grade
+   * - ``core_clk`` in ``func``
+     - 888.8 ps
+     - 800 ps
+   * - ``core_clk`` in ``shift``, ``hclk``
+     - 10 ns, 4 ns
+     - the same
+   * - latency in cycles, pass and top
+     - 22 and 138
+     - the same
+   * - outline, macros, pins, pin order, power grid, spares
+     - as in release 1.2
+     - the same
+   * - port budgets (``in_``, ``out_``, ``load_``, ``cfg_``, ``stat_``)
+     - 600 ps, minimums as in the budgets document
+     - the same in ns
+   * - functional ``scan_in`` and ``scan_out`` budget of the pass
+     - 355.5 ps
+     - the same in ns
+   * - bound on the bridge's crossings
+     - one functional period, 888.8 ps
+     - one functional period, 800 ps
+   * - minimum reset length, 40 ns
+     - 45 ``core_clk`` cycles
+     - 50 ``core_clk`` cycles
+   * - held write's time-out, 160 ``core_clk`` cycles
+     - 142.2 ns
+     - 128 ns
+   * - macros' power for IR drop (operator, delay line)
+     - 3.0 and 4.0 mW
+     - 3.34 and 4.45 mW
+   * - setup goal at SS, every level and flat
+     - +15 ps
+     - +10 ps
+   * - hold at FF, logic power, hold buffers a pass
+     - at least 0, at most 8.5 mW, at most 500
+     - the same
+
+The logic power goal does not grow with the clock, because the pass's share
+of the chip's power plan stays the same.
+
+Where the fast grade finds its time
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Timed at 800 ps, the routed 1.2 pass misses by 62.0 ps at sign-off (+26.8 ps
+at 888.8 ps), so the fast grade needs 62 ps on the worst path and 10 ps more
+for its goal. On the flow's own extraction (run ``speed-grade``) the worst
+path misses by 68.8 ps, and 652 of 6,302 endpoints fail, 442 of them by more
+than 25 ps and 228 by more than 50 ps. Every failing endpoint ends arithmetic
+inside a stage:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - work that the path ends
+     - worst (ps)
+     - below 0
+     - below -25
+     - below -50
+   * - scalar unit, multiply T x and (T x) r
+     - -68.8
+     - 196
+     - 167
+     - 122
+   * - peak finder, square
+     - -67.4
+     - 41
+     - 22
+     - 8
+   * - lane multiply (stage 18)
+     - -67.0
+     - 224
+     - 165
+     - 75
+   * - scalar select
+     - -61.5
+     - 30
+     - 29
+     - 10
+   * - scalar unit, interpolate root
+     - -59.2
+     - 24
+     - 22
+     - 8
+   * - framing
+     - -53.9
+     - 9
+     - 5
+     - 2
+   * - peak finder, magnitude and threshold compare
+     - -52.6
+     - 64
+     - 32
+     - 3
+   * - subtract stage, rounding shift, top-two compare, output ports, sums
+     - -19.3 or better
+     - 64
+     - 0
+     - 0
+
+Macro reads and writes, the bank control and the operator address keep at
+least 36 ps, and the scan hops 280 ps. The two output ports that miss do so by
+11.3 ps inside the pass's 175 ps share of the boundary. None of the misses
+needs logic moved between stages: 72 ps is about an eighth of the 620 ps that
+a stage has for logic at 800 ps, which is what threshold and sizing give on a
+path of this depth. So the stage table stays,
+the RTL stays, and the clock tree and placement keep the standard grade's
+settings. The time comes from two places:
+
+* Synthesis at the grade's period. The same RTL maps to 23,452 cells and
+  4,907 um2 at 800 ps, against 22,822 cells and 4,829 um2 at 888.8 ps, and the
+  placed pass then misses the repair's 18 ps margin at only 182 endpoints, by
+  at most 17.8 ps.
+* Threshold and sizing in the layout's repair. Repair at placement swaps
+  11,820 cells' threshold and resizes 2,477, which brings the placed pass to
+  30.0% SLVT (24.0% at the standard grade). Threshold recovery on the routed
+  pass then returns SLVT cells with slack to LVT, down to 21.5% (11.1%).
+
+The fast grade's figures and what it costs in power, area and SLVT are in the
+run record ``speed-grade`` and in the README. If the fast grade had missed
+after threshold and sizing, the next step would have been useful skew on the
+multipliers' capture registers. A stage added to the scalar path would not
+fit the idle cycles between 11 and 14, because pair 7's product of T x and r
+fills cycles 13 and 14. It would move the read window, the per-vector capture
+and the bank swap a cycle later together, which makes a pass 23 cycles and the
+top 144, and the fast grade keeps 22 and 138.
 
 Cell plan
 ---------
