@@ -79,6 +79,20 @@ for {set index 0} {$index < 5} {incr index} {
   create_blockage -soft -region [list $west $row_y [expr {$west + $channel}] [expr {$row_y + $pass_height}]]
 }
 
+# Channel mouths
+# The north end of each channel stays empty for good, up to the band's first row. Repair put the load
+# broadcast's repeaters there, level with the passes' north pins, and their wires ran to the pins along the
+# gcells that the passes' edge cuts, where only the pins' own tracks lead up.
+set tap_width [um [[$db findMaster $tap_cell] getWidth]]
+set pass_top [expr {$row_y + $pass_height}]
+for {set index 0} {$index < 5} {incr index} {
+  set west [expr {$row_x + $index * $pass_step + $pass_width + $pass_halo}]
+  set east [expr {$west + $channel - 2 * $pass_halo}]
+  set west [expr {$core_margin + $tap_width + $site_width * ceil(($west - $core_margin) / $site_width - 1e-6)}]
+  set east [expr {$core_margin - $tap_width + $site_width * floor(($east - $core_margin) / $site_width + 1e-6)}]
+  create_blockage -region [list $west [expr {$pass_top - $channel_mouth}] $east [expr {$pass_top + $pass_halo}]]
+}
+
 # Stream pins
 # Each tile_ pin stands level with the in_ pin of pass 0 that it feeds, and each dac_ pin level with the
 # out_ pin of pass 5 that it comes from. The DAC word keeps bits 15:2 of each of the four components.

@@ -45,6 +45,7 @@ set east_stage_width 6.0
 set south_strip_height 7.56
 set north_band_height 10.26
 set pass_halo 1.08
+set channel_mouth 2.16
 set pass_pitch_x 0.048
 # 8.64 um is the least common multiple of the row height (0.27) and the M4 and M6 pitches (0.048, 0.064).
 set pass_step_y 8.64
