@@ -18,8 +18,8 @@ export SPEED_GRADE := $(GRADE)
 PASS_LEVEL := cfr_pass$(GRADE_SUFFIX)
 TOP_LEVEL := cfr_top$(GRADE_SUFFIX)
 
-# The fast grade's design descriptions are the standard grade's with the core clock at 0.8 ns, which its
-# bench runs take as +period_ns.
+# The fast grade's design descriptions are the standard grade's with the core clock at 0.8 ns, which
+# sign-off passes to the bench runs as +period_ns.
 FAST_PERIOD_NS := 0.8
 FAST_DESIGNS := build/fast
 

@@ -320,6 +320,39 @@ and check only what is fixed. A settings write near a vector boundary, an
 access right after a reset, and a write that meets a marker are the main
 cases.
 
+Extra top bench
+---------------
+
+``tb/cfr_top_invalid_swap_tb.sv`` is a third bench, of the top alone, written
+for a mutant that the top bench left alive: pass 0's ``invalid_swap`` register
+with its reset inverted (record ``top-mutant-invalid-swap``). With that mutant
+pass 0 never pulses ``stat_invalid_swap`` outside reset, but pass 1 still sets
+STATUS bit 1 22 cycles later, and no top-bench run reads STATUS in between.
+After both resets no bank is committed, so each of 12 trials sends a vector
+with a marker into an uncommitted bank and reads STATUS with its address phase
+8 to 12 cycles after pass 0's swap edge, where bit 1 must already be set. The
+bench checks against the interface's rules directly and fails on its own if
+the read comes after pass 1's swap. Sign-off runs it as an extra bench at every
+top level. It counts for the mutant figures while we work, but at a release
+the locked benches alone bind, so a release run still lists the mutant.
+
+Speed grades
+------------
+
+The fast grade runs the same benches with ``+period_ns=0.8``, which sign-off
+passes from the design description's core clock. Every figure the benches
+check is in cycles, and the resets are held for their length in ns. At 800 ps
+one run of the top bench fails on its own stimulus, before the design is
+involved: in ``+test=pass_rules`` with seed 1, the rounding sets draw a
+clipping scalar of -32,725 + 25,643j, and for the near-tie aims of 511 and 513
+in Q with their required sign no coefficient exists with the bench's free
+component between -64 and 64, so ``residue_coefficient`` reports "no
+coefficient gives the lane product residue" eight times. The draw follows the
+random stream, which the bus's wait states move with the period: the same
+test passes at 0.82, 0.85 and 0.8888 ns, and at 0.8 ns with seeds 2, 3 and 4.
+The bench is part of the locked sources, so the run stays in and fails (record
+``speed-grade``).
+
 ECO revision
 ------------
 

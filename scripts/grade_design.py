@@ -1,8 +1,8 @@
 #!/usr/bin/env python3
 """Write a speed grade's design description from the standard grade's.
 
-The fast grade is the same design with the core clock at a shorter period, and its bench runs take that
-period as +period_ns. Usage: grade_design.py SOURCE.json PERIOD_NS OUTPUT.json
+The fast grade is the same design with the core clock at a shorter period. Sign-off passes that period to
+every bench run as +period_ns. Usage: grade_design.py SOURCE.json PERIOD_NS OUTPUT.json
 """
 
 import json
@@ -19,11 +19,6 @@ def main():
         sys.exit(f"grade_design: {source} has {len(core)} core_clk entries, not one")
     core[0]["period_ns"] = period
     core[0]["target_ns"] = period
-
-    runs = design["bench"]["plusargs"]
-    if not runs or any("+period_ns=" in run for run in runs):
-        sys.exit(f"grade_design: {source} has no bench runs, or one that sets its own period")
-    design["bench"]["plusargs"] = [f"{run} +period_ns={period:g}" for run in runs]
 
     with open(output, "w") as handle:
         json.dump(design, handle, indent=1)
