@@ -927,6 +927,14 @@ the port (see the budgets document), so both sides of each boundary agree and
 the flat timing at FF confirms them. Repair then leaves out the hold buffers
 that the budgets no longer need.
 
+Since release 1.3 the clock tree stage also moves cells on the paths that
+miss the hold margin to a higher threshold before hold repair, wherever every
+path through the cell keeps the setup margin (RVT first, LVT else). A launching
+flop or port buffer that setup repair left at SLVT or LVT with setup slack to
+spare is slower at FF at no cost, which a hold buffer is not. It took the
+standard pass from 426 to 379 hold buffers and the fast pass from 514 to 456
+(record ``speed-grade``).
+
 Vt and sizing
 ~~~~~~~~~~~~~
 

@@ -69,6 +69,7 @@ $(eval $(call layout_stage,PASS,3_2_global_place,flow/common/global_place.tcl,$(
 $(eval $(call layout_stage,PASS,3_3_spares,flow/common/spares.tcl,$(PASS_BUILD)/3_2_global_place.odb))
 $(eval $(call layout_stage,PASS,3_4_repair,flow/common/repair.tcl,$(PASS_BUILD)/3_3_spares.odb))
 $(eval $(call layout_stage,PASS,3_place,flow/common/detail_place.tcl,$(PASS_BUILD)/3_4_repair.odb))
+$(PASS_STAMPS)/4_cts.sha: flow/common/hold_threshold.tcl
 $(eval $(call layout_stage,PASS,4_cts,flow/pass/clock_tree.tcl,$(PASS_BUILD)/3_place.odb))
 $(eval $(call layout_stage,PASS,5_1_global_route,flow/common/global_route.tcl,$(PASS_BUILD)/4_cts.odb))
 $(eval $(call layout_stage,PASS,5_2_route,flow/common/detail_route.tcl,$(PASS_BUILD)/5_1_global_route.odb))

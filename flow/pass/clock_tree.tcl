@@ -3,6 +3,7 @@
 set previous 3_place
 set timed_corners {SS FF}
 source [file join [file dirname [info script]] .. common open.tcl]
+source [file join [file dirname [info script]] .. common hold_threshold.tcl]
 set_thread_count $route_threads
 set block [ord::get_db_block]
 set reports [file join $build reports]
@@ -102,6 +103,7 @@ report_worst_slack -min -digits 1
 # Repair
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+hold_by_threshold $hold_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose
