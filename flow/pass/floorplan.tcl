@@ -111,16 +111,6 @@ set column_top [expr {$core_margin + ($core_height + $column_height) / 2}]
 set band_east [expr {$column_east + $hold_band}]
 create_blockage -soft -region [list $column_east [expr {$column_bottom - $macro_halo}] \
   $band_east [expr {$column_top + $macro_halo}]]
-
-# Pin channel
-# The first rows beyond the halo stay empty for good, as a channel for the buses that run down the pin edge.
-# It starts behind the rows' end caps, which may not stand under a blockage.
-set tap_width [expr {double([[$db findMaster $tap_cell] getWidth]) / $dbu}]
-set channel_west [expr {$core_margin + $tap_width +
-  $site_width * ceil(($column_east + $macro_halo - $core_margin) / $site_width - 1e-6)}]
-create_blockage -region [list $channel_west [expr {$column_bottom - $macro_halo}] \
-  [expr {$channel_west + $pin_channel}] [expr {$column_top + $macro_halo}]]
-
 set free_area [expr {$core_width * $core_height - $macro_area}]
 set strip_height [expr {$column_top - $column_bottom}]
 set strip_width [expr {$site_width * ceil($eco_share * $free_area / $strip_height / $site_width)}]
@@ -144,8 +134,6 @@ puts $record [format "netlist_cell_area_um2 %.1f" $cell_area]
 puts $record [format "macro_area_um2 %.1f" $macro_area]
 puts $record [format "planned_utilization %.3f" [expr {$cell_area * $area_growth / ($core_width * $core_height - $macro_area)}]]
 puts $record [format "column_um %.3f %.3f %.3f %.3f" $column_west $column_bottom $column_east $column_top]
-puts $record [format "pin_channel_um %.3f %.3f %.3f %.3f" $channel_west [expr {$column_bottom - $macro_halo}] \
-  [expr {$channel_west + $pin_channel}] [expr {$column_top + $macro_halo}]]
 puts $record [format "eco_strip_um %.3f %.3f %.3f %.3f" $band_east $column_bottom \
   [expr {$band_east + $strip_width}] $column_top]
 close $record

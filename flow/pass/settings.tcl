@@ -55,11 +55,6 @@ set macro_gap 0.54
 set column_clearance 4.32
 set macro_halo 1.08
 set hold_band 5.0
-# The write data to both lanes, lane 0's buffered copy of it and the upper banks' read data run down the pin
-# edge. With hold buffers packed against the halo, those wires spilled over the macros' edge and had to cross
-# back between the pins, where an M6 strap pair leaves only the pins' own M4 tracks. A strip of rows this wide
-# beyond the halo stays empty as their channel.
-set pin_channel 2.16
 set eco_share 0
 
 # Pins
