@@ -584,8 +584,11 @@ takes 128 spares with no group short.
        and 68 on port paths against 19, while threshold recovery swapped
        4,787 cells back to LVT after hold repair.
      - medium
-     - Fixed at the cause; see run ``speed-grade``.
-     - the closure record of the fast pass
+     - Setup repair had left launching flops and port buffers at SLVT or LVT
+       with setup slack to spare. The clock tree stage now moves such cells
+       on paths under the hold margin to a higher threshold before hold
+       repair: 456 at the fast grade and 379 at the standard.
+     - the closure record of both passes (run ``speed-grade``)
    * - S4
      - The fast pass's first sign-off run ended FAIL on its record check
        alone, since the run table had no row for it, and the record that the

@@ -88,6 +88,51 @@ driving cells, which would otherwise be added to every arc. The pass's views
 rest on the operator macros' typical-only timing, so their figures through
 the macros are estimates.
 
+Speed grades
+------------
+
+Each revision comes in two speed grades. The standard grade runs ``core_clk``
+at 1.125 GHz (888.8 ps) and the fast grade at 1.25 GHz (800 ps). Both are
+built from the same RTL with the same floorplan, so they have the same ports,
+outline, macro places, pins, pin order, supply hookup and spare plan, the same
+latency in cycles (22 a pass, 138 through the top) and the same behaviour
+cycle for cycle. Either drops into the same place in the chip.
+
+``make GRADE=fast`` builds the fast grade's levels, ``cfr_pass_fast`` and
+``cfr_top_fast`` with their ECO revisions, in folders of their own, and
+``make handoff GRADE=fast`` gathers their views into ``build/handoff_fast/``,
+laid out as ``build/handoff/``. The views keep the names ``cfr_pass`` and
+``cfr_top``, since the cells are the same modules. What differs:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - standard grade
+     - fast grade
+   * - ``core_clk`` in functional mode
+     - 888.8 ps
+     - 800 ps
+   * - minimum reset length, 40 ns
+     - 45 ``core_clk`` cycles
+     - 50 ``core_clk`` cycles
+   * - held write's time-out, 160 ``core_clk`` cycles
+     - 142.2 ns
+     - 128 ns
+   * - netlists, parasitics and timing views
+     - synthesized and repaired at 888.8 ps
+     - synthesized and repaired at 800 ps: more cells, more SLVT and more
+       power (see the README), from the same floorplan
+   * - constraints (``_func.sdc``)
+     - period 888.8 ps
+     - period 800 ps, with every port budget the same in ns
+
+The stream's port budgets are the same in ns at both grades, so at 800 ps the
+channel between passes and the serializer keep more of the cycle (the budgets
+document, section "Fast grade"). Each grade is signed off at its own clock
+only.
+
 Revisions
 ---------
 
@@ -339,7 +384,8 @@ Clocks and resets
      - what the integrator provides
    * - ``core_clk``
      - south
-     - 1.125 GHz (888.8 ps) in functional mode, 100 MHz in scan shift
+     - 1.125 GHz (888.8 ps), or 1.25 GHz (800 ps) at the fast grade, in
+       functional mode, 100 MHz in scan shift
    * - ``hclk``
      - north
      - 250 MHz (4.0 ns) in functional mode, 100 MHz in scan shift. No phase

@@ -1090,8 +1090,48 @@ settings. The time comes from two places:
   30.0% SLVT (24.0% at the standard grade). Threshold recovery on the routed
   pass then returns SLVT cells with slack to LVT, down to 21.5% (11.1%).
 
-The fast grade's figures and what it costs in power, area and SLVT are in the
-run record ``speed-grade`` and in the README. If the fast grade had missed
+What the fast grade costs, from the sign-off runs of both grades on the same
+commit (run ``speed-grade``):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - pass figure
+     - standard
+     - fast
+     - change
+   * - setup at SS, hold at FF
+     - +27.1, +6.5 ps
+     - +25.8, +9.9 ps
+     -
+   * - logic power at SS
+     - 6.28 mW
+     - 7.36 mW
+     - +17%, of which the clock's +11%
+   * - leakage
+     - 1.04 mW
+     - 1.20 mW
+     - +15%
+   * - cells synthesized, placed
+     - 22,817, 25,489
+     - 23,447, 26,404
+     - +2.8%, +3.6%
+   * - cell area
+     - 3,734.2 um2
+     - 3,824.0 um2
+     - +2.4%
+   * - SLVT share
+     - 11.6%
+     - 20.0%
+     - +8.4 points
+   * - hold buffers
+     - 379
+     - 456
+     - +77
+
+The fast grade's other figures are in the run record ``speed-grade`` and in
+the README. If the fast grade had missed
 after threshold and sizing, the next step would have been useful skew on the
 multipliers' capture registers. A stage added to the scalar path would not
 fit the idle cycles between 11 and 14, because pair 7's product of T x and r

@@ -228,3 +228,43 @@ this table.
      - 3 tracks, 1 track
      - 0
      - 3,730.8 and 1,217.5 um2
+   * - top-mutant-invalid-swap
+     - extra top bench and the top's mutant check, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - speed-grade
+     - trial: the routed 1.2 pass timed at 800 ps on the flow's extraction (closure record)
+     - -68.8
+     - 652 endpoints below 0
+     - +7.6
+     - not read
+     - not read
+     - 3,730.8 um2
+   * - speed-grade
+     - first fast build (058ad78), both fast levels routed, sign-off of each
+     - +25.5, +60.3
+     - 0
+     - +8.8, +12.2
+     - 0, 0
+     - 0
+     - 3,818.0 and 1,239.9 um2
+   * - speed-grade
+     - release 1.3 layouts (022e4f5), standard grade, whole sign-off with ``--record``
+     - +27.1, +77.6
+     - 0
+     - +6.5, +8.5
+     - 0, 0
+     - 0
+     - 3,734.2 and 1,240.3 um2
+   * - speed-grade
+     - release 1.3 layouts (022e4f5), fast grade, whole sign-off with ``--record``
+     - +25.8, +61.1
+     - 0
+     - +9.9, +13.0
+     - 0, 0
+     - 0
+     - 3,824.0 and 1,227.7 um2

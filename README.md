@@ -2,7 +2,7 @@
 
 Southport-CFR is the spatial crest-factor reducer of one 16-element tile of a direct-radiating-array
 transmit chip. It takes the beamformed stream at two complex 16-bit elements per cycle (one vector
-every 8 cycles at 1.125 GHz), and in each of six identical passes cancels the two largest peaks above
+every 8 cycles at 1.125 GHz, or at 1.25 GHz in the fast grade), and in each of six identical passes cancels the two largest peaks above
 a threshold with corrections that lie in the null space of the active beams, so the clipping noise is
 not radiated toward users. The top adds the input gain, an AHB-Lite register port on the 250 MHz
 fabric clock, operator loading, and rounding to 14 bits for the DAC serializer. It is built in ASAP7
@@ -13,90 +13,120 @@ a row under `cfr_top`.
 
 ## Targets and results
 
-Release 1.2. Both revisions are signed off at both levels: `signoff run` gives SIGNOFF PASS for
-`cfr_pass`, `cfr_top`, `cfr_pass_eco` and `cfr_top_eco`. The base revision truncates the lane
-products, and the ECO revision rounds them to nearest. Release 1.2 keeps 1.1's function, outline,
-macros, pins, grid and pin order, puts spare cells into both levels (specification, section "Spare
-cells") and makes the ECO revision from the base's spares by a change of connections alone: no cell
-is added, removed, moved or resized (specification, section "ECO", "Metal-only change on the 1.2
-base"). It also times `scan_en` in shift-mode terms in the flow (budgets document, "Scan enable").
-Release 1.1 stands at commit 9f1b45f and its figures are in brackets. The 1.2 figures come from the
-sign-off runs with `--record` and the project's own scripts on the layouts of commit 4284378 (record
-`spare-cells`), which the release run of commit 8a3a1b2 rebuilt byte for byte from a fresh clone
-with every sign-off figure the same (record `release-1.2`); the commits between them change no
-layout. Timing of a top reads the passes through their
-Liberty views, and the flat rows time both levels together. Timing and power through the SRAMs rest
-on their typical-only views, so they are estimates.
+Release 1.3. The block comes in two speed grades from one RTL and one floorplan: the standard grade at
+1.125 GHz, which is the released product, and a fast grade at 1.25 GHz for a panel with wider bandwidth
+(specification, section "Speed grade 1.25 GHz"; integration notes, "Speed grades"). Each grade has both
+revisions: the base truncates the lane products, the ECO revision rounds them, made from the base's
+spare cells by a change of connections alone. Release 1.3 keeps release 1.2's function, latency,
+outline, macros, pins, pin order, grid and spare plan; its layouts differ from 1.2's by the clock tree
+stage, which now moves cells on paths under the hold margin to a higher threshold before hold repair,
+and by empty channel mouths at the top, so that global routing ends its main pass with no overflow at
+every level. The RTL is unchanged.
+
+All figures come from the sign-off runs with `--record` and the project's own scripts on the layouts of
+commit 022e4f5 (record `speed-grade`); release 1.2 stands at commit f24fe36 and its figures are in
+brackets beside the standard grade. Timing of a top reads the passes through their Liberty views, and
+the flat rows time both levels together. Timing and power through the SRAMs rest on their typical-only
+views, so they are estimates.
+
+Standard grade, 1.125 GHz:
 
 | target | limit | `cfr_pass` | `cfr_top` | `cfr_pass_eco` | `cfr_top_eco` |
 |---|---|---|---|---|---|
-| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +26.8 ps [+25.6] | +94.6 ps [+38.2] (flat: +20.0 ps [+20.0]) | +26.8 ps [+25.6] | +94.6 ps [+38.2] (flat as base) |
-| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps [+10.3] | +12.7 ps [+13.1] (flat: +9.7 ps [+4.5]) | +8.1 ps [+10.2] | +12.7 ps [+13.1] |
-| fabric clock 250 MHz, asynchronous | slack >= 0 | | flat: +1,606.0 ps [+1,620.5] | | as base |
-| scan shift 100 MHz, setup at SS | slack >= 0 | +5,706 ps [+5,695] | +540.6 ps [+520.7] | as base | as base |
-| uncertainty and port delays (tile 350 ps in, DAC 445 ps out, AHB 1.8 ns in, 2.0 ns out) | in the constraints | yes | yes | yes | yes |
-| latency, fixed | at most 26 a pass, 164 in all | 22 cycles | 138 cycles | 22 cycles | 138 cycles |
-| throughput | one vector every 8 cycles | 8 | 8 | 8 | 8 |
-| pass logic power at SS, workload run (`power_mw - macro_power_mw`) | goal: at most 8.5 mW | 6.30 mW [6.40] | | 6.35 mW [6.45] | |
-| power at SS, workload run | (no limit) | 41.17 mW [41.27] | 250.4 mW [250.9] | 41.21 mW [41.32] | 250.7 mW [251.2] |
-| hold buffers (closure record; no spare counts) | goal: at most 500 a pass | 426 [561, missed] | 362 [364]; 2,918 in the chip [3,730] | | |
-| spare cells | 1 to 3% of the cell area (specification) | 536 and 60 tie cells, 72.7 um2, 1.95%: 28 generic sets, 12 rounding groups | 165 and 15 tie cells, 20.6 um2, 1.69%: 15 generic sets | 128 used, 408 free; no generic set used | as base |
-| SLVT share | at most 32% | 11.1% [12.7%] | 12.0% [12.9%] | | |
-| outline (pass about 1:2, narrow along the data flow) | 9,200 um2 pass, 72,800 um2 top | 67.9 x 134.2 um, 9,115.8 um2 (unchanged) | 467.8 x 154.2 um, 72,121 um2 (unchanged) | same | same |
-| pass utilization (cells over the core less macros) | 54% | 54.2% with the spares, 53.1% without [53.1%]; cell area 3,730.8 um2 [3,655.5] | | same | |
-| routing layers | M1-M6 pass, M7 top | M2-M6 signals, grid to M6 | M2-M7 | M2-M6 | M2-M7 |
-| plain channels between passes | at most 12 um | | 8.0 um | | 8.0 um |
-| static IR drop, per rail, both levels added | within 3% | 1.04% VDD, 1.00% VSS (limit 2%) | 0.55%, 0.61% (limit 1%); sum 1.58%, 1.61% [1.51%, 1.54%] | 1.04%, 1.00% | 0.55%, 0.61%; sum 1.58%, 1.61% |
-| size | about 24,000 a pass, 6,000 top (planned); 156,000 in all | 22,817 synthesized [22,794], 25,536 placed [25,040] | 5,338 synthesized [5,342], 9,291 placed [9,136]; 162,507 in all [159,376] | 22,767 synthesized (patched RTL), 25,536 placed | |
-| ECO: cells added, removed, moved, resized | goals of 1.2: 0 each | | | 0, 0, 0, 0 [128, 2, 0, 3]; 357 nets routed again [345] | 0 |
-| ECO: masks changed | fewer cost less | | | 11: M1-M6, V1-V5 [all, from the implants up]; V6-V9 and M7-M9 held | none of the top's own; its GDS merges the ECO pass |
-| SRAMs | 30 | 5 | 30 | 5 | 30 |
-| coverage, lines and branches | at least 90% | 98.9%, 98.5% | 99.8%, 99.6% | 98.9%, 98.5% | 99.8%, 99.6% |
-| mutants caught, all and control | 85% and 70% | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 | 27 of 30, 20 of 20 | 28 of 30, 20 of 20 |
-| DRC, LVS, routing | clean | 0 | 0 | 0 | 0 |
+| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +27.1 ps [+26.8] | +77.6 ps [+94.6] (flat: +18.9 ps [+20.0]) | +27.1 ps [+26.8] | +77.6 ps [+94.6] (flat: +18.9 ps) |
+| hold at FF (and SS, TT) | slack >= 0 | +6.5 ps [+8.3] | +8.5 ps [+12.7] (flat: +4.0 ps [+9.7]) | +6.5 ps [+8.1] | +8.4 ps [+12.7] |
+| fabric clock 250 MHz, asynchronous | slack >= 0 | | flat: +1,568.0 ps [+1,606.0] | | as base |
+| scan shift 100 MHz, setup at SS | slack >= 0 | +5,705 ps [+5,706] | +425.1 ps [+540.6] | as base | as base |
+| latency, fixed; throughput | at most 26 a pass, 164 in all; one vector every 8 cycles | 22 cycles; 8 | 138 cycles; 8 | 22; 8 | 138; 8 |
+| pass logic power at SS, workload run (`power_mw - macro_power_mw`) | goal: at most 8.5 mW | 6.28 mW [6.30] | | 6.33 mW [6.35] | |
+| power at SS, workload run | (no limit) | 41.15 mW [41.17] | 250.4 mW [250.4] | 41.20 mW [41.21] | 250.6 mW [250.7] |
+| hold buffers (closure record; no spare counts) | goal: at most 500 a pass | 379 [426] | 382 [362]; 2,656 in the chip [2,918] | | |
+| SLVT share | at most 32% | 11.6% [11.1%] | 15.1% [12.0%] | | |
+| cells | about 24,000 a pass, 6,000 top (planned) | 22,817 synthesized, 25,489 placed [25,536] | 5,357 synthesized, 9,751 placed [9,291]; 162,685 placed in all [162,507] | 22,767 synthesized (patched RTL) | |
+| pass utilization (cells over the core less macros) | 54% | 54.2% [54.2%]; cell area 3,734.2 um2 [3,730.8] | | same | |
+| static IR drop, per rail, both levels added | within 3% | 1.04% (limit 2%) | 0.62% (limit 1%); sum 1.63% VDD, 1.62% VSS [1.58%, 1.61%] | 1.04% | sum as base |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 128 spares used; 355 nets routed again | 0 |
+
+Fast grade, 1.25 GHz (no 1.2 figures; the same limits but for the period, the macros' power for IR
+drop and a setup goal of +10 ps):
+
+| target | limit | `cfr_pass_fast` | `cfr_top_fast` | `cfr_pass_fast_eco` | `cfr_top_fast_eco` |
+|---|---|---|---|---|---|
+| core clock 1.25 GHz, setup at SS with OCV | slack >= 0; goal: +10 ps | +25.8 ps | +61.1 ps (flat: +14.7 ps) | +23.1 ps | +61.1 ps (flat: +14.7 ps) |
+| hold at FF (and SS, TT) | slack >= 0 | +9.9 ps | +13.0 ps (flat: +10.0 ps) | +9.9 ps | +13.0 ps |
+| fabric clock 250 MHz | slack >= 0 | | flat: +1,622.4 ps | | as base |
+| scan shift 100 MHz, setup at SS | slack >= 0 | +5,687 ps | +364.5 ps | as base | as base |
+| latency; throughput | as above | 22 cycles; 8 | 138 cycles; 8 | 22; 8 | 138; 8 |
+| pass logic power at SS, workload run | goal: at most 8.5 mW | 7.36 mW | | 7.41 mW | |
+| power at SS, workload run | (no limit) | 46.03 mW | 279.9 mW | 46.08 mW | 280.2 mW |
+| hold buffers (closure record) | goal: at most 500 a pass | 456 | 309; 3,045 in the chip | | |
+| SLVT share | at most 32% | 20.0% | 12.0% | | |
+| cells | as above | 23,447 synthesized, 26,404 placed | 5,562 synthesized, 9,701 placed; 168,125 placed in all | | |
+| pass utilization | 54% | 55.5%; cell area 3,824.0 um2 | | same | |
+| static IR drop, both levels added | within 3% | 1.15% (limit 2%) | 0.64% (limit 1%); sum 1.73% VDD, 1.75% VSS | 1.15% | sum as base |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 128 spares used; 357 nets routed again | 0 |
+| top bench, coverage, mutants, gate-level benches | pass | | open: one locked-bench run fails on its own stimulus (below) | | open, the same |
+
+At both grades and revisions: the port budgets, uncertainty and port delays stand in the constraints,
+the outline is 67.9 x 134.2 um (9,115.8 um2) a pass and 467.8 x 154.2 um (72,121 um2) at the top,
+routing uses M2-M6 in the pass and M2-M7 at the top, the channels between passes are 8.0 um (at most
+12), the chip holds 30 SRAMs, 5 a pass, DRC, LVS and the router report 0, the spares are 536
+and 60 tie cells a pass and 165 and 15 at the top, the ECO changes 11 masks (M1-M6, V1-V5) and holds
+V6-V9 and M7-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
+30 and 20 of 20 at the pass, 99.8%/99.6% and 29 of 30 and 20 of 20 at the top (28 of 30 by the locked
+top bench alone, which binds at a release).
+
+What the fast grade costs at the pass, against the standard grade on the same commit: logic power
++17% (the clock alone gives +11%), leakage +15%, cell area +2.4%, 2.8% more cells after synthesis,
+SLVT 20.0% against 11.6%, 77 more hold buffers. It found its 62 ps (and 10 ps for the goal) in
+synthesis at 800 ps and in threshold and sizing, with no change to the RTL, the stage table, the clock
+tree or the floorplan (record `speed-grade`).
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, budgets, review table | written; the spare plan of 1.2 and its review stand in the specification ("Spare cells", "Metal-only change on the 1.2 base") and the review table ("Release 1.2 spare cells", R1 to R15) |
-| base revision, `cfr_pass` and `cfr_top` | signed off (SIGNOFF PASS) with `--record` (record `spare-cells`) and with `--release` in the release run (record `release-1.2`) |
-| ECO revision, `cfr_pass_eco` and `cfr_top_eco` | signed off (SIGNOFF PASS) with `--record` on the 1.2 base (record `spare-cells`) and with `--release` in the release run. The pass is a metal-only change: sign-off's frozen check holds the base layers, the clock tree (but for the eight round flops' clock pins), ports, pins, pin order, outline and the layers above M6, its goals hold cells added, removed, moved and resized at 0, and the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, and at a release a round flop left off its chain) |
-| goals | logic power 6.30 mW against at most 8.5 mW, setup at least +26.8 ps at every level and +20.0 ps flat against +15 ps, hold at least +8.1 ps, pass hold buffers 426 against at most 500, and the metal-only ECO's cell counts of 0: met |
-| clock gates against release 1.0 | `make gate-proof`: all three proofs pass (peak finder with selection, lanes, and the scalar units with every multiplication an uninterpreted function); `make gate-proof-bad` catches a wrong gate in all four bad copies (record `gate-proof-assembly`) |
-| own scripts (scan shift, four-state reset, flat timing with the 15 ps goal, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 pass on the base revision (`make own-checks`); 15 of 15 on the ECO revision (`make own-checks-eco`), whose full proof of the pass reads the final netlist with the eight round flops under their registers' names |
-| hand-off views of both revisions and levels | built by `make handoff` into `build/handoff/base` and `build/handoff/eco`, each with a list of its 24 files and both levels' spare lists (release run, record `release-1.2`) |
-| closure record (worst paths, the ECO stage's slack, hold buffers by class) | `make closure`, in the record `spare-cells` |
-| `signoff/pending` | none: every goal is met |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 8a3a1b2 with an empty HOME, all five steps, in 6.8 minutes alongside the release run, within the 20-minute aim (record `release-1.2`) |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | passes in one uninterrupted run of commit 8a3a1b2 (43.2 minutes on 15 cores): SIGNOFF PASS at all four levels with the lock, record and goals checks and the design's faults, 15 of 15 own checks on each revision, both hand-off folders built; the final DEFs are byte for byte those of the figures, the GDS files hold the same geometry, and every sign-off figure is the same (record `release-1.2`) |
+| specification, interface, budgets, review table | written; the fast grade's plan and its review stand in the specification ("Speed grade 1.25 GHz") and the review table ("Release 1.3 speed grade", S1 to S6) |
+| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` on the layouts of 022e4f5 (record `speed-grade`); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie; a round flop off its chain only at a release) |
+| fast grade: `cfr_pass_fast`, `cfr_pass_fast_eco` | SIGNOFF PASS with `--record`, with the same ECO faults declared and caught |
+| fast grade: `cfr_top_fast`, `cfr_top_fast_eco` | SIGNOFF OPEN: every check passes but the top bench's `+test=pass_rules`, which fails on its own stimulus at 0.8 ns, and the gate-level runs, coverage and mutants that need it (`signoff/pending`; record `speed-grade`). Timing, power, IR, DRC, LVS, equivalence, the levels check and the goals pass |
+| goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15, hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +23.1 ps and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met |
+| global routing | the main pass ends with no overflow and without extra rounds at all four levels of both grades, and the final congestion report is 0 (record `speed-grade`) |
+| own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 on each revision of each grade (`make own-checks`, `make own-checks-eco`, with `GRADE=fast` for the fast grade) |
+| hand-off views | built by `make handoff` into `build/handoff/` and by `make handoff GRADE=fast` into `build/handoff_fast/`, each with the base and ECO revisions, both levels' views, spare lists and a list of its files |
+| extra top bench | `tb/cfr_top_invalid_swap_tb.sv` catches the top mutant of pass 0's invalid-swap reset (record `top-mutant-invalid-swap`); it counts while working, not at a release |
+| `signoff/pending` | the fast tops' one failing run of the locked top bench, with its gate-level runs, coverage and mutants |
+| CI (`.ci/run`, which runs `make ci`) | adds the fast pass's placement, stop checks, equivalence proof and early sign-off; not yet run on this release |
+| `make signoff` from a fresh clone | not yet run on this release |
 
 Known weaknesses, each written down in its run record:
 
-- The metal-only ECO changes 11 masks, M1 to M6 and V1 to V5 (record `spare-cells`): the router draws
-  the new and changed nets on all its layers. Closing M4 to M6 to the global route did not keep the
-  detailed router off them, and lowering the router's top layer redraws every net with wire above it.
-  Holding those masks needs the held nets' wires made fixed special wiring in a session of their own,
-  which was not done.
-- The scalar units' clock gates are exact only at the pass's outputs, not register by register; the
-  proof against release 1.0 that shows it passes with the multipliers as uninterpreted functions, from
-  any pair of states that meets its invariant (that reset reaches such a state is not proved). The
-  gates' enables stuck on change only power, which no bench can see: the top's mutants leave one such
-  survivor (`read_enable_stage17` stuck at 1).
-- Surviving mutants (record `bench-mutants`): three in the pass's clamp of the scaled product
-  (`cfr_scalar_unit`), which no legal input can reach, at both revisions; at the top, besides the one
-  above, pass 0's reset inverted in the bank control's invalid-swap logic, which was not analysed.
+- At 0.8 ns the locked top bench's `+test=pass_rules` draws, with seed 1, a clipping scalar
+  (-32,725 + 25,643j) for which its coefficient search has no solution, and fails before the design is
+  compared. The run passes at 0.82, 0.85 and 0.8888 ns and with seeds 2 to 4 at 0.8 ns. The fast tops
+  stay open on it, and their coverage and mutants are not measured (the RTL's are, at the standard
+  grade). Release 1.3 therefore has six levels that pass `--release` and two that cannot.
+- The metal-only ECO changes 11 masks, M1 to M6 and V1 to V5, at both grades (record `spare-cells`).
+  Holding M4 to M6 needs the held nets' wires made fixed special wiring, which was not done.
+- The standard pass's hold slack fell from +8.3 to +6.5 ps alone and from +9.7 to +4.0 ps flat with
+  the threshold step, still above the goal of 0.
+- The fast pass's utilization is 55.5% against the planned 54% (54.2% at the standard grade): the same
+  outline holds 2.4% more cell area.
+- The scalar units' clock gates are exact only at the pass's outputs; the proof against release 1.0
+  passes with the multipliers as uninterpreted functions, from any pair of states that meets its
+  invariant (that reset reaches such a state is not proved). The gates' enables stuck on change only
+  power: the top's mutants leave one such survivor (`read_enable_stage17` stuck at 1).
+- Surviving mutants: three in the pass's clamp of the scaled product, which no legal input can reach;
+  at the top, `read_enable_stage17` stuck at 1, and, at a release, pass 0's invalid-swap reset, which
+  only the extra top bench catches (record `top-mutant-invalid-swap`).
 - Sign-off's proof of each final netlist against the RTL leaves some compare points to random
   simulation. The own checks prove both final netlists of each revision equal to their RTL in full,
   with scan held off; at the top, glitches on clocks and resets are not looked for.
 - Both rounding tests run at T = 0 and again at one threshold above zero, and reach the saturation
   edges and the largest product only at 0. The top bench sees the saturation edges only through the
   DAC's 14 bits.
-- The top's `scan_en` tree to the passes (376.8 ps in the trial of record `scan-enable`) is held to the
-  500 ps that the budgets give it only by the budgets document; the top's flow times the path end to
-  end through the pass's view.
-- Global routing ends three gcell edges short of a track at the pass (none in 1.1) and one at the top;
-  detailed routing clears them (record `spare-cells`).
+- The top's `scan_en` tree to the passes is held to the 500 ps that the budgets give it only by the
+  budgets document; the top's flow times the path end to end through the pass's view.
 - The kit has no antenna rules and no LVS deck. LVS traces metal to the cells' pins and extracts no
   device, and the DRC deck runs on a sample of windows.
 - The two SRAMs have only typical timing views and no layout, so their timing, power and IR share
@@ -111,15 +141,15 @@ that each runs), OpenROAD, KLayout, Verilator and the ASAP7 platform of OpenROAD
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench checks of both levels (with mutants and coverage), bench checks of the ECO revision's patched copy and every run of its benches in `+base` mode on the base RTL, the pass flow to placement with its stop checks and equivalence proof, the top placed on views estimated from the placed pass, and the early sign-off of both placed levels |
-| `make layouts` | both levels of the base revision from synthesis to GDS and views (about 4 minutes on 15 cores) |
+| `make ci` | the test command: bench checks of both levels (with mutants and coverage), bench checks of the ECO revision's patched copy and every run of its benches in `+base` mode on the base RTL, the pass flow to placement with its stop checks and equivalence proof, the top placed on views estimated from the placed pass, the early sign-off of both placed levels, and the fast grade's pass to placement with its stop checks, equivalence proof and early sign-off |
+| `make layouts` | both levels of the base revision from synthesis to GDS and views (about 4 minutes on 15 cores); every target takes `GRADE=fast` for the 1.25 GHz grade, which builds in `build/cfr_pass_fast` and so on |
 | `make eco-layouts` | the ECO revision: the patched sources, their synthesis, the metal-only ECO stages on the routed base pass, the ECO pass's GDS and views, and the ECO top's GDS and views (about 2 minutes) |
 | `make eco-bench`, `make eco-bench-base` | sign-off's bench checks of the ECO revision's patched copy, and every run of the copied benches in `+base` mode on the base RTL (the second is part of the first) |
-| `make handoff` | the hand-off folders of both revisions, `build/handoff/base` and `build/handoff/eco`, with each level's spare list |
+| `make handoff` | the hand-off folders of both revisions, `build/handoff/base` and `build/handoff/eco` (`build/handoff_fast/` with `GRADE=fast`), with each level's spare list |
 | `make doc-images` | copies the small routed pictures and the ECO region's picture into `doc/images` |
-| `make signoff` | both revisions' layouts, then the whole sign-off of `cfr_pass`, `cfr_top`, `cfr_pass_eco` and `cfr_top_eco`, the project's own scripts on both revisions and the hand-off folders; fails if any step fails |
+| `make signoff` | for each grade in turn: both revisions' layouts, then the whole sign-off of its four levels (`cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco`, and the same with `_fast`), the project's own scripts on both revisions and the hand-off folders; fails if any step fails |
 | `make own-checks`, `make own-checks-eco` | scan shift through every chain, four-state reset simulation, flat timing, SLVT share, utilization, channel widths, IR sum, full equivalence of both final netlists and the spare map of both levels, on one revision |
-| `make closure` | the worst paths of each level and of both flat, the ECO stage's slack and the hold buffers by class |
+| `make closure` | the worst paths of each level and of both flat, worst slack and failing endpoints by work, the ECO stage's slack and the hold buffers by class |
 | `make gate-proof`, `make gate-proof-bad` | the proofs of the pass's clock gates against release 1.0's RTL (SymbiYosys), and the same proofs on four copies with a wrong gate, which must fail on a trace that also fails with real multipliers |
 | `python3 scripts/power_groups.py` | the pass's power by register group from a sign-off folder, or two runs compared by clock-gate group (`--gates`) |
 
