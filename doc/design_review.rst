@@ -541,7 +541,11 @@ hold on scan hops and macro inputs after upsizing, the top's ``dac_`` and
 ``tile_`` budgets, the IR drop sum, and the pass's port budgets. No retimed
 stage is planned, so the first two cases hold as they are (the stage table and
 the capture cycles do not depend on the period), and the ECO at the fast grade
-takes 128 spares with no group short.
+takes 128 spares with no group short. The grade found the 62 ps that the 1.2
+pass lacked at 800 ps, and 10 ps more for its goal, in synthesis at the
+grade's period and in threshold and sizing, at a cost of 17% more logic
+power, 2.4% more cell area and 8.4 points more SLVT at the pass
+(specification, "Where the fast grade finds its time").
 
 .. list-table::
    :header-rows: 1

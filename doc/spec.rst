@@ -1082,13 +1082,15 @@ the RTL stays, and the clock tree and placement keep the standard grade's
 settings. The time comes from two places:
 
 * Synthesis at the grade's period. The same RTL maps to 23,452 cells and
-  4,907 um2 at 800 ps, against 22,822 cells and 4,829 um2 at 888.8 ps, and the
+  4,907 um2 at 800 ps, against 22,822 cells and 4,829 um2 at 888.8 ps (by
+  synthesis's own count), and the
   placed pass then misses the repair's 18 ps margin at only 182 endpoints, by
   at most 17.8 ps.
 * Threshold and sizing in the layout's repair. Repair at placement swaps
   11,820 cells' threshold and resizes 2,477, which brings the placed pass to
   30.0% SLVT (24.0% at the standard grade). Threshold recovery on the routed
-  pass then returns SLVT cells with slack to LVT, down to 21.5% (11.1%).
+  pass then returns SLVT cells with slack to LVT, down to 20.0% in release
+  1.3 (11.6% at the standard grade).
 
 What the fast grade costs, from the sign-off runs of both grades on the same
 commit (run ``speed-grade``):

@@ -268,3 +268,11 @@ this table.
      - 0, 0
      - 0
      - 3,824.0 and 1,227.7 um2
+   * - release-1.3
+     - fresh clone, one ``make signoff`` with ``--release``: both grades, both revisions, own checks, hand-off
+     - +27.1, +77.6; +25.8, +61.1
+     - 0
+     - +6.5, +8.5; +9.9, +13.0
+     - 0, 0; 0, 0
+     - 0
+     - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2

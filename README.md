@@ -23,8 +23,13 @@ stage, which now moves cells on paths under the hold margin to a higher threshol
 and by empty channel mouths at the top, so that global routing ends its main pass with no overflow at
 every level. The RTL is unchanged.
 
+Six levels are signed off: all four of the standard grade, and the fast grade's `cfr_pass_fast` and
+`cfr_pass_fast_eco`. The fast tops are not: one run of the locked top bench fails on its own stimulus
+at 0.8 ns (see "Status"), though every other check of theirs passes.
+
 All figures come from the sign-off runs with `--record` and the project's own scripts on the layouts of
-commit 022e4f5 (record `speed-grade`); release 1.2 stands at commit f24fe36 and its figures are in
+commit 022e4f5 (record `speed-grade`), which the release run of commit 3482df7 rebuilt byte for byte
+from a fresh clone (record `release-1.3`); release 1.2 stands at commit f24fe36 and its figures are in
 brackets beside the standard grade. Timing of a top reads the passes through their Liberty views, and
 the flat rows time both levels together. Timing and power through the SRAMs rest on their typical-only
 views, so they are estimates.
@@ -87,17 +92,17 @@ tree or the floorplan (record `speed-grade`).
 | item | state |
 |---|---|
 | specification, interface, budgets, review table | written; the fast grade's plan and its review stand in the specification ("Speed grade 1.25 GHz") and the review table ("Release 1.3 speed grade", S1 to S6) |
-| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` on the layouts of 022e4f5 (record `speed-grade`); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie; a round flop off its chain only at a release) |
-| fast grade: `cfr_pass_fast`, `cfr_pass_fast_eco` | SIGNOFF PASS with `--record`, with the same ECO faults declared and caught |
-| fast grade: `cfr_top_fast`, `cfr_top_fast_eco` | SIGNOFF OPEN: every check passes but the top bench's `+test=pass_rules`, which fails on its own stimulus at 0.8 ns, and the gate-level runs, coverage and mutants that need it (`signoff/pending`; record `speed-grade`). Timing, power, IR, DRC, LVS, equivalence, the levels check and the goals pass |
+| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` on the layouts of 022e4f5 (record `speed-grade`) and with `--release` in the release run (record `release-1.3`); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie; a round flop off its chain only at a release) |
+| fast grade: `cfr_pass_fast`, `cfr_pass_fast_eco` | SIGNOFF PASS with `--record` and with `--release`, with the same ECO faults declared and caught |
+| fast grade: `cfr_top_fast`, `cfr_top_fast_eco` | not signed off. SIGNOFF OPEN with `--record`, and FAIL at the release bars, where nothing may be open: every check passes but the top bench's `+test=pass_rules`, which fails on its own stimulus at 0.8 ns, and the gate-level runs, coverage and mutants that need it (`signoff/pending`; record `speed-grade`). Timing, power, IR, DRC, LVS, equivalence, the levels check and the goals pass |
 | goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15, hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +23.1 ps and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met |
 | global routing | the main pass ends with no overflow and without extra rounds at all four levels of both grades, and the final congestion report is 0 (record `speed-grade`) |
 | own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 on each revision of each grade (`make own-checks`, `make own-checks-eco`, with `GRADE=fast` for the fast grade) |
 | hand-off views | built by `make handoff` into `build/handoff/` and by `make handoff GRADE=fast` into `build/handoff_fast/`, each with the base and ECO revisions, both levels' views, spare lists and a list of its files |
 | extra top bench | `tb/cfr_top_invalid_swap_tb.sv` catches the top mutant of pass 0's invalid-swap reset (record `top-mutant-invalid-swap`); it counts while working, not at a release |
 | `signoff/pending` | the fast tops' one failing run of the locked top bench, with its gate-level runs, coverage and mutants |
-| CI (`.ci/run`, which runs `make ci`) | adds the fast pass's placement, stop checks, equivalence proof and early sign-off; not yet run on this release |
-| `make signoff` from a fresh clone | not yet run on this release |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 3482df7 with an empty HOME, all six steps (the fast pass's placement, stop checks, equivalence proof and early sign-off among them), in 8.75 minutes alongside the release run, within the 20-minute aim (record `release-1.3`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | one uninterrupted run of commit 3482df7 (93.2 minutes on 15 cores): SIGNOFF PASS with the release bars at the six levels other than the fast tops, which fail only on their `signoff/pending` rows; 15 of 15 own checks on each revision of each grade; all four hand-off folders built; the eight final DEFs byte for byte those of the figures, the GDS files the same geometry, and every sign-off figure the same but the simulator's wall time and the standard tops' mutant share at a release (28 of 30, the locked bench alone). The target exits 2 for the fast tops (record `release-1.3`) |
 
 Known weaknesses, each written down in its run record:
 
