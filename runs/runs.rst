@@ -276,3 +276,11 @@ this table.
      - 0, 0; 0, 0
      - 0
      - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2
+   * - coefficient-search
+     - both benches on the RTL at 0.8 and 0.8888 ns, seeds 1 to 8, and the search alone, no layout
+     -
+     -
+     -
+     -
+     -
+     -

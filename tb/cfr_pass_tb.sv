@@ -1307,6 +1307,48 @@ module cfr_pass_tb;
     return size;
   endfunction
 
+  // Complete search, for the scalars where the random draws below all miss. For each 12-bit free component it
+  // tries the four 12-bit fixed components that give the residue (f - 2048, f - 1024, f and f + 1024 for f
+  // in 0 to 1023) and keeps the coefficient of least magnitude, first found on a tie, so that the row stays
+  // small. A solution always exists when the I component is odd. Two of the four fixed values are at least
+  // 1024 in magnitude and of opposite signs, so |fixed x I| is 1024 |I| or more, and with a free component
+  // in -64 to 64 the other term |free x Q| is at most 64 x 32768. The dominant term then sets the sign of the
+  // product whenever |I| > 2048, and the rounding sets' scalars have |I| of 17,600 or more (peak components
+  // of 24,001 or more, scaled by at least 1 - 9000/33,943 at the largest threshold). With the free
+  // component at 0 an odd I is enough. The random draws miss where I and Q are nearly congruent modulo 1024,
+  // because every fixed value they try in -512 to 511 then gives the product one sign.
+  function automatic bit complete_coefficient(input logic [31:0] c, input bit q_part, input longint residue,
+                                              input bit negative, output logic [23:0] a);
+    longint inverse;
+    longint base;
+    longint fixed;
+    longint product;
+    longint size;
+    longint best;
+    logic [23:0] candidate;
+    inverse = inverse_1024(real_part(c));
+    best = -1;
+    a = 24'd0;
+    /*verilator unroll_disable*/
+    for (longint free = -2048; free < 2048; free++) begin
+      if (q_part)
+        base = ((residue - free * imag_part(c)) * inverse) & 1023;
+      else
+        base = ((residue + free * imag_part(c)) * inverse) & 1023;
+      /*verilator unroll_disable*/
+      for (fixed = base - 2048; fixed < 2048; fixed += 1024) begin
+        candidate = q_part ? {fixed[11:0], free[11:0]} : {free[11:0], fixed[11:0]};
+        product = lane_product(candidate, c, q_part);
+        size = fixed * fixed + free * free;
+        if ((product & 1023) == residue && (product < 0) == negative && (best < 0 || size < best)) begin
+          best = size;
+          a = candidate;
+        end
+      end
+    end
+    return best >= 0;
+  endfunction
+
   // Coefficient whose I or Q product with c has bits 9:0 equal to residue, with the given sign. The other
   // component is a small random value, and c must have an odd I component.
   task automatic residue_coefficient(input logic [31:0] c, input bit q_part, input longint residue, input bit negative,
@@ -1330,6 +1372,8 @@ module cfr_pass_tb;
       if ((product & 1023) == residue && (product < 0) == negative)
         return;
     end
+    if (complete_coefficient(c, q_part, residue, negative, a))
+      return;
     mismatch("bench: no coefficient gives the lane product residue");
   endtask
 

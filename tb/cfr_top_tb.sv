@@ -3419,6 +3419,50 @@ module cfr_top_tb;
     return stimulus::element((random32() % 2 == 1) ? -i_part : i_part, (random32() % 2 == 1) ? -q_part : q_part);
   endfunction
 
+  // Complete search, for the scalars where the random draws below all miss. For each 12-bit free component it
+  // tries the four 12-bit fixed components that give the residue (f - 2048, f - 1024, f and f + 1024 for f
+  // in 0 to 1023) and keeps the coefficient of least magnitude, first found on a tie, so that the row stays
+  // small. A solution always exists when the I component is odd. Two of the four fixed values are at least
+  // 1024 in magnitude and of opposite signs, so |fixed x I| is 1024 |I| or more, and with a free component
+  // in -64 to 64 the other term |free x Q| is at most 64 x 32768. The dominant term then sets the sign of the
+  // product whenever |I| > 2048, and the rounding sets' scalars have |I| of 17,600 or more (peak components
+  // of 24,001 or more, scaled by at least 1 - 9000/33,943 at the largest threshold). With the free
+  // component at 0 an odd I is enough. The random draws miss where I and Q are nearly congruent modulo 1024,
+  // because every fixed value they try in -512 to 511 then gives the product one sign.
+  int coefficient_misses = 0;
+
+  function automatic bit complete_coefficient(input logic [31:0] c, input bit q_part, input longint residue,
+                                              input bit negative, output logic [23:0] a);
+    longint inverse;
+    longint base;
+    longint fixed;
+    longint product;
+    longint size;
+    longint best;
+    logic [23:0] candidate;
+    inverse = inverse_1024(real_part(c));
+    best = -1;
+    a = 24'd0;
+    /*verilator unroll_disable*/
+    for (longint free = -2048; free < 2048; free++) begin
+      if (q_part)
+        base = ((residue - free * imag_part(c)) * inverse) & 1023;
+      else
+        base = ((residue + free * imag_part(c)) * inverse) & 1023;
+      /*verilator unroll_disable*/
+      for (fixed = base - 2048; fixed < 2048; fixed += 1024) begin
+        candidate = q_part ? {fixed[11:0], free[11:0]} : {free[11:0], fixed[11:0]};
+        product = lane_product(candidate, c, q_part);
+        size = fixed * fixed + free * free;
+        if ((product & 1023) == residue && (product < 0) == negative && (best < 0 || size < best)) begin
+          best = size;
+          a = candidate;
+        end
+      end
+    end
+    return best >= 0;
+  endfunction
+
   // Coefficient whose I or Q product with c has bits 9:0 equal to residue, with the given sign. The other
   // component is a small random value, and c must have an odd I component.
   function automatic logic [23:0] residue_coefficient(input logic [31:0] c, input bit q_part, input longint residue,
@@ -3443,6 +3487,9 @@ module cfr_top_tb;
       if ((product & 1023) == residue && (product < 0) == negative)
         return a;
     end
+    coefficient_misses++;
+    if (complete_coefficient(c, q_part, residue, negative, a))
+      return a;
     fail("bench: no coefficient gives the lane product residue");
     return 24'd0;
   endfunction
@@ -3452,6 +3499,68 @@ module cfr_top_tb;
     if (aim < 4)
       return residue_coefficient(c, aim / 2, 512, aim % 2);
     return residue_coefficient(c, (aim - 4) / 2, (aim % 2) ? 513 : 511, near_negative ^ (aim % 2));
+  endfunction
+
+  // Coefficient search alone
+  // +coefficient_search=N asks for every aim of both signs on N scalars drawn as the rounding sets draw them,
+  // then on the extremes of their range and of the components. +coefficient_search_even adds a scalar with
+  // even components, for which no coefficient exists, so the search must report a failure.
+  function automatic void search_scalar(input logic [31:0] c, input bit show);
+    logic [23:0] a;
+    longint product;
+    int misses;
+    for (int near_negative = 0; near_negative < 2; near_negative++)
+      for (int aim = 0; aim < 8; aim++) begin
+        misses = coefficient_misses;
+        a = aimed_coefficient(c, aim, near_negative);
+        product = lane_product(a, c, (aim < 4) ? aim / 2 : (aim - 4) / 2);
+        if (show)
+          $display("coefficient search: scalar (%0d, %0d) aim %0d, near_negative %0d: coefficient (%0d, %0d), product %0d, bits 9:0 %0d, %s",
+                   real_part(c), imag_part(c), aim, near_negative, $signed(a[11:0]), $signed(a[23:12]), product,
+                   product & 1023, (coefficient_misses > misses) ? "complete search" : "random draws");
+      end
+  endfunction
+
+  function automatic void search_coefficients(input int count, input bit even);
+    logic [31:0] c;
+    longint smallest [2];
+    longint largest [2];
+    longint value;
+    longint i_values [$];
+    longint q_values [$];
+    int scalars;
+    smallest = '{1 << 20, 1 << 20};
+    largest = '{0, 0};
+    for (int n = 0; n < count; n++) begin
+      rounding_threshold = 16'(stimulus::range(3000, 9000));
+      c = clip_scalar(odd_peak(), rounding_threshold);
+      for (int q = 0; q < 2; q++) begin
+        value = q ? imag_part(c) : real_part(c);
+        value = (value < 0) ? -value : value;
+        smallest[q] = (value < smallest[q]) ? value : smallest[q];
+        largest[q] = (value > largest[q]) ? value : largest[q];
+      end
+      search_scalar(c, 1'b0);
+    end
+    $display("coefficient search: %0d drawn scalars, |I| %0d to %0d, |Q| %0d to %0d, %0d of %0d searches past the random draws",
+             count, smallest[0], largest[0], smallest[1], largest[1], coefficient_misses, 16 * count);
+
+    // Extremes
+    i_values = '{1, -1, smallest[0], -smallest[0], largest[0], -largest[0], 32767, -32767};
+    q_values = '{0, 1, -1, smallest[1], -smallest[1], largest[1], -largest[1], 32767, -32767, -32768};
+    scalars = 0;
+    foreach (i_values[i])
+      foreach (q_values[q]) begin
+        search_scalar(stimulus::element(int'(i_values[i]), int'(q_values[q])), 1'b0);
+        scalars++;
+      end
+    $display("coefficient search: %0d extreme scalars, %0d searches past the random draws in all", scalars,
+             coefficient_misses);
+
+    // The scalar that the random draws missed at 0.8 ns, seed 1
+    search_scalar(stimulus::element(-32725, 25643), 1'b1);
+    if (even)
+      search_scalar(stimulus::element(-32724, 25642), 1'b1);
   endfunction
 
   // Kind 0: coefficients of 0.5, -0.5, 0.5j and -0.5j, so every lane product of the set is a tie. Kind 1:
@@ -3829,6 +3938,7 @@ module cfr_top_tb;
 
   initial begin
     vector_t closing;
+    int search_count;
     void'($value$plusargs("seed=%d", seed));
     round_eco = $test$plusargs("eco");
     debug = $test$plusargs("debug");
@@ -3857,6 +3967,12 @@ module cfr_top_tb;
     for (int b = 0; b < 2; b++)
       for (int i = 0; i < 128; i++)
         operator_memory[b][i] = 'x;
+    if ($value$plusargs("coefficient_search=%d", search_count)) begin
+      test_name = "coefficient_search";
+      test_known = 1'b1;
+      search_coefficients(search_count, $test$plusargs("coefficient_search_even"));
+      finish_run();
+    end
     #1ps;
     reset_min_ns = (45.0 * core_period_ns > 40.0) ? 45.0 * core_period_ns : 40.0;
     if (!$value$plusargs("test=%s", test_name))
