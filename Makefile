@@ -51,11 +51,11 @@ top: top-gds top-views top-routed-image
 # Both levels from synthesis to GDS; the top is built on the routed pass's views
 layouts: grade-designs pass top
 
-# The small routed pictures in doc/images are copies of the ones that the layouts make
+# The small routed pictures in doc/images are copies of the ones that the layouts make, named by grade
 doc-images: layouts eco-layouts
-	cp $(PASS_BUILD)/routed_small.png doc/images/cfr_pass.png
-	cp $(TOP_BUILD)/routed_small.png doc/images/cfr_top.png
-	cp $(PASS_ECO_BUILD)/eco_region.png doc/images/cfr_pass_eco_region.png
+	cp $(PASS_BUILD)/routed_small.png doc/images/$(PASS_LEVEL).png
+	cp $(TOP_BUILD)/routed_small.png doc/images/$(TOP_LEVEL).png
+	cp $(PASS_ECO_BUILD)/eco_region.png doc/images/$(PASS_LEVEL)_eco_region.png
 
 # Sign-off checks of the sources alone, at both levels: benches, coverage and mutants
 BENCH_CHECKS := lock,design,bench,coverage,mutants

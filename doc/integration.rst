@@ -133,6 +133,23 @@ channel between passes and the serializer keep more of the cycle (the budgets
 document, section "Fast grade"). Each grade is signed off at its own clock
 only.
 
+The routed passes of the two grades look alike, because the floorplan, the
+macros and the pins are the same. The fast pass has about 2% more cell area
+(3,824.0 against 3,734.2 um2) and fills its rows to 55.5% against 54.2%
+(sign-off with ``--record`` on the release 1.3 layouts). ``make doc-images``
+and ``make doc-images GRADE=fast`` copy the pictures from the layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - standard grade, ``cfr_pass``
+     - fast grade, ``cfr_pass_fast``
+   * - .. image:: images/cfr_pass.png
+          :width: 260
+     - .. image:: images/cfr_pass_fast.png
+          :width: 260
+
 Revisions
 ---------
 
