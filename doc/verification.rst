@@ -188,7 +188,8 @@ sign-off takes from ``design.json``. All but ``r3_resets`` start with both
 resets held for their minimum length. Sign-off takes at most 12 runs, so two
 of them run more than one test: ``+test=pass_rules`` runs ``pass_arithmetic``,
 ``pass_settings``, ``settings_split`` and then ``pass_rounding``, and
-``+test=held_writes`` runs ``hreset_held_write`` and then ``commit_hop``.
+``+test=held_writes`` runs ``hreset_held_write``, ``commit_hop`` and then
+``invalid_swap``.
 Between two tests of one run both resets are held for their minimum length,
 so that each test starts with bank 0 active and no bank committed, as it does
 alone. The table lists the
@@ -275,6 +276,12 @@ single function that took over ten minutes to compile (run
      - a commit of the incoming bank during a hop, held and then refused,
        and a commit of the retiring bank during a hop, held and then
        performed. All six passes agree on the committed flags in BANK
+   * - ``+test=invalid_swap``
+     - 12 vectors with a marker, each into an uncommitted bank, after idle
+       gaps of 0 to 11 cycles. STATUS must read 0x2 from 8 to 12 cycles
+       after pass 0's swap edge, before pass 1 swaps, and once the marker has
+       left pass 5, BANK must show every pass on the new bank with its
+       bypass flag set
    * - ``+test=random +seed=1``
      - 400 random register operations (settings, gain, reads, operator words
        from the three projectors, commits, STATUS and STRAY_HOPS writes,
@@ -320,21 +327,25 @@ and check only what is fixed. A settings write near a vector boundary, an
 access right after a reset, and a write that meets a marker are the main
 cases.
 
-Extra top bench
----------------
+Status between two swaps
+------------------------
 
-``tb/cfr_top_invalid_swap_tb.sv`` is a third bench, of the top alone, written
-for a mutant that the top bench left alive: pass 0's ``invalid_swap`` register
-with its reset inverted (record ``top-mutant-invalid-swap``). With that mutant
-pass 0 never pulses ``stat_invalid_swap`` outside reset, but pass 1 still sets
-STATUS bit 1 22 cycles later, and no top-bench run reads STATUS in between.
-After both resets no bank is committed, so each of 12 trials sends a vector
-with a marker into an uncommitted bank and reads STATUS with its address phase
-8 to 12 cycles after pass 0's swap edge, where bit 1 must already be set. The
-bench checks against the interface's rules directly and fails on its own if
-the read comes after pass 1's swap. Sign-off runs it as an extra bench at every
-top level. It counts for the mutant figures while we work, but at a release
-the locked benches alone bind, so a release run still lists the mutant.
+``+test=invalid_swap`` was added for a mutant that the other top tests left
+alive: pass 0's ``invalid_swap`` register with its reset inverted (record
+``top-mutant-invalid-swap``). With that mutant pass 0 never pulses
+``stat_invalid_swap`` outside reset, but pass 1 still sets STATUS bit 1 22
+cycles later, and no other test reads STATUS in between. After both resets no
+bank is committed, so each of the test's 12 trials sends a vector with a
+marker into an uncommitted bank. It then reads STATUS with its address phase
+at the first ``hclk`` edge more than 8 cycles after pass 0's swap edge, which
+is the slack that the model gives a status event, and bit 1 must be set. The
+idle gap before the vector grows by one cycle a trial, so the reads start 8
+to 12 cycles after the swap edge. The test fails on its own if a read starts
+after pass 1's swap edge or if the reads spread over less than 3 cycles.
+Every read is also checked by the model. The test calls no random function,
+so its trials are the same for every seed. Because sign-off takes at most 12
+runs, it runs as the last test of ``+test=held_writes``, and it can be run
+alone as ``+test=invalid_swap``.
 
 Speed grades
 ------------

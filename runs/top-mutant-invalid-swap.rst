@@ -99,3 +99,98 @@ stuck at 1) is still a survivor and is not treated here. The lock check was
 not applicable in this working copy, gate-level simulation of the new bench
 was not run, and the ECO configuration ``cfr_top_eco`` does not carry the
 entry.
+
+Test in the top bench
+---------------------
+
+The extra bench is now ``+test=invalid_swap``, a test of the top bench, and
+``tb/cfr_top_invalid_swap_tb.sv`` and its entry in the sign-off
+configuration are gone. Sign-off takes at most 12 runs of a bench and the
+design description already lists 12, so the test runs as the third and last
+test of ``+test=held_writes``, after ``hreset_held_write`` and
+``commit_hop``. Both resets are held for their minimum length before it, as
+before every later test of a run, which leaves bank 0 active and no bank
+committed. It can also be run alone with ``+test=invalid_swap``.
+
+The trials are those of the extra bench: 12 marked vectors after idle gaps
+of 0 to 11 cycles, a STATUS read with its address phase at the first
+``hclk`` edge more than 8 cycles after pass 0's swap edge, and STATUS and
+BANK once the marker has left pass 5. The test uses the bench's own bus
+master and stream, so the model checks every access and output pair as
+well. It calls no random function, and the tests before it in
+``held_writes`` see the same stimulus as before (their debug output is
+unchanged). It fails on its own if a timed read starts after pass 1's swap
+edge or if the reads spread over less than 3 cycles, and both checks were
+seen to fail on a copy of the bench whose read came too late or whose gap
+kept one ``hclk`` phase. The reads start 8.2 to 12.2 cycles after the swap
+edge at 0.8 ns and 8.1 to 12.3 cycles at 0.8888 ns.
+
+We built the bench with the sign-off command's simulator options and ran it
+from the repository's root, on the RTL and on a scratch copy of the RTL
+outside the repository. In that copy the ``invalid_swap`` register has an
+always block of its own whose reset condition a new parameter inverts, and
+only ``u_pass0`` sets it. On the mutant the timed read fails first::
+
+  MISMATCH 1 at 4479.373 ns (core cycle 5039):  read 008 (size 2, address phase 4457.373 ns,
+    answer 4477.373 ns): hrdata expected 00000002 (bits ffffffff checked), seen 00000000
+  MISMATCH 2 at 4483.373 ns (core cycle 5043): STATUS read 10.4 cycles after pass 0 swapped
+    into an uncommitted bank (trial 0): expected OKAY 00000002, seen OKAY 00000000
+  BENCH FAIL: 12 mismatches in test held_writes
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - run
+     - RTL
+     - pass 0 mutant
+   * - ``+test=invalid_swap``, 0.8 ns
+     - seeds 1 to 8 pass
+     - fails, 12 mismatches
+   * - ``+test=invalid_swap``, 0.8888 ns
+     - seeds 1 to 8 pass
+     - fails, 12 mismatches
+   * - ``+test=held_writes``, 0.8 ns
+     - seeds 1 to 8 pass, 7 us simulated
+     - fails, 12 mismatches (passed without the test)
+   * - ``+test=held_writes``, 0.8888 ns
+     - seeds 1 to 8 pass, 8 us simulated
+     - fails, 12 mismatches (passed without the test)
+
+The run ``held_writes`` now simulates about 7.5 us instead of 4.3 us,
+against a watchdog of 200 us, in 0.07 s. The 12 runs together took 2.2 s in
+the sign-off command. The sign-off checks of lock, design, bench and mutants
+then ran with the test in place::
+
+  signoff run signoff/cfr_top.toml --only lock,design,bench,mutants --out build/signoff/top-mutants -j 4
+
+  N/A   lock         there is no ../shared/lock, so nothing was compared
+  PASS  bench        16 of 16 items passed, 29 s
+  PASS  mutants      2 of 2 items passed, 392 s
+  29,all,caught,test=held_writes,"rtl/cfr_bank_control.sv:78: u_pass0.reset_n inverted in ...
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - extra bench
+     - test in the top bench
+   * - mutants, all
+     - 29 of 30 (96.7%), 28 by the top bench alone
+     - 29 of 30 (96.7%), all by the top bench
+   * - mutants, control
+     - 20 of 20 (100%)
+     - 20 of 20 (100%)
+   * - mutant 29
+     - caught by ``trials=12``
+     - caught by ``test=held_writes``
+   * - runs with no mutant
+     - 12 of the top bench and the extra bench's one passed
+     - 12 of the top bench passed
+
+Mutant 25 (pass 1's ``read_enable_stage17[0]`` stuck at 1) still survives.
+This run was made in a working copy with no lock to compare, so the lock
+check was not applicable, and the fast grade's and the ECO's configurations, the ECO bench
+(whose patch of the top bench still applies, 82 lines lower) and the
+gate-level runs were not run.

@@ -117,12 +117,3 @@ reason = "the top's flops are swapped for scan flops after the floorplan, and ch
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.0
-
-# Extra bench of the top: STATUS read between the first and the second pass's swap into an uncommitted bank,
-# which no run of the top bench reads (record top-mutant-invalid-swap). It counts for the mutant figures while
-# working; at a release the top bench alone binds.
-[[extra_bench]]
-top = "cfr_top_invalid_swap_tb"
-files = ["tb/models/AO22x1_ASAP7_75t_R.sv", "tb/models/INVx1_ASAP7_75t_R.sv", "tb/models/ICGx1_ASAP7_75t_R.sv",
-         "tb/models/fakeram7_128x64.sv", "tb/models/fakeregfile_64x64.sv", "tb/cfr_top_invalid_swap_tb.sv"]
-plusargs = ["+trials=12"]

@@ -2510,6 +2510,82 @@ module cfr_top_tb;
     read_check(A_BANK);
   endtask
 
+  // STATUS between pass 0's and pass 1's swap into an uncommitted bank
+  // No bank is committed after reset, so every marker here swaps into an uncommitted bank. The timed read is
+  // queued one hclk cycle before its address phase, so that its address phase is the first rising edge more
+  // than 8 cycles after pass 0's swap edge. The test calls no random function, so its trials are the same for
+  // every seed.
+  task automatic test_invalid_swap();
+    vector_t x;
+    transfer_c timed;
+    int trials;
+    int seen;
+    int edge0;
+    int swap0;
+    int swap1;
+    real target_ns;
+    real offset;
+    real earliest;
+    real latest;
+    string answer;
+    bit bank;
+    trials = 12;
+    earliest = 1.0e9;
+    latest = -1.0e9;
+    for (int j = 0; j < 8; j++)
+      x[j] = {16'(40 + j), 16'(-30 - j), 16'(20 + j), 16'(-10 - j)};
+    ahb_read_expect(A_BANK, 32'h003F_0000, '1);
+
+    for (int trial = 0; trial < trials; trial++) begin
+      ahb_write(A_STATUS, 32'd2);
+      ahb_read_expect(A_STATUS, 32'd0, '1);
+
+      // Marker after an idle gap one cycle longer each trial
+      wait_core(trial);
+      seen = markers_total;
+      push_vector(x, 1'b1);
+      while (markers_total == seen)
+        @(negedge core_clk);
+      edge0 = markers[$].edge_index;
+      swap0 = edge0 + PASS_OFFSET + READ_DECISION;
+      swap1 = swap0 + PASS_LATENCY;
+
+      // Timed read
+      target_ns = edge_ns(swap0 + 8);
+      @(posedge hclk);
+      if (now_ns() > target_ns)
+        fail($sformatf("bench: timed STATUS read of trial %0d queued after the slack had passed", trial));
+      while (now_ns() + real'(HCLK_PERIOD_PS) / 1000.0 <= target_ns)
+        @(posedge hclk);
+      timed = make_transfer(1'b0, A_STATUS, '0);
+      ahb_access(timed);
+      offset = (timed.t_start - edge_ns(swap0)) / core_period_ns;
+      earliest = (offset < earliest) ? offset : earliest;
+      latest = (offset > latest) ? offset : latest;
+      if (debug)
+        $display("DEBUG %0.3f invalid swap trial %0d: marker at edge %0d, STATUS read %0.1f cycles after pass 0's swap edge",
+                 now_ns(), trial, edge0, offset);
+      if (timed.t_start <= target_ns || timed.t_start >= edge_ns(swap1))
+        fail($sformatf("bench: timed STATUS read of trial %0d started %0.1f cycles after pass 0's swap edge, outside 8 to 22",
+                       trial, offset));
+      answer = timed.error ? "ERROR" : "OKAY";
+      if (!timed.done || timed.error || timed.rdata !== 32'd2)
+        fail($sformatf("STATUS read %0.1f cycles after pass 0 swapped into an uncommitted bank (trial %0d): expected OKAY 00000002, seen %s %08h",
+                       offset, trial, answer, timed.rdata));
+
+      // Every pass on the new bank, bypassed
+      while (core_cycle < edge0 + MARKER_FLIGHT + 8)
+        @(negedge core_clk);
+      bank = !trial[0];
+      ahb_read_expect(A_STATUS, 32'd2, '1);
+      ahb_read_expect(A_BANK, {10'd0, 6'h3F, 2'd0, {6{bank}}, 7'd0, bank}, '1);
+    end
+    $display("cfr_top_tb: invalid swap, %0d timed STATUS reads from %0.1f to %0.1f cycles after pass 0's swap edge",
+             trials, earliest, latest);
+    if (latest - earliest < 3.0)
+      fail("bench: the timed STATUS reads did not sweep the hclk phase");
+  endtask
+
   // Markers closer together than the transit time
   task automatic test_hop_storm();
     vector_t x;
@@ -3834,7 +3910,7 @@ module cfr_top_tb;
   // function holding every test
   typedef enum int {NO_TEST, WORKLOAD, REGISTERS, R2_SETTINGS, PASS_SETTINGS, R3_RESETS, R4_FULL_SCALE, R6_HOP,
                     R7_HOP_LOAD, HOP_STORM, HRESET_HELD_WRITE, COMMIT_HOP, RANDOM, SCAN_RESET, PASS_ARITHMETIC,
-                    SETTINGS_SPLIT, PASS_ROUNDING} test_e;
+                    SETTINGS_SPLIT, PASS_ROUNDING, INVALID_SWAP} test_e;
   test_e running_test = NO_TEST;
   test_e steps [$];
 
@@ -3936,6 +4012,12 @@ module cfr_top_tb;
     running_test = NO_TEST;
   end
 
+  initial forever begin
+    wait (running_test == INVALID_SWAP);
+    test_invalid_swap();
+    running_test = NO_TEST;
+  end
+
   initial begin
     vector_t closing;
     int search_count;
@@ -3984,7 +4066,7 @@ module cfr_top_tb;
       "pass_rules":
         steps = '{PASS_ARITHMETIC, PASS_SETTINGS, SETTINGS_SPLIT, PASS_ROUNDING};
       "held_writes":
-        steps = '{HRESET_HELD_WRITE, COMMIT_HOP};
+        steps = '{HRESET_HELD_WRITE, COMMIT_HOP, INVALID_SWAP};
       default:
         for (test_e t = WORKLOAD; t != NO_TEST; t = t.next())
           if (t.name() == test_name.toupper())
