@@ -352,17 +352,21 @@ Speed grades
 
 The fast grade runs the same benches with ``+period_ns=0.8``, which sign-off
 passes from the design description's core clock. Every figure the benches
-check is in cycles, and the resets are held for their length in ns. At 800 ps
-one run of the top bench fails on its own stimulus, before the design is
-involved: in ``+test=pass_rules`` with seed 1, the rounding sets draw a
-clipping scalar of -32,725 + 25,643j, and for the near-tie aims of 511 and 513
-in Q with their required sign no coefficient exists with the bench's free
-component between -64 and 64, so ``residue_coefficient`` reports "no
-coefficient gives the lane product residue" eight times. The draw follows the
-random stream, which the bus's wait states move with the period: the same
-test passes at 0.82, 0.85 and 0.8888 ns, and at 0.8 ns with seeds 2, 3 and 4.
-The bench is part of the locked sources, so the run stays in and fails (record
-``speed-grade``).
+check is in cycles, and the resets are held for their length in ns. The draws
+follow the random stream, which the bus's wait states move with the period, so
+the two grades see different stimulus from the same seed.
+
+At 800 ps with seed 1 the rounding sets of ``+test=pass_rules`` drew a
+clipping scalar of -32,725 + 25,643j whose I and Q are congruent modulo 1024.
+For the near-tie aims of 511 and 513 with their required sign, every free
+component between -64 and 64 then gave the wrong sign, and the bench stopped
+on its own stimulus. Both benches now follow the random search, where all its
+400 draws miss, with a complete search over every 12-bit coefficient that
+gives the residue, keeping the smallest. A solution exists for every scalar
+with an odd I component, as the function's comment shows. Only runs that
+failed before draw anything new. ``+coefficient_search=N`` runs the search
+alone on N drawn scalars and on the extremes of their range (record
+``coefficient-search``).
 
 ECO revision
 ------------
