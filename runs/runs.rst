@@ -284,3 +284,27 @@ this table.
      -
      -
      -
+   * - top-mutant-invalid-swap
+     - the test in the top bench as ``+test=invalid_swap``, and the top's mutant check, no layout
+     -
+     -
+     -
+     -
+     -
+     -
+   * - release-1.3
+     - all eight levels, whole sign-off with ``--record`` at 54e653a on the layouts of 022e4f5
+     - +27.1, +77.6; +25.8, +61.1
+     - 0
+     - +6.5, +8.5; +9.9, +13.0
+     - 0, 0; 0, 0
+     - 0
+     - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2
+   * - release-1.3
+     - fresh clone of 54e653a, one ``make signoff`` with ``--release``: all eight levels pass, own checks, hand-off
+     - +27.1, +77.6; +25.8, +61.1
+     - 0
+     - +6.5, +8.5; +9.9, +13.0
+     - 0, 0; 0, 0
+     - 0
+     - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2
