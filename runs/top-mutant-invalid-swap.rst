@@ -164,7 +164,6 @@ then ran with the test in place::
 
   signoff run signoff/cfr_top.toml --only lock,design,bench,mutants --out build/signoff/top-mutants -j 4
 
-  N/A   lock         there is no ../shared/lock, so nothing was compared
   PASS  bench        16 of 16 items passed, 29 s
   PASS  mutants      2 of 2 items passed, 392 s
   29,all,caught,test=held_writes,"rtl/cfr_bank_control.sv:78: u_pass0.reset_n inverted in ...
