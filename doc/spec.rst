@@ -1539,17 +1539,14 @@ builds the same logic as above out of spare cells:
 * A cell that the change no longer uses (the OR2 of the old bit-1 carry, two
   of them) stays in place; its inputs move onto the nearest spare tie net
   and its output is left open.
-* A net that only gains pins keeps its wire and the router adds the new
-  branches; a net that loses a pin loses its wire and is drawn again, and so
-  are the new nets. Every other wire stays. The router draws on the pass's
-  own layers, M2 to M6 (with the pins on M1), so all six metals and the five
-  via layers between them change. Holding M4 and above would need the
-  router's top layer lowered, which draws every net with wire above it again
-  (7,015 nets in a trial), or the held nets' wires made fixed special wiring
-  in a session of their own. Of the 355 changed nets, 99 have wire on M4 to
-  M6 in the base, 21 of which lose a pin. Sign-off's frozen check holds the
-  base layers, the clock tree (but for the used spare flops' clock pins),
-  ports, pins, pin order, outline and the via and metal layers above M6.
+* In releases 1.2 and 1.3 a net that only gains pins keeps its wire and the
+  router adds the new branches; a net that loses a pin loses its wire and is
+  drawn again, and so are the new nets. The router draws on the pass's own
+  layers, M2 to M6 (with the pins on M1), so all six metals and the five via
+  layers between them change: eleven masks. Holding M4 and above that way
+  would need the router's top layer lowered, which draws every net with wire
+  above it again (7,015 nets in a trial). From release 1.4 the change draws
+  on M1 to M3 alone and holds every other mask (next section).
 
 Timing can then change only through the choice of spares and the routes:
 setup at SS must stay at least +15 ps and hold at FF at least 0, and spare
@@ -1558,6 +1555,80 @@ RTL, the ECO revision's benches and the scan shift through the round flops
 stand as for the 1.1 ECO. If three well-founded attempts had failed, release
 1.2 would have shipped the placement ECO on the 1.2 base, as 1.1 did; the
 stage keeps that mode (``eco_mode placement``).
+
+Masks of the metal-only change
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 makes the same change as 1.3, from the same spares on the same
+routed base (neither grade's base revision changes), in five masks: M1, V1,
+M2, V2 and M3. Every other mask is the base's: V3, M4, V4, M5, V5 and M6,
+the pass's upper routing layers, the grid's V6 to V9 and M7 to M9, and the
+base layers. The stage's setting ``eco_routing`` picks this way (``held``)
+or 1.3's (``open``, eleven masks), which stays buildable for comparison.
+Of the 355 changed nets of the standard grade, 99 have wire on M4 to M6 in
+the base and 21 of those lose a pin, so both the cut and the join must work
+below M4.
+
+* Layers. The change may draw on the metals from M1 (the cells' pins) to M3
+  and the vias between them. Wire of the base on V3 and above never moves,
+  on any net, changed or not.
+* Cut. Where a net loses a pin, the pieces of its wire that touch the pin's
+  shapes go: the V1 via onto the pin and any M1 on it, or, for the full
+  adders whose pins also carry M2, the V2 via that lands on that M2. This is
+  the lowest layer that reaches the pin, so nothing on a held layer is cut;
+  a cut that would touch a held layer stops the stage. The branch that led
+  only to that pin then goes back to where it joins the rest of the net, on
+  M1 to M3 alone, so that it does not lie over the pin and shut the router
+  out of it. Wire on a held layer stays as an open stub of the same net, with
+  the M3 shape that its lowest vias land on kept whole (a V2 via under that
+  shape that goes leaves its M3 landing as a patch), so the shape keeps its
+  area and its ends. A stub stays in the DEF and so in the extraction: its
+  capacitance is timed at every corner. The stage reports each net's stub
+  and their total length.
+* Join. Each new branch joins its net on M1 to M3, at a pin of the net that
+  the net's old wire reaches: of each wired part of the net, the pin nearest
+  the new pins. The router makes its own way into that pin; where that way
+  is the old wire's via, the old via serves and the new one is left out, and
+  a new via that overlaps the old one gives way to a patch of its upper
+  metal on the old via's landing. Nothing joins above M3. A net whose old
+  wire still reaches all its pins (a tie net that only lost pins) is not
+  routed. New nets are routed whole on M1 to M3.
+* Holding the rest. The new wire is drawn in a routing session of its own,
+  from a DEF of the edited pass with the cuts made. There every net that is
+  not routed becomes special and its wire fixed special wiring, so the
+  router can neither move nor cross it; a routed net keeps its old wire as
+  special wiring too, but for the shapes on the pins it joins, and only its
+  new pins and join pins stay on it. The router's layers are M2 to M3 (the
+  pins on M1). The session writes the new wire piece by piece, and the stage
+  adds those pieces to the routed nets in the pass's own database, where no
+  other wire was touched.
+* Rounds. After each session the router's checker runs over the whole pass.
+  A violation next to new wire takes that wire out again, and the next
+  round routes its nets with a routing blockage over the place, each
+  joining at its next nearest pin. Three rounds at most; a violation left
+  after them, a changed net left in more than one part, or a piece on a
+  held layer stops the stage.
+* Clock pins of the round flops. Each round flop joins the clock leaf of its
+  lane's bit-10 flop at the nearest clock pin of that leaf, on M1 to M3. The
+  leaf's buffer and its wire above M3 stay, so the round flop's clock arrives
+  through a short low-layer branch; sign-off times it with the rest
+  (sign-off's frozen check lets these eight clock pins change).
+* Spares. Each cell takes the free spare of its master in its group nearest
+  the cells that drive it, as in 1.2. If a connection finds no way on M1 to
+  M3, the next attempts, one at a time and each from the cause found, are:
+  another free spare of the master in the group, another pin or wire of the
+  same net to join (the rounds above), another cut point. Only if three
+  such attempts fail may V3 and M4 change as well (seven masks); more than
+  seven is not taken, and the ECO of release 1.3 then stays the shipped one.
+  A spare may lie as far from the cells it connects as its paths' slack
+  allows: on M2 and M3, whose wires are slower than the upper layers', the
+  1.2 choice (5.6 um on average, 20.8 um at most) keeps the goals of this
+  section at both grades.
+* Sign-off. The ECO passes' frozen check holds the base layers, the clock
+  tree (but for the round flops' clock pins), ports, pins, pin order,
+  outline and the layers V3 to V9 and M4 to M9. A run of that check with
+  every metal and via layer held fails on exactly the layers that change,
+  which is the mask count of each grade.
 
 Timing
 ~~~~~~
