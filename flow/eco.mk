@@ -61,6 +61,7 @@ $(PASS_ECO_BUILD)/eco_base.odb: $(PASS_BUILD)/6_final.odb
 	cp $(PASS_BUILD)/6_final.def $(PASS_ECO_BUILD)/eco_base.def
 
 $(PASS_ECO_STAMPS)/eco_1_edit.sha: flow/eco/edit.tcl
+$(PASS_ECO_STAMPS)/5_2_route.sha: flow/eco/held.tcl flow/eco/held_session.tcl flow/eco/wires.tcl
 $(eval $(call layout_stage,PASS_ECO,eco_1_edit,flow/eco/rounding.tcl,$(PASS_ECO_BUILD)/eco_base.odb))
 $(eval $(call layout_stage,PASS_ECO,5_2_route,flow/eco/route.tcl,$(PASS_ECO_BUILD)/eco_1_edit.odb))
 $(eval $(call layout_stage,PASS_ECO,6_final,flow/common/finish.tcl,$(PASS_ECO_BUILD)/5_2_route.odb))
@@ -159,3 +160,15 @@ $(PASS_ECO_BUILD)/eco_region.png: $(PASS_ECO_BUILD)/6_final.odb flow/eco/image.t
 	  IMAGE_CELLS=$(PASS_ECO_BUILD)/reports/eco_cells.txt QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_splash flow/eco/image.tcl > $(PASS_ECO_LOGS)/eco_region.png.log 2>&1 || \
 	  { tail -20 $(PASS_ECO_LOGS)/eco_region.png.log; exit 1; }
+
+# The mask count of a metal-only change: the ECO pass's configuration with every metal and via layer held,
+# for a sign-off run of the frozen check alone, which fails on exactly the layers that the change draws on
+# (record eco-masks)
+ECO_MASK_LAYERS := "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", \
+  "M9", "V9"
+.PHONY: eco-mask-configs
+eco-mask-configs: build/eco/masks/$(PASS_LEVEL)_eco.toml
+
+build/eco/masks/%.toml: signoff/%.toml
+	mkdir -p $(@D)
+	sed 's/^layers = .*/layers = [$(ECO_MASK_LAYERS)]/' $< > $@

@@ -9,13 +9,14 @@ def = "build/cfr_pass_fast_eco/6_final.def"
 gds = "build/cfr_pass_fast_eco/6_final.gds"
 
 # The ECO starts from the routed base pass as make rebuilds it and changes connections only (see the
-# specification, "Metal-only change on the 1.2 base"). The base layers, fill included, the clock tree, ports,
-# pins, pin order and outline stay, but for the clock pins of the spare flops that become the round flops. The
-# change routes on M1 to M6, the pass's own routing layers, so the metal and via layers above them stay.
+# specification, "Metal-only change on the 1.2 base" and "Masks of the metal-only change"). The base layers,
+# fill included, the clock tree, ports, pins, pin order and outline stay, but for the clock pins of the spare
+# flops that become the round flops. The change draws on M1, V1, M2, V2 and M3 alone: every wire on V3 and M4
+# and above is held as it was, the cut nets' stubs included, so those masks are the base's and five change.
 [frozen]
 start = "build/cfr_pass_fast/6_final.def"
 keep = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["V6", "M7", "V7", "M8", "V8", "M9", "V9"]
+layers = ["V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9"]
 except = ["spare_flop*_SDFHx4"]
 reason = "the round flops are spare flops of the base whose clock pins join existing clock leaves, the leaves of their lanes' bit-10 flops"
 
@@ -65,3 +66,10 @@ patch = "tests/faults/eco_spare_left_tied.patch"
 build = "make GRADE=fast -o build/cfr_pass_fast/6_final.odb build/cfr_pass_fast_eco/6_final.odb"
 needs = ["build/cfr_pass_fast_eco/eco_base.odb", "build/cfr_pass_fast_eco/synth/synth.v"]
 fails = "equiv"
+
+# The change draws on M1 to M3 alone, so routing that may use M4 must show in the held layers.
+[[fault]]
+patch = "tests/faults/eco_route_on_m4.patch"
+build = "make GRADE=fast -o build/cfr_pass_fast/6_final.odb build/cfr_pass_fast_eco/6_final.odb"
+needs = ["build/cfr_pass_fast_eco/eco_base.odb", "build/cfr_pass_fast_eco/synth/synth.v"]
+fails = "frozen"

@@ -88,7 +88,8 @@ proc take_spare {master} {
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match spare_tie_* $name] ||
-        [[$inst getMaster] getName] ne $master || [lsearch -exact $::eco_taken $inst] >= 0 || ![free_spare $inst]} {
+        [[$inst getMaster] getName] ne $master || [lsearch -exact $::eco_taken $inst] >= 0 || ![free_spare $inst] ||
+        ($::eco_routing eq "held" && $name in $::eco_avoid_spares)} {
       continue
     }
     set in_group [expr {$::eco_group ne "" && [string match "spare_$::eco_group\_*" $name]}]
@@ -161,13 +162,14 @@ proc new_net {} {
 }
 
 # Every net whose pins change is noted, so that the routing stage draws it again; a net that loses a pin is
-# noted as cut too, since its old wire still reaches that pin.
+# noted as cut too, since its old wire still reaches that pin, and the pin that it lost is noted with it.
 proc attach {inst pin net} {
   set iterm [$inst findITerm $pin]
   set tie [$iterm getNet]
   if {[spare_tie_net $tie]} {
     lappend ::eco_nets [$tie getName]
     lappend ::eco_cut [$tie getName]
+    lappend ::eco_lost [list [$tie getName] [$inst getName] $pin]
     $tie setDoNotTouch 0
     $iterm disconnect
     $tie setDoNotTouch 1
@@ -180,10 +182,12 @@ proc detach {inst pin} {
   set iterm [$inst findITerm $pin]
   lappend ::eco_nets [[$iterm getNet] getName]
   lappend ::eco_cut [[$iterm getNet] getName]
+  lappend ::eco_lost [list [[$iterm getNet] getName] [$inst getName] $pin]
   $iterm disconnect
 }
 set eco_nets {}
 set eco_cut {}
+set eco_lost {}
 
 # The same cell in another master of its kind
 proc resize {inst master} {
@@ -235,19 +239,48 @@ proc gate {master inputs outputs} {
 # between two bits is made in the polarity that the next bit needs: MAJ keeps it, the carry of a full adder
 # (CON) inverts it. Bit 9 is the sum output of a full adder, which is the true sum when an odd number of its
 # inputs are inverted, so the carry into bit 9 is always made inverted.
+#
+# Where the change routes on M1 to M3 alone (eco_routing held), its branches are slower than on the upper
+# layers, so the chains spare the lanes' own paths: the operands are outputs of the stage-18 registers,
+# whose paths into stage 19 are the lanes' critical ones, so an operand is taken from a buffer of the
+# register's output where one stands (a hold buffer of a scan hop), and the operands take the gates'
+# lightest input pins and the carry, which has time to spare, the heaviest (B). A round flop that lies more
+# than eco_repeater_distance from its bit-9 adder gets a repeater beside the adder, a free MAJx2 of the
+# lane's group with all three inputs on the sum, since the adder's sum output is too weak for that wire.
+proc operand_source {net} {
+  if {$::eco_routing ne "held"} {
+    return $net
+  }
+  foreach load [loads_of $net] {
+    lassign $load inst pin
+    if {[string match BUFx* [master_of $inst]] && $pin eq "A"} {
+      return [pin_net $inst Y]
+    }
+  }
+  return $net
+}
+
+proc adder_pins {} {
+  return [expr {$::eco_routing eq "held" ? {CI A B} : {A B CI}}]
+}
+
+proc majority_pins {} {
+  return [expr {$::eco_routing eq "held" ? {A C B} : {A B C}}]
+}
+
 proc round_chain {lane part a b carry_in flop} {
   for {set bit 0} {$bit < 10} {incr bit} {
     set inverted_a [pin_net [register "$lane.$a\[$bit\]"] QN]
     set inverted_b [pin_net [register "$lane.$b\[$bit\]"] QN]
     if {$carry_in == 0} {
-      set operands($bit) [list inverted $inverted_a $inverted_b]
+      set operands($bit) [list inverted [operand_source $inverted_a] [operand_source $inverted_b]]
     } elseif {[set true_a [inverted $inverted_a]] ne ""} {
-      set operands($bit) [list true $true_a $inverted_b]
+      set operands($bit) [list true $true_a [operand_source $inverted_b]]
     } elseif {[set true_b [inverted $inverted_b]] ne ""} {
-      set operands($bit) [list inverted $inverted_a $true_b]
+      set operands($bit) [list inverted [operand_source $inverted_a] $true_b]
     } else {
       set true_a [lindex [gate INVx1 [list A $inverted_a] Y] 0]
-      set operands($bit) [list true $true_a $inverted_b]
+      set operands($bit) [list true $true_a [operand_source $inverted_b]]
     }
   }
 
@@ -266,9 +299,9 @@ proc round_chain {lane part a b carry_in flop} {
     lassign $operands($bit) polarity x y
     set wanted [expr {$bit < 8 ? [lindex $operands([expr {$bit + 1}]) 0] : "inverted"}]
     if {$wanted eq $polarity} {
-      set carry [lindex [gate MAJx2 [list A $x B $y C $carry] Y] 0]
+      set carry [lindex [gate MAJx2 [concat {*}[lmap pin [majority_pins] net [list $x $y $carry] { list $pin $net }]] Y] 0]
     } else {
-      set carry [lindex [gate FAx1 [list A $x B $y CI $carry] CON] 0]
+      set carry [lindex [gate FAx1 [concat {*}[lmap pin [adder_pins] net [list $x $y $carry] { list $pin $net }]] CON] 0]
     }
   }
 
@@ -277,10 +310,17 @@ proc round_chain {lane part a b carry_in flop} {
   set round [new_net]
   incr ::eco_count
   set sum [new_cell FAx1 "eco_cell_$::eco_count"]
-  attach $sum A $x
-  attach $sum B $y
-  attach $sum CI $carry
+  foreach pin [adder_pins] net [list $x $y $carry] {
+    attach $sum $pin $net
+  }
   attach $sum SN $round
+  lassign [$sum getLocation] x0 y0
+  lassign [$flop getLocation] x1 y1
+  set distance [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double([$::block getDbUnitsPerMicron])}]
+  if {$::eco_routing eq "held" && $distance > $::eco_repeater_distance} {
+    set round [lindex [gate MAJx2 [list A $round B $round C $round] Y] 0]
+    puts [format "eco: %s lies %.1f um from its bit-9 adder, behind a repeater" [$flop getName] $distance]
+  }
   attach $flop D $round
   attach $flop QN [new_net]
 }
@@ -533,6 +573,8 @@ proc remove_dead_cells {} {
       }
       if {!$used && $::eco_mode eq "spares"} {
         # The cell stays in place: its inputs go onto the nearest spare tie net and its outputs are left open.
+        # Where the routing stage holds the wires of the upper layers (eco_routing held), each output keeps
+        # its net, whose wire then ends open where its loads were cut away; otherwise the output nets go.
         lappend ::eco_retired [list $name [master_of $inst]]
         set tie [nearest_tie_net $inst]
         foreach iterm [$inst getITerms] {
@@ -546,17 +588,20 @@ proc remove_dead_cells {} {
             }
             lappend ::eco_nets [$net getName]
             lappend ::eco_cut [$net getName]
+            lappend ::eco_lost [list [$net getName] $name [[$iterm getMTerm] getName]]
             $iterm disconnect
             $tie setDoNotTouch 0
             $iterm connect $tie
             $tie setDoNotTouch 1
             lappend ::eco_nets [$tie getName]
-          } else {
+          } elseif {$::eco_routing ne "held"} {
             $iterm disconnect
           }
         }
-        foreach net $outputs {
-          odb::dbNet_destroy $net
+        if {$::eco_routing ne "held"} {
+          foreach net $outputs {
+            odb::dbNet_destroy $net
+          }
         }
         set names [lsearch -all -inline -not -exact $names $name]
         set removed 1
@@ -682,6 +727,11 @@ proc write_edit_record {file} {
   foreach name [lsort -unique $::eco_cut] {
     if {[$::block findNet $name] ne "NULL"} {
       puts $record "cut $name"
+    }
+  }
+  foreach entry [lsort -unique $::eco_lost] {
+    if {[$::block findNet [lindex $entry 0]] ne "NULL"} {
+      puts $record "lost [join $entry]"
     }
   }
   close $record
