@@ -618,3 +618,124 @@ power, 2.4% more cell area and 8.4 points more SLVT at the pass
      - The budgets document gives the fast grade's splits.
      - the flat timing check at ``GRADE=fast``
 
+
+Release 1.4 masks of the metal-only change
+------------------------------------------
+
+The plan of the ECO in five masks (specification, "Masks of the metal-only
+change") was worked through against the spare-cells record, the ECO stage
+and the specification, with the first routed layouts of both grades, before
+the stage was closed. The cases were a net whose only reachable wire lies
+above M3, a cut that leaves held wire on a pin of another net, stubs that
+sign-off's routing, deck or extraction could read as faults, hold on the
+longer low-layer routes and at the round flops' clock pins, scan hops across
+the pass, and each rule of the plan against the scripts. No changed net was
+left in parts or with floating wire, the upper layers V3 to M6 read the
+same as the base's in both grades, every stub stays joined to its net, hold
+kept 12.6 ps or more on the round flops' D, scan-in and scan-out hops at FF,
+and the round flops stay in chains 4 to 7, two a chain, with no hop longer
+than about 19 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - K1
+     - Fast grade: lane 0.1's bit-9 adders reach their round flops 49 and
+       51 um away, and on M3 in place of 1.3's M5 the sum nets read 0.36 ns
+       of slew at the round flops' D at SS against 0.32 (1.3 read 0.319).
+       Sign-off's electrical check failed.
+     - high
+     - A round flop more than 30 um from its bit-9 adder now gets a
+       repeater beside the adder, a free MAJx2 of the lane's group with all
+       three inputs on the sum (four in the fast grade, none in the
+       standard). The specification gives the rule.
+     - sign-off's electrical check of ``cfr_pass_fast_eco``
+   * - K2
+     - Standard grade: the branch from ``product_iq[9]`` of lane 0.1 to its
+       bit-9 adder, 13 um on M2 and M3, took the register's load from 2.2 to
+       6.6 fF, and the lane's stage-19 path fell from 45.2 to 11.8 ps on the
+       flow's extraction (23.1 ps at sign-off), under the 15 ps that the
+       flat timing check asks.
+     - medium
+     - The chains now take an operand from a buffer of the register's output
+       where one stands (a hold buffer of a scan hop), and put the operands
+       on the gates' lightest pins. The same path reads 20.7 ps and the
+       pass 18.9 ps on the flow's extraction. Two attempts that did not help
+       are in the record ``eco-masks``.
+     - the flat timing check of the ECO revision, ``make closure``
+   * - K3
+     - The minimum-area repair brings back pruned wire that is checked only
+       against the same net's lost pins, so it can short another net's new
+       way into such a pin; an early fast build did, and the rounds then ran
+       out. The plan did not describe the repair.
+     - medium
+     - The restored wire is now the first two widths of the pruned segment
+       from the small shape, and the plan describes it. A short that it
+       made would be a violation of the next round with no new wire to take
+       out, so the stage stops; it is not passed over.
+     - the rounds' rule check; the fast and standard builds restore 1 and 0
+       pieces
+   * - K4
+     - The plan and the scripts disagreed: three rounds against four; tie
+       nets routed again whole where the plan said they are not routed;
+       the fast grade's passed-over spare absent from the plan; both round
+       flops of a lane joining one clock leaf at one pin, which grows
+       ``clknet_leaf_0__1072_`` by 22.7 um and moves its sinks' clocks 2 to
+       4 ps; four retired OR2 cells in the fast grade, not two.
+     - medium
+     - The specification now gives four rounds, the tie-net rule, the
+       passed-over spare with its cause, the shared clock branch and its
+       cost, and both counts of retired cells.
+     - sign-off's slack checks of both ECO passes
+   * - K5
+     - A retired cell's output kept a net with no load and no wire, where 1.3
+       left the output open.
+     - medium
+     - Such an output is now left open as in 1.3 (two in the standard grade,
+       four in the fast). Sign-off's structure check passes.
+     - sign-off's structure check
+   * - K6
+     - Checks that could pass silently: the router's wiring faults were
+       counted and not read (dead ends, overlaps, one loop and one tie a
+       grade); a group of held wire with no pin would pass the open check;
+       an empty edit record would route nothing and pass; files of earlier
+       rounds stayed in the build folder.
+     - low
+     - The stage now lists every wiring fault in its log and the record
+       gives them by kind (the dead ends are the stubs); a group of wire
+       with no pin is an open; an edit record with no changed net or lost
+       pin stops the stage; the round files are deleted first. The
+       finishing stage still only reports slew, which sign-off judges.
+     - the stage's own checks, each seen to stop the stage on a bad input
+       (record ``eco-masks``)
+   * - K7
+     - The stage's guards were never seen to fail, and the new fault, which
+       lets the router use M4, also widens the stage's own layer guard, so
+       it tests sign-off's frozen check alone.
+     - low
+     - The guards against a piece on a held layer, a cut on a held layer, a
+       net left in parts and violations left after the last round were each
+       seen to stop the stage on a bad input (record ``eco-masks``). The
+       fault stays as sign-off's test.
+     - record ``eco-masks``
+   * - K8
+     - Sign-off's deck ran on 36 of the 98 windows of the pass, and may have
+       missed the band that holds lane 1.1's round flops.
+     - low
+     - The router's checker runs over the whole pass in every round and
+       finds nothing; the deck's sampling stays a listed weakness, as for
+       the base.
+     - the rounds' rule check
+   * - K9
+     - The plan's figures (355 changed nets, 99 with upper wire, 21 of
+       those cut) came from the 1.3 trial.
+     - low
+     - The specification gives the figures of the 1.4 layouts of both
+       grades.
+     - record ``eco-masks``

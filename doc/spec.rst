@@ -1537,8 +1537,8 @@ builds the same logic as above out of spare cells:
   component groups keep a spare SLVT FAx1 to take its place if a later base
   needs it).
 * A cell that the change no longer uses (the OR2 of the old bit-1 carry, two
-  of them) stays in place; its inputs move onto the nearest spare tie net
-  and its output is left open.
+  of them in the standard grade and four in the fast) stays in place; its
+  inputs move onto the nearest spare tie net and its output is left open.
 * In releases 1.2 and 1.3 a net that only gains pins keeps its wire and the
   router adds the new branches; a net that loses a pin loses its wire and is
   drawn again, and so are the new nets. The router draws on the pass's own
@@ -1559,15 +1559,16 @@ stage keeps that mode (``eco_mode placement``).
 Masks of the metal-only change
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 makes the same change as 1.3, from the same spares on the same
-routed base (neither grade's base revision changes), in five masks: M1, V1,
-M2, V2 and M3. Every other mask is the base's: V3, M4, V4, M5, V5 and M6,
-the pass's upper routing layers, the grid's V6 to V9 and M7 to M9, and the
-base layers. The stage's setting ``eco_routing`` picks this way (``held``)
-or 1.3's (``open``, eleven masks), which stays buildable for comparison.
-Of the 355 changed nets of the standard grade, 99 have wire on M4 to M6 in
-the base and 21 of those lose a pin, so both the cut and the join must work
-below M4.
+Release 1.4 makes the same change as 1.3, from the same spare plan on the
+same routed base (neither grade's base revision changes), in five masks: M1,
+V1, M2, V2 and M3. Every other mask is the base's: V3, M4, V4, M5, V5 and
+M6, the pass's upper routing layers, the grid's V6 to V9 and M7 to M9, and
+the base layers. The stage's setting ``eco_routing`` picks this way
+(``held``) or 1.3's (``open``, eleven masks), which stays buildable for
+comparison and then makes 1.3's edit. Of the 357 changed nets of the
+standard grade, 103 have wire on M4 to M6 in the base and 19 of those lose
+a pin (365, 96 and 22 in the fast grade), so both the cut and the join must
+work below M4.
 
 * Layers. The change may draw on the metals from M1 (the cells' pins) to M3
   and the vias between them. Wire of the base on V3 and above never moves,
@@ -1584,7 +1585,13 @@ below M4.
   shape that goes leaves its M3 landing as a patch), so the shape keeps its
   area and its ends. A stub stays in the DEF and so in the extraction: its
   capacitance is timed at every corner. The stage reports each net's stub
-  and their total length.
+  and their total length. An output of a retired cell whose net keeps no
+  load and no wire is left open, as in 1.3.
+* Tie nets. A spare tie net runs along the spares' input pins, so its wire
+  can lie over a pin that the change now joins. A tie net that lost pins
+  and has no wire on a held layer is routed again whole on M1 to M3; one
+  with held wire is cut as any other net, since drawing it again would leave
+  its held wire reaching no pin, which the extraction refuses.
 * Join. Each new branch joins its net on M1 to M3, at a pin of the net that
   the net's old wire reaches: of each wired part of the net, the pin nearest
   the new pins. The router makes its own way into that pin; where that way
@@ -1599,20 +1606,35 @@ below M4.
   router can neither move nor cross it; a routed net keeps its old wire as
   special wiring too, but for the shapes on the pins it joins, and only its
   new pins and join pins stay on it. The router's layers are M2 to M3 (the
-  pins on M1). The session writes the new wire piece by piece, and the stage
-  adds those pieces to the routed nets in the pass's own database, where no
-  other wire was touched.
+  pins on M1), and nets of the base that gain a branch are routed first. The
+  session writes the new wire piece by piece, and the stage adds those
+  pieces to the routed nets in the pass's own database, where no other wire
+  was touched.
 * Rounds. After each session the router's checker runs over the whole pass.
   A violation next to new wire takes that wire out again, and the next
   round routes its nets with a routing blockage over the place, each
-  joining at its next nearest pin. Three rounds at most; a violation left
-  after them, a changed net left in more than one part, or a piece on a
-  held layer stops the stage.
+  joining at its next nearest pin. A minimum-area violation where a cut left
+  a shape too small brings back the first two widths of the pruned wire next
+  to it. Four rounds at most; a violation left after them, a changed net
+  left in more than one part, or a piece on a held layer stops the stage.
 * Clock pins of the round flops. Each round flop joins the clock leaf of its
-  lane's bit-10 flop at the nearest clock pin of that leaf, on M1 to M3. The
-  leaf's buffer and its wire above M3 stay, so the round flop's clock arrives
-  through a short low-layer branch; sign-off times it with the rest
-  (sign-off's frozen check lets these eight clock pins change).
+  lane's bit-10 flop at the clock pin of that leaf nearest the new pins, on
+  M1 to M3. The leaf's buffer and its wire above M3 stay, so the round
+  flops' clocks arrive through a low-layer branch. Where both of a lane's
+  round flops join one leaf, the branch reaches both, and the leaf's other
+  sinks see its load (2 to 4 ps later); sign-off times all of them, and its
+  frozen check lets these eight clock pins change.
+* Timing of the branches. On M2 and M3 a branch is slower and, these layers
+  being dense, loads its net more than the same length higher up. The
+  operands of the carry chains are outputs of the stage-18 registers, whose
+  own paths into stage 19 are the lanes' critical ones, so where a buffer of
+  a register's output stands (a hold buffer of a scan hop), the chain takes
+  the operand from it, and the operands take the gates' lightest input pins
+  (the carry, which has time to spare, the heaviest). A round flop more than
+  30 um from its bit-9 adder gets a repeater beside the adder, a free MAJx2
+  of the lane's group with all three inputs on the sum: on M2 and M3 the
+  adder's sum output reached a round flop 48 um away in the fast grade at
+  0.36 ns of slew, above the limit of 0.32 ns.
 * Spares. Each cell takes the free spare of its master in its group nearest
   the cells that drive it, as in 1.2. If a connection finds no way on M1 to
   M3, the next attempts, one at a time and each from the cause found, are:
@@ -1620,10 +1642,10 @@ below M4.
   same net to join (the rounds above), another cut point. Only if three
   such attempts fail may V3 and M4 change as well (seven masks); more than
   seven is not taken, and the ECO of release 1.3 then stays the shipped one.
-  A spare may lie as far from the cells it connects as its paths' slack
-  allows: on M2 and M3, whose wires are slower than the upper layers', the
-  1.2 choice (5.6 um on average, 20.8 um at most) keeps the goals of this
-  section at both grades.
+  The fast grade needs the first attempt once: ``spare_lane10_9_MAJx2``'s
+  three input pins lie under the M2 of its tie net's only way from its wire
+  on M4 to a pin, so the edit passes over it (setting
+  ``eco_avoid_spares``) for the next free MAJx2 of the group.
 * Sign-off. The ECO passes' frozen check holds the base layers, the clock
   tree (but for the round flops' clock pins), ports, pins, pin order,
   outline and the layers V3 to V9 and M4 to M9. A run of that check with
