@@ -372,7 +372,8 @@ proc splice {added} {
       }
       lappend kept $piece
     }
-    write_pieces $net $kept append
+    set old [wire_pieces $net]
+    write_pieces $net [split_at_points [concat $old $kept] $::changeable] begin
     incr new_pieces [llength $kept]
   }
   puts "eco: [dict size $added] nets gained $new_pieces pieces of wire; $same_vias new vias fell on old ones and\

@@ -403,3 +403,62 @@ proc dead_pieces {pieces pins {fixed {}}} {
   }
   return [list $dead $length]
 }
+
+# Segments on the given layers split at every point of the other pieces that lies inside them, so that
+# pieces meet only at their ends, and repeated pieces dropped. The shapes stay the same. An extraction that
+# joins a net's paths by their points then finds every joint: a branch that starts on the middle of an old
+# segment, or runs along it, would otherwise read as apart from it.
+proc split_at_points {pieces layers} {
+  set tech [[ord::get_db] getTech]
+  set points [dict create]
+  foreach piece $pieces {
+    switch [lindex $piece 0] {
+      segment {
+        lassign $piece - layer x1 y1 - x2 y2 -
+        dict lappend points $layer [list $x1 $y1] [list $x2 $y2]
+      }
+      via {
+        lassign $piece - - name x y
+        set via [$tech findVia $name]
+        if {$via eq "NULL"} {
+          set via [[ord::get_db_block] findVia $name]
+        }
+        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
+          dict lappend points [$layer getName] [list $x $y]
+        }
+      }
+    }
+  }
+  set result [dict create]
+  foreach piece $pieces {
+    if {[lindex $piece 0] ne "segment" || [lindex $piece 1] ni $layers} {
+      dict set result $piece 1
+      continue
+    }
+    lassign $piece - layer x1 y1 ext1 x2 y2 ext2
+    set inside {}
+    foreach point [lsort -unique [dict get $points $layer]] {
+      lassign $point x y
+      if {($x1 == $x2 && $x == $x1 && $y > min($y1, $y2) && $y < max($y1, $y2)) ||
+          ($y1 == $y2 && $y == $y1 && $x > min($x1, $x2) && $x < max($x1, $x2))} {
+        lappend inside [list $x $y]
+      }
+    }
+    if {![llength $inside]} {
+      dict set result $piece 1
+      continue
+    }
+    set axis [expr {$x1 == $x2 ? 1 : 0}]
+    set inside [lsort -integer -index $axis $inside]
+    if {[lindex [list $x1 $y1] $axis] > [lindex [list $x2 $y2] $axis]} {
+      set inside [lreverse $inside]
+    }
+    set from [list $x1 $y1 $ext1]
+    foreach point $inside {
+      dict set result [list segment $layer {*}$from {*}$point ""] 1
+      set from [list {*}$point ""]
+    }
+    dict set result [list segment $layer {*}$from $x2 $y2 $ext2] 1
+  }
+  return [dict keys $result]
+}
