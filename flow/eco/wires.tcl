@@ -259,16 +259,9 @@ proc find_root {array_name i} {
   return $i
 }
 
-# Pieces that lead to no pin
-# The wire is read as a graph: a node is a point of a layer, a segment joins the points along it where other
-# pieces meet it, a via joins its point on its two metals, and a node inside a pin's shape on its layer is a
-# pin's. An edge whose end node has no other edge and is no pin's is dead, and the test repeats until nothing
-# more dies, so that a branch that ends open dies back to where it joins the rest. A piece is dead when all its
-# edges are; a patch, when its point has no live edge. The pieces named in fixed never die, nor do their
-# points. Returns {dead pieces, length of dead edges of pieces that live on}, the length in database units.
-proc dead_pieces {pieces pins {fixed {}}} {
+# Points of each layer where pieces end or meet: a dict from layer to {x y} pairs
+proc piece_points {pieces} {
   set tech [[ord::get_db] getTech]
-  # Points of each layer where pieces end or meet
   set points [dict create]
   foreach piece $pieces {
     switch [lindex $piece 0] {
@@ -288,6 +281,19 @@ proc dead_pieces {pieces pins {fixed {}}} {
       }
     }
   }
+  return $points
+}
+
+# Pieces that lead to no pin
+# The wire is read as a graph: a node is a point of a layer, a segment joins the points along it where other
+# pieces meet it, a via joins its point on its two metals, and a node inside a pin's shape on its layer is a
+# pin's. An edge whose end node has no other edge and is no pin's is dead, and the test repeats until nothing
+# more dies, so that a branch that ends open dies back to where it joins the rest. A piece is dead when all its
+# edges are; a patch, when its point has no live edge. The pieces named in fixed never die, nor do their
+# points. Returns {dead pieces, length of dead edges of pieces that live on}, the length in database units.
+proc dead_pieces {pieces pins {fixed {}}} {
+  set tech [[ord::get_db] getTech]
+  set points [piece_points $pieces]
   # Edges: {piece node node length}
   set edges {}
   set index 0
@@ -409,26 +415,7 @@ proc dead_pieces {pieces pins {fixed {}}} {
 # joins a net's paths by their points then finds every joint: a branch that starts on the middle of an old
 # segment, or runs along it, would otherwise read as apart from it.
 proc split_at_points {pieces layers} {
-  set tech [[ord::get_db] getTech]
-  set points [dict create]
-  foreach piece $pieces {
-    switch [lindex $piece 0] {
-      segment {
-        lassign $piece - layer x1 y1 - x2 y2 -
-        dict lappend points $layer [list $x1 $y1] [list $x2 $y2]
-      }
-      via {
-        lassign $piece - - name x y
-        set via [$tech findVia $name]
-        if {$via eq "NULL"} {
-          set via [[ord::get_db_block] findVia $name]
-        }
-        foreach layer [list [$via getBottomLayer] [$via getTopLayer]] {
-          dict lappend points [$layer getName] [list $x $y]
-        }
-      }
-    }
-  }
+  set points [piece_points $pieces]
   set result [dict create]
   foreach piece $pieces {
     if {[lindex $piece 0] ne "segment" || [lindex $piece 1] ni $layers} {
