@@ -158,8 +158,11 @@ script on the routed pass database that changes connections only: it takes
 eight spare flops as the round flops at stage 19 (two a lane) and spare gates
 for their carry chains and the stage-20 subtract, as the specification's
 section "ECO" describes. No cell is added, removed, moved or resized, so the
-base layers and the fill stay; metal M1 to M6 and vias V1 to V5 change. The top keeps its own layout and places the ECO pass in the
-same six places. Its DEF is therefore the base top's, its GDS is merged with
+base layers and the fill stay. From release 1.4 the change is drawn on M1,
+V1, M2, V2 and M3 alone (specification, "Masks of the metal-only change"):
+five masks change at both grades, and every other mask of the pass is the
+base revision's, whose masks are those of release 1.3. The top keeps its own
+layout and places the ECO pass in the same six places. Its DEF is therefore the base top's, its GDS is merged with
 the ECO pass's GDS, and its views are written from the same top database with
 the ECO pass's views.
 
@@ -180,7 +183,8 @@ or the outline has moved, and must be traced before the ECO is handed off.
      - ``cfr_pass`` in the ECO revision
      - ``cfr_top`` in the ECO revision
    * - GDS
-     - differs on M1 to M6 and V1 to V5 only, by the wires of the changed nets
+     - differs on M1, V1, M2, V2 and M3 only, by the wires of the changed
+       nets
      - differs only in the merged pass
    * - LEF
      - same
@@ -201,6 +205,24 @@ or the outline has moved, and must be traced before the ECO is handed off.
    * - spare list
      - differs where the ECO has taken spares, which the list shows as used
      - same
+
+.. list-table:: Masks of the pass in the ECO revision, by grade
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - grade
+     - masks that change
+     - masks held (the base revision's, as in release 1.3)
+   * - standard, 1.125 GHz
+     - M1, V1, M2, V2, M3
+     - every base layer up to V0, V3, M4, V4, M5, V5, M6, V6, M7, V7, M8, V8,
+       M9, V9
+   * - fast, 1.25 GHz
+     - M1, V1, M2, V2, M3
+     - the same as the standard grade
+
+Release 1.3's ECO changed eleven masks (M1 to M6 and V1 to V5) and stays
+buildable for comparison (``eco_routing open`` in the ECO's settings).
 
 The ID register reads the same in both revisions, so software cannot tell
 them apart. The round flops join existing scan chains, two in each of chains 4 to 7, so

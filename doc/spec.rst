@@ -1597,7 +1597,10 @@ work below M4.
   the new pins. The router makes its own way into that pin; where that way
   is the old wire's via, the old via serves and the new one is left out, and
   a new via that overlaps the old one gives way to a patch of its upper
-  metal on the old via's landing. Nothing joins above M3. A net whose old
+  metal on the old via's landing. Old segments on M1 to M3 are split where
+  new wire meets them, with the same shapes, so that an extraction that
+  joins a net's paths by their points finds every joint. Nothing joins above
+  M3. A net whose old
   wire still reaches all its pins (a tie net that only lost pins) is not
   routed. New nets are routed whole on M1 to M3.
 * Holding the rest. The new wire is drawn in a routing session of its own,

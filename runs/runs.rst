@@ -308,3 +308,19 @@ this table.
      - 0, 0; 0, 0
      - 0
      - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2
+   * - eco-masks
+     - both ECO passes in five masks on the 1.3 base, try runs of frozen, routing, drc, equiv, slack, electrical and structure, and the frozen check with every layer held
+     - +25.7; +22.7
+     - 0
+     - +6.5; +9.9
+     - 0; 0
+     - 0
+     - 3,734.2 um2; 3,824.0 um2
+   * - release-1.4
+     - all eight levels, whole sign-off with ``--record`` at 4eb0eef (the base levels from fb8d35f on, the same files)
+     - +27.1, +77.6, +25.7, +77.6; +25.8, +61.1, +22.7, +61.1
+     - 0
+     - +6.5, +8.5, +6.5, +8.4; +9.9, +13.0, +9.9, +13.0
+     - 0
+     - 0
+     - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2

@@ -21,14 +21,14 @@ cfr_pass_eco,core_area_um2,8683.88
 cfr_pass_eco,die_area_um2,9115.8
 cfr_pass_eco,excepted_endpoints,0
 cfr_pass_eco,exceptions,2
-cfr_pass_eco,hold_slack_ns,0.006463
-cfr_pass_eco,logic_power_mw,6.32837
+cfr_pass_eco,hold_slack_ns,0.006464
+cfr_pass_eco,logic_power_mw,6.33101
 cfr_pass_eco,period_ns,0.8888
-cfr_pass_eco,power_mw,41.1956
-cfr_pass_eco,setup_slack_ns,0.027062
+cfr_pass_eco,power_mw,41.1982
+cfr_pass_eco,setup_slack_ns,0.025677
 cfr_pass_eco,synth_cells,22767
 cfr_pass_eco,timed_endpoints,12636
-cfr_pass_eco,wire_length_um,138937
+cfr_pass_eco,wire_length_um,139129
 cfr_pass_fast,bench_cycles_per_vector,8
 cfr_pass_fast,bench_latency_cycles,22
 cfr_pass_fast,cell_area_um2,3823.98
@@ -51,14 +51,14 @@ cfr_pass_fast_eco,core_area_um2,8683.88
 cfr_pass_fast_eco,die_area_um2,9115.8
 cfr_pass_fast_eco,excepted_endpoints,0
 cfr_pass_fast_eco,exceptions,2
-cfr_pass_fast_eco,hold_slack_ns,0.009934
-cfr_pass_fast_eco,logic_power_mw,7.40814
+cfr_pass_fast_eco,hold_slack_ns,0.009931
+cfr_pass_fast_eco,logic_power_mw,7.41181
 cfr_pass_fast_eco,period_ns,0.8
-cfr_pass_fast_eco,power_mw,46.0797
-cfr_pass_fast_eco,setup_slack_ns,0.02311
+cfr_pass_fast_eco,power_mw,46.0834
+cfr_pass_fast_eco,setup_slack_ns,0.022698
 cfr_pass_fast_eco,synth_cells,23368
 cfr_pass_fast_eco,timed_endpoints,12636
-cfr_pass_fast_eco,wire_length_um,137817
+cfr_pass_fast_eco,wire_length_um,138026
 cfr_top,bench_cycles_per_vector,8
 cfr_top,bench_latency_cycles,138
 cfr_top,bench_traffic_end_ns,13711
@@ -85,10 +85,10 @@ cfr_top_eco,core_area_um2,70782.2
 cfr_top_eco,die_area_um2,72121
 cfr_top_eco,excepted_endpoints,990
 cfr_top_eco,exceptions,12
-cfr_top_eco,hold_slack_ns,0.008374
+cfr_top_eco,hold_slack_ns,0.008434
 cfr_top_eco,max_delays_ns,9.5776
 cfr_top_eco,period_ns,0.8888
-cfr_top_eco,power_mw,250.635
+cfr_top_eco,power_mw,250.651
 cfr_top_eco,setup_slack_ns,0.077631
 cfr_top_eco,synth_cells,5357
 cfr_top_eco,timed_endpoints,6280
@@ -119,10 +119,10 @@ cfr_top_fast_eco,core_area_um2,70782.2
 cfr_top_fast_eco,die_area_um2,72121
 cfr_top_fast_eco,excepted_endpoints,990
 cfr_top_fast_eco,exceptions,12
-cfr_top_fast_eco,hold_slack_ns,0.012968
+cfr_top_fast_eco,hold_slack_ns,0.012988
 cfr_top_fast_eco,max_delays_ns,9.4
 cfr_top_fast_eco,period_ns,0.8
-cfr_top_fast_eco,power_mw,280.207
+cfr_top_fast_eco,power_mw,280.228
 cfr_top_fast_eco,setup_slack_ns,0.061093
 cfr_top_fast_eco,synth_cells,5562
 cfr_top_fast_eco,timed_endpoints,6280

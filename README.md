@@ -13,53 +13,51 @@ a row under `cfr_top`.
 
 ## Targets and results
 
-Release 1.3. The block comes in two speed grades from one RTL and one floorplan: the standard grade at
+Release 1.4. The block comes in two speed grades from one RTL and one floorplan: the standard grade at
 1.125 GHz, which is the released product, and a fast grade at 1.25 GHz for a panel with wider bandwidth
 (specification, section "Speed grade 1.25 GHz"; integration notes, "Speed grades"). Each grade has both
 revisions: the base truncates the lane products, the ECO revision rounds them, made from the base's
-spare cells by a change of connections alone. Release 1.3 keeps release 1.2's function, latency,
-outline, macros, pins, pin order, grid and spare plan; its layouts differ from 1.2's by the clock tree
-stage, which now moves cells on paths under the hold margin to a higher threshold before hold repair,
-and by empty channel mouths at the top, so that global routing ends its main pass with no overflow at
-every level. The RTL is unchanged.
+spare cells by a change of connections alone. Release 1.4 makes that change in five masks, M1, V1, M2,
+V2 and M3, where release 1.3 changed eleven (M1 to M6 and V1 to V5): every other wire of the pass stays
+as it is (specification, "Masks of the metal-only change"; record `eco-masks`). Nothing else changes:
+the RTL, benches, model, limits, constraints, base revision and spare plan are release 1.3's, and the
+base revision's build gives release 1.3's final DEFs byte for byte at both grades.
 
-All eight levels are signed off, both grades and both revisions. The benches gained a complete
-coefficient search for the rounding sets (record `coefficient-search`), which lets the top bench run at
-0.8 ns, and the invalid-swap test, which lets it catch pass 0's invalid-swap mutant at a release
-(record `top-mutant-invalid-swap`).
+All eight levels are signed off, both grades and both revisions.
 
-All figures come from the sign-off runs with `--record` at commit 54e653a and the project's own scripts,
-on the layouts of commit 022e4f5 (records `speed-grade` and `release-1.3`). The release run of commit
-54e653a rebuilt those layouts byte for byte from a fresh clone and passed at every level (record
-`release-1.3`). Release 1.2 stands at commit f24fe36 and its figures are in brackets beside the standard
-grade. Timing of a top reads the passes through their Liberty views, and
-the flat rows time both levels together. Timing and power through the SRAMs rest on their typical-only
-views, so they are estimates.
+All figures come from the sign-off runs with `--record` at commit 4eb0eef and the project's own scripts
+(records `eco-masks` and `release-1.4`); the base revision's layouts are those of commit 022e4f5, and
+the ECO revision's those that the stage of commit 4eb0eef makes. The release run from a fresh clone is
+pending at this commit (record `release-1.4`).
+Release 1.3 stands at commit 4db145b (figures of 54e653a), and its figures are in brackets where they
+changed; release 1.2 stands at commit f24fe36. Timing of a top reads the passes through their Liberty
+views, and the flat rows time both levels together. Timing and power through the SRAMs rest on their
+typical-only views, so they are estimates.
 
 Standard grade, 1.125 GHz:
 
 | target | limit | `cfr_pass` | `cfr_top` | `cfr_pass_eco` | `cfr_top_eco` |
 |---|---|---|---|---|---|
-| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +27.1 ps [+26.8] | +77.6 ps [+94.6] (flat: +18.9 ps [+20.0]) | +27.1 ps [+26.8] | +77.6 ps [+94.6] (flat: +18.9 ps) |
-| hold at FF (and SS, TT) | slack >= 0 | +6.5 ps [+8.3] | +8.5 ps [+12.7] (flat: +4.0 ps [+9.7]) | +6.5 ps [+8.1] | +8.4 ps [+12.7] |
-| fabric clock 250 MHz, asynchronous | slack >= 0 | | flat: +1,568.0 ps [+1,606.0] | | as base |
-| scan shift 100 MHz, setup at SS | slack >= 0 | +5,705 ps [+5,706] | +425.1 ps [+540.6] | as base | as base |
+| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +27.1 ps | +77.6 ps (flat: +18.9 ps) | +25.7 ps [+27.1] | +77.6 ps (flat: +18.9 ps) |
+| hold at FF (and SS, TT) | slack >= 0 | +6.5 ps | +8.5 ps (flat: +4.0 ps) | +6.5 ps | +8.4 ps |
+| fabric clock 250 MHz, asynchronous | slack >= 0 | | flat: +1,568.0 ps | | as base |
+| scan shift 100 MHz, setup at SS | slack >= 0 | +5,705 ps | +425.1 ps | as base | as base |
 | latency, fixed; throughput | at most 26 a pass, 164 in all; one vector every 8 cycles | 22 cycles; 8 | 138 cycles; 8 | 22; 8 | 138; 8 |
-| pass logic power at SS, workload run (`power_mw - macro_power_mw`) | goal: at most 8.5 mW | 6.28 mW [6.30] | | 6.33 mW [6.35] | |
-| power at SS, workload run | (no limit) | 41.15 mW [41.17] | 250.4 mW [250.4] | 41.20 mW [41.21] | 250.6 mW [250.7] |
-| hold buffers (closure record; no spare counts) | goal: at most 500 a pass | 379 [426] | 382 [362]; 2,656 in the chip [2,918] | | |
-| SLVT share | at most 32% | 11.6% [11.1%] | 15.1% [12.0%] | | |
-| cells | about 24,000 a pass, 6,000 top (planned) | 22,817 synthesized, 25,489 placed [25,536] | 5,357 synthesized, 9,751 placed [9,291]; 162,685 placed in all [162,507] | 22,767 synthesized (patched RTL) | |
-| pass utilization (cells over the core less macros) | 54% | 54.2% [54.2%]; cell area 3,734.2 um2 [3,730.8] | | same | |
-| static IR drop, per rail, both levels added | within 3% | 1.04% (limit 2%) | 0.62% (limit 1%); sum 1.63% VDD, 1.62% VSS [1.58%, 1.61%] | 1.04% | sum as base |
-| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 128 spares used; 355 nets routed again | 0 |
+| pass logic power at SS, workload run (`power_mw - macro_power_mw`) | goal: at most 8.5 mW | 6.28 mW | | 6.33 mW | |
+| power at SS, workload run | (no limit) | 41.15 mW | 250.4 mW | 41.20 mW | 250.7 mW [250.6] |
+| hold buffers (closure record; no spare counts) | goal: at most 500 a pass | 379 | 382; 2,656 in the chip | | |
+| SLVT share | at most 32% | 11.6% | 15.1% | | |
+| cells | about 24,000 a pass, 6,000 top (planned) | 22,817 synthesized, 25,489 placed | 5,357 synthesized, 9,751 placed; 162,685 placed in all | 22,767 synthesized (patched RTL) | |
+| pass utilization (cells over the core less macros) | 54% | 54.2%; cell area 3,734.2 um2 | | same | |
+| static IR drop, per rail, both levels added | within 3% | 1.04% (limit 2%) | 0.62% (limit 1%); sum 1.63% VDD, 1.62% VSS | 1.04% | sum as base |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 128 spares used; 357 nets routed again [355]; 5 masks (M1, V1, M2, V2, M3) [11] | 0 |
 
-Fast grade, 1.25 GHz (no 1.2 figures; the same limits but for the period, the macros' power for IR
-drop and a setup goal of +10 ps):
+Fast grade, 1.25 GHz (the same limits but for the period, the macros' power for IR drop and a setup
+goal of +10 ps):
 
 | target | limit | `cfr_pass_fast` | `cfr_top_fast` | `cfr_pass_fast_eco` | `cfr_top_fast_eco` |
 |---|---|---|---|---|---|
-| core clock 1.25 GHz, setup at SS with OCV | slack >= 0; goal: +10 ps | +25.8 ps | +61.1 ps (flat: +14.7 ps) | +23.1 ps | +61.1 ps (flat: +14.7 ps) |
+| core clock 1.25 GHz, setup at SS with OCV | slack >= 0; goal: +10 ps | +25.8 ps | +61.1 ps (flat: +14.7 ps) | +22.7 ps [+23.1] | +61.1 ps (flat: +14.7 ps) |
 | hold at FF (and SS, TT) | slack >= 0 | +9.9 ps | +13.0 ps (flat: +10.0 ps) | +9.9 ps | +13.0 ps |
 | fabric clock 250 MHz | slack >= 0 | | flat: +1,622.4 ps | | as base |
 | scan shift 100 MHz, setup at SS | slack >= 0 | +5,687 ps | +364.5 ps | as base | as base |
@@ -71,7 +69,7 @@ drop and a setup goal of +10 ps):
 | cells | as above | 23,447 synthesized, 26,404 placed | 5,562 synthesized, 9,701 placed; 168,125 placed in all | | |
 | pass utilization | 54% | 55.5%; cell area 3,824.0 um2 | | same | |
 | static IR drop, both levels added | within 3% | 1.15% (limit 2%) | 0.64% (limit 1%); sum 1.73% VDD, 1.75% VSS | 1.15% | sum as base |
-| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 128 spares used; 357 nets routed again | 0 |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 132 spares used [128], 4 of them repeaters; 365 nets routed again [357]; 5 masks (M1, V1, M2, V2, M3) [11] | 0 |
 | top bench at 0.8 ns and its gate-level runs | pass | | 12 of 12 runs, and 24 of 24 on the netlists | | the same |
 | coverage, lines and branches; mutants, all and control | at least 90%, 85%, 70% | | 99.8%, 99.6%; 29 of 30, 20 of 20 | | 99.8%, 99.6%; 29 of 30, 20 of 20 |
 
@@ -79,8 +77,8 @@ At both grades and revisions: the port budgets, uncertainty and port delays stan
 the outline is 67.9 x 134.2 um (9,115.8 um2) a pass and 467.8 x 154.2 um (72,121 um2) at the top,
 routing uses M2-M6 in the pass and M2-M7 at the top, the channels between passes are 8.0 um (at most
 12), the chip holds 30 SRAMs, 5 a pass, DRC, LVS and the router report 0, the spares are 536
-and 60 tie cells a pass and 165 and 15 at the top, the ECO changes 11 masks (M1-M6, V1-V5) and holds
-V6-V9 and M7-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
+and 60 tie cells a pass and 165 and 15 at the top, the ECO changes five masks (M1, V1, M2, V2, M3) [11:
+M1-M6, V1-V5] and holds V3-V9 and M4-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
 30 and 20 of 20 at the pass, 99.8%/99.6% and 29 of 30 and 20 of 20 at the top, by the project's benches
 alone, which is what binds at a release, at both grades.
 
@@ -94,22 +92,30 @@ tree or the floorplan (record `speed-grade`).
 
 | item | state |
 |---|---|
-| specification, interface, budgets, review table | written; the fast grade's plan and its review stand in the specification ("Speed grade 1.25 GHz") and the review table ("Release 1.3 speed grade", S1 to S6) |
-| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` at commit 54e653a (layouts of 022e4f5) and with `--release` in the release run of commit 54e653a (record `release-1.3`); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie; a round flop off its chain only at a release) |
+| specification, interface, budgets, review table | written; the five-mask ECO's plan and its review stand in the specification ("Masks of the metal-only change") and the review table ("Release 1.4 masks of the metal-only change", K1 to K9); the fast grade's in "Speed grade 1.25 GHz" and "Release 1.3 speed grade" |
+| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` at commit 4eb0eef (record `release-1.4`); the release run is pending; the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, the routing let onto M4; a round flop off its chain only at a release) |
 | fast grade: `cfr_pass_fast`, `cfr_top_fast`, `cfr_pass_fast_eco`, `cfr_top_fast_eco` | SIGNOFF PASS with `--record` and with `--release` in the same runs, with the same ECO faults declared and caught. The fast tops run the top bench, its gate-level runs, coverage and mutants at 0.8 ns |
-| goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15, hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +23.1 ps and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met |
-| global routing | the main pass ends with no overflow and without extra rounds at all four levels of both grades, and the final congestion report is 0 (record `speed-grade`) |
+| ECO masks | five at both grades, M1, V1, M2, V2 and M3 [eleven]: sign-off's frozen check holds the base layers, clock tree, ports, pins, pin order, outline and V3 to V9 and M4 to M9, and a run of it with every metal and via layer held fails on those five layers alone (record `eco-masks`). No attempt beyond the first (another spare, once, in the fast grade) was needed, so V3 and M4 stay held |
+| goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15 (ECO pass +25.7 ps [+27.1]), hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +25.8 ps, +22.7 ps at the ECO pass [+23.1] and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met |
+| global routing | the main pass ends with no overflow and without extra rounds at all four levels of both grades, and the final congestion report is 0 (record `speed-grade`); the ECO's own routing session clears the router's checker in two rounds at each grade (record `eco-masks`) |
 | own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 on each revision of each grade (`make own-checks`, `make own-checks-eco`, with `GRADE=fast` for the fast grade) |
-| hand-off views | built by `make handoff` into `build/handoff/` and by `make handoff GRADE=fast` into `build/handoff_fast/`, each with the base and ECO revisions, both levels' views, spare lists and a list of its files |
-| benches | the benches differ from release 1.2's (and those of the first release 1.3 run, 3482df7) by two changes alone: a complete coefficient search where the rounding sets' 400 random draws miss (record `coefficient-search`), and `+test=invalid_swap` in the top bench, run as the last test of `+test=held_writes` because sign-off takes at most 12 runs (record `top-mutant-invalid-swap`). Every run that passed before draws the same stimulus; both benches pass at 0.8 and 0.8888 ns with seeds 1 to 8 |
+| hand-off views | built by `make handoff` into `build/handoff/` and by `make handoff GRADE=fast` into `build/handoff_fast/`, each with the base and ECO revisions, both levels' views, spare lists and a list of its files; the ECO revision's pass views are those of the five-mask layout |
+| benches | locked again as they stand in release 1.3 (`signoff lock` compares 16 files and the pending list). They differ from release 1.2's by two changes alone: a complete coefficient search where the rounding sets' 400 random draws miss (record `coefficient-search`), and `+test=invalid_swap` in the top bench, run as the last test of `+test=held_writes` because sign-off takes at most 12 runs (record `top-mutant-invalid-swap`) |
 | `signoff/pending` | none: the file is gone |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 54e653a with an empty HOME, all six steps (the fast pass's placement, stop checks, equivalence proof and early sign-off among them), in 8.8 minutes, within the 20-minute aim (record `release-1.3`) |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | one uninterrupted run of commit 54e653a (92.1 minutes on 15 cores) exits 0: SIGNOFF PASS with the release bars at all eight levels, 15 of 15 own checks on each revision of each grade, all four hand-off folders built. The eight final DEFs are byte for byte those of the figures, the GDS files the same geometry, and every sign-off figure the same but the simulator's wall time (record `release-1.3`) |
+| CI (`.ci/run`, which runs `make ci`) | pending for this commit; release 1.3's passed in 8.8 minutes |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | pending for this commit; release 1.3's (commit 54e653a) exited 0 |
 
 Known weaknesses, each written down in its run record:
 
-- The metal-only ECO changes 11 masks, M1 to M6 and V1 to V5, at both grades (record `spare-cells`).
-  Holding M4 to M6 needs the held nets' wires made fixed special wiring, which was not done.
+- The ECO's routing leaves, by design, open stubs of held wire where nets lost pins (12 nets at each grade,
+  27.5 um and 19.8 um), which are timed with their capacitance, and the router's wiring check counts
+  them as dead ends, beside one loop in the standard grade; sign-off's routing check passes them
+  (record `eco-masks`).
+- The fast grade's edit passes over one spare by name (`spare_lane10_9_MAJx2`, whose input pins no M2
+  track reaches in the fast base); a rebuilt base must be checked for it again (record `eco-masks`).
+- On the flow's extraction the ECO passes keep 18.9 ps (standard) and 17.5 ps (fast) of setup, against
+  20.1 and 20.0 at the base; the five-mask branches on M2 and M3 are slower than 1.3's, and lane 0.1's
+  stage-19 path keeps its 15 ps goal only because its chain operand comes from a hold buffer.
 - The standard pass's hold slack fell from +8.3 to +6.5 ps alone and from +9.7 to +4.0 ps flat with
   the threshold step, still above the goal of 0.
 - The fast pass's utilization is 55.5% against the planned 54% (54.2% at the standard grade): the same
@@ -134,7 +140,8 @@ Known weaknesses, each written down in its run record:
 - The top's `scan_en` tree to the passes is held to the 500 ps that the budgets give it only by the
   budgets document; the top's flow times the path end to end through the pass's view.
 - The kit has no antenna rules and no LVS deck. LVS traces metal to the cells' pins and extracts no
-  device, and the DRC deck runs on a sample of windows.
+  device, and the DRC deck runs on a sample of windows (36 of the pass's 98), so it may not see every
+  window that the ECO changed; the router's checker covers the whole pass.
 - The two SRAMs have only typical timing views and no layout, so their timing, power and IR share
   are estimates, and the GDS holds them as empty cells.
 
