@@ -1625,7 +1625,7 @@ work below M4.
   M1 to M3. The leaf's buffer and its wire above M3 stay, so the round
   flops' clocks arrive through a low-layer branch. Where both of a lane's
   round flops join one leaf, the branch reaches both, and the leaf's other
-  sinks see its load (2 to 4 ps later); sign-off times all of them, and its
+  sinks see its load (design review, K4); sign-off times all of them, and its
   frozen check lets these eight clock pins change.
 * Timing of the branches. On M2 and M3 a branch is slower and, these layers
   being dense, loads its net more than the same length higher up. The
@@ -1637,7 +1637,7 @@ work below M4.
   30 um from its bit-9 adder gets a repeater beside the adder, a free MAJx2
   of the lane's group with all three inputs on the sum: on M2 and M3 the
   adder's sum output reached a round flop 48 um away in the fast grade at
-  0.36 ns of slew, above the limit of 0.32 ns.
+  0.36 ns of slew, above the limit of 0.32 ns (record ``eco-masks``).
 * Spares. Each cell takes the free spare of its master in its group nearest
   the cells that drive it, as in 1.2. If a connection finds no way on M1 to
   M3, the next attempts, one at a time and each from the cause found, are:

@@ -88,5 +88,39 @@ handoff GRADE=fast`` rebuilt the four hand-off folders.
 Release run
 -----------
 
-Pending: one release run of the commit that adds this record, from a fresh
-clone beside the checkout.
+A fresh clone of commit f33dae1, beside the checkout so that sign-off
+compared the lock, with an empty build folder, ran the release target once,
+uninterrupted::
+
+  make signoff SIGNOFF_FLAGS=--release SIGNOFF_JOBS=12
+
+It exited 0 after 94.2 minutes on 15 cores (CI's run of the same commit
+overlapped its first ten minutes)::
+
+  SIGNOFF PASS cfr_pass: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cfr_top: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS cfr_pass_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS cfr_top_eco: 32 passed; not applicable: antenna, rebuilt
+  own checks: 15 of 15 pass      (standard grade, base revision)
+  own checks: 15 of 15 pass      (standard grade, ECO revision)
+  SIGNOFF PASS cfr_pass_fast: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+  SIGNOFF PASS cfr_top_fast: 31 passed; not applicable: frozen, antenna, rebuilt
+  SIGNOFF PASS cfr_pass_fast_eco: 31 passed; not applicable: antenna, rebuilt, levels
+  SIGNOFF PASS cfr_top_fast_eco: 32 passed; not applicable: antenna, rebuilt
+  own checks: 15 of 15 pass      (fast grade, base revision)
+  own checks: 15 of 15 pass      (fast grade, ECO revision)
+
+The record check passed against ``runs/signoff.csv`` at every level, as did
+the goals, frozen, levels and lock checks. The faults checks of both ECO
+passes caught all five of their faults, the release-only round flop left off
+its chain and the routing let onto M4 among them. All four hand-off folders
+(``build/handoff/base``, ``build/handoff/eco``, ``build/handoff_fast/base``,
+``build/handoff_fast/eco``) hold their 24 files and a list of them.
+
+Compared with the record runs: the eight final DEFs are byte for byte the
+same (the four base DEFs are also release 1.3's), and the eight GDS files
+hold the same geometry by KLayout's layout comparison; the ECO passes read
++25.7 and +22.7 ps of setup and +6.5 and +9.9 ps of hold, as recorded.
+
+CI, ``.ci/run`` in a fresh clone of f33dae1 with an empty HOME, passed all six
+steps in 9.6 minutes.

@@ -324,3 +324,11 @@ this table.
      - 0
      - 0
      - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2
+   * - release-1.4
+     - fresh clone of f33dae1, one ``make signoff`` with ``--release``: all eight levels pass, own checks, hand-off
+     - +27.1, +77.6, +25.7, +77.6; +25.8, +61.1, +22.7, +61.1
+     - 0
+     - +6.5, +8.5, +6.5, +8.4; +9.9, +13.0, +9.9, +13.0
+     - 0
+     - 0
+     - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2

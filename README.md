@@ -27,8 +27,8 @@ All eight levels are signed off, both grades and both revisions.
 
 All figures come from the sign-off runs with `--record` at commit 4eb0eef and the project's own scripts
 (records `eco-masks` and `release-1.4`); the base revision's layouts are those of commit 022e4f5, and
-the ECO revision's those that the stage of commit 4eb0eef makes. The release run from a fresh clone is
-pending at this commit (record `release-1.4`).
+the ECO revision's those that the stage of commit 4eb0eef makes. The release run of commit f33dae1 rebuilt
+those layouts byte for byte from a fresh clone and passed at every level (record `release-1.4`).
 Release 1.3 stands at commit 4db145b (figures of 54e653a), and its figures are in brackets where they
 changed; release 1.2 stands at commit f24fe36. Timing of a top reads the passes through their Liberty
 views, and the flat rows time both levels together. Timing and power through the SRAMs rest on their
@@ -93,7 +93,7 @@ tree or the floorplan (record `speed-grade`).
 | item | state |
 |---|---|
 | specification, interface, budgets, review table | written; the five-mask ECO's plan and its review stand in the specification ("Masks of the metal-only change") and the review table ("Release 1.4 masks of the metal-only change", K1 to K9); the fast grade's in "Speed grade 1.25 GHz" and "Release 1.3 speed grade" |
-| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` at commit 4eb0eef (record `release-1.4`); the release run is pending; the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, the routing let onto M4; a round flop off its chain only at a release) |
+| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` at commit 4eb0eef and with `--release` in the release run of commit f33dae1 (record `release-1.4`); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, the routing let onto M4; a round flop off its chain only at a release) |
 | fast grade: `cfr_pass_fast`, `cfr_top_fast`, `cfr_pass_fast_eco`, `cfr_top_fast_eco` | SIGNOFF PASS with `--record` and with `--release` in the same runs, with the same ECO faults declared and caught. The fast tops run the top bench, its gate-level runs, coverage and mutants at 0.8 ns |
 | ECO masks | five at both grades, M1, V1, M2, V2 and M3 [eleven]: sign-off's frozen check holds the base layers, clock tree, ports, pins, pin order, outline and V3 to V9 and M4 to M9, and a run of it with every metal and via layer held fails on those five layers alone (record `eco-masks`). No attempt beyond the first (another spare, once, in the fast grade) was needed, so V3 and M4 stay held |
 | goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15 (ECO pass +25.7 ps [+27.1]), hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +25.8 ps, +22.7 ps at the ECO pass [+23.1] and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met |
@@ -102,8 +102,8 @@ tree or the floorplan (record `speed-grade`).
 | hand-off views | built by `make handoff` into `build/handoff/` and by `make handoff GRADE=fast` into `build/handoff_fast/`, each with the base and ECO revisions, both levels' views, spare lists and a list of its files; the ECO revision's pass views are those of the five-mask layout |
 | benches | locked again as they stand in release 1.3 (`signoff lock` compares 16 files and the pending list). They differ from release 1.2's by two changes alone: a complete coefficient search where the rounding sets' 400 random draws miss (record `coefficient-search`), and `+test=invalid_swap` in the top bench, run as the last test of `+test=held_writes` because sign-off takes at most 12 runs (record `top-mutant-invalid-swap`) |
 | `signoff/pending` | none: the file is gone |
-| CI (`.ci/run`, which runs `make ci`) | pending for this commit; release 1.3's passed in 8.8 minutes |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | pending for this commit; release 1.3's (commit 54e653a) exited 0 |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit f33dae1 with an empty HOME, all six steps (the fast pass's placement, stop checks, equivalence proof and early sign-off among them), in 9.6 minutes, within the 20-minute aim (record `release-1.4`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | one uninterrupted run of commit f33dae1 (94.2 minutes on 15 cores) exits 0: SIGNOFF PASS with the release bars at all eight levels, 15 of 15 own checks on each revision of each grade, all four hand-off folders built. The eight final DEFs are byte for byte those of the figures and the GDS files the same geometry (record `release-1.4`) |
 
 Known weaknesses, each written down in its run record:
 
