@@ -4,9 +4,17 @@
 // vector's peaks, bank and scalars once, 14 and 17 cycles after pair 0. The operator columns are then read
 // pair by pair, multiplied in four lanes and subtracted from the stream that the delay line holds back, so
 // every pair leaves 22 cycles after it entered, whether it was corrected or not.
+// The one-peak derivative is the same source with CFR_ONE_PEAK defined by its design description: the
+// module is then named cfr_pass_p1, so that both products' views can stand in one library, and PEAKS is 1.
+`ifdef CFR_ONE_PEAK
+module cfr_pass_p1 #(
+  parameter int PEAKS = 1
+) (
+`else
 module cfr_pass #(
   parameter int PEAKS = 2
 ) (
+`endif
   input  logic        core_clk,
   input  logic        core_rst_n,
   input  logic        in_valid,
@@ -146,7 +154,9 @@ module cfr_pass #(
   // Peak scalars
   logic [31:0] peak_scalar [2];
 
-  cfr_scalar_select u_scalar_select (
+  cfr_scalar_select #(
+    .PEAKS (PEAKS)
+  ) u_scalar_select (
     .clock        (core_clk),
     .scan_en      (scan_en),
     .select_code  (select_code),

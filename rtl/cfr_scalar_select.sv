@@ -2,8 +2,10 @@
 // The tracker repeats the top-two choices of the peak finder six cycles later on the finished scalars of
 // each pair, so after pair 7 it holds the scalars of peak 0 and peak 1, or zero for a missing peak. The
 // scalar register takes them once per vector through a clock gate and keeps them for the 8 cycles of
-// multiplies.
-module cfr_scalar_select (
+// multiplies. With PEAKS = 1 only the first slot is used, and the tracker's gate follows its code alone.
+module cfr_scalar_select #(
+  parameter int PEAKS = 2
+) (
   input  logic        clock,
   input  logic        scan_en,
   input  logic [3:0]  select_code,
@@ -47,11 +49,13 @@ module cfr_scalar_select (
   assign held_second = stage8_first ? 32'd0 : tracked_second;
 
   // Only the code {KEEP_SECOND, KEEP_FIRST} leaves both slots as they are, so the tracker's gate opens on
-  // pair 0 and on every other code. The enable holds the valid flag as well.
+  // pair 0 and on every other code; with one peak, on every first-slot code but KEEP_FIRST. The enable holds
+  // the valid flag as well.
   logic tracker_enable;
   logic tracker_clock;
 
-  assign tracker_enable = stage8_valid & (stage8_first | code_stage[8] != 4'b0100);
+  assign tracker_enable = stage8_valid & (stage8_first | (PEAKS == 1 ? code_stage[8][1:0] != 2'b00 :
+                                                                       code_stage[8] != 4'b0100));
 
   cfr_clock_gate u_tracker_gate (
     .clock       (clock),

@@ -4,7 +4,16 @@
 // All registers live in the core domain and are reached from the AHB-Lite port
 // on hclk through a bridge that carries one access at a time.
 
+// The one-peak derivative is the same source with CFR_ONE_PEAK defined by its design description: the
+// top is then named cfr_top_p1 and holds six cfr_pass_p1, so that both products' views can stand in one
+// library.
+`ifdef CFR_ONE_PEAK
+`define CFR_TOP_PASS cfr_pass_p1
+module cfr_top_p1 (
+`else
+`define CFR_TOP_PASS cfr_pass
 module cfr_top (
+`endif
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -230,7 +239,7 @@ module cfr_top (
   // Passes
   assign scan_chain[0] = scan_in[7:0];
 
-  cfr_pass u_pass0 (
+  `CFR_TOP_PASS u_pass0 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .in_valid           (stage_valid[0]),
@@ -258,7 +267,7 @@ module cfr_top (
     .scan_out           (scan_chain[1])
   );
 
-  cfr_pass u_pass1 (
+  `CFR_TOP_PASS u_pass1 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .in_valid           (stage_valid[1]),
@@ -286,7 +295,7 @@ module cfr_top (
     .scan_out           (scan_chain[2])
   );
 
-  cfr_pass u_pass2 (
+  `CFR_TOP_PASS u_pass2 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .in_valid           (stage_valid[2]),
@@ -314,7 +323,7 @@ module cfr_top (
     .scan_out           (scan_chain[3])
   );
 
-  cfr_pass u_pass3 (
+  `CFR_TOP_PASS u_pass3 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .in_valid           (stage_valid[3]),
@@ -342,7 +351,7 @@ module cfr_top (
     .scan_out           (scan_chain[4])
   );
 
-  cfr_pass u_pass4 (
+  `CFR_TOP_PASS u_pass4 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .in_valid           (stage_valid[4]),
@@ -370,7 +379,7 @@ module cfr_top (
     .scan_out           (scan_chain[5])
   );
 
-  cfr_pass u_pass5 (
+  `CFR_TOP_PASS u_pass5 (
     .core_clk           (core_clk),
     .core_rst_n         (core_reset_n),
     .in_valid           (stage_valid[5]),
@@ -418,3 +427,5 @@ module cfr_top (
   assign scan_out = {2'b00, scan_chain[6]};
 
 endmodule
+
+`undef CFR_TOP_PASS
