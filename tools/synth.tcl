@@ -29,7 +29,14 @@ if {[info exists ::env(SYNTH_PARAMETERS)]} {
     lappend parameters -parameter $assignment
   }
 }
-read_rtl -top $top -unit_per_file {*}$parameters {*}$sources
+# Defines (NAME=VALUE words) choose the product, as the design descriptions give them.
+set defines {}
+if {[info exists ::env(SYNTH_DEFINES)]} {
+  foreach assignment $::env(SYNTH_DEFINES) {
+    lappend defines -define $assignment
+  }
+}
+read_rtl -top $top -unit_per_file {*}$parameters {*}$defines {*}$sources
 
 # Registers
 # Every register of the RTL keeps its name and polarity, so that sign-off's register checks and the
