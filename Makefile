@@ -15,8 +15,25 @@ ifeq ($(filter standard fast,$(GRADE)),)
 $(error GRADE must be standard or fast, not $(GRADE))
 endif
 export SPEED_GRADE := $(GRADE)
-PASS_LEVEL := cfr_pass$(GRADE_SUFFIX)
-TOP_LEVEL := cfr_top$(GRADE_SUFFIX)
+
+# Product
+# PEAKS=1 builds the one-peak derivative from the same sources with CFR_ONE_PEAK defined, which names its
+# pass cfr_pass_p1 and its top cfr_top_p1, at the standard grade alone and in folders of its own
+# (build/cfr_pass_p1 and so on). The layout settings learn the product from CFR_PEAKS.
+PEAKS ?= 2
+ifeq ($(filter 1 2,$(PEAKS)),)
+$(error PEAKS must be 1 or 2, not $(PEAKS))
+endif
+PRODUCT_SUFFIX := $(if $(filter 1,$(PEAKS)),_p1)
+ifeq ($(PRODUCT_SUFFIX)$(GRADE_SUFFIX),_p1_fast)
+$(error the one-peak derivative has no fast grade)
+endif
+export CFR_PEAKS := $(PEAKS)
+SYNTH_DEFINES := $(if $(PRODUCT_SUFFIX),CFR_ONE_PEAK=1)
+PASS_MODULE := cfr_pass$(PRODUCT_SUFFIX)
+TOP_MODULE := cfr_top$(PRODUCT_SUFFIX)
+PASS_LEVEL := $(PASS_MODULE)$(GRADE_SUFFIX)
+TOP_LEVEL := $(TOP_MODULE)$(GRADE_SUFFIX)
 
 # The fast grade's design descriptions are the standard grade's with the core clock at 0.8 ns, which
 # sign-off passes to the bench runs as +period_ns.
@@ -38,13 +55,25 @@ SIGNOFF_FLAGS ?=
 
 all: layouts
 
-grade-designs: $(FAST_DESIGNS)/cfr_pass.json $(FAST_DESIGNS)/design.json
+grade-designs: $(FAST_DESIGNS)/cfr_pass.json $(FAST_DESIGNS)/design.json product-designs
 
 $(FAST_DESIGNS)/cfr_pass.json: designs/cfr_pass.json scripts/grade_design.py
 	mkdir -p $(@D) && python3 -B scripts/grade_design.py $< $(FAST_PERIOD_NS) $@
 
 $(FAST_DESIGNS)/design.json: design.json scripts/grade_design.py
 	mkdir -p $(@D) && python3 -B scripts/grade_design.py $< $(FAST_PERIOD_NS) $@
+
+# The one-peak derivative's design descriptions are the two-peak product's with CFR_ONE_PEAK defined.
+PRODUCT_DESIGNS := build/p1
+
+.PHONY: product-designs
+product-designs: $(PRODUCT_DESIGNS)/cfr_pass_p1.json $(PRODUCT_DESIGNS)/cfr_top_p1.json
+
+$(PRODUCT_DESIGNS)/cfr_pass_p1.json: designs/cfr_pass.json scripts/product_design.py
+	mkdir -p $(@D) && python3 -B scripts/product_design.py $< $@
+
+$(PRODUCT_DESIGNS)/cfr_top_p1.json: design.json scripts/product_design.py
+	mkdir -p $(@D) && python3 -B scripts/product_design.py $< $@
 
 top: top-gds top-views top-routed-image
 

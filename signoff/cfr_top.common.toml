@@ -1,10 +1,5 @@
-# cfr_top: macros, ports and exceptions, shared by both revisions of both speed grades
-
-[[macro]]
-name = "cfr_pass"
-lef = "$pass_views/cfr_pass.lef"
-gds = "$pass_gds"
-lib = { slow = "$pass_views/cfr_pass_ss.lib", typical = "$pass_views/cfr_pass_tt.lib", fast = "$pass_views/cfr_pass_ff.lib" }
+# cfr_top: memories, ports and exceptions, shared by both revisions of both speed grades and both products;
+# the pass macro comes from each product's own file
 
 [[macro]]
 name = "fakeram7_128x64"

@@ -1,5 +1,5 @@
 # cfr_top: the top level, with six hardened passes in a row
-include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.grade.toml", "signoff/cfr_top.common.toml"]
+include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.grade.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.pass.toml"]
 design = "design.json"
 
 # The pass views are the routed pass's. Runs before it is routed point pass_views at the estimates made

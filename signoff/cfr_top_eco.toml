@@ -1,5 +1,5 @@
 # cfr_top_eco: the top of the ECO revision, the base top's layout with the ECO pass in each of its six places
-include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.grade.toml", "signoff/cfr_top.common.toml"]
+include = ["signoff/cfr_top.limits.toml", "signoff/cfr_top.grade.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.pass.toml"]
 design = "build/eco/design.json"
 
 [vars]

@@ -1,5 +1,5 @@
 # cfr_top_fast: the top level at the fast grade, with six passes of that grade in the same row
-include = ["signoff/cfr_top_fast.limits.toml", "signoff/cfr_top_fast.grade.toml", "signoff/cfr_top.common.toml"]
+include = ["signoff/cfr_top_fast.limits.toml", "signoff/cfr_top_fast.grade.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.pass.toml"]
 design = "build/fast/design.json"
 
 # The pass views are the routed pass's. Runs before it is routed point pass_views at the estimates made

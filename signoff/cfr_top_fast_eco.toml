@@ -1,5 +1,5 @@
 # cfr_top_fast_eco: the fast grade's top of the ECO revision, the base top's layout with the ECO pass in each of its six places
-include = ["signoff/cfr_top_fast.limits.toml", "signoff/cfr_top_fast.grade.toml", "signoff/cfr_top.common.toml"]
+include = ["signoff/cfr_top_fast.limits.toml", "signoff/cfr_top_fast.grade.toml", "signoff/cfr_top.common.toml", "signoff/cfr_top.pass.toml"]
 design = "build/eco/fast/design.json"
 
 [vars]
