@@ -229,7 +229,9 @@ Pass ports
 
 Every input is registered inside the pass at its edge, and every output comes
 from a register. The pass has one parameter, ``PEAKS`` (default 2, accepted 1
-and 2).
+and 2). The one-peak derivative's pass, ``cfr_pass_p1``, has ``PEAKS`` = 1 and
+the same ports, and its top, ``cfr_top_p1``, the same ports and registers as
+``cfr_top`` (see "One-peak derivative" below).
 
 .. list-table::
    :header-rows: 1
@@ -365,7 +367,7 @@ Settings and banks
 
 Load writes
    A load write sampled at edge n is written into both lane copies of the
-   named bank at edge n+1, with bits 63:48 zero. A write to the active bank is
+   named bank (into its one copy with ``PEAKS`` = 1) at edge n+1, with bits 63:48 zero. A write to the active bank is
    dropped, and ``stat_write_dropped`` pulses after edge n+1. From a swap until the previous
    vector's last read, which is at most two cycles later, a write to either
    bank may be performed or dropped: the order is free there, and the top
@@ -543,6 +545,16 @@ Fields reset to the values given, and to 0 where none is given. Bits outside
 the fields read 0. Other offsets, and accesses of another size or alignment,
 give an ERROR response. Writes to RO registers are ignored with OKAY, except that any write
 clears STRAY_HOPS.
+
+One-peak derivative
+   In ``cfr_top_p1`` every pass cancels peak 0 alone, as "Magnitude and
+   peaks" defines it: of two or more candidates only the largest is
+   corrected, and of equal magnitudes the lower element index. The register
+   map, the accesses and their responses are those above. No register names
+   a lane: an OP_DATA_HI write puts the word into the bank that OP_ADDR bit 8
+   names, in the pass's one lane copy, so every word address of both banks
+   exists and no access reaches a missing bank. A write to the active bank,
+   the commit, the swap and STATUS follow the same rules as in ``cfr_top``.
 
 Outcomes where requests meet
 ----------------------------

@@ -44,6 +44,10 @@ times.
        ``cfr_top_fast_eco``
      - the same four at the fast grade, 1.25 GHz (section "Speed grade
        1.25 GHz")
+   * - ``cfr_pass_p1``, ``cfr_top_p1``, ``cfr_pass_p1_eco``,
+       ``cfr_top_p1_eco``
+     - the one-peak derivative's levels, ``PEAKS`` = 1, standard grade only
+       (section "One-peak derivative")
    * - ``core_clk``
      - core clock at both levels
    * - ``hclk``
@@ -1686,3 +1690,140 @@ Timing
 The figures are in picoseconds, from ``make closure`` on the flow's own
 extraction of the base and the ECO layouts, and the run record ``eco-final``
 gives them per lane and component with sign-off's.
+
+One-peak derivative
+-------------------
+
+The one-peak derivative is a lower-cost tile for panels whose peak-to-average
+target is met by cancelling one peak in each pass. It is the same design with
+``PEAKS`` = 1, built from the same sources: the design descriptions of its
+levels define ``CFR_ONE_PEAK``, which sets ``PEAKS`` to 1 and names the pass
+``cfr_pass_p1`` and the top ``cfr_top_p1``, so that both products' views can
+stand in one library. Its levels are ``cfr_pass_p1`` and ``cfr_top_p1``, and
+``cfr_pass_p1_eco`` and ``cfr_top_p1_eco`` for the rounding ECO. There is no
+fast grade of it. Everything seen from outside stays as in the two-peak
+product: the ports and their edges, the stream, one vector every 8 cycles,
+the latency of 22 cycles a pass and 138 in all, the register map, the clocks
+and modes, the port budgets and the stage table (section "Pipeline").
+
+What each unit keeps
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - unit
+     - with ``PEAKS`` = 1
+   * - framing
+     - unchanged
+   * - peak finder
+     - unchanged RTL. Its first slot holds the largest candidate, and
+       between equal keys the earlier element (the lower index), so it is
+       peak 0 of the interface. Nothing reads the second slot, and synthesis
+       drops it. A vector with two or more candidates is corrected for the
+       largest alone
+   * - scalar units
+     - both stay. The scalar is formed for every element as it arrives, two
+       elements a cycle, and a peak is known only after pair 7. One unit fed
+       with each pair's larger element would need that choice before stage
+       3, where the key compare only starts, so it would change the stage
+       table
+   * - scalar selection
+     - one slot. The tracker's gate opens on pair 0 and on every first-slot
+       code but "keep", so nothing of the second slot stays live
+   * - bank control
+     - one read lane: one read address, two macro enables, one 48-bit
+       coefficient register and one pair of lane enables. The active-bank
+       and bank-usable flags, the swap, ``stat_invalid_swap`` and the write
+       rules are unchanged
+   * - operator macros
+     - two, bank 0 and bank 1 of the one read lane
+   * - lanes
+     - two, peak 0's elements, behind the peak's two clock gates (19 gates
+       in the pass instead of 21)
+   * - delay line
+     - unchanged
+   * - output stage
+     - subtracts one peak's corrections; saturation, the stage-20 window and
+       the ``out_`` registers are unchanged
+
+Loading and banks
+~~~~~~~~~~~~~~~~~
+
+The register map is unchanged. No register or port names a lane: an operator
+word write names a bank (OP_ADDR bit 8) and a word address, and every pass
+writes it into its copy of that bank, which in the derivative is the only
+copy. So no access can reach a bank that the derivative lacks, and a write to
+either bank is performed or dropped by the same rules as before (interface,
+"Load writes"). OP_DATA_HI reads return the top's own copy of the last word
+written. The bank swap, the committed flags, STATUS and BANK behave as in the
+two-peak product.
+
+Size
+~~~~
+
+The first synthesis of ``cfr_pass_p1`` gave 18,526 cells and 2,546
+registers, against 22,822 and 2,953 for ``cfr_pass`` in the same run. The
+drop of 18.8% is the second read lane, two lanes, two clock gates and the
+second slot. The limits plan the derivative at about 82% of 24,000, or 19,700
+cells, and the count is 6% under that, as the two-peak pass was under its
+plan, so the planned size stands. The top's own logic is the same as in the
+two-peak product.
+
+Floorplan
+~~~~~~~~~
+
+The derivative's outline follows from its own cell area by the same sum as
+the two-peak pass (section "Pass outline"). The netlist holds about
+2,850 um2 of cells with their scan flops, and the macros are two
+``fakeram7_128x64`` and one ``fakeregfile_64x64``, 957 um2. At 54% with 10%
+growth the core is 2,850 x 1.10 / 0.54 + 957 = 6,760 um2, so at 1:2, narrow
+along the west-to-east data flow, about 58 x 116 um. The floorplan script
+computes the outline from the netlist itself, on whole rows and sites.
+
+The three macros stand in one column with the same west share of the core
+width, from the top lane 0's bank 1 and bank 0 and then the delay line, the
+two-peak column without lane 1. They are mirrored to face east, with the
+same hold band in front of their pins. The column is 2 x 21.6 + 28.0 + 2 x
+0.54 = 72.3 um tall and is centred in the core. The pins stand on the same
+edges, layers and order as in the two-peak pass, each ``in_`` pin level with
+its ``out_`` pin, over the shorter edges.
+
+The grid has the same rails, straps, pitches and macro straps. The three
+macros draw 10 mW at SS against 16 mW in the two-peak pass, over about 76% of
+its core area, so the pass's drop stays within the 2.0% share. The clock tree
+has the same buffers, skew and slew bounds. Scan keeps eight chains a pass,
+since the top's chains 0 to 7 run through all six passes: about 318 flops a
+chain. Spares follow the same rules: a generic set in each 20 um window that
+holds logic (3 x 6 windows), and rounding groups for the two lanes that exist
+(lane and flop groups of lanes 0.0 and 0.1) and the four output components,
+eight groups instead of twelve.
+
+The top holds six ``cfr_pass_p1`` in a row with the same channels of
+8.004 um (limit 12 um), strips, band and pin rules, so its outline follows
+from the pass's: about 6 x 60.3 + 5 x 8.0 + 12 + 6 = 420 um wide and
+116 + 2.2 + 7.6 + 10.3 = 136 um high with margins, the final figures coming
+from the floorplan scripts. The top's M7 straps keep seven a pass at the new
+pass pitch.
+
+Goals
+~~~~~
+
+The derivative keeps the product's goals: setup at SS at least +15 ps at both
+levels and in the flat timing, hold at FF at least 0 at every level and flat,
+at most 500 hold buffers and 32% SLVT a pass, utilization 54%, channels of at
+most 12 um, static IR within 3% per rail over both levels, latency 22 and 138
+cycles and one vector every 8 cycles. The pass's logic power at SS must stay
+below the two-peak pass's 6.28 mW (release 1.4).
+
+ECO revision
+~~~~~~~~~~~~
+
+``cfr_pass_p1_eco`` is the rounding ECO of the routed ``cfr_pass_p1``, made by
+the same ECO stage, patches and rules (sections "Metal-only change on the 1.2
+base" and "Masks of the metal-only change"): no cell added, removed, moved or
+resized, routing on M1 to M3 alone, so that five masks change. It rounds the
+two lanes and the four output components that exist. The stage finds the
+spares that it passes over by query on the held wiring, not by name.
+``cfr_top_p1_eco`` is the base top's layout with the ECO pass in each place.
