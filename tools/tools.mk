@@ -7,7 +7,7 @@ TOOL_THREADS ?= 4
 define synthesize
 mkdir -p $(4)
 SYNTH_TOP=$(1) SYNTH_SOURCES="$(2)" SYNTH_SDC=$(3) SYNTH_OUT=$(4) FLOW_SETTINGS=$(5) \
-  SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl > $(4)/synth.log 2>&1 || \
+  SYNTH_DEFINES="$(SYNTH_DEFINES)" SYNTH_THREADS=$(TOOL_THREADS) gatesyn tools/synth.tcl > $(4)/synth.log 2>&1 || \
   { tail -20 $(4)/synth.log; exit 1; }
 endef
 
@@ -33,7 +33,7 @@ EQ_CONSTANTS ?= scan_en: 0
 EQ_CONTROL_RULE ?= on
 define equivalence
 rm -rf $(6) && mkdir -p $(6)/inputs
-gatesyn ref --top $(1) --unit-per-file $(addprefix --lib ,$(5)) --remove-port scan_out \
+gatesyn ref --top $(1) --unit-per-file $(addprefix -D ,$(SYNTH_DEFINES)) $(addprefix --lib ,$(5)) --remove-port scan_out \
   --findings $(6)/inputs/findings.txt -o $(6)/inputs/ref.v $(2) > $(6)/ref.log 2>&1 || \
   { tail -20 $(6)/ref.log; exit 1; }
 tclsh tools/eqcheck/drop_ports.tcl $(3) $(6)/inputs/net.v scan_out
