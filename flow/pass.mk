@@ -42,7 +42,7 @@ $(PASS_STAMPS)/synth.sha: $(PASS_RTL) $(PASS_SDC) $(PASS_SETTINGS) $(FLOW_KIT) t
 
 $(PASS_NETLIST): $(PASS_STAMPS)/synth.sha
 	rm -f $@
-	$(call synthesize,cfr_pass,$(PASS_RTL),$(PASS_SDC),$(PASS_BUILD)/synth,$(PASS_SETTINGS))
+	$(call synthesize,$(PASS_MODULE),$(PASS_RTL),$(PASS_SDC),$(PASS_BUILD)/synth,$(PASS_SETTINGS))
 
 # Layout stages
 # Each stage reads the previous checkpoint and writes its own, as .odb and DEF. The scripts in flow/common
@@ -96,7 +96,7 @@ pass-check: $(PASS_BUILD)/3_place.odb
 	mkdir -p $(PASS_LOGS)
 	$(PASS_ENV) $(call layout,flow/pass/check_stop.tcl,$(PASS_LOGS)/check_stop.log)
 	$(PASS_ENV) $(call layout,flow/pass/check_floorplan.tcl,$(PASS_LOGS)/check_floorplan.log)
-	$(call equivalence,cfr_pass,$(abspath $(PASS_RTL)),$(PASS_BUILD)/3_place.v,$(PASS_BUILD)/synth/stages,$(PASS_LIBRARIES),$(PASS_BUILD)/equivalence)
+	$(call equivalence,$(PASS_MODULE),$(abspath $(PASS_RTL)),$(PASS_BUILD)/3_place.v,$(PASS_BUILD)/synth/stages,$(PASS_LIBRARIES),$(PASS_BUILD)/equivalence)
 
 # Pictures
 # $(call draw,environment,DEF,picture,um a pixel,log folder)
@@ -158,6 +158,6 @@ $($(1)_BUILD)/views/$(2).lef $($(1)_BUILD)/views/$(2).v $($(1)_BUILD)/views/$(2)
 	$$($(1)_VIEW_ENV) $$(call layout,flow/common/abstract.tcl,$($(1)_LOGS)/abstract.log)
 endef
 
-$(eval $(call level_views,PASS,cfr_pass))
+$(eval $(call level_views,PASS,$(PASS_MODULE)))
 
 pass-views: $(PASS_VIEW_FILES)

@@ -17,7 +17,7 @@ TOP_LOGS := $(TOP_BUILD)/logs
 # the top that rests on them is an estimate.
 TOP_ESTIMATE := $(TOP_BUILD)/pass_estimate
 TOP_PASS_VIEWS ?= $(PASS_BUILD)/views
-TOP_PASS_FILES := $(TOP_PASS_VIEWS)/cfr_pass.lef $(addprefix $(TOP_PASS_VIEWS)/cfr_pass_,ss.lib tt.lib ff.lib)
+TOP_PASS_FILES := $(TOP_PASS_VIEWS)/$(PASS_MODULE).lef $(addprefix $(TOP_PASS_VIEWS)/$(PASS_MODULE)_,ss.lib tt.lib ff.lib)
 # The top's layout stages read the pass views, so they follow them.
 TOP_STAGE_INPUTS = $(TOP_PASS_FILES)
 TOP_ENV := FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_BUILD)/synth/synth.sdc \
@@ -28,19 +28,19 @@ TOP_ENV := FLOW_SETTINGS=$(TOP_SETTINGS) FLOW_BUILD=$(TOP_BUILD) FLOW_SDC=$(TOP_
 top-synth: $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_3_scan.odb
 top-place: $(TOP_BUILD)/3_place.odb
-top-estimate: $(TOP_ESTIMATE)/cfr_pass.lef $(addprefix $(TOP_ESTIMATE)/cfr_pass_,ss.lib tt.lib ff.lib)
+top-estimate: $(TOP_ESTIMATE)/$(PASS_MODULE).lef $(addprefix $(TOP_ESTIMATE)/$(PASS_MODULE)_,ss.lib tt.lib ff.lib)
 
 # Estimated pass views
 # One session a corner, because a session with several corners gives every view the slow corner's delays.
 # The LEF comes with the slow corner.
-$(TOP_ESTIMATE)/cfr_pass_%.lib: $(PASS_BUILD)/3_place.odb flow/top/pass_estimate.tcl $(FLOW_KIT) $(PASS_SDC)
+$(TOP_ESTIMATE)/$(PASS_MODULE)_%.lib: $(PASS_BUILD)/3_place.odb flow/top/pass_estimate.tcl $(FLOW_KIT) $(PASS_SDC)
 	mkdir -p $(TOP_ESTIMATE) $(TOP_LOGS)
 	cp $(PASS_BUILD)/3_place.odb $(TOP_ESTIMATE)/pass_placed_$*.odb
-	ESTIMATE_CORNER=$* ESTIMATE_DIR=$(TOP_ESTIMATE) ESTIMATE_SOURCE=$(TOP_ESTIMATE)/pass_placed_$*.odb \
+	ESTIMATE_CORNER=$* ESTIMATE_NAME=$(PASS_MODULE) ESTIMATE_DIR=$(TOP_ESTIMATE) ESTIMATE_SOURCE=$(TOP_ESTIMATE)/pass_placed_$*.odb \
 	  ESTIMATE_SDC=$(PASS_SDC) $(call layout,flow/top/pass_estimate.tcl,$(TOP_LOGS)/pass_estimate_$*.log)
 	rm -f $(TOP_ESTIMATE)/pass_placed_$*.odb
 
-$(TOP_ESTIMATE)/cfr_pass.lef: $(TOP_ESTIMATE)/cfr_pass_ss.lib
+$(TOP_ESTIMATE)/$(PASS_MODULE).lef: $(TOP_ESTIMATE)/$(PASS_MODULE)_ss.lib
 
 # Synthesis
 # The passes are black boxes, read from their Liberty view.
@@ -50,7 +50,7 @@ $(TOP_STAMPS)/synth.sha: $(TOP_RTL) $(TOP_SDC) $(TOP_SETTINGS) $(FLOW_KIT) tools
 $(TOP_NETLIST): export TOP_PASS_VIEWS := $(TOP_PASS_VIEWS)
 $(TOP_NETLIST): $(TOP_STAMPS)/synth.sha
 	rm -f $@
-	$(call synthesize,cfr_top,$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_SETTINGS))
+	$(call synthesize,$(TOP_MODULE),$(TOP_RTL),$(TOP_SDC),$(TOP_BUILD)/synth,$(TOP_SETTINGS))
 
 # Layout stages
 # The rule of each stage comes from flow/pass.mk.
@@ -125,6 +125,6 @@ $(TOP_BUILD)/routed_small.png: $(TOP_BUILD)/6_final.odb $(TOP_IMAGE_SCRIPTS)
 
 # Hand-off views of the routed top, by the pass's rules
 .PHONY: top-views
-$(eval $(call level_views,TOP,cfr_top))
+$(eval $(call level_views,TOP,$(TOP_MODULE)))
 
 top-views: $(TOP_VIEW_FILES)

@@ -54,8 +54,8 @@ if {$aspect < $low || $aspect > $high} {
 }
 
 # Macro column
-# Five macros in one column west of the centre, pins facing east on one line, lane 0 above the delay line and
-# lane 1 below it.
+# Five macros (three in the one-peak derivative) in one column west of the centre, pins facing east on one
+# line, lane 0 above the delay line and lane 1 below it.
 set operator {}
 set delay {}
 set pin_edges {}
@@ -72,8 +72,8 @@ foreach inst $macros {
     lappend operator $entry
   }
 }
-if {[llength $operator] != 4 || [llength $delay] != 1} {
-  fail "expected 4 operator macros and 1 delay line, found [llength $operator] and [llength $delay]"
+if {[llength $operator] != 2 * $peaks || [llength $delay] != 1} {
+  fail "expected [expr {2 * $peaks}] operator macros and 1 delay line, found [llength $operator] and [llength $delay]"
 } else {
   if {[llength [lsort -unique $pin_edges]] != 1} {
     fail "macro pin edges do not line up"

@@ -20,9 +20,10 @@ if {![check_setup_spares [file join $build reports check_setup_unclocked.txt] -n
 }
 
 # Macros
-# Five macros, each fixed in place, on the manufacturing grid, inside the core and facing east
+# Five macros (three with one peak), each fixed in place, on the manufacturing grid, inside the core and facing
+# east
 set block [ord::get_db_block]
-check_blocks $block {macro macros} MY 5
+check_blocks $block {macro macros} MY [expr {2 * $peaks + 1}]
 
 # Placement legality of every cell
 if {[catch {check_placement -verbose} message]} {

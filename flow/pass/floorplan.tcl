@@ -13,7 +13,7 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty $lib
 }
 read_verilog [file join $build synth synth.v]
-link_design cfr_pass
+link_design $design_name
 read_sdc $::env(FLOW_SDC)
 
 # Areas from the netlist
@@ -36,12 +36,34 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Macro column
+# The operator macros sort by lane and then by bank. Lane 0 stands above the delay line and lane 1, where the
+# product has one, below it, each with bank 0 next to the delay line.
+proc instances_of {block master_name} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set operator_rams [instances_of $block fakeram7_128x64]
+set delay_rams [instances_of $block fakeregfile_64x64]
+if {[llength $operator_rams] != 2 * $peaks || [llength $delay_rams] != 1} {
+  error "floorplan: expected [expr {2 * $peaks}] operator macros and 1 delay line, found [llength $operator_rams] and [llength $delay_rams]"
+}
+lassign $operator_rams lane0_bank0 lane0_bank1 lane1_bank0 lane1_bank1
+set column [list $lane0_bank1 $lane0_bank0 [lindex $delay_rams 0]]
+if {$peaks == 2} {
+  lappend column $lane1_bank0 $lane1_bank1
+}
+
 # Outline
 # The core is at least as tall as the macro column with some rows above and below it.
-set column_masters [list fakeram7_128x64 fakeram7_128x64 fakeregfile_64x64 fakeram7_128x64 fakeram7_128x64]
-set column_height [expr {4 * $macro_gap}]
-foreach name $column_masters {
-  set column_height [expr {$column_height + double([[$db findMaster $name] getHeight]) / $dbu}]
+set column_height [expr {([llength $column] - 1) * $macro_gap}]
+foreach name $column {
+  set column_height [expr {$column_height + double([[[$block findInst $name] getMaster] getHeight]) / $dbu}]
 }
 set core_area [expr {$macro_area + $cell_area * $area_growth / $target_utilization}]
 set core_height [expr {max(sqrt($core_area * $aspect_ratio), $column_height + 2 * $column_clearance)}]
@@ -60,26 +82,7 @@ initialize_floorplan -site $site \
   -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $platform_dir/openRoad/make_tracks.tcl
 
-# Macro column
-# The operator macros sort by lane and then by bank. Lane 0 stands above the delay line and lane 1 below it,
-# each with bank 0 next to the delay line. MY turns the pins, which the kit puts on the west edge, to the east.
-proc instances_of {block master_name} {
-  set names {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq $master_name} {
-      lappend names [$inst getName]
-    }
-  }
-  return [lsort -dictionary $names]
-}
-set operator_rams [instances_of $block fakeram7_128x64]
-set delay_rams [instances_of $block fakeregfile_64x64]
-if {[llength $operator_rams] != 4 || [llength $delay_rams] != 1} {
-  error "floorplan: expected 4 operator macros and 1 delay line, found [llength $operator_rams] and [llength $delay_rams]"
-}
-lassign $operator_rams lane0_bank0 lane0_bank1 lane1_bank0 lane1_bank1
-set column [list $lane0_bank1 $lane0_bank0 [lindex $delay_rams 0] $lane1_bank0 $lane1_bank1]
-
+# MY turns the pins, which the kit puts on the west edge, to the east.
 set column_width 0.0
 foreach name $column {
   set master [[$block findInst $name] getMaster]

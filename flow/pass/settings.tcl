@@ -3,6 +3,14 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 set threads 4
 
+# Product
+# The one-peak derivative (CFR_PEAKS = 1) is named apart and has its own outline and spare groups.
+set peaks 2
+if {[info exists ::env(CFR_PEAKS)]} {
+  set peaks $::env(CFR_PEAKS)
+}
+set design_name [dict get {1 cfr_pass_p1 2 cfr_pass} $peaks]
+
 # Macros
 # The memories' one typical view serves every corner.
 set macro_names $memory_names
@@ -42,8 +50,11 @@ set area_growth 1.10
 set aspect_ratio 2.0
 set core_margin 1.08
 # Release 1.1 keeps release 1.0's outline (67.932 x 134.190 um), which the first synthesis sized, so the top's
-# row of passes, pins and grid stay as they are: 489 rows of 1,218 sites.
-set core_rows_sites {489 1218}
+# row of passes, pins and grid stay as they are: 489 rows of 1,218 sites. The one-peak derivative takes its
+# outline from its own netlist.
+if {$peaks == 2} {
+  set core_rows_sites {489 1218}
+}
 
 # Macro column
 # The west edge of the column stands at this share of the core width, which puts its centre a little west of
@@ -168,6 +179,11 @@ set spare_groups {
       AOI21x1_ASAP7_75t_SL 2 INVx1_ASAP7_75t_SL 2 MAJx2_ASAP7_75t_SL 2 FAx1_ASAP7_75t_SL 3
     }
   }
+}
+# The one-peak derivative has lanes 0.0 and 0.1 alone.
+if {$peaks == 1} {
+  dict set spare_groups lane indices {00 01}
+  dict set spare_groups flop indices {00 01}
 }
 
 # Reports

@@ -13,7 +13,7 @@ foreach lib [concat $cell_libs $macro_libs] {
   read_liberty $lib
 }
 read_verilog [file join $build synth synth.v]
-link_design cfr_top
+link_design $design_name
 read_sdc $::env(FLOW_SDC)
 
 set db [ord::get_db]
@@ -31,7 +31,7 @@ proc round_up {length step} {
 # Passes
 set passes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cfr_pass"} {
+  if {[[$inst getMaster] getName] eq $pass_name} {
     lappend passes [$inst getName]
   }
 }
@@ -39,7 +39,7 @@ set passes [lsort -dictionary $passes]
 if {[llength $passes] != 6} {
   error "floorplan: expected 6 passes, found [llength $passes]"
 }
-set pass_master [$db findMaster cfr_pass]
+set pass_master [$db findMaster $pass_name]
 set pass_width [um [$pass_master getWidth]]
 set pass_height [um [$pass_master getHeight]]
 

@@ -18,7 +18,8 @@ set handle [open $::env(ESTIMATE_SDC)]
 set text [read $handle]
 close $handle
 set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
-set sdc_file [file join $out cfr_pass_views.sdc]
+set name $::env(ESTIMATE_NAME)
+set sdc_file [file join $out ${name}_views.sdc]
 set handle [open $sdc_file w]
 puts $handle [join $lines \n]
 close $handle
@@ -26,7 +27,7 @@ read_sdc $sdc_file
 
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
-write_timing_model -library_name cfr_pass_$view -cell_name cfr_pass [file join $out cfr_pass_$view.lib]
+write_timing_model -library_name ${name}_$view -cell_name $name [file join $out ${name}_$view.lib]
 if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers [file join $out cfr_pass.lef]
+  write_abstract_lef -bloat_occupied_layers [file join $out $name.lef]
 }

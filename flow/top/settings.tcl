@@ -3,16 +3,25 @@
 source [file join [file dirname [info script]] .. common kit.tcl]
 set threads 4
 
+# Product
+# The one-peak derivative (CFR_PEAKS = 1) names its top and pass apart.
+set peaks 2
+if {[info exists ::env(CFR_PEAKS)]} {
+  set peaks $::env(CFR_PEAKS)
+}
+set design_name [dict get {1 cfr_top_p1 2 cfr_top} $peaks]
+set pass_name [dict get {1 cfr_pass_p1 2 cfr_pass} $peaks]
+
 # Pass views
 # The routed pass's views, or the estimates from the placed pass that top.mk names before it is routed
-set pass_views build/cfr_pass/views
+set pass_views build/$pass_name/views
 if {[info exists ::env(TOP_PASS_VIEWS)]} {
   set pass_views $::env(TOP_PASS_VIEWS)
 }
-set macro_names {cfr_pass}
-set macro_lefs [list [file join $pass_views cfr_pass.lef]]
+set macro_names [list $pass_name]
+set macro_lefs [list [file join $pass_views $pass_name.lef]]
 proc macro_liberty {corner} {
-  list [file join $::pass_views cfr_pass_[string tolower $corner].lib]
+  list [file join $::pass_views ${::pass_name}_[string tolower $corner].lib]
 }
 
 # Liberty at the slow corner (SS, 0.63 V, 100 C)
