@@ -7,7 +7,10 @@
 // The one-peak derivative is the same source with CFR_ONE_PEAK defined by its design description: the
 // module is then named cfr_pass_p1, so that both products' views can stand in one library, and PEAKS is 1.
 `ifdef CFR_ONE_PEAK
+// The derivative's module stands in the file of the source that it is built from.
+/* verilator lint_off DECLFILENAME */
 module cfr_pass_p1 #(
+/* verilator lint_on DECLFILENAME */
   parameter int PEAKS = 1
 ) (
 `else
@@ -105,11 +108,14 @@ module cfr_pass #(
   logic [31:0] key_odd;
   logic        candidate_even;
   logic        candidate_odd;
+  logic        odd_larger;
   logic [3:0]  select_code;
   logic [7:0]  peak_columns;
   logic [1:0]  peak_found;
 
-  cfr_peak_finder u_peak_finder (
+  cfr_peak_finder #(
+    .PEAKS (PEAKS)
+  ) u_peak_finder (
     .clock             (core_clk),
     .scan_en           (scan_en),
     .pair_data         (pair_data),
@@ -122,33 +128,42 @@ module cfr_pass #(
     .key_odd           (key_odd),
     .candidate_even    (candidate_even),
     .candidate_odd     (candidate_odd),
+    .odd_larger        (odd_larger),
     .select_code       (select_code),
     .peak_columns      (peak_columns),
     .peak_found        (peak_found)
   );
 
   // Scalars of both elements
+  // With one peak the even unit takes the larger candidate of each pair, which is the only element of the
+  // pair that the first slot can take, and nothing reads the odd unit, which synthesis then leaves out.
   logic [31:0] scalar_even;
   logic [31:0] scalar_odd;
 
-  cfr_scalar_unit u_scalar_even (
-    .clock     (core_clk),
-    .scan_en   (scan_en),
-    .element   (pair_data[31:0]),
-    .key       (key_even),
-    .candidate (candidate_even),
-    .threshold (threshold),
-    .scalar    (scalar_even)
+  cfr_scalar_unit #(
+    .CHOOSE (PEAKS == 1)
+  ) u_scalar_even (
+    .clock       (core_clk),
+    .scan_en     (scan_en),
+    .element     (pair_data[31:0]),
+    .element_odd (pair_data[63:32]),
+    .take_odd    (odd_larger),
+    .key         (PEAKS == 1 && odd_larger ? key_odd : key_even),
+    .candidate   (PEAKS == 1 ? candidate_even | candidate_odd : candidate_even),
+    .threshold   (threshold),
+    .scalar      (scalar_even)
   );
 
   cfr_scalar_unit u_scalar_odd (
-    .clock     (core_clk),
-    .scan_en   (scan_en),
-    .element   (pair_data[63:32]),
-    .key       (key_odd),
-    .candidate (candidate_odd),
-    .threshold (threshold),
-    .scalar    (scalar_odd)
+    .clock       (core_clk),
+    .scan_en     (scan_en),
+    .element     (pair_data[63:32]),
+    .element_odd (32'd0),
+    .take_odd    (1'b0),
+    .key         (key_odd),
+    .candidate   (candidate_odd),
+    .threshold   (threshold),
+    .scalar      (scalar_odd)
   );
 
   // Peak scalars
@@ -164,7 +179,7 @@ module cfr_pass #(
     .stage8_first (stage8_first),
     .stage9_last  (stage9_last),
     .scalar_even  (scalar_even),
-    .scalar_odd   (scalar_odd),
+    .scalar_odd   (PEAKS == 1 ? scalar_even : scalar_odd),
     .peak0_scalar (peak_scalar[0]),
     .peak1_scalar (peak_scalar[1])
   );

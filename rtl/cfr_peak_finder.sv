@@ -3,8 +3,10 @@
 // that is not a candidate gets the key zero, so one unsigned compare both orders the candidates and drops
 // the rest. The running top two take the larger key and, between equal keys, the earlier element. A
 // select code tells the scalar selection which entry each slot took, so it can repeat the choice later on
-// the finished scalars.
-module cfr_peak_finder (
+// the finished scalars. With one peak the pair's larger candidate is also flagged for the one scalar unit.
+module cfr_peak_finder #(
+  parameter int PEAKS = 2
+) (
   input  logic        clock,
   input  logic        scan_en,
   input  logic [63:0] pair_data,
@@ -17,6 +19,7 @@ module cfr_peak_finder (
   output logic [31:0] key_odd,
   output logic        candidate_even,
   output logic        candidate_odd,
+  output logic        odd_larger,
   output logic [3:0]  select_code,
   output logic [7:0]  peak_columns,
   output logic [1:0]  peak_found
@@ -66,6 +69,17 @@ module cfr_peak_finder (
     key_odd        <= over_odd ? magnitude_odd : 32'd0;
     candidate_even <= over_even;
     candidate_odd  <= over_odd;
+  end
+
+  // With one peak the scalar unit takes the odd element when it is the only candidate of the pair, or the
+  // larger one. That is the element that the first slot can take in stage 3, where equal keys go to the even
+  // element.
+  if (PEAKS == 1) begin : g_one
+    always_ff @(posedge clock) begin
+      odd_larger <= over_odd & (~over_even | magnitude_odd > magnitude_even);
+    end
+  end else begin : g_two
+    assign odd_larger = 1'b0;
   end
 
   // Running top two, stage 3

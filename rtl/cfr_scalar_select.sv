@@ -2,7 +2,8 @@
 // The tracker repeats the top-two choices of the peak finder six cycles later on the finished scalars of
 // each pair, so after pair 7 it holds the scalars of peak 0 and peak 1, or zero for a missing peak. The
 // scalar register takes them once per vector through a clock gate and keeps them for the 8 cycles of
-// multiplies. With PEAKS = 1 only the first slot is used, and the tracker's gate follows its code alone.
+// multiplies. With PEAKS = 1 only the first slot is used, its code never keeps the second slot, and the
+// tracker's gate follows that code alone.
 module cfr_scalar_select #(
   parameter int PEAKS = 2
 ) (
@@ -65,7 +66,8 @@ module cfr_scalar_select #(
   );
 
   always_ff @(posedge tracker_clock) begin
-    tracked_first  <= chosen(code_stage[8][1:0], held_first, held_second, scalar_even, scalar_odd);
+    tracked_first  <= chosen(code_stage[8][1:0], held_first, PEAKS == 1 ? held_first : held_second, scalar_even,
+                             scalar_odd);
     tracked_second <= chosen(code_stage[8][3:2], held_first, held_second, scalar_even, scalar_odd);
   end
 

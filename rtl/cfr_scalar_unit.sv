@@ -5,10 +5,18 @@
 // is clamped to 19 bits, which leaves the saturated scalar unchanged. Stages 3 to 8 load only for a
 // candidate, each through a clock gate of its own. A non-candidate leaves the previous candidate's values in
 // place, which is harmless because its key of zero never enters the top two and its scalar is never taken.
-module cfr_scalar_unit (
+// With CHOOSE set, one unit serves both elements of a pair: the odd element runs beside the even one through
+// stages 1 and 2, and stage 3 keeps the one that take_odd names, whose key and flag the inputs then carry.
+module cfr_scalar_unit #(
+  parameter bit CHOOSE = 1'b0
+) (
   input  logic        clock,
   input  logic        scan_en,
   input  logic [31:0] element,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [31:0] element_odd,
+  input  logic        take_odd,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic [31:0] key,
   input  logic        candidate,
   input  logic [15:0] threshold,
@@ -52,6 +60,21 @@ module cfr_scalar_unit (
     element_stage[2] <= element_stage[1];
   end
 
+  logic [31:0] chosen_element;
+
+  if (CHOOSE) begin : g_choose
+    logic [2:1][31:0] odd_stage;
+
+    always_ff @(posedge clock) begin
+      odd_stage[1] <= element_odd;
+      odd_stage[2] <= odd_stage[1];
+    end
+
+    assign chosen_element = take_odd ? odd_stage[2] : element_stage[2];
+  end else begin : g_single
+    assign chosen_element = element_stage[2];
+  end
+
   // Normalization, stage 3
   // Each step keeps only the bits that can still reach the table index and fraction.
   logic         shift16;
@@ -80,7 +103,7 @@ module cfr_scalar_unit (
     table_index      <= normal[31:26];
     fraction_stage3  <= normal[25:16];
     scale_stage3     <= ~{shift16, shift8, shift4, shift2};
-    element_stage[3] <= element_stage[2];
+    element_stage[3] <= chosen_element;
   end
 
   // Table, stage 4

@@ -9,7 +9,10 @@
 // library.
 `ifdef CFR_ONE_PEAK
 `define CFR_TOP_PASS cfr_pass_p1
+// The derivative's module stands in the file of the source that it is built from.
+/* verilator lint_off DECLFILENAME */
 module cfr_top_p1 (
+/* verilator lint_on DECLFILENAME */
 `else
 `define CFR_TOP_PASS cfr_pass
 module cfr_top (
