@@ -412,7 +412,7 @@ cycle. The scalar units are exact only for candidates. A non-candidate's
 stages keep the previous candidate's values, so the units' own outputs differ
 from release 1.0, and only the outputs of the peak finder, the units and the
 selection taken together must stay the same. The benches see no difference.
-We also compare the gated RTL with the release 1.0 RTL in three proofs, which
+We also compare the gated RTL with the release 1.0 RTL in five proofs, which
 ``make gate-proof`` runs with SymbiYosys. The target takes the 1.0 sources of
 the gated modules from the release commit, renames their modules and writes
 them to ``build/gate_proof/release``, so ``rtl/`` holds only the current
@@ -450,6 +450,23 @@ sources.
        equal only while it holds a candidate, stage 8 only while the select
        code of stage 8 takes that element. A select code that takes an
        element finds that element's candidate flag set
+   * - ``finder_select_p1``
+     - as ``finder_select`` with ``PEAKS`` = 1, on peak 0 alone (column,
+       flag and scalar). The one-peak selection takes the free scalar of the
+       element that the pair's stage-2 flag chose, carried to stage 8 by a
+       shadow pipeline in the proof
+     - the registers of the first slot equal, the first slot's codes of
+       stages 3 to 8 never "keep second" and name the odd element exactly
+       when the shadow does, and the stage-2 flag equals the compare of the
+       two keys
+   * - ``assembly_p1``
+     - the one-peak peak finder, its one scalar unit (``CHOOSE``) and the
+       selection, wired as in the one-peak pass, against release 1.0 with
+       both units, on peak 0
+     - as in ``finder_select_p1``, the unit's stages 1 and 2 equal the
+       release's even unit and its odd stages the odd unit, and a gated
+       stage of the one unit equals that of the unit of the chosen element
+       while it holds a candidate
 
 Each proof starts from any pair of states that meets its invariant (for
 example equal registers with each candidate flag made from its key), asserts
@@ -495,24 +512,29 @@ only the other way: a change to a multiplier's operands, widths or signedness
 in either release gives the function different arguments and fails the proof,
 even where the real products would still agree.
 
-``make gate-proof-bad`` proves four copies with a wrong gate and passes only
+``make gate-proof-bad`` proves six copies with a wrong gate and passes only
 if each proof fails: a running top two whose gate ignores the odd candidate, a
 scalar unit whose stage-4 gate opens one cycle early (on the flag of stage 2),
 the same with the stage-6 gate (on the flag of stage 4, so the partial
-products that come from uninterpreted multipliers load too early), and a bank
-control whose stage-19 enables come one cycle early. Each fails at the first
+products that come from uninterpreted multipliers load too early), a bank
+control whose stage-19 enables come one cycle early, a one-peak tracker whose
+gate is blind to an odd element, and a one-peak unit that takes the even
+candidate flag alone. Each fails at the first
 clock edge, on the invariant (both scalar-unit copies on the even unit's
 registers). A trace of uninterpreted multipliers need not be a trace of the
 design, so the target replays every failing trace on the model with the real
 multipliers (``yosys-smtbmc --check-witness``), where the trace must force the
-same failure. It does for all four copies.
+same failure. It does for all six copies.
 
-Each proof has a time-out, 2 minutes for ``finder_select`` and ``lanes`` and
-10 minutes for ``assembly``, so an undecided proof ends as a failure and
-``make gate-proof`` ends within 15 minutes. ``assembly`` runs at depth 2 and
-the other two at depth 3. The times below are from the run
-``gate-proof-assembly``, with the base case and the induction of each proof
-side by side on two threads.
+Each proof has a time-out, 2 minutes for ``finder_select``, ``lanes`` and
+``finder_select_p1`` and 10 minutes for ``assembly`` and ``assembly_p1``, so an
+undecided proof ends as a failure and ``make gate-proof`` ends within 26
+minutes. The two assemblies run at depth 2 and the other three at depth 3.
+``assembly_p1`` checks its own copy of the one-peak wiring, which matches the
+pass's by reading, not by proof, and the one-peak bank control and lanes are
+in no proof. The times below are from the run ``gate-proof-assembly``, and
+for the one-peak proofs from the run ``p1-derivative``, with the base case and
+the induction of each proof side by side on two threads.
 
 .. list-table::
    :header-rows: 1
@@ -522,12 +544,14 @@ side by side on two threads.
      - result
      - time
    * - ``make gate-proof``
-     - PASS, 3 of 3
+     - PASS, 3 of 3 (5 of 5 with the one-peak proofs)
      - 1 min 23 s in all: ``finder_select`` 1 s, ``lanes`` 4 s,
-       ``assembly`` 1 min 16 s (base case 20 s, induction 74 s)
+       ``assembly`` 1 min 16 s (base case 20 s, induction 74 s); with the
+       one-peak proofs 2 min 49 s, ``finder_select_p1`` 1 s and
+       ``assembly_p1`` 1 min 24 s (base case 22 s, induction 83 s)
    * - ``make gate-proof-bad``
      - PASS, every wrong gate found and replayed
-     - 26 s in all
+     - 26 s in all, 41 s with the one-peak copies
 
 Figures and pass criteria
 -------------------------

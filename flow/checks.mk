@@ -210,19 +210,22 @@ own-checks: $(CHECK_CELLS)/models.f
 
 # Clock gates against release 1.0
 # Release 1.0's sources of the gated modules are taken from its commit under new module names, and each
-# proof compares the gated modules of rtl/ with them. gate-proof-bad proves four copies with a wrong gate
-# (the running top two blind to an odd candidate, the stage-4 and the stage-6 gate of the scalar units and
-# the stage-19 gate of the lanes one cycle early), and passes only if every one of these proofs fails on a
-# trace that also fails with real multipliers.
+# proof compares the gated modules of rtl/ with them. The proofs named _p1 set PEAKS = 1, with the one
+# scalar unit of the one-peak pass, and compare peak 0 alone. gate-proof-bad proves six copies with a wrong
+# gate (the running top two blind to an odd candidate, the stage-4 and the stage-6 gate of the scalar units
+# and the stage-19 gate of the lanes one cycle early, the one-peak tracker blind to an odd element, and the
+# one unit wired with the even candidate flag alone), and passes only if every one of these proofs fails on
+# a trace that also fails with real multipliers.
 GATE_PROOF := build/gate_proof
 GATE_PROOF_RELEASE := 2f3a440
 GATE_PROOF_MODULES := peak_finder scalar_unit rsqrt_table scalar_select clock_gate bank_control lane product_trunc
-GATE_PROOFS := finder_select lanes assembly
+GATE_PROOFS := finder_select lanes assembly finder_select_p1 assembly_p1
 GATE_PROOF_NAMES := $(shell echo $(GATE_PROOF_MODULES) | tr ' ' '|')
 
 # The solver cannot tell that two copies of a multiplier agree on operands that are equal only for a
 # candidate, so assembly is proved with every multiplication an uninterpreted function of its width.
 GATE_PROOF_OPTIONS_assembly := --smtbmc $(abspath checks/gate_proof/uninterpreted_multiply.py)
+GATE_PROOF_OPTIONS_assembly_p1 := $(GATE_PROOF_OPTIONS_assembly)
 
 .PHONY: gate-proof gate-proof-release gate-proof-bad
 
@@ -252,14 +255,20 @@ GATE_BAD_STAGE6_NEW := assign stage_enable = {candidate_stage[7:6], candidate_st
 GATE_BAD_LANE_OLD := stage19_enable      <= stage18_enable;
 GATE_BAD_LANE_NEW := stage19_enable      <= read_enable_stage16 | read_enable_stage17 | {PEAKS{stage9_last}};
 
+# The sed expression stands in single quotes, so a dot matches the quote of 2'b00.
+GATE_BAD_TRACKER_OLD := code_stage\[8\]\[1:0\] != 2.b00
+GATE_BAD_TRACKER_NEW := code_stage[8][1] \& ~code_stage[8][0]
+GATE_BAD_CANDIDATE_OLD := (new_candidate_even | new_candidate_odd)
+GATE_BAD_CANDIDATE_NEW := (new_candidate_even)
+
 # Each failing trace is replayed on the model with real multipliers, where the witness must force the
 # same failure, so that a trace of the uninterpreted multipliers alone does not count.
-# $(call gate_proof_bad,copy,proof,module,original line,bad line)
+# $(call gate_proof_bad,copy,proof,source file,original line,bad line)
 define gate_proof_bad
 mkdir -p $(GATE_PROOF)/bad/$(1)
-sed 's/$(4)/$(5)/' rtl/$(3).sv > $(GATE_PROOF)/bad/$(1)/$(3).sv
-! cmp -s rtl/$(3).sv $(GATE_PROOF)/bad/$(1)/$(3).sv
-sed 's#^rtl/$(3).sv#$(GATE_PROOF)/bad/$(1)/$(3).sv#' checks/gate_proof/$(2).sby > $(GATE_PROOF)/bad/$(1)/$(2).sby
+sed 's/$(4)/$(5)/' $(3) > $(GATE_PROOF)/bad/$(1)/$(notdir $(3))
+! cmp -s $(3) $(GATE_PROOF)/bad/$(1)/$(notdir $(3))
+sed 's#^$(3)#$(GATE_PROOF)/bad/$(1)/$(notdir $(3))#' checks/gate_proof/$(2).sby > $(GATE_PROOF)/bad/$(1)/$(2).sby
 @sby -f $(GATE_PROOF_OPTIONS_$(2)) -d $(GATE_PROOF)/bad/$(1)/proof $(GATE_PROOF)/bad/$(1)/$(2).sby \
   > $(GATE_PROOF)/bad/$(1)/proof.log 2>&1; \
 status=$$?; grep -E 'failed assertion|DONE' $(GATE_PROOF)/bad/$(1)/proof.log; \
@@ -271,7 +280,9 @@ else echo "gate-proof-bad $(1) FAIL: the trace does not fail with real multiplie
 endef
 
 gate-proof-bad: gate-proof-release
-	$(call gate_proof_bad,top_two,finder_select,cfr_peak_finder,$(GATE_BAD_TOP_OLD),$(GATE_BAD_TOP_NEW))
-	$(call gate_proof_bad,stage4,assembly,cfr_scalar_unit,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE4_NEW))
-	$(call gate_proof_bad,stage6,assembly,cfr_scalar_unit,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE6_NEW))
-	$(call gate_proof_bad,stage19,lanes,cfr_bank_control,$(GATE_BAD_LANE_OLD),$(GATE_BAD_LANE_NEW))
+	$(call gate_proof_bad,top_two,finder_select,rtl/cfr_peak_finder.sv,$(GATE_BAD_TOP_OLD),$(GATE_BAD_TOP_NEW))
+	$(call gate_proof_bad,stage4,assembly,rtl/cfr_scalar_unit.sv,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE4_NEW))
+	$(call gate_proof_bad,stage6,assembly,rtl/cfr_scalar_unit.sv,$(GATE_BAD_STAGE_OLD),$(GATE_BAD_STAGE6_NEW))
+	$(call gate_proof_bad,stage19,lanes,rtl/cfr_bank_control.sv,$(GATE_BAD_LANE_OLD),$(GATE_BAD_LANE_NEW))
+	$(call gate_proof_bad,tracker_p1,finder_select_p1,rtl/cfr_scalar_select.sv,$(GATE_BAD_TRACKER_OLD),$(GATE_BAD_TRACKER_NEW))
+	$(call gate_proof_bad,candidate_p1,assembly_p1,checks/gate_proof/assembly_p1.sv,$(GATE_BAD_CANDIDATE_OLD),$(GATE_BAD_CANDIDATE_NEW))
