@@ -5,7 +5,11 @@ module cfr_pass_tb;
   import cfr_model_pkg::*;
 
   localparam int LATENCY = 22;
+`ifdef CFR_ONE_PEAK
+  localparam int PEAKS = 1;
+`else
   localparam int PEAKS = 2;
+`endif
   localparam int DECISION = 14;
   localparam int HISTORY = 1024;
   localparam int RESET_CYCLES = 45;
@@ -43,7 +47,11 @@ module cfr_pass_tb;
   logic [7:0]  scan_in;
   logic [7:0]  scan_out;
 
+`ifdef CFR_ONE_PEAK
+  cfr_pass_p1 dut (
+`else
   cfr_pass dut (
+`endif
     .core_clk           (core_clk),
     .core_rst_n         (core_rst_n),
     .in_valid           (in_valid),
@@ -125,6 +133,8 @@ module cfr_pass_tb;
   int writes_dropped;
   int malformed_pairs;
   int resets;
+  int second_peak_vectors;
+  int tie_vectors;
   int latency_in_edge;
   int latency_cycles;
   int out_vectors;
@@ -260,6 +270,32 @@ module cfr_pass_tb;
     h_malformed[s] = 1'b0;
   endtask
 
+  // One peak: corrected vectors whose result a second peak would change, and those where peak 0 ties with
+  // a later element whose choice would change the result
+  function automatic void count_one_peak_cases(input vector_t x, input logic [15:0] t, input operator_t op,
+                                               input vector_t y);
+    vector_t other_x;
+    vector_t other_y;
+    int column0;
+    int column1;
+    bit exists0;
+    bit exists1;
+    find_peaks(x, t, 2, column0, exists0, column1, exists1);
+    if (!exists1)
+      return;
+    pass_vector(x, t, op, 2, round_eco, other_y);
+    if (other_y != y)
+      second_peak_vectors++;
+    if (magnitude(element_of(x, column0)) != magnitude(element_of(x, column1)))
+      return;
+    other_x = x;
+    put(other_x, column0, 32'd0);
+    pass_vector(other_x, t, op, 1, round_eco, other_y);
+    put(other_y, column0, element_of(y, column0));
+    if (other_y != y)
+      tie_vectors++;
+  endfunction
+
   task automatic decide_vector(input int start, input int k);
     vector_t x;
     vector_t y;
@@ -302,6 +338,8 @@ module cfr_pass_tb;
     vectors_corrected++;
     if (y != x)
       vectors_changed++;
+    if (PEAKS == 1)
+      count_one_peak_cases(x, h_threshold[slot(start)], bank_memory[active_bank], y);
     for (int j = 0; j < 8; j++) begin
       h_corrected[slot(start + j)] = 1'b1;
       h_expected[slot(start + j)] = y[j];
@@ -744,6 +782,11 @@ module cfr_pass_tb;
     find_peaks(x, 16'd15000, 2, peak0, has0, peak1, has1);
     if (has0 || has1)
       mismatch("model: element at the threshold taken as a peak");
+    if (PEAKS == 1) begin
+      find_peaks(x, 16'd10000, 1, peak0, has0, peak1, has1);
+      if (!(has0 && !has1 && peak0 == 3))
+        mismatch("model: tie order with one peak");
+    end
 
     // One peak (20000, 0) at T = 10000 gives c = (9999, 0); column 5 holds 1.0 at row 5 and -0.5 + 0.25j at row 2
     x = quiet_vector(0);
@@ -1079,6 +1122,8 @@ module cfr_pass_tb;
       send_vector(tie_vector(), v == 30);
     flush();
     require(vectors_changed > 100, "corrected corner vectors");
+    if (PEAKS == 1)
+      require(tie_vectors > 0, "a tie on the peak that decides a one-peak result");
   endtask
 
   task automatic test_banks();
@@ -1427,6 +1472,10 @@ module cfr_pass_tb;
           end else if (kind == 1) begin
             aimed_coefficient(set_scalar[set][0], (j + set) % 8, near_negative, a[0]);
             aimed_coefficient(set_scalar[set][1], (j + set + 3) % 8, near_negative, a[1]);
+          end else if (PEAKS == 1 && j > 1) begin
+            // One lane can't keep a row of extreme coefficients small, so past the two extreme rows we take halves
+            a[0] = halves[$urandom_range(3, 0)];
+            a[1] = a[0];
           end else begin
             a[0] = (j == 1) ? {12'h800, 12'h800} : {extreme[$urandom_range(1, 0)], extreme[$urandom_range(1, 0)]};
             a[1] = {a[0][23] ? 12'h7FF : 12'h801, a[0][11] ? 12'h7FF : 12'h801};
@@ -1436,7 +1485,7 @@ module cfr_pass_tb;
           end
           put_coefficient(row, set_column[set][0], a[0]);
           put_coefficient(row, set_column[set][1], a[1]);
-          fits = row_fits(set, row) || (kind == 2 && j == 0);
+          fits = row_fits(set, row) || (kind == 2 && (j == 0 || (PEAKS == 1 && j == 1)));
         end
         if (!fits)
           mismatch($sformatf("bench: no coefficients of set %0d keep row %0d small", set, row));
@@ -1491,7 +1540,8 @@ module cfr_pass_tb;
     longint residue;
     logic [31:0] sample;
     bit unsaturated;
-    find_peaks(x, rounding_threshold, PEAKS, column0, exists0, column1, exists1);
+    // Both columns hold candidates, also with one peak, where the pass must leave the second alone
+    find_peaks(x, rounding_threshold, 2, column0, exists0, column1, exists1);
     if (!(exists0 && exists1 && column0 == set_column[set][0] && column1 == set_column[set][1]))
       mismatch($sformatf("bench: rounding vector of set %0d has peaks %0d and %0d", set, column0, column1));
     for (int e = 0; e < ELEMENTS; e++)
@@ -1500,10 +1550,11 @@ module cfr_pass_tb;
         for (int r = 0; r < 2; r++)
           sum[r] = (q ? imag_part(sample) : real_part(sample)) - row_correction(set, e, q, r);
         unsaturated = sum[0] >= -32768 && sum[0] <= 32767 && sum[1] >= -32768 && sum[1] <= 32767;
-        for (int k = 0; k < 2; k++) begin
+        for (int k = 0; k < PEAKS; k++) begin
           product = lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q);
           residue = product & 1023;
-          if (product == 64'sd1 <<< 27 && sum[round_eco] >= -32768 && sum[round_eco] <= 32767)
+          // With one peak no second lane offsets the largest product, so its sum always saturates
+          if (product == 64'sd1 <<< 27 && (PEAKS == 1 || (sum[round_eco] >= -32768 && sum[round_eco] <= 32767)))
             largest_rows++;
           if (unsaturated && residue == 512)
             tie_rows[k][e % 2][q][product < 0]++;
@@ -1525,7 +1576,7 @@ module cfr_pass_tb;
   // Ties, 511 and 513 of both signs in every lane
   task automatic require_rounding_aims(input string phase);
     string lane;
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < PEAKS; k++)
       for (int p = 0; p < 2; p++)
         for (int q = 0; q < 2; q++) begin
           lane = $sformatf("peak %0d, %s element, %s%s", k, p ? "odd" : "even", q ? "Q" : "I", phase);
@@ -1587,7 +1638,7 @@ module cfr_pass_tb;
         for (int i = 0; i < 6; i++)
           require(edge_rows[q][p][i] > 0, $sformatf("%s sum %0d in the %s element", q ? "Q" : "I",
                                                     (i < 3) ? 32766 + i : -32764 - i, p ? "odd" : "even"));
-    require(largest_rows > 0, "lane product of 2^27 in a sum that does not saturate");
+    require(largest_rows > 0, (PEAKS == 1) ? "lane product of 2^27" : "lane product of 2^27 in a sum that does not saturate");
     require(vectors_changed >= 2 * SETS * 7, "rounding vectors corrected");
 
     // Again above zero, with near-zero rows only, since the edges and the largest product need scalars
@@ -1602,6 +1653,8 @@ module cfr_pass_tb;
              rounding_threshold, scalar_size(1'b0), scalar_size(1'b1), fewest[0], fewest[1]);
     require_rounding_aims($sformatf(", T = %0d", rounding_threshold));
     require(vectors_changed - changed >= 2 * (SETS - 1), "rounding vectors above zero corrected");
+    if (PEAKS == 1)
+      require(second_peak_vectors == vectors_corrected, "a second peak that changes every rounding vector");
   endtask
 
   function automatic string delay_text(input logic [31:0] delays);
@@ -1707,6 +1760,8 @@ module cfr_pass_tb;
     writes_dropped = 0;
     malformed_pairs = 0;
     resets = 0;
+    second_peak_vectors = 0;
+    tie_vectors = 0;
     latency_in_edge = 0;
     latency_cycles = 0;
     out_vectors = 0;
@@ -1799,6 +1854,11 @@ module cfr_pass_tb;
     $display("NOTE status delays in cycles: active_bank%s, bypass%s, invalid_swap%s, write_dropped%s, malformed%s",
              delay_text(active_delays), delay_text(bypass_delays), delay_text(invalid_swap_delays),
              delay_text(dropped_delays), delay_text(malformed_delays));
+    if (PEAKS == 1) begin
+      $display("NOTE one peak: %0d corrected vectors that a second peak would change, %0d whose peak ties with a later element that would change them",
+               second_peak_vectors, tie_vectors);
+      require(second_peak_vectors > 0, "a corrected vector that a second peak would change");
+    end
     finish_run();
   end
 

@@ -7,7 +7,11 @@ module cfr_top_tb;
   import cfr_model_pkg::*;
 
   // Stream timing in core cycles
+`ifdef CFR_ONE_PEAK
+  localparam int PEAKS = 1;
+`else
   localparam int PEAKS = 2;
+`endif
   localparam int LATENCY = 138;
   localparam int PASS_OFFSET = 4;
   localparam int PASS_LATENCY = 22;
@@ -95,7 +99,11 @@ module cfr_top_tb;
   logic [9:0] scan_in = '0;
   logic [9:0] scan_out;
 
+`ifdef CFR_ONE_PEAK
+  cfr_top_p1 dut (
+`else
   cfr_top dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .tile_valid(tile_valid),
@@ -678,6 +686,12 @@ module cfr_top_tb;
   bit full_scale_probe = 1'b0;
   int full_scale_lanes = 0;
 
+  // One peak: pass corrections that a second peak would change, and those where peak 0 ties with a later
+  // element whose choice would change them, counted on each vector's first candidate settings
+  bit one_peak_counting = 1'b0;
+  int second_peak_passes = 0;
+  int tie_passes = 0;
+
   function automatic real pass_sample_ns(input int edge0, input int pass);
     return edge_ns(edge0 + PASS_OFFSET + PASS_LATENCY * pass);
   endfunction
@@ -692,6 +706,30 @@ module cfr_top_tb;
         for (int j = 0; j < 8; j++)
           if ($isunknown(operator_memory[bank][{column[k][3:0], j[2:0]}]))
             fail($sformatf("bench: peak in column %0d of bank %0d, whose words are unknown", column[k], bank));
+  endfunction
+
+  function automatic void count_one_peak_cases(input vector_t x, input logic [15:0] t, input operator_t op,
+                                               input vector_t y);
+    vector_t other_x;
+    vector_t other_y;
+    int column0;
+    int column1;
+    bit exists0;
+    bit exists1;
+    find_peaks(x, t, 2, column0, exists0, column1, exists1);
+    if (!exists1)
+      return;
+    pass_vector(x, t, op, 2, round_eco, other_y);
+    if (other_y != y)
+      second_peak_passes++;
+    if (magnitude(element_of(x, column0)) != magnitude(element_of(x, column1)))
+      return;
+    other_x = x;
+    other_x[column0 / 2][32 * (column0 % 2) +: 32] = '0;
+    pass_vector(other_x, t, op, 1, round_eco, other_y);
+    other_y[column0 / 2][32 * (column0 % 2) +: 32] = element_of(y, column0);
+    if (other_y != y)
+      tie_passes++;
   endfunction
 
   function automatic void compute_vector(input vector_t x_in, input logic [31:0] setting [7], input bit bank,
@@ -710,6 +748,8 @@ module cfr_top_tb;
         threshold = setting[p + 1][15:0];
         check_columns_known(x, threshold, bank);
         pass_vector(x, threshold, op, PEAKS, round_eco, y);
+        if (PEAKS == 1 && one_peak_counting)
+          count_one_peak_cases(x, threshold, op, y);
         for (int j = 0; j < 8; j++) begin
           if (y[j] != x[j])
             corrected = 1'b1;
@@ -762,6 +802,7 @@ module cfr_top_tb;
       for (int i = 0; i < v.items; i++)
         if (mask[i])
           setting[ambiguous[i]] = v1[ambiguous[i]];
+      one_peak_counting = mask == 0;
       compute_vector(x, setting, bank, usable, dac, corrected);
       if (mask == 0 && corrected)
         corrected_vectors++;
@@ -2151,6 +2192,8 @@ module cfr_top_tb;
     wait_drained();
     ahb_read_expect(A_STATUS, 32'd0, '1);
     ahb_read_expect(A_BANK, 32'h0000_000C, 32'h003F_3F0F);
+    if (PEAKS == 1 && tie_passes == 0)
+      fail("bench: no tie on the peak that decides a one-peak result");
   endtask
 
   // Sustained workload
@@ -3253,6 +3296,8 @@ module cfr_top_tb;
     vector_t x;
     int high_thresholds [6] = '{32768, 46000, 36000, 40000, 33000, 44000};
     int close_count;
+    int ties;
+    ties = tie_passes;
     close_count = 16;
     void'($value$plusargs("close=%d", close_count));
 
@@ -3291,26 +3336,46 @@ module cfr_top_tb;
     $display("cfr_top_tb: %0d vectors corrected by one pass at a time", corrected_vectors);
     if (corrected_vectors < 6 * (5 + close_count))
       fail($sformatf("bench: only %0d vectors were corrected", corrected_vectors));
+    if (PEAKS == 1 && tie_passes == ties)
+      fail("bench: no close vector with a tie on the peak that decides a one-peak result");
   endtask
 
   // Thresholds of the split test
   localparam int SPLIT_LOW = 10000;
   localparam int SPLIT_HIGH = 14000;
 
+  // One peak: the shapes of the split vectors while threshold writes are tested, and the next one's direction
+  bit split_thresholds = 1'b1;
+  bit split_falling = 1'b0;
+
   // A peak in pair 0 above both thresholds, and in every later pair one element between them, the largest
   // in pair 7. A vector whose pairs took two thresholds then matches neither whole-vector result: the peak's
   // scalar follows pair 0's threshold, while the second peak is missing or moves.
+  // With one peak that vector shows only an enabling write that splits it, since its peak and the peak's
+  // threshold are pair 0's either way. For threshold writes pair 0's element lies between the thresholds, as
+  // the largest of the vector for a falling write and below pair 7's for a rising one. No single vector
+  // shows a split in both directions, so the two shapes alternate.
   function automatic void split_vector(output vector_t x);
     int e;
+    bit one_peak_shape;
+    one_peak_shape = PEAKS == 1 && split_thresholds;
     for (int k = 0; k < 16; k++)
       x[k / 2][32 * (k % 2) +: 32] = element_at(stimulus::range(0, SPLIT_LOW / 3));
     e = int'(random32() % 2);
-    x[0][32 * e +: 32] = element_at(stimulus::range(SPLIT_HIGH + 6000, 30000));
+    if (one_peak_shape && split_falling)
+      x[0][32 * e +: 32] = element_at(stimulus::range(SPLIT_HIGH - 1200, SPLIT_HIGH - 600));
+    else if (one_peak_shape)
+      x[0][32 * e +: 32] = element_at(stimulus::range(SPLIT_LOW + 600, SPLIT_HIGH - 2000));
+    else
+      x[0][32 * e +: 32] = element_at(stimulus::range(SPLIT_HIGH + 6000, 30000));
     for (int j = 1; j < 8; j++) begin
       e = int'(random32() % 2);
-      x[j][32 * e +: 32] = element_at((j == 7) ? stimulus::range(SPLIT_HIGH - 1200, SPLIT_HIGH - 600) :
-                                                 stimulus::range(SPLIT_LOW + 600, SPLIT_HIGH - 2000));
+      x[j][32 * e +: 32] = element_at((j == 7 && !(one_peak_shape && split_falling)) ?
+                                          stimulus::range(SPLIT_HIGH - 1200, SPLIT_HIGH - 600) :
+                                          stimulus::range(SPLIT_LOW + 600, SPLIT_HIGH - 2000));
     end
+    if (one_peak_shape)
+      split_falling = !split_falling;
   endfunction
 
   task automatic split_feeder();
@@ -3401,6 +3466,13 @@ module cfr_top_tb;
                          (k == 0) ? "threshold" : "enable", p, covered[p][k][7:0]));
   endfunction
 
+  // One peak: switch the shapes, and wait until every vector that reaches the pass has the new ones. A
+  // threshold shape meets no correction at the high threshold, so an enabling write to it could not be placed.
+  task automatic split_shapes(input bit thresholds, input int pass);
+    split_thresholds = thresholds;
+    wait_core(24 + PASS_OFFSET + PASS_LATENCY * pass + 16);
+  endtask
+
   // Threshold and enable changes that reach each pass inside a vector
   task automatic test_settings_split();
     bit bank;
@@ -3417,6 +3489,7 @@ module cfr_top_tb;
     split_pass.delete();
     split_step.delete();
     split_grid.delete();
+    split_thresholds = 1'b1;
     feeding = 1'b1;
     fork
       split_feeder();
@@ -3429,6 +3502,8 @@ module cfr_top_tb;
       set_pass(p, SPLIT_LOW, 1'b0);
       set_pass(p, SPLIT_LOW, 1'b1);
       wait_core(24);
+      if (PEAKS == 1)
+        split_shapes(1'b1, p);
 
       // Threshold up and down at each offset
       for (int offset = 0; offset < 8; offset++) begin
@@ -3438,6 +3513,8 @@ module cfr_top_tb;
 
       // An enable change alone gives a whole-vector result either way, so each enabling write also moves
       // the threshold, and a vector that it splits mixes the two thresholds.
+      if (PEAKS == 1)
+        split_shapes(1'b0, p);
       for (int offset = 0; offset < 8; offset++) begin
         disabled_threshold = (offset % 2) ? 16'(SPLIT_LOW) : 16'(SPLIT_HIGH);
         enabled_threshold = (offset % 2) ? 16'(SPLIT_HIGH) : 16'(SPLIT_LOW);
@@ -3681,6 +3758,10 @@ module cfr_top_tb;
           end else if (kind == 1) begin
             a[0] = aimed_coefficient(set_scalar[set][0], (j + set) % 8, near_negative);
             a[1] = aimed_coefficient(set_scalar[set][1], (j + set + 3) % 8, near_negative);
+          end else if (PEAKS == 1 && j > 1) begin
+            // One lane can't keep a row of extreme coefficients small, so past the two extreme rows we take halves
+            a[0] = halves[stimulus::range(0, 3)];
+            a[1] = a[0];
           end else begin
             a[0] = (j == 1) ? {12'h800, 12'h800} : {extreme[stimulus::range(0, 1)], extreme[stimulus::range(0, 1)]};
             a[1] = {a[0][23] ? 12'h7FF : 12'h801, a[0][11] ? 12'h7FF : 12'h801};
@@ -3690,7 +3771,7 @@ module cfr_top_tb;
           end
           put_coefficient(row, set_column[set][0], a[0]);
           put_coefficient(row, set_column[set][1], a[1]);
-          fits = row_fits(set, row) || (kind == 2 && j == 0);
+          fits = row_fits(set, row) || (kind == 2 && (j == 0 || (PEAKS == 1 && j == 1)));
         end
         if (!fits)
           fail($sformatf("bench: no coefficients of set %0d keep row %0d small", set, row));
@@ -3752,7 +3833,8 @@ module cfr_top_tb;
     longint residue;
     logic [31:0] sample;
     bit unsaturated;
-    find_peaks(x, rounding_threshold, PEAKS, column0, exists0, column1, exists1);
+    // Both columns hold candidates, also with one peak, where the passes must leave the second alone
+    find_peaks(x, rounding_threshold, 2, column0, exists0, column1, exists1);
     if (!(exists0 && exists1 && column0 == set_column[set][0] && column1 == set_column[set][1]))
       fail($sformatf("bench: rounding vector of set %0d has peaks %0d and %0d", set, column0, column1));
     for (int e = 0; e < 16; e++)
@@ -3761,10 +3843,11 @@ module cfr_top_tb;
         for (int r = 0; r < 2; r++)
           sum[r] = (q ? imag_part(sample) : real_part(sample)) - row_correction(set, e, q, r);
         unsaturated = sum[round_eco] >= -32768 && sum[round_eco] <= 32767;
-        for (int k = 0; k < 2; k++) begin
+        for (int k = 0; k < PEAKS; k++) begin
           product = lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q);
           residue = product & 1023;
-          if (product == 64'sd1 <<< 27 && sum[round_eco] >= -32768 && sum[round_eco] <= 32767)
+          // With one peak no second lane offsets the largest product, so its sum always saturates
+          if (product == 64'sd1 <<< 27 && (PEAKS == 1 || unsaturated))
             largest_rows++;
           if (residue == 512 && dac_value(sum[0]) != dac_value(sum[1]))
             tie_rows[k][e % 2][q][product < 0]++;
@@ -3780,7 +3863,7 @@ module cfr_top_tb;
   // Ties that move the DAC word, and 511 and 513 on outputs of 1 and 2 modulo 4, in every lane
   function automatic void require_rounding_aims(input string phase);
     string lane;
-    for (int k = 0; k < 2; k++)
+    for (int k = 0; k < PEAKS; k++)
       for (int p = 0; p < 2; p++)
         for (int q = 0; q < 2; q++) begin
           lane = $sformatf("peak %0d, %s element, %s%s", k, p ? "odd" : "even", q ? "Q" : "I", phase);
@@ -3841,6 +3924,8 @@ module cfr_top_tb;
     int kinds [SETS];
     int corrected;
     int fewest [3];
+    int first_corrected;
+    int second_peaks;
     kinds = '{0, 1, 1, 1, 1, 2};
     start_rounding_sets();
 
@@ -3849,6 +3934,8 @@ module cfr_top_tb;
     set_all_passes(16'hFFFF, 1'b0);
     load_rounding_operator(kinds, SETS);
     corrected = corrected_vectors;
+    first_corrected = corrected_vectors;
+    second_peaks = second_peak_passes;
 
     send_rounding_sets(SETS, 1'b1);
 
@@ -3862,7 +3949,7 @@ module cfr_top_tb;
           if (edge_rows[q][p][i] == 0)
             fail($sformatf("bench: no %s sum of %0d in the %s element", q ? "Q" : "I", edge_value(i), p ? "odd" : "even"));
     if (largest_rows == 0)
-      fail("bench: no lane product of 2^27 in a sum that does not saturate");
+      fail((PEAKS == 1) ? "bench: no lane product of 2^27" : "bench: no lane product of 2^27 in a sum that does not saturate");
     $display("cfr_top_tb: %0d rounding vectors corrected", corrected_vectors - corrected);
     if (corrected_vectors - corrected < 6 * (SETS + 8))
       fail("bench: rounding vectors were left uncorrected");
@@ -3881,6 +3968,8 @@ module cfr_top_tb;
     require_rounding_aims($sformatf(", T = %0d", rounding_threshold));
     if (corrected_vectors - corrected < 6 * (SETS - 1))
       fail("bench: rounding vectors above zero were left uncorrected");
+    if (PEAKS == 1 && second_peak_passes - second_peaks != corrected_vectors - first_corrected)
+      fail("bench: a rounding vector whose result no second peak would change");
   endtask
 
   //--------------------------------------------------------------------------
@@ -4098,6 +4187,12 @@ module cfr_top_tb;
              accesses_done, error_responses, cut_accesses, pairs_checked, corrected_vectors, markers_total);
     $display("cfr_top_tb: %0d vectors met an open setting write, %0d took the new value, %0d the old; dac_first on %0d idle cycles",
              open_vectors, took_new, took_old, first_on_idle);
+    if (PEAKS == 1) begin
+      $display("cfr_top_tb: one peak, %0d pass corrections that a second peak would change, %0d whose peak ties with a later element that would change them",
+               second_peak_passes, tie_passes);
+      if (corrected_vectors > 0 && second_peak_passes == 0)
+        fail("bench: no corrected vector that a second peak would change");
+    end
     finish_run();
   end
 

@@ -1,5 +1,5 @@
-// Rounding-set rows and aims for both benches, whose modules declare rounding_op, set_column, set_scalar,
-// rounding_threshold, odd_scalar, the aim counts and the limits
+// Rounding-set rows and aims for both benches, whose modules declare PEAKS, rounding_op, set_column,
+// set_scalar, rounding_threshold, odd_scalar, the aim counts and the limits
 
 function automatic longint inverse_1024(input longint value);
   // The searches stay loops, because unrolled they made the bench slow to compile
@@ -29,11 +29,11 @@ function automatic logic [23:0] get_coefficient(input int row, input int column)
   return rounding_op[{column[3:0], row[3:1]}][(row % 2) * 24 +: 24];
 endfunction
 
-// Sum of both peaks' subtracted values in one component of row e
+// Sum of the peaks' subtracted values in one component of row e
 function automatic longint row_correction(input int set, input int e, input bit q_part, input bit rounding);
   longint d;
   d = 0;
-  for (int k = 0; k < 2; k++)
+  for (int k = 0; k < PEAKS; k++)
     d += lane_product_shift(lane_product(get_coefficient(e, set_column[set][k]), set_scalar[set][k], q_part),
                             rounding);
   return d;
@@ -95,7 +95,7 @@ function automatic void fewest_aims(output int fewest [3]);
   // Each sign has half of the edge values
   half = $size(edge_rows, 3) / 2;
   fewest = '{1000000, 1000000, 1000000};
-  for (int k = 0; k < 2; k++)
+  for (int k = 0; k < PEAKS; k++)
     for (int p = 0; p < 2; p++)
       for (int q = 0; q < 2; q++)
         for (int s = 0; s < 2; s++) begin
