@@ -11,7 +11,8 @@ ECO_COPIED := rtl model tb
 # Patched copy
 # The base revision's sources stay as they are. The ECO's changes are patches in eco/, applied to a copy,
 # and the design descriptions of the copy name its files.
-eco-sources: $(ECO_BUILD)/cfr_pass.json $(ECO_BUILD)/design.json $(ECO_BUILD)/fast/cfr_pass.json $(ECO_BUILD)/fast/design.json
+eco-sources: $(ECO_BUILD)/cfr_pass.json $(ECO_BUILD)/design.json $(ECO_BUILD)/fast/cfr_pass.json $(ECO_BUILD)/fast/design.json \
+  $(ECO_BUILD)/p1/cfr_pass_p1.json $(ECO_BUILD)/p1/cfr_top_p1.json
 
 $(ECO_BUILD)/stamps/sources.sha: $(ECO_PATCHES) $(shell find $(ECO_COPIED) -type f) FORCE
 	$(call content_stamp,$(filter-out FORCE,$^))
@@ -31,6 +32,12 @@ $(ECO_BUILD)/design.json: design.json $(ECO_SOURCES)/patched
 $(ECO_BUILD)/fast/%.json: $(ECO_BUILD)/%.json scripts/grade_design.py
 	mkdir -p $(@D) && python3 -B scripts/grade_design.py $< $(FAST_PERIOD_NS) $@
 
+$(ECO_BUILD)/p1/cfr_pass_p1.json: $(ECO_BUILD)/cfr_pass.json scripts/product_design.py
+	mkdir -p $(@D) && python3 -B scripts/product_design.py $< $@
+
+$(ECO_BUILD)/p1/cfr_top_p1.json: $(ECO_BUILD)/design.json scripts/product_design.py
+	mkdir -p $(@D) && python3 -B scripts/product_design.py $< $@
+
 # Synthesis of the patched RTL
 # The reference of the equivalence proofs and of sign-off's netlist checks. The layout is not made from it.
 PASS_ECO_BUILD := build/$(PASS_LEVEL)_eco
@@ -49,7 +56,7 @@ $(PASS_ECO_STAMPS)/synth.sha: $(ECO_SOURCES)/patched $(PASS_SDC) $(PASS_SETTINGS
 
 $(PASS_ECO_NETLIST): $(PASS_ECO_STAMPS)/synth.sha
 	rm -f $@
-	$(call synthesize,cfr_pass,$(PASS_ECO_RTL),$(PASS_SDC),$(PASS_ECO_BUILD)/synth,$(PASS_SETTINGS))
+	$(call synthesize,$(PASS_MODULE),$(PASS_ECO_RTL),$(PASS_SDC),$(PASS_ECO_BUILD)/synth,$(PASS_SETTINGS))
 
 # ECO stages on the routed base pass
 # The start is the base revision's final database as make rebuilds it. The edit stage makes the netlist
@@ -60,13 +67,13 @@ $(PASS_ECO_BUILD)/eco_base.odb: $(PASS_BUILD)/6_final.odb
 	cp $(PASS_BUILD)/6_final.odb $@
 	cp $(PASS_BUILD)/6_final.def $(PASS_ECO_BUILD)/eco_base.def
 
-$(PASS_ECO_STAMPS)/eco_1_edit.sha: flow/eco/edit.tcl
-$(PASS_ECO_STAMPS)/5_2_route.sha: flow/eco/held.tcl flow/eco/held_session.tcl flow/eco/wires.tcl
+$(PASS_ECO_STAMPS)/eco_1_edit.sha: flow/eco/edit.tcl flow/eco/cuts.tcl flow/eco/access.tcl flow/eco/wires.tcl
+$(PASS_ECO_STAMPS)/5_2_route.sha: flow/eco/held.tcl flow/eco/held_session.tcl flow/eco/cuts.tcl flow/eco/wires.tcl
 $(eval $(call layout_stage,PASS_ECO,eco_1_edit,flow/eco/rounding.tcl,$(PASS_ECO_BUILD)/eco_base.odb))
 $(eval $(call layout_stage,PASS_ECO,5_2_route,flow/eco/route.tcl,$(PASS_ECO_BUILD)/eco_1_edit.odb))
 $(eval $(call layout_stage,PASS_ECO,6_final,flow/common/finish.tcl,$(PASS_ECO_BUILD)/5_2_route.odb))
 $(eval $(call pass_gds,$(PASS_ECO_BUILD)))
-$(eval $(call level_views,PASS_ECO,cfr_pass))
+$(eval $(call level_views,PASS_ECO,$(PASS_MODULE)))
 
 PASS_ECO_IMAGE_SCRIPTS := flow/common/image.tcl $(PASS_ECO_SETTINGS) $(PASS_SETTINGS) $(FLOW_KIT)
 
@@ -93,7 +100,7 @@ $(TOP_ECO_BUILD)/6_final.odb: $(TOP_BUILD)/6_final.odb $(TOP_ECO_NETLIST)
 	cp $(addprefix $(TOP_BUILD)/6_final.,odb def v spef) $(TOP_ECO_BUILD)/
 
 $(eval $(call top_gds,$(TOP_ECO_BUILD),$(PASS_ECO_BUILD)/6_final.gds,$(PASS_ECO_VIEWS)))
-$(eval $(call level_views,TOP_ECO,cfr_top))
+$(eval $(call level_views,TOP_ECO,$(TOP_MODULE)))
 
 eco-top: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_VIEW_FILES)
 

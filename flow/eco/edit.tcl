@@ -1,6 +1,10 @@
 # Netlist edits of the ECO stage, on the open database
 
 source [file join [file dirname [info script]] .. common checks.tcl]
+if {$eco_routing eq "held"} {
+  source [file join [file dirname [info script]] cuts.tcl]
+  source [file join [file dirname [info script]] access.tcl]
+}
 
 set eco_added {}
 set eco_vt_now L
@@ -65,6 +69,8 @@ proc inverted {net} {
 set eco_group ""
 set eco_near {0 0}
 set eco_taken {}
+set eco_passed_over {}
+set eco_shut_in [dict create]
 proc spare_tie_net {net} {
   return [expr {$net ne "NULL" && [string match spare_tie_* [$net getName]]}]
 }
@@ -82,14 +88,15 @@ proc free_spare {inst} {
   return 1
 }
 
-proc take_spare {master} {
-  set best ""
+# A spare is taken from the group first and nearest; where the change routes among held wires, one whose
+# pins that the change joins are shut in (access.tcl) is passed over for the next.
+proc take_spare {master pins} {
+  set candidates {}
   lassign $::eco_near x0 y0
   foreach inst [$::block getInsts] {
     set name [$inst getName]
     if {![string match spare_* $name] || [string match spare_tie_* $name] ||
-        [[$inst getMaster] getName] ne $master || [lsearch -exact $::eco_taken $inst] >= 0 || ![free_spare $inst] ||
-        ($::eco_routing eq "held" && $name in $::eco_avoid_spares)} {
+        [[$inst getMaster] getName] ne $master || [lsearch -exact $::eco_taken $inst] >= 0 || ![free_spare $inst]} {
       continue
     }
     set in_group [expr {$::eco_group ne "" && [string match "spare_$::eco_group\_*" $name]}]
@@ -97,12 +104,27 @@ proc take_spare {master} {
       continue
     }
     lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $x0) + abs($y - $y0)}]
-    if {$best eq "" || $in_group > $best_in_group || ($in_group == $best_in_group && $distance < $best_distance)} {
-      set best $inst
-      set best_in_group $in_group
-      set best_distance $distance
+    lappend candidates [list [expr {1 - $in_group}] [expr {abs($x - $x0) + abs($y - $y0)}] $inst]
+  }
+  set best ""
+  foreach candidate [lsort -integer -index 0 [lsort -integer -index 1 $candidates]] {
+    set inst [lindex $candidate 2]
+    if {$::eco_routing eq "held"} {
+      set key [list [$inst getName] [lsort $pins]]
+      if {![dict exists $::eco_shut_in $key]} {
+        set shut [shut_in_pins $inst $pins]
+        dict set ::eco_shut_in $key $shut
+        if {[llength $shut]} {
+          puts "eco: [$inst getName] passed over, held wiring shuts in [join $shut {, }]"
+          lappend ::eco_passed_over [list [$inst getName] $shut]
+        }
+      }
+      if {[llength [dict get $::eco_shut_in $key]]} {
+        continue
+      }
     }
+    set best $inst
+    break
   }
   if {$best eq ""} {
     error "no free spare of $master for group $::eco_group"
@@ -139,12 +161,13 @@ proc nearest_tie_net {inst} {
 }
 
 # New objects
-proc new_cell {master name} {
+# pins: those that the edit will join, which a spare must be able to reach
+proc new_cell {master name pins} {
   if {[string first _ASAP7_ $master] < 0} {
     set master "${master}_ASAP7_75t_$::eco_vt_now"
   }
   if {$::eco_mode eq "spares"} {
-    set inst [take_spare $master]
+    set inst [take_spare $master $pins]
     lappend ::eco_added $inst
     return $inst
   }
@@ -220,7 +243,7 @@ proc gate {master inputs outputs} {
   if {[llength $xs]} {
     set ::eco_near [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
   }
-  set inst [new_cell $master "eco_cell_$::eco_count"]
+  set inst [new_cell $master "eco_cell_$::eco_count" [concat [dict keys $inputs] $outputs]]
   foreach {pin net} $inputs {
     attach $inst $pin $net
   }
@@ -309,7 +332,7 @@ proc round_chain {lane part a b carry_in flop} {
   lassign $operands(9) polarity x y
   set round [new_net]
   incr ::eco_count
-  set sum [new_cell FAx1 "eco_cell_$::eco_count"]
+  set sum [new_cell FAx1 "eco_cell_$::eco_count" [concat [adder_pins] SN]]
   foreach pin [adder_pins] net [list $x $y $carry] {
     attach $sum $pin $net
   }
@@ -445,14 +468,18 @@ proc subtract_patch {component x0_inverted x1_inverted truncated_bit0 truncated_
   resize $adder FAx1_ASAP7_75t_$::eco_vt_fast
 
   # Bit 1: the column holds x[1], ~t0[1], ~t1[1], the bit-0 carry and the constant 1, which synthesis puts
-  # into a half adder of two of the three operands. The cells that read only the operands' nets (the truncated
-  # bits' inverted flop outputs, and x[1]'s) and each other are found, and each net that leaves them is
-  # matched by its function of the two operands that it depends on. With the constant 1 the sum is ~(p ^ q)
-  # and the carry p | q, for the operands p and q as the subtract adds them (x[1] true, the truncated bits
-  # inverted). With c in its place, either polarity of the sum becomes its XNOR with c, and the carry the
-  # majority of p, q and c.
+  # into a half adder of two of the three operands (the truncated bits' inverted flop outputs, and x[1]'s).
   lassign $truncated_bit1 u_net v_net
-  set operands [dict create $u_net 0 $v_net 0 $x1_inverted 1]
+  constant_column $component bit-1 [dict create $u_net 0 $v_net 0 $x1_inverted 1] $carry0
+}
+
+# A column of two operands and the constant 1, whose constant becomes the carry c
+# The cells that read only the operands' nets (each with 1 where its raw net holds the operand inverted) and
+# each other are found, and each net that leaves them is matched by its function of the two operands that it
+# depends on. With the constant 1 the sum is ~(p ^ q) and the carry p | q, for the operands p and q as the
+# subtract adds them. With c in its place, either polarity of the sum becomes its XNOR with c, and the carry
+# the majority of p, q and c. The cells found are candidates for removal once nothing reads them.
+proc constant_column {component column operands carry} {
   set group {}
   set frontier {}
   foreach net [dict keys $operands] {
@@ -498,9 +525,12 @@ proc subtract_patch {component x0_inverted x1_inverted truncated_bit0 truncated_
     set nets [dict keys $operands]
     set support {}
     foreach net_k $nets {
-      foreach values {{0 0} {0 1} {1 0} {1 1}} {
-        set others [lsearch -all -inline -not -exact $nets $net_k]
-        set low [dict create $net_k 0 [lindex $others 0] [lindex $values 0] [lindex $others 1] [lindex $values 1]]
+      set others [lsearch -all -inline -not -exact $nets $net_k]
+      for {set index 0} {$index < 1 << [llength $others]} {incr index} {
+        set low [dict create $net_k 0]
+        foreach other $others position [lreverse [lsearch -all $others *]] {
+          dict set low $other [expr {($index >> $position) & 1}]
+        }
         set high [dict replace $low $net_k 1]
         if {[group_value $net $low] != [group_value $net $high]} {
           lappend support $net_k
@@ -512,30 +542,33 @@ proc subtract_patch {component x0_inverted x1_inverted truncated_bit0 truncated_
       continue
     }
     if {[llength $support] > 2} {
-      error "component $component: [$net getName] depends on all three operands of the bit-1 column"
+      error "component $component: [$net getName] depends on three operands of the $column column"
     }
     lassign $support p_net q_net
-    set third [lindex [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $nets $p_net] $q_net] 0]
     # Table over p and q as the subtract adds them: a raw net in the other polarity is inverted first
     set table {}
     foreach {p q} {0 0 0 1 1 0 1 1} {
-      set values [dict create $p_net [expr {$p ^ [dict get $operands $p_net]}] \
-                              $q_net [expr {$q ^ [dict get $operands $q_net]}] $third 0]
+      set values [dict create]
+      foreach other $nets {
+        dict set values $other 0
+      }
+      dict set values $p_net [expr {$p ^ [dict get $operands $p_net]}]
+      dict set values $q_net [expr {$q ^ [dict get $operands $q_net]}]
       lappend table [group_value $net $values]
     }
     switch -- $table {
       {0 1 1 0} - {1 0 0 1} {
-        set source [lindex [gate XNOR2x1 [list A $carry0 B $net] Y] 0]
+        set source [lindex [gate XNOR2x1 [list A $carry B $net] Y] 0]
       }
       {0 1 1 1} - {1 0 0 0} {
         lassign [lmap raw [list $p_net $q_net] { operand_net $raw [dict get $operands $raw] }] p_operand q_operand
         if {$table eq {0 1 1 1}} {
-          set source [lindex [gate MAJx2 [list A $p_operand B $q_operand C $carry0] Y] 0]
+          set source [lindex [gate MAJx2 [list A $p_operand B $q_operand C $carry] Y] 0]
         } else {
-          set source [lindex [gate FAx1 [list A $p_operand B $q_operand CI $carry0] CON] 0]
+          set source [lindex [gate FAx1 [list A $p_operand B $q_operand CI $carry] CON] 0]
         }
       }
-      default { error "component $component: [$net getName] is no function of the bit-1 half adder ($table)" }
+      default { error "component $component: [$net getName] is no function of the $column half adder ($table)" }
     }
     foreach load $outside {
       lassign $load inst pin
@@ -545,9 +578,17 @@ proc subtract_patch {component x0_inverted x1_inverted truncated_bit0 truncated_
     incr patched
   }
   if {$patched == 0} {
-    error "component $component: no half adder with the constant 1 found in the bit-1 column"
+    error "component $component: no half adder with the constant 1 found in the $column column"
   }
   lappend ::eco_dead_candidates {*}$group
+}
+
+# Stage-20 patch of one component with one peak
+# The sum is x + ~t0 + 1, whose constant 1 synthesis folds into the bit-0 column of x[0] and ~t0[0]. With
+# rounding it is x - (t0 + r0) = x + ~t0 + (1 - r0), so the round flop's inverted output takes the place of
+# the constant there, and every column above stays.
+proc subtract_patch_one {component x0_inverted truncated_bit0 round_inverted} {
+  constant_column $component bit-0 [dict create $truncated_bit0 0 $x0_inverted 1] $round_inverted
 }
 
 # Cells of the base whose outputs no longer reach anything

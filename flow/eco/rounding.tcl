@@ -42,7 +42,7 @@ proc near_registers {names} {
 # chain and drives four pins, so it is a strong one. Its clock and scan come below, with its chain.
 set eco_registers {}
 set lanes {}
-foreach peak {0 1} {
+for {set peak 0} {$peak < $peaks} {incr peak} {
   foreach element {0 1} {
     lappend lanes "g_peak\[$peak\].g_lane\[$element\].u_lane"
   }
@@ -55,7 +55,7 @@ foreach lane $lanes {
   set eco_near [near_registers [list $lane.product_i\[10\] $lane.product_q\[10\]]]
   foreach part {i q} {
     set name [string map {[ \\[ ] \\]} "$lane.product_${part}\[9\]"]
-    set flop [new_cell $round_flop_master "$name\$_DFF_P_"]
+    set flop [new_cell $round_flop_master "$name\$_DFF_P_" {D QN CLK SE SI}]
     set round_flop($lane,$part) $flop
     lappend eco_registers [$flop getName] "$name\$_DFF_P_"
   }
@@ -75,7 +75,7 @@ foreach lane $lanes {
 # Subtract
 # These cells sit on the stage's carry chain, so they take the faster Vt.
 set eco_vt_now $eco_vt_fast
-# Component c of the result (even I, even Q, odd I, odd Q) takes element c/2 of both peaks.
+# Component c of the result (even I, even Q, odd I, odd Q) takes element c/2 of each peak.
 foreach component {0 1 2 3} {
   set element [expr {$component / 2}]
   set part [lindex {i q} [expr {$component % 2}]]
@@ -85,6 +85,11 @@ foreach component {0 1 2 3} {
   set eco_near [near_registers [list u_output_stage.result\[[expr {16 * $component}]\] \
     u_output_stage.result\[[expr {16 * $component + 1}]\]]]
   set x0 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component}]\]] QN]
+  if {$peaks == 1} {
+    subtract_patch_one $component $x0 [pin_net [register $lane0.product_${part}\[10\]] QN] \
+      [pin_net $round_flop($lane0,$part) QN]
+    continue
+  }
   set x1 [pin_net [register u_delay_line.delayed_data\[[expr {16 * $component + 1}]\]] QN]
   subtract_patch $component $x0 $x1 \
     [list [pin_net [register $lane0.product_${part}\[10\]] QN] [pin_net [register $lane1.product_${part}\[10\]] QN]] \
@@ -94,8 +99,8 @@ foreach component {0 1 2 3} {
 
 # Clock and scan
 # Each round flop joins the clock leaf and scan-enable net of its lane's bit-10 flop, a register of the
-# same lane and stage next to it. The eight round flops go into the eight chains, one each, so that the
-# chains stay within one flop of each other. Each goes in just ahead of the flop of a chain not yet taken
+# same lane and stage next to it. The eight round flops (four with one peak) go into the eight chains, one
+# each, so that the chains stay within one flop of each other. Each goes in just ahead of the flop of a chain not yet taken
 # that lies nearest that bit-10 flop. Chains 0 to 3 hold the west half of the pass, so four of the round
 # flops reach their chains over a long scan wire, which shift mode's period allows. The hop out of each
 # round flop gets a buffer: without it the fast SLVT flop left only 8 ps of hold there at FF.
@@ -169,6 +174,13 @@ if {$eco_mode ne "spares"} {
 check_placement -verbose
 
 write_edit_record [file join $reports eco_cells.txt]
+
+# Spares that the held wiring shut in, with their pins
+set record [open [file join $reports eco_passed_over.txt] w]
+foreach entry $eco_passed_over {
+  puts $record [join $entry " "]
+}
+close $record
 
 # The register that each round flop stands for, under the name that synthesis of the patched RTL gives it. A
 # used spare keeps its own name in the layout; the project's full equivalence proof reads this map.

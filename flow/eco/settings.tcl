@@ -24,8 +24,3 @@ set eco_top_layer M3
 # On M2 and M3 a bit-9 adder's sum output reached a round flop 48 um away at 0.36 ns of slew in the fast
 # grade, above the 0.32 ns limit (record eco-masks).
 set eco_repeater_distance 30
-# Spares that the held routing cannot reach, by speed grade, which the edit passes over for the next free
-# spare of the master in the group (record eco-masks). In the fast grade spare_lane10_9_MAJx2's three input
-# pins lie under the M2 of its tie net's only way from its wire on M4 to a pin, so no track over them is free.
-set eco_avoid_spares [dict get {standard {} fast {spare_lane10_9_MAJx2}} \
-  [expr {[info exists ::env(SPEED_GRADE)] ? $::env(SPEED_GRADE) : "standard"}]]
