@@ -739,3 +739,175 @@ than about 19 um.
      - The specification gives the figures of the 1.4 layouts of both
        grades.
      - record ``eco-masks``
+
+Release 1.5 one-peak derivative
+-------------------------------
+
+The plan of the one-peak derivative (specification, "One-peak derivative",
+and the interface's paragraphs "One-peak derivative" and "Load writes") was
+worked through against the rest of both documents, the budgets and
+integration documents, the records ``spare-cells``, ``eco-final``,
+``eco-masks`` and ``release-1.4``, the RTL at ``PEAKS`` = 1, the flow's
+settings and scripts, the ECO stage, the sign-off configurations and the
+netlist of the first one-peak synthesis. The cases were two candidates and
+two equal candidates in one vector, loading, swaps and STATUS with one read
+lane, scan with eight shorter chains, the ECO with two lanes, the pins,
+channels and straps of a shorter pass, IR drop and hold at the macros, every
+script that names the two-peak pass or counts its macros, lanes, groups or
+rows, and the choice of scalar units. As an example, take elements 3 and 11
+both at 9,000 + j12,000 (magnitude 15,000) with T = 10,000. The first slot
+takes element 3 at edge 4 and keeps it at edge 8, where element 11 only
+equals it, and the scalar of element 3 is captured at edge 17 as peak 0.
+Benches, a copy of the ``finder_select`` proof at one peak and one trial
+synthesis were run for the review; the layouts came after it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix or reason for none
+     - covered by
+   * - P1
+     - ``make PEAKS=1 pass-synth`` wrote the two-peak pass into the
+       derivative's folder: no define reached synthesis, and the make
+       includes and layout settings named ``cfr_pass`` and ``cfr_top``.
+     - high
+     - Synthesis and the equivalence reference take the product's defines,
+       make names the modules ``PASS_MODULE`` and ``TOP_MODULE``, and the
+       layout settings read the product from ``CFR_PEAKS``.
+     - ``make PEAKS=1 pass-synth`` writing ``cfr_pass_p1``; sign-off's rtl
+       and equiv checks of ``cfr_pass_p1`` (record ``p1-derivative``)
+   * - P2
+     - Neither bench built for the derivative (module name and ``PEAKS``
+       fixed), and the rounding runs of both benches place two peaks.
+     - high
+     - The benches take the module and ``PEAKS`` from ``CFR_ONE_PEAK``, and
+       the rounding sets get a one-peak form. CI runs the bench checks of
+       both one-peak levels.
+     - sign-off's bench checks of ``cfr_pass_p1`` and ``cfr_top_p1``
+   * - P3
+     - The plan said synthesis drops the second slot, but 76 of its flops
+       stayed live: the first slot's "keep second" reads the second slot.
+     - medium
+     - With ``PEAKS`` = 1 the first slot's "keep second" returns the first
+       slot, so no second-slot register stays; the two-peak netlists are
+       unchanged byte for byte.
+     - the register record of the one-peak synthesis (1,922 registers)
+   * - P4
+     - The tracker's one-peak gate enable had no proof.
+     - medium
+     - ``finder_select_p1`` and ``assembly_p1`` prove the one-peak finder,
+       unit and selection against release 1.0, with wrong-gate copies.
+     - ``make gate-proof`` and ``make gate-proof-bad``
+   * - P5
+     - The ECO stage took lanes 1.0 and 1.1 and a two-peak bit-0 full adder,
+       which the one-peak netlist lacks: it folds the constant 1 of x + ~t0 +
+       1 into bit 0 as an OR2 carry and an AO21 sum.
+     - high
+     - The stage takes the lanes from ``PEAKS``, and with one peak the round
+       flop's inverted output takes the place of the constant 1 in the bit-0
+       column (one XNOR2, one MAJx2 and one inverter a component).
+     - the ECO stage on ``cfr_pass_p1``; sign-off's equiv and faults of
+       ``cfr_pass_p1_eco``
+   * - P6
+     - No sign-off configuration or design description for the ECO revision
+       of the derivative.
+     - medium
+     - ``cfr_pass_p1_eco`` and ``cfr_top_p1_eco`` with the two-peak ECO's
+       frozen layers, goals and faults; ``eco-sources`` writes their
+       descriptions.
+     - sign-off of both one-peak ECO levels
+   * - P7
+     - The stage passed over a spare by name, one list a grade, so a new
+       layout met a shut-in spare only when routing stopped on it.
+     - low
+     - The edit asks, for each spare it would take, whether every pin it
+       joins keeps a free via landing under the held wiring, the tie net's
+       own cut included, and passes over one that does not.
+     - the edit's record of passed-over spares at every ECO level
+   * - P8
+     - The pass kept the two-peak outline (489 rows of 1,218 sites) and a
+       column of five macros.
+     - medium
+     - The fixed outline stays with the two-peak product; the derivative's
+       comes from its netlist, and the column and macro counts from the
+       instances.
+     - ``make PEAKS=1 pass-check``; ``utilization_pass``
+   * - P9
+     - About twenty places in the make includes, scripts and checks named
+       ``cfr_pass`` or ``cfr_top``, and the hand-off would have named the
+       derivative's views as the two-peak ones.
+     - medium
+     - Each takes the module names from make or from the settings.
+     - ``make PEAKS=1 layouts``, ``own-checks`` and ``handoff``
+   * - P10
+     - The closure stage skipped its ECO-point figures and hold-buffer count
+       for any design but ``cfr_pass``.
+     - medium
+     - The stage tells the pass by its level, and a missing report fails.
+     - ``make PEAKS=1 closure``
+   * - P11
+     - The plan kept both scalar units, although the larger candidate of a
+       pair can be chosen in stage 2 beside the keys. Each unit is about
+       5,000 cells, 27% of the first one-peak netlist.
+     - medium
+     - One unit with ``CHOOSE``: the stage-2 flag picks the pair's larger
+       candidate, the unit carries both elements through stages 1 and 2 and
+       keeps that one. The pass falls from 18,526 to 13,339 cells, the
+       planned size is corrected to 14,000, and the stage table stays.
+     - ``assembly_p1``; the benches at one peak; the first synthesis
+   * - P12
+     - The interface's rounding figures counted four lanes, and ID reads the
+       same in both products.
+     - low
+     - The interface gives the one-peak figures (0 or 1 before saturation)
+       and says that ID does not tell the products apart.
+     - the rounding runs at one peak
+   * - P13
+     - The top's outline was given only roughly, and the integration notes
+       said nothing of the derivative.
+     - low
+     - The specification gives core and die from the floorplan scripts, and
+       the integration notes get a part on the derivative.
+     - the floorplan records of both one-peak levels
+   * - P14
+     - Lint warned of a module name that differs from its file at the
+       derivative's module lines.
+     - low
+     - A waiver on those lines, with its reason.
+     - lint with ``CFR_ONE_PEAK``
+   * - P15
+     - Loading, swaps and STATUS with one read lane.
+     - none
+     - No register, address bit or port names a lane; every pass writes its
+       one copy of the named bank, and the rules of dropped writes hold.
+     - the bank and hop runs of both benches at one peak
+   * - P16
+     - Two candidates and equal candidates.
+     - none
+     - The first slot keeps the larger key and, between equal keys, the
+       earlier element, within a pair and across pairs.
+     - ``cfr_pass_tb +test=corners`` at one peak
+   * - P17
+     - Scan with eight chains of about 240 flops a pass and the mode change
+       back.
+     - none
+     - The stitching reads no count or name, and the clock gates' test
+       enables and the reset bypass are the product's.
+     - the scan shift checks of both one-peak levels
+   * - P18
+     - Pins, channels, spine and straps over the shorter pass.
+     - none
+     - The top's floorplan and grid take the pass step, pin heights and
+       strap places from the pass's view.
+     - the top's floorplan check and ``channels_top`` at one peak
+   * - P19
+     - IR drop with three macros over a smaller core, and hold at the macros'
+       inputs.
+     - none
+     - The delay line keeps its macro straps, and the pass draws 10 mW of
+       macro power against 16.
+     - sign-off's ir and slack checks of both one-peak levels; ``ir_sum``

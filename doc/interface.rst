@@ -132,7 +132,9 @@ Product rounding
    lanes (two peaks times two elements), and each lane is rounded on its own.
    The subtract and the saturation do not change. Both peaks' values are
    subtracted from x at full width and the sum is saturated once, so before
-   saturation the two revisions differ by 0, 1 or 2.
+   saturation the two revisions differ by 0, 1 or 2. With ``PEAKS`` = 1 the
+   rule holds for the two lanes of peak 0, and before saturation the
+   revisions differ by 0 or 1.
 
    No overflow can occur. A 12-bit coefficient component times a 16-bit
    scalar component is at most 2048 x 32768 = 2^26 in magnitude, so a lane
@@ -555,6 +557,9 @@ One-peak derivative
    names, in the pass's one lane copy, so every word address of both banks
    exists and no access reaches a missing bank. A write to the active bank,
    the commit, the swap and STATUS follow the same rules as in ``cfr_top``.
+   ID reads the same value in both products, so software cannot tell them
+   apart through the register port; the integration notes name each
+   product's views.
 
 Outcomes where requests meet
 ----------------------------

@@ -1164,6 +1164,15 @@ Cell plan
    * - all levels
      - 150,000 cells, 30 macros
      -
+   * - ``cfr_pass_p1`` (section "One-peak derivative")
+     - 14,000 cells, 3 macros (corrected from about 19,700)
+     - 40,000 cells
+   * - ``cfr_top_p1``, its own logic
+     - 6,000 cells
+     - 24,000 cells
+   * - all levels of the derivative
+     - 90,000 cells, 18 macros
+     -
 
 The ceiling is twice the estimate because synthesis settings alone move the
 count by half. ``PEAKS`` sets the size. It is planned at 2 and accepted at 1
@@ -1718,20 +1727,22 @@ What each unit keeps
    * - framing
      - unchanged
    * - peak finder
-     - unchanged RTL. Its first slot holds the largest candidate, and
-       between equal keys the earlier element (the lower index), so it is
-       peak 0 of the interface. Nothing reads the second slot, and synthesis
-       drops it. A vector with two or more candidates is corrected for the
-       largest alone
+     - the first slot. It holds the largest candidate, and between equal
+       keys the earlier element (the lower index), so it is peak 0 of the
+       interface. A vector with two or more candidates is corrected for the
+       largest alone. Nothing reads the second slot, and synthesis drops it.
+       A stage-2 flag, made beside the keys from the same magnitudes, names
+       the larger candidate of each pair (the odd element when it is the only
+       candidate or the larger one, so equal keys go to the even element)
    * - scalar units
-     - both stay. The scalar is formed for every element as it arrives, two
-       elements a cycle, and a peak is known only after pair 7. One unit fed
-       with each pair's larger element would need that choice before stage
-       3, where the key compare only starts, so it would change the stage
-       table
+     - one. Within a pair the first slot can only take the larger candidate,
+       so one unit forms that element's scalar. It carries both elements
+       through stages 1 and 2 and keeps the flagged one in stage 3, with its
+       key and candidate flag. The other unit's output is not read, and
+       synthesis leaves it out. The stage table does not change
    * - scalar selection
-     - one slot. The tracker's gate opens on pair 0 and on every first-slot
-       code but "keep", so nothing of the second slot stays live
+     - one slot. Its code never keeps the second slot, and the tracker's gate
+       opens on pair 0 and on every first-slot code but "keep"
    * - bank control
      - one read lane: one read address, two macro enables, one 48-bit
        coefficient register and one pair of lane enables. The active-bank
@@ -1763,48 +1774,56 @@ two-peak product.
 Size
 ~~~~
 
-The first synthesis of ``cfr_pass_p1`` gave 18,526 cells and 2,546
-registers, against 22,822 and 2,953 for ``cfr_pass`` in the same run. The
-drop of 18.8% is the second read lane, two lanes, two clock gates and the
-second slot. The limits plan the derivative at about 82% of 24,000, or 19,700
-cells, and the count is 6% under that, as the two-peak pass was under its
-plan, so the planned size stands. The top's own logic is the same as in the
-two-peak product.
+The limits plan the derivative at about 82% of the two-peak pass's 24,000
+cells, because a first count kept both scalar units and the second slot
+(18,526 cells and 2,546 registers against 22,822 and 2,953 for ``cfr_pass``).
+With one scalar unit and one slot, synthesis gives 13,339 cells and 1,922
+registers, 58% of the two-peak pass: each scalar unit is about 5,000 cells.
+That is far from the plan, so the derivative's planned size is corrected to
+14,000 cells a pass, under the locked ceiling of 40,000. The top's own logic
+is the same as in the two-peak product.
 
 Floorplan
 ~~~~~~~~~
 
 The derivative's outline follows from its own cell area by the same sum as
-the two-peak pass (section "Pass outline"). The netlist holds about
-2,850 um2 of cells with their scan flops, and the macros are two
-``fakeram7_128x64`` and one ``fakeregfile_64x64``, 957 um2. At 54% with 10%
-growth the core is 2,850 x 1.10 / 0.54 + 957 = 6,760 um2, so at 1:2, narrow
-along the west-to-east data flow, about 58 x 116 um. The floorplan script
-computes the outline from the netlist itself, on whole rows and sites.
+the two-peak pass (section "Pass outline"). The netlist holds 2,035 um2 of
+cells with their scan flops, and the macros are two ``fakeram7_128x64`` and
+one ``fakeregfile_64x64``, 956 um2. At 54% with 10% growth the core is
+2,035 x 1.10 / 0.54 + 956 = 5,100 um2, so at 1:2, narrow along the
+west-to-east data flow, 50.4 x 101.3 um on whole rows and sites (375 rows of
+934 sites), and with the margin of 1.08 um the die is 52.6 x 103.4 um.
 
 The three macros stand in one column with the same west share of the core
 width, from the top lane 0's bank 1 and bank 0 and then the delay line, the
 two-peak column without lane 1. They are mirrored to face east, with the
 same hold band in front of their pins. The column is 2 x 21.6 + 28.0 + 2 x
-0.54 = 72.3 um tall and is centred in the core. The pins stand on the same
+0.54 = 72.3 um tall and is centred in the core, with about 14.5 um of rows
+above and below it. The pins stand on the same
 edges, layers and order as in the two-peak pass, each ``in_`` pin level with
 its ``out_`` pin, over the shorter edges.
 
 The grid has the same rails, straps, pitches and macro straps. The three
-macros draw 10 mW at SS against 16 mW in the two-peak pass, over about 76% of
-its core area, so the pass's drop stays within the 2.0% share. The clock tree
+macros draw 10 mW at SS against 16 mW in the two-peak pass, over 59% of its
+core area. The delay line's 4 mW sets the worst drop, and it keeps its macro
+straps, so the pass's drop is expected within the 2.0% share. The clock tree
 has the same buffers, skew and slew bounds. Scan keeps eight chains a pass,
-since the top's chains 0 to 7 run through all six passes: about 318 flops a
+since the top's chains 0 to 7 run through all six passes: about 240 flops a
 chain. Spares follow the same rules: a generic set in each 20 um window that
 holds logic (3 x 6 windows), and rounding groups for the two lanes that exist
 (lane and flop groups of lanes 0.0 and 0.1) and the four output components,
-eight groups instead of twelve.
+eight groups instead of twelve. Synthesis gives the one-peak lanes other
+operand polarities, so a lane's carry chains take four full adders and an
+AND2 where the two-peak lanes take three and none, and a one-peak lane group
+holds five full adders and two AND2 for the margin of a quarter or more.
 
-The top holds six ``cfr_pass_p1`` in a row with the same channels of
-8.004 um (limit 12 um), strips, band and pin rules, so its outline follows
-from the pass's: about 6 x 60.3 + 5 x 8.0 + 12 + 6 = 420 um wide and
-116 + 2.2 + 7.6 + 10.3 = 136 um high with margins, the final figures coming
-from the floorplan scripts. The top's M7 straps keep seven a pass at the new
+The top holds six ``cfr_pass_p1`` in a row with channels of about 8 um
+(limit 12 um), and the same band, south strip and pin rules, so its outline
+follows from the pass's by the top's floorplan script: the pass step is the
+pass width and the channel rounded up to the M5 pitch. The row is a fifth
+lower than the two-peak one, so the input stage's strip widens from 12 to
+15 um to keep its area (12 x 152.0 / 121.2 um). At 12 um its cells stood 26%
+denser and global routing overflowed at the strip's south end. The top's M7 straps keep seven a pass at the new
 pass pitch.
 
 Goals
@@ -1824,6 +1843,18 @@ ECO revision
 the same ECO stage, patches and rules (sections "Metal-only change on the 1.2
 base" and "Masks of the metal-only change"): no cell added, removed, moved or
 resized, routing on M1 to M3 alone, so that five masks change. It rounds the
-two lanes and the four output components that exist. The stage finds the
-spares that it passes over by query on the held wiring, not by name.
+two lanes and the four output components that exist. With one peak the
+stage-20 sum is x + ~t0 + 1, whose constant 1 synthesis folds into the bit-0
+column, so the round flop's inverted output takes the constant's place there
+(x - (t0 + r0) = x + ~t0 + (1 - r0)): each component takes one XNOR2 for the
+new bit-0 sum, one MAJx2 for the new carry and an inverter, and the columns
+above stay.
+
+At every level the stage chooses spares by query on the held wiring, not by
+name: for each spare it would take, every pin that the change joins must keep
+a free via landing (a via-1 landing on an M2 track over an M1 pin, a via-2
+landing on an M3 track over an M2 pin), clear of other nets' wires, other
+cells' pins and obstructions, and what the spare's own tie net and every net
+cut so far keep of their wires. A spare that fails is passed over for the next
+of its group, and the edit records it.
 ``cfr_top_p1_eco`` is the base top's layout with the ECO pass in each place.

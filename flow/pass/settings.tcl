@@ -180,10 +180,16 @@ set spare_groups {
     }
   }
 }
-# The one-peak derivative has lanes 0.0 and 0.1 alone.
+# The one-peak derivative has lanes 0.0 and 0.1 alone. Its first ECO took four full adders and an AND2 in each
+# lane, where the two-peak pass takes three and none (its synthesis gives other operand polarities), so a lane
+# group holds five full adders and two AND2, the margin of a quarter or more (record p1-derivative).
 if {$peaks == 1} {
   dict set spare_groups lane indices {00 01}
   dict set spare_groups flop indices {00 01}
+  dict set spare_groups lane cells {
+    OR2x2_ASAP7_75t_L 3 NOR2x1_ASAP7_75t_L 1 NAND2x1_ASAP7_75t_L 1 AND2x2_ASAP7_75t_L 2 MAJx2_ASAP7_75t_L 20
+    FAx1_ASAP7_75t_L 5 INVx1_ASAP7_75t_L 2
+  }
 }
 
 # Reports

@@ -50,6 +50,12 @@ set layout_dont_use {
 set core_margin 1.08
 set channel_width 8.0
 set west_stage_width 12.0
+# The one-peak row is a fifth shorter, so the input stage's strip widens to keep the two-peak top's area
+# (12 x 152.0 / 121.2 um); at 12 um its cells stood 26% denser and the strip's south end overflowed in
+# global routing.
+if {$peaks == 1} {
+  set west_stage_width 15.0
+}
 set east_stage_width 6.0
 set south_strip_height 7.56
 set north_band_height 10.26
