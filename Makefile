@@ -87,7 +87,7 @@ doc-images: layouts eco-layouts
 	cp $(PASS_ECO_BUILD)/eco_region.png doc/images/$(PASS_LEVEL)_eco_region.png
 
 # Sign-off checks of the sources alone, at both levels: benches, coverage and mutants
-BENCH_CHECKS := lock,design,bench,coverage,mutants
+BENCH_CHECKS ?= lock,design,bench,coverage,mutants
 
 bench: grade-designs
 	signoff run signoff/$(PASS_LEVEL).toml --only $(BENCH_CHECKS) --out build/signoff/$(PASS_LEVEL).bench -j $(SIGNOFF_JOBS)
@@ -114,18 +114,20 @@ signoff-grade: layouts eco-layouts
 	$(MAKE) handoff || status=1; \
 	exit $$status
 
-# Both grades, one after the other
+# Both grades of the two-peak product, one after the other, then the one-peak derivative at the standard grade
 signoff:
 	status=0; \
 	for grade in $(SIGNOFF_GRADES); do \
-	  $(MAKE) GRADE=$$grade signoff-grade || status=1; \
+	  $(MAKE) PEAKS=2 GRADE=$$grade signoff-grade || status=1; \
 	done; \
+	$(MAKE) PEAKS=1 GRADE=standard signoff-grade || status=1; \
 	exit $$status
 
 # What CI runs on every landing. The top is placed on views estimated from the placed pass, so CI needs no
-# routed pass. The fast grade's pass is placed and checked as well. Every step runs; the last line counts them.
+# routed pass. The fast grade's pass is placed and checked as well, and the one-peak pass with the bench runs
+# of both one-peak levels. Every step runs; the last line counts them.
 CI_STEPS := bench eco-bench pass-check early "top-check top-early TOP_PASS_VIEWS=$(TOP_ESTIMATE)" \
-  "pass-check early GRADE=fast"
+  "pass-check early GRADE=fast" "bench PEAKS=1 BENCH_CHECKS=lock,design,bench" "pass-check PEAKS=1"
 
 ci:
 	@passed=0; failed=0; \

@@ -150,6 +150,57 @@ and ``make doc-images GRADE=fast`` copy the pictures from the layouts.
      - .. image:: images/cfr_pass_fast.png
           :width: 260
 
+One-peak derivative
+-------------------
+
+The one-peak derivative is a lower-cost tile that cancels one peak a pass
+(specification, "One-peak derivative"). It comes in both revisions at the
+standard grade. Its views are named apart, so that both products' views can
+stand in one library: the pass is ``cfr_pass_p1`` and the top
+``cfr_top_p1``. ``make PEAKS=1 layouts`` and ``make PEAKS=1 eco-layouts``
+build them in ``build/cfr_pass_p1`` and so on, and ``make PEAKS=1 handoff``
+gathers their views into ``build/handoff_p1/``, laid out as
+``build/handoff/`` with ``cfr_pass_p1/`` and ``cfr_top_p1/`` and files of
+those names.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - item
+     - two-peak product
+     - one-peak derivative
+   * - pass outline (die)
+     - 67.9 x 134.2 um
+     - 52.6 x 103.4 um
+   * - top outline (die)
+     - 467.8 x 154.2 um
+     - 378.9 x 123.4 um
+   * - macros a pass, in the chip
+     - 5 (4 ``fakeram7_128x64``, 1 ``fakeregfile_64x64``), 30
+     - 3 (2 ``fakeram7_128x64``, 1 ``fakeregfile_64x64``), 18
+   * - ports, pins, pin layers and edges
+     - as in the interface
+     - the same names, edges, layers and order, over the shorter edges; each
+       ``in_`` pin level with its ``out_`` pin, each ``tile_`` pin level
+       with pass 0's ``in_`` pin and each ``dac_`` pin with pass 5's
+       ``out_`` pin
+   * - supply
+     - M7 straps over the row, the top's supply pins, seven a pass
+     - the same, at the derivative's pass pitch
+   * - register port
+     - as in the interface
+     - the same map and responses; an operator word write goes into the
+       pass's one lane copy of the named bank, and ID reads the same, so
+       software cannot tell the products apart
+   * - latency, throughput, clocks, modes, port budgets
+     - 22 cycles a pass, 138 in all, one vector every 8 cycles
+     - the same
+
+The derivative's top keeps its input stage in a strip 15 um wide (12 um in
+the two-peak top), so pass 0 stands 16.1 um from the die's west edge, and its
+channels are 8.0 um.
+
 Revisions
 ---------
 

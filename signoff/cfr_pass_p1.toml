@@ -10,7 +10,7 @@ gds = "build/cfr_pass_p1/6_final.gds"
 # The derivative's logic power stays below the two-peak pass's 6.28 mW of release 1.4 (specification,
 # "One-peak derivative").
 [[goal]]
-figure = "logic_power_mw"
+figure = "logic_power_below_two_peak_mw"
 value = "power_mw - macro_power_mw"
 max = 6.28
 
