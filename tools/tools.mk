@@ -15,10 +15,13 @@ endef
 # $(call layout,script,log), one shell line, so that environment settings ahead of it apply
 layout = laypnr -exit $(1) > $(2) 2>&1 || { grep -v '^read ' $(2) | tail -30; exit 1; }
 
-# Simulation: Poppy compiles and runs at once, in four states.
+# Simulation: Poppy compiles and runs at once, in four states. Every run takes the product's defines, so that
+# a bench picks the module that the RTL or the netlist names by the same define.
+SIMULATE_DEFINES = $(addprefix -D ,$(SYNTH_DEFINES))
+
 # $(call simulate,file list,top,seed,log)
 define simulate
-poppy sim -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
+poppy sim $(SIMULATE_DEFINES) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1 || { tail -30 $(4); exit 1; }
 endef
 
 # Equivalence: the netlist against a reference written from the RTL by gatesyn, with the synthesis
@@ -51,11 +54,11 @@ comma := ,
 # Own checks
 # Each runs one tool command with its output in a log, and the check reads its verdict from there.
 # $(call simulate_check,file list,top,seed,log): four-state simulation of RTL from an unknown state
-simulate_check = poppy sim --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+simulate_check = poppy sim --threads $(TOOL_THREADS) $(SIMULATE_DEFINES) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # $(call simulate_netlist_check,file list,top,seed,log): a netlist with the kit's cell models, whose timing
 # is left out so that the cells switch at once
-simulate_netlist_check = poppy sim -nospecify --threads $(TOOL_THREADS) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
+simulate_netlist_check = poppy sim -nospecify --threads $(TOOL_THREADS) $(SIMULATE_DEFINES) -f $(1) --top $(2) --seed $(3) > $(4) 2>&1
 
 # $(call layout_check,script,log): laypnr runs one OpenROAD script and exits with its status
 layout_check = laypnr -exit $(1) > $(2) 2>&1
