@@ -2,6 +2,8 @@
 
 set name channels_top
 set layout $::env(CHECK_LAYOUT)
+set design $::env(CHECK_DESIGN)
+set pass_module $::env(CHECK_PASS_MODULE)
 set limit 12.0
 
 if {![file readable $layout]} {
@@ -10,16 +12,20 @@ if {![file readable $layout]} {
 }
 read_db $layout
 set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  puts "$name FAIL $layout holds [$block getName], not $design"
+  exit 1
+}
 set dbu [$block getDbUnitsPerMicron]
 
 set passes {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "cfr_pass"} {
+  if {[[$inst getMaster] getName] eq $pass_module} {
     lappend passes [list [$inst getName] [$inst getBBox]]
   }
 }
 if {[llength $passes] != 6} {
-  puts "$name FAIL $layout holds [llength $passes] passes, not 6"
+  puts "$name FAIL $layout holds [llength $passes] passes ($pass_module), not 6"
   exit 1
 }
 

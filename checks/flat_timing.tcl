@@ -69,12 +69,14 @@ proc read_parasitics {passes} {
 }
 
 # One session holds both modes: linking again drops the constraints and parasitics, which are read anew.
+set top_module $::env(CHECK_TOP_MODULE)
+set pass_module $::env(CHECK_PASS_MODULE)
 set results {}
 foreach mode $modes {
-  link_design -hier cfr_top
-  set passes [get_cells -quiet -filter "ref_name == cfr_pass" *]
+  link_design -hier $top_module
+  set passes [get_cells -quiet -filter "ref_name == $pass_module" *]
   if {[llength $passes] != 6} {
-    puts "$name FAIL the top holds [llength $passes] passes, not 6"
+    puts "$name FAIL the top holds [llength $passes] passes ($pass_module), not 6"
     exit 1
   }
   set missing [read_parasitics $passes]

@@ -30,7 +30,11 @@ module reset_x_pass_tb;
 
   always #0.4444 core_clk = ~core_clk;
 
+`ifdef CFR_ONE_PEAK
+  cfr_pass_p1 dut (
+`else
   cfr_pass dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .in_valid(in_valid),

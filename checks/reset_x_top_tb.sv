@@ -40,7 +40,11 @@ module reset_x_top_tb;
   // The slave is alone on the bus, so its own ready is the bus's.
   assign ahb_hready = ahb_hreadyout;
 
+`ifdef CFR_ONE_PEAK
+  cfr_top_p1 dut (
+`else
   cfr_top dut (
+`endif
     .core_clk(core_clk),
     .core_rst_n(core_rst_n),
     .tile_valid(tile_valid),

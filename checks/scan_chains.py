@@ -11,7 +11,6 @@ from netlist import Connectivity, NetlistError, read_module
 SCAN_FLOP = re.compile(r"^SDFH")
 BUFFER = re.compile(r"^(BUF|HB\d)")
 INVERTER = re.compile(r"^INV")
-PASS_MODULE = "cfr_pass"
 PASS_INSTANCES = [f"u_pass{index}" for index in range(6)]
 
 
@@ -19,7 +18,7 @@ class ChainError(Exception):
     pass
 
 
-def scan_loads(connectivity, net):
+def scan_loads(connectivity, net, pass_module):
     """Scan inputs and scan_out ports reached from a net through buffers and inverters, with the
     number of inverters passed."""
     found = []
@@ -33,7 +32,7 @@ def scan_loads(connectivity, net):
         for master, name, pin, bit in connectivity.pins.get(net, []):
             if pin == "SI" and SCAN_FLOP.match(master):
                 found.append(("flop", name, inversions))
-            elif pin == "scan_in" and master == PASS_MODULE:
+            elif pin == "scan_in" and master == pass_module:
                 found.append(("pass", f"{name}/scan_in[{bit}]", inversions))
             elif pin == "A" and (BUFFER.match(master) or INVERTER.match(master)):
                 output = connectivity.pin_net(name, "Y")
@@ -45,14 +44,14 @@ def scan_loads(connectivity, net):
     return found
 
 
-def trace(connectivity, chain, pass_chains):
+def trace(connectivity, chain, pass_chains, pass_module):
     """Follows one chain from its scan_in to its scan_out. Returns the flops of this level, the passes
     crossed, the length in flops and the number of inversions."""
     flops, passes = [], []
     length = inversions = 0
     net = connectivity.net(f"scan_in[{chain}]")
     while True:
-        loads = scan_loads(connectivity, net)
+        loads = scan_loads(connectivity, net, pass_module)
         if len(loads) != 1:
             names = ", ".join(load[1] for load in loads) or "nothing"
             raise ChainError(f"chain {chain}: after {length} flops the chain reaches {names}")
@@ -89,13 +88,13 @@ def unused_spare(connectivity, name):
     return name.startswith("spare_") and clock is not None and clock.startswith("spare_tie_")
 
 
-def level_chains(level, module, count, pass_chains):
+def level_chains(level, module, count, pass_chains, pass_module):
     connectivity = Connectivity(module)
     chains = {}
     chained = set()
     for chain in range(count):
         try:
-            flops, passes, length, inversions = trace(connectivity, chain, pass_chains)
+            flops, passes, length, inversions = trace(connectivity, chain, pass_chains, pass_module)
         except ChainError as error:
             raise ChainError(f"{level} {error}")
         if pass_chains and chain in pass_chains and sorted(passes) != PASS_INSTANCES:
@@ -115,7 +114,9 @@ def level_chains(level, module, count, pass_chains):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=["pass", "top"], required=True)
+    parser.add_argument("--pass-module", required=True)
     parser.add_argument("--pass-netlist", required=True)
+    parser.add_argument("--top-module")
     parser.add_argument("--top-netlist")
     parser.add_argument("--output", required=True, help="plusargs file for the shift testbench")
     arguments = parser.parse_args()
@@ -123,14 +124,16 @@ def main():
 
     try:
         pass_module = read_module(arguments.pass_netlist)
-        if pass_module.name != PASS_MODULE:
-            raise ChainError(f"{arguments.pass_netlist} holds {pass_module.name}, not {PASS_MODULE}")
-        chains = level_chains("pass", pass_module, 8, {})
+        if pass_module.name != arguments.pass_module:
+            raise ChainError(f"{arguments.pass_netlist} holds {pass_module.name}, not {arguments.pass_module}")
+        chains = level_chains("pass", pass_module, 8, {}, arguments.pass_module)
         if arguments.level == "top":
-            if not arguments.top_netlist:
-                raise ChainError("the top needs its netlist")
+            if not arguments.top_netlist or not arguments.top_module:
+                raise ChainError("the top needs its netlist and module name")
             top_module = read_module(arguments.top_netlist)
-            chains = level_chains("top", top_module, 10, chains)
+            if top_module.name != arguments.top_module:
+                raise ChainError(f"{arguments.top_netlist} holds {top_module.name}, not {arguments.top_module}")
+            chains = level_chains("top", top_module, 10, chains, arguments.pass_module)
     except (OSError, NetlistError, ChainError) as error:
         print(f"{name} FAIL {error}")
         return 1

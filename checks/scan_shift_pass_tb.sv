@@ -8,7 +8,11 @@ module scan_shift_pass_tb;
 
   always #5 clock = ~clock;
 
+`ifdef CFR_ONE_PEAK
+  cfr_pass_p1 dut (
+`else
   cfr_pass dut (
+`endif
     .core_clk(clock),
     .core_rst_n(1'b1),
     .in_valid(1'b0),

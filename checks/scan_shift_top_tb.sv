@@ -9,7 +9,11 @@ module scan_shift_top_tb;
 
   always #5 clock = ~clock;
 
+`ifdef CFR_ONE_PEAK
+  cfr_top_p1 dut (
+`else
   cfr_top dut (
+`endif
     .core_clk(clock),
     .core_rst_n(1'b1),
     .tile_valid(1'b0),

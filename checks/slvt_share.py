@@ -9,7 +9,7 @@ from collections import Counter
 from netlist import NetlistError, read_module
 
 CELL = re.compile(r"^\w+_ASAP7_75t_(R|L|SL)$")
-BLOCKS = re.compile(r"^(fakeram7_\w+|fakeregfile_\w+|cfr_pass)$")
+MEMORIES = re.compile(r"^(fakeram7_\w+|fakeregfile_\w+)$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 LIMIT = 32.0
 
@@ -17,6 +17,8 @@ LIMIT = 32.0
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--design", required=True, help="module of the level")
+    parser.add_argument("--pass-module", required=True)
     parser.add_argument("netlist")
     arguments = parser.parse_args()
     name = f"slvt_share_{arguments.level}"
@@ -26,11 +28,14 @@ def main():
     except (OSError, NetlistError) as error:
         print(f"{name} FAIL {error}")
         return 1
+    if module.name != arguments.design:
+        print(f"{name} FAIL {arguments.netlist} holds {module.name}, not {arguments.design}")
+        return 1
 
     # Macros and passes are not cells of this level, and taps and filler are not logic.
     counts = Counter()
     for master, instance, _ in module.instances:
-        if BLOCKS.match(master) or PHYSICAL.match(master):
+        if MEMORIES.match(master) or master == arguments.pass_module or PHYSICAL.match(master):
             continue
         match = CELL.match(master)
         if not match:

@@ -309,6 +309,8 @@ def classify(layout, library, blocks):
 
 # Map
 def spare_map(arguments, layout, library, name):
+    if layout.design != arguments.design:
+        raise LayoutError(f"{arguments.layout} holds {layout.design}, not {arguments.design}")
     if not library:
         raise LayoutError("the map needs the LEF files for the cells' sizes")
     generic = arguments.generic.split()
@@ -463,6 +465,7 @@ def main():
     commands = parser.add_subparsers(dest="command", required=True)
     check = commands.add_parser("map", help="check that every window with logic holds free generic spares")
     check.add_argument("--level", required=True)
+    check.add_argument("--design", required=True, help="design name of the level")
     check.add_argument("--window", type=float, required=True, help="spare_window, um")
     check.add_argument("--min-logic", type=int, required=True, help="spare_min_logic")
     check.add_argument("--generic", required=True, help="spare_generic, masters joined by spaces")

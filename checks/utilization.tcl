@@ -2,6 +2,8 @@
 
 set name utilization_pass
 set layout $::env(CHECK_LAYOUT)
+set design $::env(CHECK_DESIGN)
+set expected_macros $::env(CHECK_MACROS)
 
 # Target
 # The final layout is held to the same band round the specification's 54% as the placed one.
@@ -14,6 +16,10 @@ if {![file readable $layout]} {
 }
 read_db $layout
 set block [ord::get_db_block]
+if {[$block getName] ne $design} {
+  puts "$name FAIL $layout holds [$block getName], not $design"
+  exit 1
+}
 set dbu [$block getDbUnitsPerMicron]
 proc area {box} {
   expr {double([$box dx]) / $::dbu * double([$box dy]) / $::dbu}
@@ -35,8 +41,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $footprint}]
   }
 }
-if {$macros != 5 || $cell_area == 0.0} {
-  puts "$name FAIL $layout holds $macros macros and [format %.0f $cell_area] um2 of cells"
+if {$macros != $expected_macros || $cell_area == 0.0} {
+  puts "$name FAIL $layout holds $macros macros, not $expected_macros, and [format %.0f $cell_area] um2 of cells"
   exit 1
 }
 

@@ -656,6 +656,12 @@ a failing check, without its verdict word, is the row that ``signoff/pending``
 lists under the check's name until the miss is fixed. The figures that decide
 something go into the run table and its records in ``runs/``.
 
+``make own-checks PEAKS=1`` runs the same checks on the one-peak derivative
+into ``build/checks_p1``. Its simulations and proofs take the define
+``CFR_ONE_PEAK``, so the testbenches instantiate ``cfr_pass_p1`` and
+``cfr_top_p1``, and the checks expect those module names and three macros a
+pass.
+
 Two more checks run in CI at the stop after placement. ``make pass-check`` and
 ``make top-check`` fail on a constraint that matches nothing, an unconstrained
 endpoint, a macro or pass that is not fixed and legal, or a supply pin off its

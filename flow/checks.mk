@@ -1,7 +1,7 @@
 # The project's own checks, for the targets that sign-off does not measure (make include after flow/pass.mk
 # and flow/top.mk; the tools' commands come from tools/tools.mk)
 
-CHECKS ?= build/checks$(GRADE_SUFFIX)
+CHECKS ?= build/checks$(PRODUCT_SUFFIX)$(GRADE_SUFFIX)
 
 # Inputs
 # The checks run on whatever layouts are current and never rebuild them. A missing input fails its check.
@@ -17,6 +17,9 @@ CHECK_TOP_LAYOUT ?= $(TOP_BUILD)/6_final.odb
 CHECK_TOP_DEF ?= $(TOP_BUILD)/6_final.def
 CHECK_PASS_RTL ?= $(PASS_RTL)
 CHECK_PASS_STAGES ?= $(PASS_BUILD)/synth/stages
+CHECK_TOP_STAGES ?= $(TOP_BUILD)/synth/stages
+# The pass views that the top's equivalence proof reads as black boxes
+CHECK_PASS_VIEWS ?= $(TOP_PASS_VIEWS)
 CHECK_PASS_REPORT ?= build/signoff/$(PASS_LEVEL)/report.json
 CHECK_TOP_REPORT ?= build/signoff/$(TOP_LEVEL)/report.json
 
@@ -73,9 +76,11 @@ $(call judge,scan_shift_$(1),\
   $(CHECKS)/scan_shift_$(1)/trace.log $(CHECKS)/scan_shift_$(1)/sim.log)
 endef
 
-run_scan_shift_pass = $(call scan_shift,pass,$(CHECK_PASS_NETLIST),--pass-netlist $(CHECK_PASS_NETLIST))
+run_scan_shift_pass = $(call scan_shift,pass,$(CHECK_PASS_NETLIST),\
+  --pass-module $(PASS_MODULE) --pass-netlist $(CHECK_PASS_NETLIST))
 run_scan_shift_top = $(call scan_shift,top,$(CHECK_PASS_NETLIST) $(CHECK_TOP_NETLIST),\
-  --pass-netlist $(CHECK_PASS_NETLIST) --top-netlist $(CHECK_TOP_NETLIST))
+  --pass-module $(PASS_MODULE) --pass-netlist $(CHECK_PASS_NETLIST) \
+  --top-module $(TOP_MODULE) --top-netlist $(CHECK_TOP_NETLIST))
 
 # Control outputs after reset
 # A short four-state run of each level's RTL from an unknown state, with reset held for its minimum length.
@@ -95,7 +100,8 @@ run_reset_x_top = $(call reset_x,top,$(TOP_RTL) $(CHECK_PASS_RTL))
 # Flat timing
 # The top's netlist with each pass's netlist and parasitics under its instance, one corner a session
 CHECK_FLAT_ENV = CHECK_THREADS=$(TOOL_THREADS) CHECK_TOP_NETLIST=$(CHECK_TOP_NETLIST) CHECK_TOP_SPEF=$(CHECK_TOP_SPEF) \
-  CHECK_PASS_NETLIST=$(CHECK_PASS_NETLIST) CHECK_PASS_SPEF=$(CHECK_PASS_SPEF) CHECK_TOP_SDC=$(TOP_SDC)
+  CHECK_PASS_NETLIST=$(CHECK_PASS_NETLIST) CHECK_PASS_SPEF=$(CHECK_PASS_SPEF) CHECK_TOP_SDC=$(TOP_SDC) \
+  CHECK_TOP_MODULE=$(TOP_MODULE) CHECK_PASS_MODULE=$(PASS_MODULE)
 
 # $(call flat_timing,corner)
 # Setup keeps the goal of release 1.1 (see the specification, "Power"), 10 ps at the fast grade, and hold 0.
@@ -113,21 +119,27 @@ run_flat_timing_ff = $(call flat_timing,ff)
 
 # SLVT share of the cells at each level
 run_slvt_share_pass = $(call judge,slvt_share_pass,\
-  python3 -B checks/slvt_share.py --level pass $(CHECK_PASS_NETLIST) > $(CHECKS)/slvt_share_pass/share.log 2>&1,\
+  python3 -B checks/slvt_share.py --level pass --design $(PASS_MODULE) --pass-module $(PASS_MODULE) \
+    $(CHECK_PASS_NETLIST) > $(CHECKS)/slvt_share_pass/share.log 2>&1,\
   $(CHECKS)/slvt_share_pass/share.log)
 
 run_slvt_share_top = $(call judge,slvt_share_top,\
-  python3 -B checks/slvt_share.py --level top $(CHECK_TOP_NETLIST) > $(CHECKS)/slvt_share_top/share.log 2>&1,\
+  python3 -B checks/slvt_share.py --level top --design $(TOP_MODULE) --pass-module $(PASS_MODULE) \
+    $(CHECK_TOP_NETLIST) > $(CHECKS)/slvt_share_top/share.log 2>&1,\
   $(CHECKS)/slvt_share_top/share.log)
 
 # Utilization of the pass and channels of the top
+# The pass holds two operator macros a peak and the delay line.
+CHECK_PASS_MACROS := $(shell echo $$((2 * $(PEAKS) + 1)))
+
 run_utilization_pass = $(call judge,utilization_pass,\
-  CHECK_LAYOUT=$(CHECK_PASS_LAYOUT) \
+  CHECK_LAYOUT=$(CHECK_PASS_LAYOUT) CHECK_DESIGN=$(PASS_MODULE) CHECK_MACROS=$(CHECK_PASS_MACROS) \
     $(call layout_check,checks/utilization.tcl,$(CHECKS)/utilization_pass/utilization.log),\
   $(CHECKS)/utilization_pass/utilization.log)
 
 run_channels_top = $(call judge,channels_top,\
-  CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) $(call layout_check,checks/channels.tcl,$(CHECKS)/channels_top/channels.log),\
+  CHECK_LAYOUT=$(CHECK_TOP_LAYOUT) CHECK_DESIGN=$(TOP_MODULE) CHECK_PASS_MODULE=$(PASS_MODULE) \
+    $(call layout_check,checks/channels.tcl,$(CHECKS)/channels_top/channels.log),\
   $(CHECKS)/channels_top/channels.log)
 
 # Static IR drop of both levels added, from their sign-off reports on the current layouts
@@ -142,13 +154,14 @@ run_ir_sum = $(call judge,ir_sum,\
 # $(call spare_map,level,DEF,settings)
 define spare_map
 $(call judge,spare_map_$(1),\
-  { window=$$(tclsh flow/common/setting.tcl $(3) spare_window) && \
+  { design=$$(tclsh flow/common/setting.tcl $(3) design_name) && \
+    window=$$(tclsh flow/common/setting.tcl $(3) spare_window) && \
     minimum=$$(tclsh flow/common/setting.tcl $(3) spare_min_logic) && \
     generic=$$(tclsh flow/common/setting.tcl $(3) spare_generic) && \
     blocks=$$(tclsh flow/common/setting.tcl $(3) macro_names) && \
     lefs=$$(tclsh flow/common/setting.tcl $(3) tech_lef cell_lefs) && \
-    python3 -B checks/spare_map.py map --level $(1) --window "$$window" --min-logic "$$minimum" \
-      --generic "$$generic" --blocks "$$blocks" --lefs "$$lefs" $(2); } > $(CHECKS)/spare_map_$(1)/map.log 2>&1,\
+    python3 -B checks/spare_map.py map --level $(1) --design "$$design" --window "$$window" \
+      --min-logic "$$minimum" --generic "$$generic" --blocks "$$blocks" --lefs "$$lefs" $(2); } > $(CHECKS)/spare_map_$(1)/map.log 2>&1,\
   $(CHECKS)/spare_map_$(1)/map.log)
 endef
 
@@ -161,13 +174,16 @@ run_spare_map_top = $(call spare_map,top,$(CHECK_TOP_DEF),$(TOP_SETTINGS))
 # clocks glitches on clocks and resets are not looked for.
 .PHONY: equivalence-pass-final equivalence-top-final
 equivalence-pass-final:
-	$(call equivalence,cfr_pass,$(abspath $(CHECK_PASS_RTL)),$(CHECK_PASS_PROOF_NETLIST),$(CHECK_PASS_STAGES),$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
+	$(call equivalence,$(PASS_MODULE),$(abspath $(CHECK_PASS_RTL)),$(CHECK_PASS_PROOF_NETLIST),$(CHECK_PASS_STAGES),$(PASS_LIBRARIES),$(CHECKS)/equivalence_pass/work)
+
+CHECK_TOP_LIBRARIES = $(shell TOP_PASS_VIEWS=$(abspath $(CHECK_PASS_VIEWS)) tclsh flow/common/setting.tcl $(TOP_SETTINGS) \
+  cell_libs macro_libs)
 
 equivalence-top-final: EQ_CLOCKS := 'core_clk', 'hclk'
 equivalence-top-final: EQ_CONSTANTS := scan_en: 0, scan_mode: 0
 equivalence-top-final: EQ_CONTROL_RULE := off
 equivalence-top-final:
-	$(call equivalence,cfr_top,$(abspath $(TOP_RTL)),$(CHECK_TOP_NETLIST),$(TOP_BUILD)/synth/stages,$(call TOP_SETTING,cell_libs macro_libs),$(CHECKS)/equivalence_top/work)
+	$(call equivalence,$(TOP_MODULE),$(abspath $(TOP_RTL)),$(CHECK_TOP_NETLIST),$(CHECK_TOP_STAGES),$(CHECK_TOP_LIBRARIES),$(CHECKS)/equivalence_top/work)
 
 # $(call equivalence_check,level)
 define equivalence_check

@@ -4,7 +4,7 @@
 # Inputs and output
 # The record reads whatever layouts the build folders hold and never rebuilds them, so the same targets
 # serve a later revision's folders.
-CLOSURE_OUT ?= build/closure$(GRADE_SUFFIX)
+CLOSURE_OUT ?= build/closure$(PRODUCT_SUFFIX)$(GRADE_SUFFIX)
 CLOSURE_PASS_BUILD ?= $(PASS_BUILD)
 CLOSURE_TOP_BUILD ?= $(TOP_BUILD)
 CLOSURE_PASS_VIEWS ?= $(CLOSURE_PASS_BUILD)/views

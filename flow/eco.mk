@@ -107,7 +107,7 @@ eco-top: $(TOP_ECO_BUILD)/6_final.gds $(TOP_ECO_VIEW_FILES)
 eco-layouts: eco-sources eco-pass eco-top
 
 # The project's own checks on the ECO revision, in a folder of their own, after both ECO sign-offs
-ECO_CHECK_VARIABLES := CHECKS=build/checks$(GRADE_SUFFIX)-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
+ECO_CHECK_VARIABLES := CHECKS=build/checks$(PRODUCT_SUFFIX)$(GRADE_SUFFIX)-eco CHECK_PASS_RTL="$(PASS_ECO_RTL)" \
   CHECK_PASS_STAGES=$(PASS_ECO_BUILD)/synth/stages \
   CHECK_PASS_NETLIST=$(PASS_ECO_BUILD)/6_final.v CHECK_PASS_SPEF=$(PASS_ECO_BUILD)/6_final.spef \
   CHECK_PASS_PROOF_NETLIST=$(PASS_ECO_BUILD)/6_final_registers.v \

@@ -1,6 +1,6 @@
 # Hand-off folders of both revisions (make include after flow/pass.mk, flow/top.mk and flow/eco.mk)
 
-HANDOFF := build/handoff$(GRADE_SUFFIX)
+HANDOFF := build/handoff$(PRODUCT_SUFFIX)$(GRADE_SUFFIX)
 HANDOFF_MODES := func shift
 
 .PHONY: handoff handoff-base handoff-eco
@@ -50,7 +50,7 @@ $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_views,$(2))): $(HANDOFF)/$(1)/$
 	cp $$< $$@
 
 $(addprefix $(HANDOFF)/$(1)/$(2)/,$(call handoff_modes,$(2))): $(HANDOFF)/$(1)/$(2)/$(2)_%.sdc: $(3)/6_final.odb $(5) \
-  $(4) $(FLOW_KIT) flow/common/abstract.tcl $(if $(6),$(6)/cfr_pass.lef $(6)/cfr_pass_ss.lib) | $(7)
+  $(4) $(FLOW_KIT) flow/common/abstract.tcl $(if $(6),$(6)/$(PASS_MODULE).lef $(6)/$(PASS_MODULE)_ss.lib) | $(7)
 	rm -rf $(HANDOFF)/work/$(1)/$(2)_$$*
 	mkdir -p $(HANDOFF)/work/$(1)/$(2)_$$*/views $$(@D)
 	ln -s $(abspath $(3)/6_final.odb) $(HANDOFF)/work/$(1)/$(2)_$$*/6_final.odb
@@ -70,11 +70,11 @@ endef
 # always describes the whole folder.
 # $(call handoff_revision,revision,pass build folder,top build folder,layouts target)
 define handoff_revision
-$(call handoff_level,$(1),cfr_pass,$(2),$(PASS_SETTINGS),$(PASS_SDC),,$(4))
-$(call handoff_level,$(1),cfr_top,$(3),$(TOP_SETTINGS),$(TOP_SDC),$(2)/views,$(4))
+$(call handoff_level,$(1),$(PASS_MODULE),$(2),$(PASS_SETTINGS),$(PASS_SDC),,$(4))
+$(call handoff_level,$(1),$(TOP_MODULE),$(3),$(TOP_SETTINGS),$(TOP_SDC),$(2)/views,$(4))
 
 $(HANDOFF)/$(1)/manifest.txt: $$(addprefix $(HANDOFF)/$(1)/,$$($(1)_HANDOFF_FILES)) FORCE
-	{ echo "# Southport-CFR hand-off, $(GRADE) grade, $(1) revision, written by make handoff-$(1) GRADE=$(GRADE): file, bytes, sha256, contents"; \
+	{ echo "# Southport-CFR$(if $(PRODUCT_SUFFIX), one-peak derivative) hand-off, $(GRADE) grade, $(1) revision, written by make handoff-$(1) GRADE=$(GRADE)$(if $(PRODUCT_SUFFIX), PEAKS=$(PEAKS)): file, bytes, sha256, contents"; \
 	  $$(foreach file,$$($(1)_HANDOFF_FILES),$$(call handoff_entry,$$(@D),$$(file));) } > $$@
 	cd $$(@D) && extra=$$$$(find . -type f | sed 's|^\./||' | grep -vxF $$(addprefix -e ,$$($(1)_HANDOFF_FILES) manifest.txt)); \
 	  [ -z "$$$$extra" ] || { echo "handoff: $$(@D) holds files that the list leaves out:" $$$$extra >&2; exit 1; }

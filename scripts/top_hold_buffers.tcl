@@ -31,9 +31,13 @@ switch -- $stage {
   }
 }
 source [file join $common open.tcl]
-# Settings of release 1.0 have no setup margin, and its stages repaired setup to zero.
+# Settings of release 1.0 have no setup margin, and its stages repaired setup to zero. Settings before the
+# one-peak derivative name no pass, which was then cfr_pass.
 if {![info exists setup_margin]} {
   set setup_margin 0
+}
+if {![info exists pass_name]} {
+  set pass_name cfr_pass
 }
 
 # Replays
@@ -71,7 +75,7 @@ proc family {name} {
 }
 
 proc is_pass {instance} {
-  expr {$instance ne "NULL" && $instance ne "" && [get_property $instance ref_name] eq "cfr_pass"}
+  expr {$instance ne "NULL" && $instance ne "" && [get_property $instance ref_name] eq $::pass_name}
 }
 
 proc end_kind {pin} {

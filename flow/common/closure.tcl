@@ -25,10 +25,10 @@ if {[info exists ::env(CLOSURE_TOP_NETLIST)]} {
   }
   read_verilog $::env(CLOSURE_PASS_NETLIST)
   read_verilog $::env(CLOSURE_TOP_NETLIST)
-  link_design -hier cfr_top
-  set passes [get_cells -filter "ref_name == cfr_pass" *]
+  link_design -hier $design_name
+  set passes [get_cells -filter "ref_name == $pass_name" *]
   if {[llength $passes] != 6} {
-    error "closure: the top holds [llength $passes] passes, not 6"
+    error "closure: the top holds [llength $passes] passes ($pass_name), not 6"
   }
   foreach pass $passes {
     read_spef -path [get_full_name $pass] $::env(CLOSURE_PASS_SPEF)
@@ -41,13 +41,16 @@ if {[info exists ::env(CLOSURE_TOP_NETLIST)]} {
   set previous 6_final
   set timed_corners [list $corner]
   source [file join [file dirname [info script]] open.tcl]
+  set design [[ord::get_db_block] getName]
+  if {$design ne $design_name} {
+    error "closure: $build holds $design, not $design_name"
+  }
   read_spef -corner $corner [file join $build 6_final.spef]
 
   # The SDC is read again behind the parasitics, so that the port budgets count from the extracted clock
   # arrivals, as in the flat timing check.
   read_sdc $::env(FLOW_SDC)
   set_propagated_clock [all_clocks]
-  set design [[ord::get_db_block] getName]
 }
 
 # Every driver with loads must have parasitics. Unread outputs, such as bits 63:48 of the operator macros,
@@ -295,7 +298,8 @@ if {$design eq "flat"} {
     [get_property [lindex $ends 0] slack]]
 }
 
-if {$design ne "cfr_pass"} {
+# The ECO point and its room are the pass's alone. The top's settings name its pass.
+if {$design eq "flat" || [info exists pass_name]} {
   exit
 }
 
@@ -334,8 +338,14 @@ proc worst_into {names pin_name} {
   return $worst
 }
 
+# Peaks of the product, each with lanes of elements 0 and 1
+set peak_indices {}
+for {set peak 0} {$peak < $peaks} {incr peak} {
+  lappend peak_indices $peak
+}
+
 set groups {}
-foreach peak {0 1} {
+foreach peak $peak_indices {
   foreach element {0 1} {
     set lane [format {g_peak[%d].g_lane[%d].u_lane} $peak $element]
     foreach part {ii qq iq qi} {
@@ -505,7 +515,7 @@ foreach blockage [$block getBlockages] {
 
 # Clock leaves of the lanes' product_i[10] and product_q[10] and of the result flops
 set lane_flops {}
-foreach peak {0 1} {
+foreach peak $peak_indices {
   foreach element {0 1} {
     foreach part {i q} {
       lappend lane_flops {*}[registers [format {g_peak[%d].g_lane[%d].u_lane.product_%s} $peak $element $part] 10 10]
