@@ -62,6 +62,12 @@ if {$peaks == 2} {
 # free area empty beside it for the ECO, which placed its cells beside their pins instead; the room has gone
 # back to placement (see the specification, "ECO room").
 set column_west_share 0.30
+# In the one-peak pass the column stands a little further east, so that the edge of its halo meets the edge of
+# a spare window (34.70 um) and the hold band lies whole in the next window. At 0.30 the band's first 0.7 um
+# made a window of 72 hold buffers with no room for a set of spares (record p1-derivative).
+if {$peaks == 1} {
+  set column_west_share 0.314
+}
 set macro_gap 0.54
 set column_clearance 4.32
 set macro_halo 1.08
@@ -150,8 +156,13 @@ set vt_recover_margin 20
 set vt_recover_margins {}
 
 # Spare cells (see the specification, "Spare cells")
-# Generic sets stand in the windows of the core, equal tiles about spare_window um on a side.
+# Generic sets stand in the windows of the core, equal tiles about spare_window um on a side. In the one-peak
+# pass two windows over the macro column held 15 and 11 cells after global placement and 95 and 67 at the
+# end, once the hold band's buffers had come, so there a set stands wherever 10 stand (record p1-derivative).
 set spare_window 20.0
+if {$peaks == 1} {
+  set spare_seed_logic 10
+}
 # Rounding groups: the registers whose mean place a group takes (a regular expression over instance names, in
 # which {p}, {e}, {c0} and {c1} stand for the group's index), and the cells as pairs of master and count. The
 # carry chains of a lane read its stage-18 registers' low bits, which stand 20 to 40 um from its stage-19
