@@ -368,6 +368,32 @@ failed before draw anything new. ``+coefficient_search=N`` runs the search
 alone on N drawn scalars and on the extremes of their range (record
 ``coefficient-search``).
 
+One-peak derivative
+-------------------
+
+The one-peak levels run the same benches with the same plusargs. Their design
+descriptions define ``CFR_ONE_PEAK``, which sign-off gives to the RTL and to
+the bench alike, and each bench takes ``PEAKS`` and the module under test
+from it. Without the define nothing new is drawn or printed, so every run of
+the two-peak levels prints the same lines as before (record
+``p1-derivative``).
+
+At one peak every corrected vector is compared with the one-peak model, and
+the benches count, with the model, what only one peak shows: corrected
+vectors whose result a second peak would change, and vectors where peak 0
+ties with a later element and taking that element would change the result.
+Every run that corrects a vector needs at least one of the first, and a run
+fails without it. ``+test=corners`` (pass) and ``r4_full_scale`` and
+``pass_rules`` (top) need a decisive tie, and in ``+test=rounding`` and
+``pass_rounding`` every corrected vector needs a second peak that would
+change it. The rounding sets aim at the two lanes of peak 0 (``PEAKS`` in
+``tb/rounding_rows.svh``); the largest product can appear there only in a
+saturated sum, which shows a sign wrap but not smaller errors of the high
+bits. The top's ``settings_split`` meets threshold writes with two one-peak
+shapes, because the two-peak vector cannot show a split threshold when its one
+peak and that peak's threshold both come from pair 0. Operator loading, swaps
+and STATUS run unchanged against the one-lane model.
+
 ECO revision
 ------------
 

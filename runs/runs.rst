@@ -332,3 +332,11 @@ this table.
      - 0
      - 0
      - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2
+   * - p1-derivative
+     - the one-peak derivative's four levels, whole sign-off with ``--record``, own checks, hand-off
+     - +26.0, +59.7, +26.0, +59.7
+     - 0
+     - +8.3, +14.4, +8.3, +14.4
+     - 0 (main pass: 1 track at the pass, 13 at the top)
+     - 0
+     - 2,211.9 and 1,207.4 um2

@@ -59,6 +59,37 @@ cfr_pass_fast_eco,setup_slack_ns,0.022698
 cfr_pass_fast_eco,synth_cells,23368
 cfr_pass_fast_eco,timed_endpoints,12636
 cfr_pass_fast_eco,wire_length_um,138026
+cfr_pass_p1,bench_cycles_per_vector,8
+cfr_pass_p1,bench_latency_cycles,22
+cfr_pass_p1,cell_area_um2,2211.9
+cfr_pass_p1,core_area_um2,5106.65
+cfr_pass_p1,die_area_um2,5438.95
+cfr_pass_p1,excepted_endpoints,0
+cfr_pass_p1,exceptions,2
+cfr_pass_p1,hold_slack_ns,0.008269
+cfr_pass_p1,logic_power_below_two_peak_mw,5.27106
+cfr_pass_p1,logic_power_mw,5.27106
+cfr_pass_p1,period_ns,0.8888
+cfr_pass_p1,power_mw,27.8097
+cfr_pass_p1,setup_slack_ns,0.025996
+cfr_pass_p1,synth_cells,13336
+cfr_pass_p1,timed_endpoints,8248
+cfr_pass_p1,wire_length_um,74824.7
+cfr_pass_p1_eco,bench_cycles_per_vector,8
+cfr_pass_p1_eco,bench_latency_cycles,22
+cfr_pass_p1_eco,cell_area_um2,2211.9
+cfr_pass_p1_eco,core_area_um2,5106.65
+cfr_pass_p1_eco,die_area_um2,5438.95
+cfr_pass_p1_eco,excepted_endpoints,0
+cfr_pass_p1_eco,exceptions,2
+cfr_pass_p1_eco,hold_slack_ns,0.008288
+cfr_pass_p1_eco,logic_power_mw,5.30496
+cfr_pass_p1_eco,period_ns,0.8888
+cfr_pass_p1_eco,power_mw,27.8437
+cfr_pass_p1_eco,setup_slack_ns,0.026017
+cfr_pass_p1_eco,synth_cells,13323
+cfr_pass_p1_eco,timed_endpoints,8264
+cfr_pass_p1_eco,wire_length_um,75445.2
 cfr_top,bench_cycles_per_vector,8
 cfr_top,bench_latency_cycles,138
 cfr_top,bench_traffic_end_ns,13711
@@ -127,3 +158,37 @@ cfr_top_fast_eco,setup_slack_ns,0.061093
 cfr_top_fast_eco,synth_cells,5562
 cfr_top_fast_eco,timed_endpoints,6280
 cfr_top_fast_eco,wire_length_um,86408.8
+cfr_top_p1,bench_cycles_per_vector,8
+cfr_top_p1,bench_latency_cycles,138
+cfr_top_p1,bench_traffic_end_ns,13711
+cfr_top_p1,bench_traffic_start_ns,6465.7
+cfr_top_p1,cell_area_um2,1207.4
+cfr_top_p1,core_area_um2,45674.4
+cfr_top_p1,die_area_um2,46754.7
+cfr_top_p1,excepted_endpoints,990
+cfr_top_p1,exceptions,12
+cfr_top_p1,hold_slack_ns,0.014365
+cfr_top_p1,max_delays_ns,9.5776
+cfr_top_p1,period_ns,0.8888
+cfr_top_p1,power_mw,170.177
+cfr_top_p1,setup_slack_ns,0.05968
+cfr_top_p1,synth_cells,5339
+cfr_top_p1,timed_endpoints,6280
+cfr_top_p1,wire_length_um,80262.6
+cfr_top_p1_eco,bench_cycles_per_vector,8
+cfr_top_p1_eco,bench_latency_cycles,138
+cfr_top_p1_eco,bench_traffic_end_ns,13711
+cfr_top_p1_eco,bench_traffic_start_ns,6465.7
+cfr_top_p1_eco,cell_area_um2,1207.4
+cfr_top_p1_eco,core_area_um2,45674.4
+cfr_top_p1_eco,die_area_um2,46754.7
+cfr_top_p1_eco,excepted_endpoints,990
+cfr_top_p1_eco,exceptions,12
+cfr_top_p1_eco,hold_slack_ns,0.014365
+cfr_top_p1_eco,max_delays_ns,9.5776
+cfr_top_p1_eco,period_ns,0.8888
+cfr_top_p1_eco,power_mw,170.381
+cfr_top_p1_eco,setup_slack_ns,0.05968
+cfr_top_p1_eco,synth_cells,5339
+cfr_top_p1_eco,timed_endpoints,6280
+cfr_top_p1_eco,wire_length_um,80262.6
