@@ -340,3 +340,11 @@ this table.
      - 0 (main pass: 1 track at the pass, 13 at the top)
      - 0
      - 2,211.9 and 1,207.4 um2
+   * - release-1.5
+     - fresh clone of 0b62e8a, one ``make signoff`` with ``--release``: all twelve levels pass, own checks, hand-off
+     - +27.1, +77.6, +25.7, +77.6; +25.8, +61.1, +22.7, +61.1; +26.0, +59.7, +26.0, +59.7
+     - 0
+     - +6.5, +8.5, +6.5, +8.4; +9.9, +13.0, +9.9, +13.0; +8.3, +14.4, +8.3, +14.4
+     - 0
+     - 0
+     - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2; 2,211.9 and 1,207.4 um2

@@ -32,15 +32,17 @@ as it is (specification, "Masks of the metal-only change"; record `eco-masks`). 
 the RTL, benches, model, limits, constraints, base revision and spare plan are release 1.3's, and the
 base revision's build gives release 1.3's final DEFs byte for byte at both grades.
 
-All eight levels of the two-peak product are signed off, both grades and both revisions; the figures of
-the derivative follow the two-peak tables.
+All twelve levels are signed off: both grades and both revisions of the two-peak product and both
+revisions of the derivative, in one `make signoff --release` on a fresh clone of commit 0b62e8a (record
+`release-1.5`). The figures of the derivative follow the two-peak tables.
 
 The two-peak figures come from the sign-off runs with `--record` at commit 4eb0eef and the project's own scripts
 (records `eco-masks` and `release-1.4`); the base revision's layouts are those of commit 022e4f5, and
 the ECO revision's those that the stage of commit 4eb0eef makes. The release run of commit f33dae1 rebuilt
 those layouts byte for byte from a fresh clone and passed at every level (record `release-1.4`).
-Release 1.3 stands at commit 4db145b (figures of 54e653a), and its figures are in brackets where they
-changed; release 1.2 stands at commit f24fe36. Timing of a top reads the passes through their Liberty
+Release 1.4 stands at commit c0342ac (figures of 4eb0eef), and these two-peak figures are its own; release
+1.3 stands at commit 4db145b (figures of 54e653a), and its figures are in brackets where they changed;
+release 1.2 stands at commit f24fe36. Timing of a top reads the passes through their Liberty
 views, and the flat rows time both levels together. Timing and power through the SRAMs rest on their
 typical-only views, so they are estimates.
 
@@ -138,11 +140,11 @@ tree or the floorplan (record `speed-grade`).
 | goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15 (ECO pass +25.7 ps [+27.1]), hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +25.8 ps, +22.7 ps at the ECO pass [+23.1] and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met. One-peak: logic power 5.27 mW against 6.28, setup +26.0 ps and +17.2 ps flat against +15, hold +8.3 ps and +8.9 ps flat, 372 hold buffers, SLVT 12.8%, utilization 54.3%, ECO cell counts 0: met |
 | global routing | the main pass ends with no overflow and without extra rounds at all four levels of both grades, and the final congestion report is 0 (record `speed-grade`); the one-peak pass's main pass ends one track over on one edge and the one-peak top's 13 tracks over on 7 edges, and the extra rounds clear both, so every final report is 0 (record `p1-derivative`); the ECO's own routing session clears the router's checker in two rounds at each grade (record `eco-masks`) |
 | own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 on each revision of each grade and of the one-peak derivative (`make own-checks`, `make own-checks-eco`, with `GRADE=fast` for the fast grade and `PEAKS=1` for the derivative) |
-| hand-off views | built by `make handoff` into `build/handoff/` and by `make handoff GRADE=fast` into `build/handoff_fast/`, each with the base and ECO revisions, both levels' views, spare lists and a list of its files; the ECO revision's pass views are those of the five-mask layout |
+| hand-off views | built by `make handoff` into `build/handoff/`, by `make handoff GRADE=fast` into `build/handoff_fast/` and by `make handoff PEAKS=1` into `build/handoff_p1/` (views named `cfr_pass_p1` and `cfr_top_p1`), each with the base and ECO revisions, both levels' views, spare lists and a list of its files; the ECO revision's pass views are those of the five-mask layout |
 | benches | take `PEAKS` and the module under test from the design's `CFR_ONE_PEAK` (commit dc60db5); every run of the eight two-peak levels prints the same lines as at release 1.4, 96 of 96 (record `p1-derivative`). Before that they were locked again as they stand in release 1.3 (`signoff lock` compares 16 files and the pending list). They differ from release 1.2's by two changes alone: a complete coefficient search where the rounding sets' 400 random draws miss (record `coefficient-search`), and `+test=invalid_swap` in the top bench, run as the last test of `+test=held_writes` because sign-off takes at most 12 runs (record `top-mutant-invalid-swap`) |
 | `signoff/pending` | none: the file is gone |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit f33dae1 with an empty HOME, all six steps (the fast pass's placement, stop checks, equivalence proof and early sign-off among them), in 9.6 minutes, within the 20-minute aim (record `release-1.4`) |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | one uninterrupted run of commit f33dae1 (94.2 minutes on 15 cores) exits 0: SIGNOFF PASS with the release bars at all eight levels, 15 of 15 own checks on each revision of each grade, all four hand-off folders built. The eight final DEFs are byte for byte those of the figures and the GDS files the same geometry (record `release-1.4`) |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 0b62e8a with an empty HOME, all eight steps (the fast pass's placement, stop checks, equivalence proof and early sign-off, the one-peak bench runs and the one-peak pass's placement, stop checks and equivalence proof among them), in 9.3 minutes, within the 20-minute aim (record `release-1.5`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | one uninterrupted run of commit 0b62e8a (140.5 minutes on 15 cores) exits 0: SIGNOFF PASS with the release bars at all twelve levels, 15 of 15 own checks on each revision of each grade and of the derivative, all six hand-off folders built. The twelve final DEFs are byte for byte those of the record runs, and the eight two-peak ones release 1.4's (record `release-1.5`). Release 1.4's run of f33dae1 is in record `release-1.4` |
 
 Known weaknesses, each written down in its run record:
 
