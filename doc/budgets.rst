@@ -33,10 +33,13 @@ driven by a plain flop of the top, and gets the same budget.
 
 The chain ports get 40% of the period on each side, which leaves 20% for the
 chain's wire at the top, where chain k of one pass is stitched to chain k of
-the next through the south channel. In shift mode that is 4 ns of 10 ns. In
-the flow, which times the chains' shift hops at the functional clock with
-``scan_en`` free, it is 355.5 ps. ``scan_en`` has a budget of its own in
-shift-mode terms, which section *Scan enable* derives.
+the next through the south channel. A pass therefore takes the other side's
+40% and the wire's 20% as the external delay of ``scan_in`` and ``scan_out``,
+6 ns of the 10 ns shift period. In the flow, which times the chains' shift
+hops at the functional clock with ``scan_en`` free, the external delay is
+533.28 ps and the pass keeps 355.52 ps, less the 25 ps of uncertainty.
+``scan_en`` has a budget of its own in shift-mode terms, which section *Scan
+enable* derives.
 
 Minimum delays
 ~~~~~~~~~~~~~~
@@ -160,7 +163,7 @@ the pass width plus the channel (76 um), which gives 13.6 fF, so we take
      - 2 fF
    * - ``scan_in*``
      - south
-     - 40% of the period, 40 ps
+     - 60% of the period, 40 ps
      -
      - ``BUFx2_ASAP7_75t_R``
    * - ``scan_en``
@@ -171,7 +174,7 @@ the pass width plus the channel (76 um), which gives 13.6 fF, so we take
    * - ``scan_out*``
      - south
      -
-     - 40% of the period, -40 ps
+     - 60% of the period, -40 ps
      - 14 fF
 
 Top
@@ -185,8 +188,10 @@ from its ``dac_`` register to the pin. AHB-Lite runs on ``hclk`` at 4.0 ns
 with 120 ps of setup uncertainty. The fabric takes 1.8 ns of it ahead of the
 ``ahb_`` inputs and 2.0 ns after the outputs, which leaves the top 2.08 ns on
 the input side and 1.88 ns on the output side. ``hresetn`` is timed like the
-other AHB inputs. The top's scan ports follow the pass rule of 40% of the
-period. Chain 9 holds the ``hclk`` flops, so ``scan_in[9]`` and
+other AHB inputs. At the top's scan ports the tester takes 40% of the period
+as its external delay, as a neighbouring pass would, so the top's 60% holds
+pass 0's or pass 5's 40% and 20% for the wire between that pass and the
+port. Chain 9 holds the ``hclk`` flops, so ``scan_in[9]`` and
 ``scan_out[9]`` count from ``hclk``, and ``scan_en``, which reaches flops of
 both clocks, gets the budget against each of them (see *Scan enable*). ``core_rst_n`` is asserted
 asynchronously at the top and goes straight to its synchronizers, so it is
@@ -384,13 +389,16 @@ for it.
    * - channel wire and the skew between the two passes' trees
      - 336
      - 425
-   * - functional scan budget at a pass's ``scan_in`` and ``scan_out``
+   * - functional external delay at a pass's ``scan_in`` and ``scan_out``
+     - 533.28 (60%)
+     - 533.28 (66.7%)
+   * - each pass's part of a chain hop, the period less that delay
      - 355.52 (40%)
-     - 355.52 (44.4%)
+     - 266.72 (33.3%)
    * - left between two passes for the chain's wire at the top
-     - 152.8
-     - 64.0
-   * - top's own functional scan ports, 40% of the period
+     - 177.76 (20%)
+     - 266.56 (33.3%)
+   * - tester's external delay at the top's functional scan ports, 40% of the period
      - 355.5
      - 320
    * - bound on the bridge's crossings, one functional period
@@ -401,8 +409,8 @@ for it.
      - -5100 and -5600
 
 The functional scan budgets matter only in the flow, which times the shift
-hops at the functional clock with ``scan_en`` free. In shift mode every budget
-is 4 ns of the 10 ns period at both grades, and ``scan_en`` keeps its 500 ps
-for the top's tree. The pass's ``out_`` register is 138.6 ps from its pin in
+hops at the functional clock with ``scan_en`` free. In shift mode the pass's
+chain ports take 6 ns and the top's 4 ns of the 10 ns period at both grades,
+and ``scan_en`` keeps its 500 ps for the top's tree. The pass's ``out_`` register is 138.6 ps from its pin in
 the first placed run, inside the 175 ps.
 

@@ -991,8 +991,8 @@ which each fast level's sign-off modes set.
    * - port budgets (``in_``, ``out_``, ``load_``, ``cfg_``, ``stat_``)
      - 600 ps, minimums as in the budgets document
      - the same in ns
-   * - functional ``scan_in`` and ``scan_out`` budget of the pass
-     - 355.5 ps
+   * - functional ``scan_in`` and ``scan_out`` external delay of the pass
+     - 533.28 ps
      - the same in ns
    * - bound on the bridge's crossings
      - one functional period, 888.8 ps

@@ -85,9 +85,10 @@ set_output_delay {*}$core_ref -max 600 $pass_outputs
 set_output_delay {*}$core_ref -min -15 $pass_outputs
 
 # Scan chains
-# Chains hop from scan_out of one pass to scan_in of the next, so the 40 ps held at scan_out is the minimum
-# at scan_in. The functional budget is 40% of the standard grade's period at both grades.
-set scan_budget [dict get {func 355.52 shift 4000.0} $mode]
+# Each side of a chain hop keeps 40% of the period and the top's wire 20%, so the external delay on either
+# side is the other 60%. The functional figure is 60% of the standard grade's period at both grades. The
+# 40 ps held at scan_out is the minimum at scan_in.
+set scan_budget [dict get {func 533.28 shift 6000.0} $mode]
 set_input_delay {*}$core_ref -max $scan_budget [get_ports scan_in*]
 set_input_delay {*}$core_ref -min 40 [get_ports scan_in*]
 set_output_delay {*}$core_ref -max $scan_budget [get_ports scan_out*]

@@ -29,18 +29,18 @@ name = ["out_*", "stat_*"]
 output_ns = [-0.015, 0.6]
 load_ff = 2
 
-# Scan keeps 40% of the period as its maximum, and a fixed minimum from one pass's scan_out to the next
-# pass's scan_in.
+# Scan leaves each pass 40% of the period: the maximum is the other side's 40% and the top's 20% of wire.
+# The minimum is fixed, from one pass's scan_out to the next pass's scan_in.
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["func"]
-input_ns = [0.040, 0.35552]
+input_ns = [0.040, 0.53328]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name = ["scan_in*"]
 modes = ["shift"]
-input_ns = [0.040, 4.0]
+input_ns = [0.040, 6.0]
 driver = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -51,13 +51,13 @@ driver = "BUFx2_ASAP7_75t_R"
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["func"]
-output_ns = [-0.040, 0.35552]
+output_ns = [-0.040, 0.53328]
 load_ff = 14
 
 [[timing.port]]
 name = ["scan_out*"]
 modes = ["shift"]
-output_ns = [-0.040, 4.0]
+output_ns = [-0.040, 6.0]
 load_ff = 14
 
 [[inserted]]
