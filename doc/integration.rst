@@ -114,9 +114,9 @@ laid out as ``build/handoff/``. The views keep the names ``cfr_pass`` and
    * - ``core_clk`` in functional mode
      - 888.8 ps
      - 800 ps
-   * - minimum reset length, 40 ns
-     - 45 ``core_clk`` cycles
-     - 50 ``core_clk`` cycles
+   * - minimum reset length
+     - 10 ``hclk`` and 45 ``core_clk`` cycles, about 40 ns
+     - 10 ``hclk`` and 50 ``core_clk`` cycles, about 40 ns
    * - held write's time-out, 160 ``core_clk`` cycles
      - 142.2 ns
      - 128 ns
@@ -483,11 +483,12 @@ Clocks and resets
    * - ``core_rst_n``
      - south
      - active low. It may be asserted asynchronously and must be held low
-       for at least 40 ns
+       for at least 10 ``hclk`` cycles and 45 ``core_clk`` cycles (50 at the
+       fast grade), about 40 ns
    * - ``hresetn``
      - north
      - active low, released synchronously to ``hclk`` as AHB-Lite requires,
-       and held low for at least 40 ns
+       and held low as long as ``core_rst_n``
 
 The two resets are independent. Each may be asserted alone at any time, and
 the block answers every access by the rules in *Southport-CFR interface*,
@@ -538,16 +539,17 @@ uncorrected. To load an operator and start using it:
    into an uncommitted bank.
 
 The next operator goes into the other bank by the same steps. Writes and
-commits during a marker's flight are held with wait states for up to 160
-core cycles (about 142 ns, or 36 ``hclk`` cycles), so the fabric must accept
-that many wait states on OP_DATA_HI and OP_COMMIT. Other accesses take only
-the few wait states of the clock crossing.
+commits during a marker's flight are held with wait states, so the fabric
+must accept as many on OP_DATA_HI and OP_COMMIT as *Southport-CFR interface*,
+section "Registers", gives.
 
 Errors while loading
 ~~~~~~~~~~~~~~~~~~~~
 
-An OP_DATA_HI or OP_COMMIT write that gets ERROR is not performed, and
-OP_ADDR does not step. There are two causes:
+An OP_DATA_HI or OP_COMMIT write that gets ERROR is not performed and
+OP_ADDR does not step, unless the ERROR comes from a core reset
+(*Southport-CFR interface*, section "Resets"). Otherwise there are two
+causes:
 
 * Markers kept the write held for 160 core cycles. Repeat the write once the
   markers stop.

@@ -21,8 +21,8 @@ Both speed grades behave the same, cycle for cycle. The standard grade runs
 and ``hclk`` and scan shift are the same at both. Every figure below that is
 given in cycles holds at both grades. Where a time in ns is given with its
 cycles, the cycles are the standard grade's, and at the fast grade they are
-the ns over 0.8: a 40 ns reset is 50 ``core_clk`` cycles there, and the held
-write's time-out of 160 ``core_clk`` cycles is 128 ns.
+the ns over 0.8: the held write's time-out of 160 ``core_clk`` cycles is
+128 ns there.
 
 Data formats
 ------------
@@ -117,6 +117,11 @@ Correction
 
    with d = 0 for a peak that does not exist. The ECO revision rounds each
    product to nearest instead, as "Product rounding" below defines.
+
+   A sum that saturates keeps only part of its correction, and the rest is
+   radiated toward the beams. The input level and GAIN must therefore leave
+   every element e room for its corrections, which are at most the sum over
+   the peaks of \|P[e][colk]\| \|ck\|.
 
 Product rounding
    A lane product is a 29-bit signed value, bits 28:0, with 10 fraction bits.
@@ -452,7 +457,8 @@ Every top port is registered at the top.
      - south
      -
      - chains 0 to 7 run through the six passes in order, chain 8 holds the
-       top's ``core_clk`` flops and chain 9 its ``hclk`` flops
+       top's ``core_clk`` flops and chain 9 its ``hclk`` flops. ``scan_out``
+       is free in functional mode
 
 Stream path
    The top adds six register stages: the ``tile_`` register, two gain stages,
@@ -465,7 +471,8 @@ Input gain
    G is an unsigned 16-bit gain with 14 fraction bits (16384 is 1.0). For each
    component v, v' = sat16((v * G + 8192) >>> 14). The gain of a vector is the
    GAIN register's value at the edge that samples ``tile_first`` with
-   ``tile_valid`` at the ``tile_`` pins. Pairs outside a vector use the gain of the last vector.
+   ``tile_valid`` at the ``tile_`` pins. Pairs outside a vector use the gain
+   of the last vector, or 1.0 if no vector has come since the core reset.
 
 Output rounding
    For each component v of the last pass's output,
@@ -483,8 +490,10 @@ The AHB-Lite slave decodes 12 address bits. Only 32-bit word accesses
 (``hsize`` = 2, address bits 1:0 zero) are allowed. Every register lives in
 the core domain. An access to a mapped address crosses into the core domain,
 is executed there, and its answer crosses back, so the slave inserts wait
-states and the read data and response are those of the access itself. IDLE
-and BUSY transfers get a zero-wait OKAY.
+states and the read data and response are those of the access itself. An
+access gets at most 8 wait states, and an OP_DATA_HI or OP_COMMIT write held
+by markers at most 43 (39 at the fast grade). IDLE and BUSY transfers get a
+zero-wait OKAY.
 
 .. list-table::
    :header-rows: 1
@@ -512,8 +521,9 @@ and BUSY transfers get a zero-wait OKAY.
    * - 0x010
      - BANK
      - RO
-     - bit 0 active bank as the top sees it, bit 1 marker in flight (a marker
-       was sampled at the ``tile_`` register within the last 136 core cycles), bits 3:2
+     - bit 0 active bank as the top sees it, toggled by each marker at the
+       ``tile_`` register, bit 1 marker in flight (a marker was sampled at
+       the ``tile_`` register within the last 136 core cycles), bits 3:2
        committed flags of banks 1 and 0, bits 13:8 ``stat_active_bank`` of
        passes 5 to 0, bits 21:16 ``stat_bypass`` of passes 5 to 0
    * - 0x014
@@ -545,8 +555,8 @@ and BUSY transfers get a zero-wait OKAY.
 
 Fields reset to the values given, and to 0 where none is given. Bits outside
 the fields read 0. Other offsets, and accesses of another size or alignment,
-give an ERROR response. Writes to RO registers are ignored with OKAY, except that any write
-clears STRAY_HOPS.
+give an ERROR response and have no effect. Writes to RO registers are ignored
+with OKAY, except that any write clears STRAY_HOPS.
 
 One-peak derivative
    In ``cfr_top_p1`` every pass cancels peak 0 alone, as "Magnitude and
@@ -572,7 +582,9 @@ Operator word write
    is still held 160 core cycles after it reached the core domain, it gets an
    ERROR response and is not performed. After the hold, a write to the active
    bank gets an ERROR response and is not performed, and OP_ADDR does not
-   increment.
+   increment. Markers less than 137 core cycles apart make every held write
+   time out, so the stream source must pause its markers while software loads
+   a bank.
 
 Commit
    An OP_COMMIT write is held in the same way, so that all six passes see the
@@ -599,12 +611,20 @@ Register writes during traffic
    vector sampled at the ``tile_`` pins at edge n reaches pass p at edge
    n + 4 + 22p. Vectors in between may take either value at that pass, but
    each takes it wholly for all eight pairs, and once one vector has taken the
-   new value at a pass no later vector takes the old one there.
+   new value at a pass no later vector takes the old one there. The gain
+   follows the same rule at the ``tile_`` pins, with the edge that samples
+   ``tile_first``.
 
 Status events and clears
    A STATUS bit set by an event in the same cycle as a write that clears it
    stays set. A stray marker in the same cycle as a write to STRAY_HOPS
    leaves a count of 1.
+
+   Seen from the bus, a read of STATUS, STRAY_HOPS or BANK shows every event
+   that reached the top two ``core_clk`` cycles or more before its address
+   phase, and none after its response. Such an event is a pass's ``stat_``
+   pulse or flag change, or a marker or stray marker at the ``tile_``
+   register.
 
 Ties and the threshold
    Equal magnitudes go to the lower element index. An element exactly at the
@@ -620,14 +640,19 @@ every core register, the passes' control, the registers' fields, the bank
 flags and the counters. The delay lines and operator memories keep their
 contents, and the stream's data registers are not reset. While the core
 domain is in reset, ``tile_`` inputs are ignored, ``dac_valid`` is low, and
-every AHB access gets an ERROR response. An access in flight when it is
-asserted is answered with ERROR.
+every AHB access gets an ERROR response. After ``core_rst_n`` falls,
+``dac_valid`` is low after the fourth ``core_clk`` edge at the latest, and the
+pairs shown before then are correct. An access that completes within 4
+``hclk`` cycles after ``core_rst_n`` falls may get OKAY with its own result.
+Every later answer is ERROR, and an access answered ERROR this way may still
+have been executed.
 
 ``hresetn`` is released synchronously to ``hclk``, as AHB-Lite requires, and
 the AHB front end uses it directly. A copy synchronized into the core domain
 clears the core half of the bridge and cancels a held operator write or
-commit, so no answer is left for a later access. The registers, the operator
-and the stream are not touched.
+commit, so no answer is left for a later access. Any other access open when
+``hresetn`` is asserted may or may not be executed. The registers, the
+operator and the stream are not touched.
 
 After ``core_rst_n`` rises, ``tile_`` inputs are ignored for at most 8
 ``core_clk`` cycles and accepted from then on. AHB accesses that start within
@@ -636,7 +661,8 @@ ones are executed. After ``hresetn`` rises the slave accepts an access in the
 first ``hclk`` cycle, and executes it once the core half of the bridge has
 left reset.
 
-Each reset must stay asserted for at least 40 ns, which is 10 ``hclk`` cycles
-and 45 ``core_clk`` cycles (50 at the fast grade). That covers the synchronizer and plain stages into
-the other domain and the bridge's handshake. An access may start in the first
-cycle after either reset ends, and gets OKAY or ERROR by the rules above.
+Each reset must stay asserted for at least 10 ``hclk`` cycles and 45
+``core_clk`` cycles (50 at the fast grade), about 40 ns. That covers the
+synchronizer and plain stages into the other domain and the bridge's
+handshake. An access may start in the first cycle after either reset ends, and
+gets OKAY or ERROR by the rules above.

@@ -10,7 +10,8 @@ identical passes work on every vector in turn. Each pass finds the two largest
 elements above its threshold, forms their clipping scalars, and subtracts the
 scalars times the matching columns of the tile's null-space projection
 operator from the delayed vector. Because the correction lies in the null
-space of the active beams, the clipping noise is not radiated toward users.
+space of the active beams, the clipping noise is not radiated toward users as
+long as no pass saturates a sum.
 
 The top level adds the input gain, a 32-bit AHB-Lite register port on the
 fabric clock, operator loading, and rounding to 14 bits for the DAC
@@ -440,10 +441,10 @@ AHB front end uses it directly, so the slave leaves reset on the same edge as
 the master, and the port is timed with an input delay against ``hclk`` like
 the other AHB inputs. Only its copy in the core domain is synchronized.
 
-Each reset must stay asserted for at least 40 ns (10 ``hclk`` cycles, 45
-``core_clk`` cycles). The length comes from the register bridge, which is the
-slowest thing either reset has to clear. We count the worst case of
-``core_rst_n`` alone:
+Each reset must stay asserted for at least 10 ``hclk`` cycles and 45
+``core_clk`` cycles (50 at the fast grade), about 40 ns. The length comes from
+the register bridge, which is the slowest thing either reset has to clear. We
+count the worst case of ``core_rst_n`` alone:
 
 * The reset reaches the core half within 3 core cycles (2.7 ns) and the
   ``hclk`` half within 3 ``hclk`` cycles (12 ns), through the synchronizer's
@@ -456,8 +457,8 @@ slowest thing either reset has to clear. We count the worst case of
 
 ``hresetn`` alone clears the front end at once and the core half within
 2.7 ns, and the last acknowledge lands by about 15 ns as well. After 15 ns
-nothing is in flight and both halves are in reset. We take 40 ns, more than
-twice that, which is a whole number of cycles of both clocks. The pass
+nothing is in flight and both halves are in reset. We take about 40 ns, more
+than twice that, in whole cycles of both clocks. The pass
 pipelines need only one core edge under reset, since every control flop is
 reset directly.
 
@@ -997,9 +998,9 @@ which each fast level's sign-off modes set.
    * - bound on the bridge's crossings
      - one functional period, 888.8 ps
      - one functional period, 800 ps
-   * - minimum reset length, 40 ns
-     - 45 ``core_clk`` cycles
-     - 50 ``core_clk`` cycles
+   * - minimum reset length
+     - 10 ``hclk`` and 45 ``core_clk`` cycles, about 40 ns
+     - 10 ``hclk`` and 50 ``core_clk`` cycles, about 40 ns
    * - held write's time-out, 160 ``core_clk`` cycles
      - 142.2 ns
      - 128 ns
@@ -1767,8 +1768,7 @@ word write names a bank (OP_ADDR bit 8) and a word address, and every pass
 writes it into its copy of that bank, which in the derivative is the only
 copy. So no access can reach a bank that the derivative lacks, and a write to
 either bank is performed or dropped by the same rules as before (interface,
-"Load writes"). OP_DATA_HI reads return the top's own copy of the last word
-written. The bank swap, the committed flags, STATUS and BANK behave as in the
+"Load writes"). The bank swap, the committed flags, STATUS and BANK behave as in the
 two-peak product.
 
 Size

@@ -4,7 +4,7 @@ Southport-CFR is the spatial crest-factor reducer of one 16-element tile of a di
 transmit chip. It takes the beamformed stream at two complex 16-bit elements per cycle (one vector
 every 8 cycles at 1.125 GHz, or at 1.25 GHz in the fast grade), and in each of six identical passes cancels the two largest peaks above
 a threshold with corrections that lie in the null space of the active beams, so the clipping noise is
-not radiated toward users. The top adds the input gain, an AHB-Lite register port on the 250 MHz
+not radiated toward users as long as no pass saturates a sum. The top adds the input gain, an AHB-Lite register port on the 250 MHz
 fabric clock, operator loading, and rounding to 14 bits for the DAC serializer. It is built in ASAP7
 as six hardened `cfr_pass` partitions (four operator SRAMs and one delay-line register file each) in
 a row under `cfr_top`. A one-peak derivative, `cfr_pass_p1` under `cfr_top_p1`, cancels one peak a pass
