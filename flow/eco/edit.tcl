@@ -456,14 +456,22 @@ proc subtract_patch {component x0_inverted x1_inverted truncated_bit0 truncated_
   lassign $round_inverted round0 round1
   set round_sum [lindex [gate XOR2x1 [list A $round0 B $round1] Y] 0]
   if {$polarity eq "inverted"} {
-    set sum0 [lindex [gate XNOR2x1 [list A $x0_inverted B $round_sum] Y] 0]
+    # The inverter in front of the adder drives x[0] over the wire to it, and the new gates read that net
+    # (the carry through a spare inverter beside them), so the delay line's flop, a weak output far from
+    # the output stage, keeps its short wire. The adder's pin leaves the net first, so that the spares are
+    # looked for with that wire cut.
+    detach $adder $x_pin
+    set sum0 [lindex [gate XOR2x1 [list A $x_net B $round_sum] Y] 0]
+    set x0_inverted [lindex [gate INVx1 [list A $x_net] Y] 0]
   } else {
     set sum0 [lindex [gate XOR2x1 [list A $x0_inverted B $round_sum] Y] 0]
   }
   set neither [lindex [gate NAND2x1 [list A $round0 B $round1] Y] 0]
   set both [lindex [gate NOR2x1 [list A $round0 B $round1] Y] 0]
   set carry0 [lindex [gate AOI21x1 [list A1 $x0_inverted A2 $neither B $both] Y] 0]
-  detach $adder $x_pin
+  if {$polarity ne "inverted"} {
+    detach $adder $x_pin
+  }
   attach $adder $x_pin $sum0
   resize $adder FAx1_ASAP7_75t_$::eco_vt_fast
 
