@@ -1273,8 +1273,10 @@ about as much row area of logic as a 20 um tile of the pass. A window holds
 logic when at least 40 of the level's own cells stand in it. The spare stage
 counts them after global placement, when some windows still hold fewer than
 at the end, so it places a set wherever 20 stand. The set stands at the cell
-of that logic nearest the logic's mean place, leaving out cells that global
-placement left over a macro or a pass, so a set never lands on one. That makes 28 sets at
+of that logic nearest the logic's mean place from which the set's rows keep
+every cell's centre inside the window, or at the nearest cell where none does.
+Cells that global placement left over a macro or a pass are left out, so a set
+never lands on one. That makes 28 sets at
 the pass, where every tile holds logic, and at the top about 17: about four
 along the input stage, two or three along the DAC stage and ten or eleven
 along the register band. The same windows are what the spare map checks at

@@ -130,6 +130,26 @@ proc spare_group {prefix x y masters tie_share} {
 }
 
 # Generic sets
+# A set takes the rows that spare_group lays it in, so a seed near a window's upper or right edge would put
+# the centres of its last cells, by which the windows are counted, into the next window. The reach is the
+# farthest centre from the seed.
+proc set_reach {masters} {
+  set width_limit [expr {round(3.0 * $::dbu)}]
+  set x_at 0
+  set y_at 0
+  set reach_x 0
+  foreach name $masters {
+    set width [[master $name] getWidth]
+    if {$x_at + $width > $width_limit} {
+      set x_at 0
+      set y_at [expr {$y_at + $::row_height}]
+    }
+    set reach_x [expr {max($reach_x, $x_at + $width / 2)}]
+    set x_at [expr {$x_at + $width}]
+  }
+  return [list $reach_x [expr {$y_at + $::row_height / 2}]]
+}
+lassign [set_reach $spare_generic] set_w set_h
 set nx [expr {int(ceil(($core_x1 - $core_x0) / ($spare_window * $dbu)))}]
 set ny [expr {int(ceil(($core_y1 - $core_y0) / ($spare_window * $dbu)))}]
 set tile_w [expr {double($core_x1 - $core_x0) / $nx}]
@@ -150,7 +170,12 @@ for {set j 0} {$j < $ny} {incr j} {
     if {![info exists tile_cells($i,$j)] || [llength $tile_cells($i,$j)] < $spare_seed_logic} {
       continue
     }
-    # The set stands at the logic cell nearest the mean place of the window's logic.
+    # The set stands at the logic cell nearest the mean place of the window's logic that keeps the set's
+    # centres inside the window, or at the nearest one if none does.
+    set wx0 [expr {$core_x0 + $i * $tile_w}]
+    set wy0 [expr {$core_y0 + $j * $tile_h}]
+    set wx1 [expr {$wx0 + $tile_w}]
+    set wy1 [expr {$wy0 + $tile_h}]
     set sx 0.0
     set sy 0.0
     foreach inst $tile_cells($i,$j) {
@@ -162,6 +187,7 @@ for {set j 0} {$j < $ny} {incr j} {
     set mx [expr {$sx / $n}]
     set my [expr {$sy / $n}]
     set best ""
+    set inside ""
     foreach inst $tile_cells($i,$j) {
       lassign [centre $inst] cx cy
       if {[over_block $cx $cy]} {
@@ -172,6 +198,14 @@ for {set j 0} {$j < $ny} {incr j} {
         set best $inst
         set best_d $d
       }
+      lassign [$inst getLocation] lx ly
+      if {$lx >= $wx0 && $ly >= $wy0 && $lx + $set_w < $wx1 && $ly + $set_h < $wy1 && ($inside eq "" || $d < $inside_d)} {
+        set inside $inst
+        set inside_d $d
+      }
+    }
+    if {$inside ne ""} {
+      set best $inside
     }
     lassign [$best getLocation] bx by
     spare_group "spare_g${i}_$j" $bx $by $spare_generic 0
