@@ -1457,18 +1457,24 @@ instead, with x[0].
 
 The round flops start early and x[0] arrives through an inverter, so every
 new gate has x[0] or the new carry as its late input. At bit 0, an XOR2 of
-the round flops' outputs and an XNOR2 with ``~x[0]`` give the column's sum
-bit, which takes x[0]'s place at the carry-in of the existing bit-0 full
-adder. A NAND2, a NOR2 and an AOI21 give its carry c, which is
-``(~r0 | ~r1) & (x[0] | (~r0 & ~r1))``. At bit 1 the script finds the cells
+the round flops' outputs and an XOR2 with x[0] give the column's sum bit,
+which takes x[0]'s place at the carry-in of the existing bit-0 full adder. A
+NAND2, a NOR2 and an AOI21 give its carry c, which is
+``(~r0 | ~r1) & (x[0] | (~r0 & ~r1))``, and the AOI21 reads ``~x[0]`` from a
+spare inverter beside it. The new gates take x[0] from the output of the
+inverter, which already drives it from the delay line's flop beside the macro
+to the output stage, since the flop's own output is too weak for that wire.
+Where synthesis gave the adder ``~x[0]`` straight from the flop, and the
+truncated bits through inverters, the sum is an XOR2 with ``~x[0]`` and the
+AOI21 reads the same net. At bit 1 the script finds the cells
 that read only ``~t0[1]`` and ``~t1[1]``, works out the function of every net
 that leaves them, and gives each the value it has with c in place of the
 constant. Either polarity of the sum becomes its XNOR2 with c, the carry
 becomes the majority of ``~t0[1]``, ``~t1[1]`` and c (MAJx2), and the inverted
 carry a full adder's carry output. The OR2 that gave the old carry is then
 unused and is removed. The rest of the carry chain and the saturation stay
-as they are. Per component that is seven cells added, and one removed where
-the carry was an OR2.
+as they are. Per component that is seven or eight cells added, and one
+removed where the carry was an OR2.
 
 Cells, places, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
