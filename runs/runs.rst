@@ -348,3 +348,11 @@ this table.
      - 0
      - 0
      - 3,734.2 and 1,240.3 um2; 3,824.0 and 1,227.7 um2; 2,211.9 and 1,207.4 um2
+   * - scan-chain-budgets
+     - all twelve levels laid out again with the chain ports' 60% external delay, whole sign-off of each with ``--record``, own checks, hand-off
+     - +27.7, +72.6, +24.4, +72.6; +23.9, +59.7, +24.0, +59.7; +27.3, +86.2, +27.3, +86.2
+     - 0
+     - +9.8, +9.8, +8.7, +9.8; +9.9, +9.7, +9.9, +9.5; +7.9, +10.7, +7.9, +10.7
+     - 0 (main pass: 1 track at the pass, 2 at the fast pass, 12 at the one-peak top)
+     - 0
+     - 3,745.0 and 1,202.6 um2; 3,833.7 and 1,230.8 um2; 2,217.5 and 1,197.0 um2

@@ -14,74 +14,72 @@ with three SRAMs a pass, from the same sources.
 
 ## Targets and results
 
-Release 1.5. It adds the one-peak derivative (`PEAKS` = 1) to the eight levels of release 1.4, at the
-standard grade and in both revisions, built from the same sources with `CFR_ONE_PEAK` defined
-(specification, "One-peak derivative"; integration notes, "One-peak derivative"; record
-`p1-derivative`). The eight levels of release 1.4 are unchanged: their netlists and final DEFs are
-release 1.4's byte for byte, and every run of their benches prints the same lines as at release 1.4.
-The ECO stage now chooses its spares by query on the held wiring at every level, where release 1.4
-passed over one spare by name at the fast grade; it makes the same choices there.
+Release 1.6. The pass's scan chain ports now keep the 40% of a chain hop that the budgets document
+derives for each side: their maximum external delay is 60% of the period (6.0 ns in shift, 533.28 ps
+in func at both grades), where release 1.5 set 40% and so let each pass take 60% (budgets document,
+section "Pass"; record `scan-chain-budgets`). The flow's placement is timing driven, so all twelve
+layouts are new from global placement on. Two scripts changed with them: the ECO's subtract reads
+x[0] from the inverter that already drives it to the output stage, because on the new standard-grade
+layout the delay line's flop could not drive the new gates over that distance, and a generic spare
+set is seeded where all of its cells stay inside their window, because one fast-grade set spilled
+three cells into the next window. Nothing else changes: the RTL, benches, model, limits, floorplan
+and spare plan are release 1.5's, and synthesis gives release 1.5's pass netlists byte for byte.
 
 The two-peak product comes in two speed grades from one RTL and one floorplan: the standard grade at
 1.125 GHz, which is the released product, and a fast grade at 1.25 GHz for a panel with wider bandwidth
 (specification, section "Speed grade 1.25 GHz"; integration notes, "Speed grades"). Each grade has both
 revisions: the base truncates the lane products, the ECO revision rounds them, made from the base's
-spare cells by a change of connections alone. Release 1.4 makes that change in five masks, M1, V1, M2,
-V2 and M3, where release 1.3 changed eleven (M1 to M6 and V1 to V5): every other wire of the pass stays
-as it is (specification, "Masks of the metal-only change"; record `eco-masks`). Nothing else changes:
-the RTL, benches, model, limits, constraints, base revision and spare plan are release 1.3's, and the
-base revision's build gives release 1.3's final DEFs byte for byte at both grades.
+spare cells by a change of connections alone in five masks, M1, V1, M2, V2 and M3; every other wire of
+the pass stays as it is (specification, "Masks of the metal-only change"; records `eco-masks` and
+`scan-chain-budgets`). A one-peak derivative (`PEAKS` = 1) is built from the same sources with
+`CFR_ONE_PEAK` defined (specification, "One-peak derivative"; integration notes, "One-peak
+derivative"; record `p1-derivative`).
 
-All twelve levels are signed off: both grades and both revisions of the two-peak product and both
-revisions of the derivative, in one `make signoff --release` on a fresh clone of commit 0b62e8a (record
-`release-1.5`). The figures of the derivative follow the two-peak tables.
-
-The two-peak figures come from the sign-off runs with `--record` at commit 4eb0eef and the project's own scripts
-(records `eco-masks` and `release-1.4`); the base revision's layouts are those of commit 022e4f5, and
-the ECO revision's those that the stage of commit 4eb0eef makes. The release run of commit f33dae1 rebuilt
-those layouts byte for byte from a fresh clone and passed at every level (record `release-1.4`).
-Release 1.4 stands at commit c0342ac (figures of 4eb0eef), and these two-peak figures are its own; release
-1.3 stands at commit 4db145b (figures of 54e653a), and its figures are in brackets where they changed;
-release 1.2 stands at commit f24fe36. Timing of a top reads the passes through their Liberty
-views, and the flat rows time both levels together. Timing and power through the SRAMs rest on their
-typical-only views, so they are estimates.
+All twelve levels give SIGNOFF PASS in sign-off runs with `--record`, one level at a time, on the
+layouts that `make` builds at commit 4f04a29, and the project's own scripts pass 15 of 15 on each
+of the six revisions (record `scan-chain-budgets`). Those runs came from several `make` calls as the
+layouts were fixed; no single `make signoff --release` of this release has run yet. Release 1.5
+stands at commit 6c1dbc1 (its release run of 0b62e8a passed at every level, record `release-1.5`),
+and the record `scan-chain-budgets` compares its figures with these. Timing of a top reads the
+passes through their Liberty views, and the flat rows time both levels together. Timing and power
+through the SRAMs rest on their typical-only views, so they are estimates.
 
 Standard grade, 1.125 GHz:
 
 | target | limit | `cfr_pass` | `cfr_top` | `cfr_pass_eco` | `cfr_top_eco` |
 |---|---|---|---|---|---|
-| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +27.1 ps | +77.6 ps (flat: +18.9 ps) | +25.7 ps [+27.1] | +77.6 ps (flat: +18.9 ps) |
-| hold at FF (and SS, TT) | slack >= 0 | +6.5 ps | +8.5 ps (flat: +4.0 ps) | +6.5 ps | +8.4 ps |
-| fabric clock 250 MHz, asynchronous | slack >= 0 | | flat: +1,568.0 ps | | as base |
-| scan shift 100 MHz, setup at SS | slack >= 0 | +5,705 ps | +425.1 ps | as base | as base |
+| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +27.7 ps | +72.6 ps (flat: +20.1 ps) | +24.4 ps | +72.6 ps (flat: +18.2 ps) |
+| hold at FF (and SS, TT) | slack >= 0 | +9.8 ps | +9.8 ps (flat: +9.5 ps) | +8.7 ps | +9.8 ps (flat: +9.5 ps) |
+| fabric clock 250 MHz, asynchronous | slack >= 0 | | +1,609.7 ps (flow's extraction) | | as base |
+| scan shift 100 MHz, setup at SS | slack >= 0 | +3,762 ps | +523.5 ps | +3,742 ps | +523.5 ps |
 | latency, fixed; throughput | at most 26 a pass, 164 in all; one vector every 8 cycles | 22 cycles; 8 | 138 cycles; 8 | 22; 8 | 138; 8 |
-| pass logic power at SS, workload run (`power_mw - macro_power_mw`) | goal: at most 8.5 mW | 6.28 mW | | 6.33 mW | |
-| power at SS, workload run | (no limit) | 41.15 mW | 250.4 mW | 41.20 mW | 250.7 mW [250.6] |
-| hold buffers (closure record; no spare counts) | goal: at most 500 a pass | 379 | 382; 2,656 in the chip | | |
-| SLVT share | at most 32% | 11.6% | 15.1% | | |
-| cells | about 24,000 a pass, 6,000 top (planned) | 22,817 synthesized, 25,489 placed | 5,357 synthesized, 9,751 placed; 162,685 placed in all | 22,767 synthesized (patched RTL) | |
-| pass utilization (cells over the core less macros) | 54% | 54.2%; cell area 3,734.2 um2 | | same | |
-| static IR drop, per rail, both levels added | within 3% | 1.04% (limit 2%) | 0.62% (limit 1%); sum 1.63% VDD, 1.62% VSS | 1.04% | sum as base |
-| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 128 spares used; 357 nets routed again [355]; 5 masks (M1, V1, M2, V2, M3) [11] | 0 |
+| pass logic power at SS, workload run (`power_mw - macro_power_mw`) | goal: at most 8.5 mW | 6.43 mW | | 6.48 mW | |
+| power at SS, workload run | (no limit) | 41.30 mW | 251.1 mW | 41.35 mW | 251.4 mW |
+| hold buffers (closure record; no spare counts) | goal: at most 500 a pass | 442 | 376; 3,028 in the chip | | |
+| SLVT share | at most 32% | 11.7% | 9.9% | | |
+| cells | about 24,000 a pass, 6,000 top (planned) | 22,817 synthesized, 25,611 placed | 5,299 synthesized, 9,337 placed; 163,003 placed in all | 22,767 synthesized (patched RTL) | |
+| pass utilization (cells over the core less macros) | 54% | 54.4%; cell area 3,745.0 um2 | | same | |
+| static IR drop, per rail, both levels added | within 3% | 1.04% (limit 2%) | 0.53% (limit 1%); sum 1.56% VDD, 1.53% VSS | 1.04% | sum as base |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 131 spares used; 359 nets routed again; 5 masks (M1, V1, M2, V2, M3) | 0 |
 
 Fast grade, 1.25 GHz (the same limits but for the period, the macros' power for IR drop and a setup
 goal of +10 ps):
 
 | target | limit | `cfr_pass_fast` | `cfr_top_fast` | `cfr_pass_fast_eco` | `cfr_top_fast_eco` |
 |---|---|---|---|---|---|
-| core clock 1.25 GHz, setup at SS with OCV | slack >= 0; goal: +10 ps | +25.8 ps | +61.1 ps (flat: +14.7 ps) | +22.7 ps [+23.1] | +61.1 ps (flat: +14.7 ps) |
-| hold at FF (and SS, TT) | slack >= 0 | +9.9 ps | +13.0 ps (flat: +10.0 ps) | +9.9 ps | +13.0 ps |
-| fabric clock 250 MHz | slack >= 0 | | flat: +1,622.4 ps | | as base |
-| scan shift 100 MHz, setup at SS | slack >= 0 | +5,687 ps | +364.5 ps | as base | as base |
+| core clock 1.25 GHz, setup at SS with OCV | slack >= 0; goal: +10 ps | +23.9 ps | +59.7 ps (flat: +20.1 ps) | +24.0 ps | +59.7 ps (flat: +19.9 ps) |
+| hold at FF (and SS, TT) | slack >= 0 | +9.9 ps | +9.7 ps (flat: +5.1 ps) | +9.9 ps | +9.5 ps (flat: +5.1 ps) |
+| fabric clock 250 MHz | slack >= 0 | | +1,608.0 ps (flow's extraction) | | as base |
+| scan shift 100 MHz, setup at SS | slack >= 0 | +3,771 ps | +432.8 ps | +3,759 ps | +432.8 ps |
 | latency; throughput | as above | 22 cycles; 8 | 138 cycles; 8 | 22; 8 | 138; 8 |
-| pass logic power at SS, workload run | goal: at most 8.5 mW | 7.36 mW | | 7.41 mW | |
-| power at SS, workload run | (no limit) | 46.03 mW | 279.9 mW | 46.08 mW | 280.2 mW |
-| hold buffers (closure record) | goal: at most 500 a pass | 456 | 309; 3,045 in the chip | | |
-| SLVT share | at most 32% | 20.0% | 12.0% | | |
-| cells | as above | 23,447 synthesized, 26,404 placed | 5,562 synthesized, 9,701 placed; 168,125 placed in all | | |
-| pass utilization | 54% | 55.5%; cell area 3,824.0 um2 | | same | |
-| static IR drop, both levels added | within 3% | 1.15% (limit 2%) | 0.64% (limit 1%); sum 1.73% VDD, 1.75% VSS | 1.15% | sum as base |
-| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 132 spares used [128], 4 of them repeaters; 365 nets routed again [357]; 5 masks (M1, V1, M2, V2, M3) [11] | 0 |
+| pass logic power at SS, workload run | goal: at most 8.5 mW | 7.57 mW | | 7.62 mW | |
+| power at SS, workload run | (no limit) | 46.24 mW | 281.2 mW | 46.29 mW | 281.5 mW |
+| hold buffers (closure record) | goal: at most 500 a pass | 443 | 400; 3,058 in the chip | | |
+| SLVT share | at most 32% | 20.7% | 14.1% | | |
+| cells | as above | 23,447 synthesized, 26,391 placed | 5,530 synthesized, 9,729 placed; 168,075 placed in all | 23,368 synthesized (patched RTL) | |
+| pass utilization | 54% | 55.6%; cell area 3,833.7 um2 | | same | |
+| static IR drop, both levels added | within 3% | 1.15% (limit 2%) | 0.61% (limit 1%); sum 1.73% VDD, 1.72% VSS | 1.15% | sum as base |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 136 spares used; 365 nets routed again; 5 masks (M1, V1, M2, V2, M3) | 0 |
 | top bench at 0.8 ns and its gate-level runs | pass | | 12 of 12 runs, and 24 of 24 on the netlists | | the same |
 | coverage, lines and branches; mutants, all and control | at least 90%, 85%, 70% | | 99.8%, 99.6%; 29 of 30, 20 of 20 | | 99.8%, 99.6%; 29 of 30, 20 of 20 |
 
@@ -89,79 +87,83 @@ At both grades and revisions: the port budgets, uncertainty and port delays stan
 the outline is 67.9 x 134.2 um (9,115.8 um2) a pass and 467.8 x 154.2 um (72,121 um2) at the top,
 routing uses M2-M6 in the pass and M2-M7 at the top, the channels between passes are 8.0 um (at most
 12), the chip holds 30 SRAMs, 5 a pass, DRC, LVS and the router report 0, the spares are 536
-and 60 tie cells a pass and 165 and 15 at the top, the ECO changes five masks (M1, V1, M2, V2, M3) [11:
-M1-M6, V1-V5] and holds V3-V9 and M4-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
+and 60 tie cells a pass and 165 and 15 at the top (176 and 16 at the fast grade's top), the ECO changes five masks (M1, V1, M2, V2, M3) and
+holds V3-V9 and M4-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
 30 and 20 of 20 at the pass, 99.8%/99.6% and 29 of 30 and 20 of 20 at the top, by the project's benches
 alone, which is what binds at a release, at both grades.
 
 One-peak derivative, 1.125 GHz (the standard grade's limits and goals, cell ceilings of 40,000 a pass and
-24,000 at the top, and a goal of logic power below the two-peak pass's 6.28 mW), from the sign-off runs
-with `--record` on the layouts of commit 119b2ad and the project's own scripts (record `p1-derivative`); the two-peak
-pass's figures are given for comparison:
+24,000 at the top, and a goal of logic power of at most 6.28 mW, release 1.5's two-peak pass); the
+two-peak pass's figures are given for comparison:
 
 | target | limit | `cfr_pass_p1` | `cfr_top_p1` | `cfr_pass_p1_eco` | `cfr_top_p1_eco` | `cfr_pass` (two-peak) |
 |---|---|---|---|---|---|---|
-| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +26.0 ps | +59.7 ps (flat: +17.2 ps) | +26.0 ps | +59.7 ps (flat: +17.2 ps) | +27.1 ps |
-| hold at FF (and SS, TT) | slack >= 0 | +8.3 ps | +14.4 ps (flat: +8.9 ps) | +8.3 ps | +14.4 ps | +6.5 ps |
-| scan shift 100 MHz, setup at SS | slack >= 0 | +5,734 ps | +513.1 ps | as base | as base | +5,705 ps |
+| core clock 1.125 GHz, setup at SS with OCV | slack >= 0; goal: +15 ps | +27.3 ps | +86.2 ps (flat: +20.2 ps) | +27.3 ps | +86.2 ps (flat: +20.2 ps) | +27.7 ps |
+| hold at FF (and SS, TT) | slack >= 0 | +7.9 ps | +10.7 ps (flat: +7.6 ps) | +7.9 ps | +10.7 ps (flat: +7.7 ps) | +9.8 ps |
+| scan shift 100 MHz, setup at SS | slack >= 0 | +3,750 ps | +549.8 ps | +3,749 ps | +549.8 ps | +3,762 ps |
 | latency, fixed; throughput | at most 26 a pass, 164 in all; one vector every 8 cycles | 22 cycles; 8 | 138 cycles; 8 | 22; 8 | 138; 8 | 22 cycles; 8 |
-| pass logic power at SS, workload run | goal: below 6.28 mW | 5.27 mW | | 5.31 mW | | 6.28 mW |
-| power at SS, workload run | (no limit) | 27.81 mW | 170.2 mW | 27.84 mW | 170.4 mW | 41.15 mW |
-| hold buffers (closure record) | goal: at most 500 a pass | 372 | 339; 2,571 in the chip | | | 379 |
-| SLVT share | at most 32% | 12.8% | 9.3% | | | 11.6% |
-| cells | 14,000 a pass (corrected from about 19,700), 6,000 top (planned) | 13,336 synthesized, 15,041 placed | 5,339 synthesized, 9,282 placed; 85,273 synthesized in all | 13,323 synthesized (patched RTL) | | 22,817 synthesized, 25,489 placed |
-| pass utilization (cells over the core less macros) | 54% | 54.3%; cell area 2,211.9 um2 | | same | | 54.2%; 3,734.2 um2 |
+| pass logic power at SS, workload run | goal: at most 6.28 mW | 5.22 mW | | 5.25 mW | | 6.43 mW |
+| power at SS, workload run | (no limit) | 27.76 mW | 169.9 mW | 27.79 mW | 170.1 mW | 41.30 mW |
+| hold buffers (closure record) | goal: at most 500 a pass | 383 | 247; 2,545 in the chip | | | 442 |
+| SLVT share | at most 32% | 11.9% | 13.5% | | | 11.7% |
+| cells | 14,000 a pass (corrected from about 19,700), 6,000 top (planned) | 13,336 synthesized, 15,071 placed | 5,285 synthesized, 9,177 placed; 85,219 synthesized in all | 13,323 synthesized (patched RTL) | | 22,817 synthesized, 25,611 placed |
+| pass utilization (cells over the core less macros) | 54% | 54.4%; cell area 2,217.5 um2 | | same | | 54.4%; 3,745.0 um2 |
 | outline (die) | follows from 54% | 52.6 x 103.4 um (5,439 um2) | 378.9 x 123.4 um (46,755 um2) | same | same | 67.9 x 134.2 um (9,116 um2) |
-| static IR drop, per rail, both levels added | within 3% | 1.05% (limit 2%) | 0.37% (limit 1%); sum 1.43% VDD, 1.34% VSS | 1.05% | 0.37%; sum 1.43% VDD, 1.34% VSS | 1.04% |
-| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 60 spares used; 5 masks (M1, V1, M2, V2, M3) | 0 | 0, 0, 0, 0; 128 spares (ECO pass) |
+| static IR drop, per rail, both levels added | within 3% | 1.05% (limit 2%) | 0.65% (limit 1%); sum 1.70% VDD, 1.56% VSS | 1.05% | 0.65%; sum as base | 1.04% |
+| ECO: cells added, removed, moved, resized | goals: 0 each | | | 0, 0, 0, 0; 60 spares used; 187 nets routed again; 5 masks (M1, V1, M2, V2, M3) | 0 | 0, 0, 0, 0; 131 spares (ECO pass) |
 | coverage, lines and branches; mutants, all and control | at least 90%, 85%; 26 of 30, 14 of 20 | 98.9%, 98.5%; 26 of 30, 19 of 20 | 99.8%, 99.6%; 28 of 30, 20 of 20 | as base | as base | 98.9%, 98.5%; 27 of 30, 20 of 20 |
 
 The derivative's chip holds 18 SRAMs, 3 a pass, routes M2-M6 in the pass and M2-M7 at the top with
 channels of 8.0 um, and DRC, LVS and the router report 0. Against the two-peak pass it has 42% fewer
-synthesized cells, 41% less cell area, 40% less die area and 16% less logic power.
+synthesized cells, 41% less cell area, 40% less die area and 19% less logic power.
 
 ![Routed one-peak pass cfr_pass_p1: the column of three macros west of centre, lanes and output stage east](doc/images/cfr_pass_p1.png)
 
 What the fast grade costs at the pass, against the standard grade on the same commit: logic power
-+17% (the clock alone gives +11%), leakage +15%, cell area +2.4%, 2.8% more cells after synthesis,
-SLVT 20.0% against 11.6%, 77 more hold buffers. It found its 62 ps (and 10 ps for the goal) in
-synthesis at 800 ps and in threshold and sizing, with no change to the RTL, the stage table, the clock
-tree or the floorplan (record `speed-grade`).
++17.6% (the clock alone gives +11%), leakage +17.0%, cell area +2.4%, 2.8% more cells after synthesis,
+SLVT 20.7% against 11.7%, and one more hold buffer (443 against 442). It found its 62 ps (and 10 ps for
+the goal) in synthesis at 800 ps and in threshold and sizing, with no change to the RTL, the stage
+table, the clock tree or the floorplan (record `speed-grade`).
 
 ## Status
 
 | item | state |
 |---|---|
-| specification, interface, budgets, review table | written; the one-peak derivative's plan and its review stand in the specification ("One-peak derivative") and the review table ("Release 1.5 one-peak derivative", P1 to P19), the five-mask ECO's in "Masks of the metal-only change" and "Release 1.4 masks of the metal-only change" (K1 to K9), the fast grade's in "Speed grade 1.25 GHz" and "Release 1.3 speed grade" |
-| one-peak derivative: `cfr_pass_p1`, `cfr_top_p1`, `cfr_pass_p1_eco`, `cfr_top_p1_eco` | SIGNOFF PASS with `--record` on the layouts of commit 119b2ad (record `p1-derivative`), with the two-peak ECO pass's faults declared and caught; own checks 15 of 15 on both revisions (`make own-checks PEAKS=1`, `make own-checks-eco PEAKS=1`); the ECO changes five masks (a run of the frozen check with every layer held fails on M1, V1, M2, V2 and M3 alone); `make handoff PEAKS=1` builds `build/handoff_p1/`. Its release run is in the status of `make signoff` below |
-| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` at commit 4eb0eef and with `--release` in the release run of commit f33dae1 (record `release-1.4`); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, the routing let onto M4; a round flop off its chain only at a release) |
-| fast grade: `cfr_pass_fast`, `cfr_top_fast`, `cfr_pass_fast_eco`, `cfr_top_fast_eco` | SIGNOFF PASS with `--record` and with `--release` in the same runs, with the same ECO faults declared and caught. The fast tops run the top bench, its gate-level runs, coverage and mutants at 0.8 ns |
-| ECO masks | five at both grades, M1, V1, M2, V2 and M3 [eleven]: sign-off's frozen check holds the base layers, clock tree, ports, pins, pin order, outline and V3 to V9 and M4 to M9, and a run of it with every metal and via layer held fails on those five layers alone (record `eco-masks`). No attempt beyond the first (another spare, once, in the fast grade) was needed, so V3 and M4 stay held. Since release 1.5 the edit finds that spare by query on the held wiring (`spare_lane10_9_MAJx2`, pin C) and passes over nothing else, so both ECO passes keep release 1.4's DEFs byte for byte |
-| goals | standard: logic power 6.28 mW against 8.5, setup +27.1 ps and +18.9 ps flat against +15 (ECO pass +25.7 ps [+27.1]), hold +6.5 ps and +4.0 ps flat, 379 hold buffers against 500, ECO cell counts 0: met. Fast: 7.36 mW, setup +25.8 ps, +22.7 ps at the ECO pass [+23.1] and +14.7 ps flat against +10, hold +9.9 ps, 456 hold buffers, ECO cell counts 0: met. One-peak: logic power 5.27 mW against 6.28, setup +26.0 ps and +17.2 ps flat against +15, hold +8.3 ps and +8.9 ps flat, 372 hold buffers, SLVT 12.8%, utilization 54.3%, ECO cell counts 0: met |
-| global routing | the main pass ends with no overflow and without extra rounds at all four levels of both grades, and the final congestion report is 0 (record `speed-grade`); the one-peak pass's main pass ends one track over on one edge and the one-peak top's 13 tracks over on 7 edges, and the extra rounds clear both, so every final report is 0 (record `p1-derivative`); the ECO's own routing session clears the router's checker in two rounds at each grade (record `eco-masks`) |
+| specification, interface, budgets, review table | written; the budgets document derives the chain ports' 60% external delay (section "Pass"); the one-peak derivative's plan and its review stand in the specification ("One-peak derivative") and the review table ("Release 1.5 one-peak derivative", P1 to P19), the five-mask ECO's in "Masks of the metal-only change" and "Release 1.4 masks of the metal-only change" (K1 to K9), the fast grade's in "Speed grade 1.25 GHz" and "Release 1.3 speed grade" |
+| standard grade: `cfr_pass`, `cfr_top`, `cfr_pass_eco`, `cfr_top_eco` | SIGNOFF PASS with `--record` (base levels at commit c119720, ECO levels at 387ffa0, on the layouts that `make` builds at 4f04a29); the ECO pass's faults are caught (ties rounded downward, a spare moved, a used spare left on its tie, the routing let onto M4) |
+| fast grade: `cfr_pass_fast`, `cfr_top_fast`, `cfr_pass_fast_eco`, `cfr_top_fast_eco` | SIGNOFF PASS with `--record` at commit 4f04a29, with the same ECO faults declared and caught. The fast tops run the top bench, its gate-level runs, coverage and mutants at 0.8 ns |
+| one-peak derivative: `cfr_pass_p1`, `cfr_top_p1`, `cfr_pass_p1_eco`, `cfr_top_p1_eco` | SIGNOFF PASS with `--record` at commit 387ffa0, with the two-peak ECO pass's faults declared and caught |
+| ECO masks | five at every ECO pass, M1, V1, M2, V2 and M3: sign-off's frozen check holds the base layers, clock tree, ports, pins, pin order, outline and V3 to V9 and M4 to M9, and a run of it with every metal and via layer held fails on those five layers alone at all three ECO passes (record `scan-chain-budgets`). The edit chooses its spares by query on the held wiring and passes over one at each level (`spare_lane00_24_MAJx2`, pins A and C, at the standard grade, `spare_comp1_0_XOR2x1`, pin Y, at the fast grade and `spare_lane00_21_MAJx2`, pin A, at one peak) |
+| goals | standard: logic power 6.43 mW against 8.5, setup +27.7 ps, +24.4 ps at the ECO pass and +20.1 ps flat (+18.2 ps for the ECO revision) against +15, hold +9.8 ps and +9.5 ps flat, 442 hold buffers against 500, ECO cell counts 0: met. Fast: logic power 7.57 mW against 8.5, setup +23.9 ps, +24.0 ps at the ECO pass and +20.1 ps flat (+19.9 ps for the ECO revision) against +10, hold +9.9 ps and +5.1 ps flat, 443 hold buffers, ECO cell counts 0: met. One-peak: logic power 5.22 mW against 6.28, setup +27.3 ps and +20.2 ps flat against +15, hold +7.9 ps and +7.6 ps flat, 383 hold buffers, ECO cell counts 0: met |
+| global routing | every final congestion report is 0. The main pass ends clean at `cfr_top`, `cfr_top_fast` and `cfr_pass_p1`; it ends 1 track over on 1 edge at `cfr_pass` and 2 tracks over on 2 edges at `cfr_pass_fast`, which one extra round clears, and 12 tracks over on 6 edges at `cfr_top_p1`, which 20 extra rounds clear with two clock leaves giving up their wide-spacing rule (record `scan-chain-budgets`). The ECO's own routing session leaves the router's checker at 0 in its second round at all three ECO passes |
 | own scripts (scan shift, four-state reset, flat timing, SLVT, utilization, channels, IR sum, equivalence, spare map) | 15 of 15 on each revision of each grade and of the one-peak derivative (`make own-checks`, `make own-checks-eco`, with `GRADE=fast` for the fast grade and `PEAKS=1` for the derivative) |
-| hand-off views | built by `make handoff` into `build/handoff/`, by `make handoff GRADE=fast` into `build/handoff_fast/` and by `make handoff PEAKS=1` into `build/handoff_p1/` (views named `cfr_pass_p1` and `cfr_top_p1`), each with the base and ECO revisions, both levels' views, spare lists and a list of its files; the ECO revision's pass views are those of the five-mask layout |
-| benches | take `PEAKS` and the module under test from the design's `CFR_ONE_PEAK` (commit dc60db5); every run of the eight two-peak levels prints the same lines as at release 1.4, 96 of 96 (record `p1-derivative`). Before that they were locked again as they stand in release 1.3 (`signoff lock` compares 16 files and the pending list). They differ from release 1.2's by two changes alone: a complete coefficient search where the rounding sets' 400 random draws miss (record `coefficient-search`), and `+test=invalid_swap` in the top bench, run as the last test of `+test=held_writes` because sign-off takes at most 12 runs (record `top-mutant-invalid-swap`) |
+| hand-off views | built by `make handoff` into `build/handoff/`, by `make handoff GRADE=fast` into `build/handoff_fast/` and by `make handoff PEAKS=1` into `build/handoff_p1/` (views named `cfr_pass_p1` and `cfr_top_p1`), each with the base and ECO revisions, both levels' views and SDC by mode, spare lists and a list of its files |
+| benches | unchanged since release 1.5: they take `PEAKS` and the module under test from the design's `CFR_ONE_PEAK` (commit dc60db5), and `signoff lock` passes (15 locked files). They differ from release 1.2's by two changes alone: a complete coefficient search where the rounding sets' 400 random draws miss (record `coefficient-search`), and `+test=invalid_swap` in the top bench, run as the last test of `+test=held_writes` because sign-off takes at most 12 runs (record `top-mutant-invalid-swap`) |
 | `signoff/pending` | none: the file is gone |
-| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 0b62e8a with an empty HOME, all eight steps (the fast pass's placement, stop checks, equivalence proof and early sign-off, the one-peak bench runs and the one-peak pass's placement, stop checks and equivalence proof among them), in 9.3 minutes, within the 20-minute aim (record `release-1.5`) |
-| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | one uninterrupted run of commit 0b62e8a (140.5 minutes on 15 cores) exits 0: SIGNOFF PASS with the release bars at all twelve levels, 15 of 15 own checks on each revision of each grade and of the derivative, all six hand-off folders built. The twelve final DEFs are byte for byte those of the record runs, and the eight two-peak ones release 1.4's (record `release-1.5`). Release 1.4's run of f33dae1 is in record `release-1.4` |
+| CI (`.ci/run`, which runs `make ci`) | passes on a fresh clone of commit 4f04a29 with an empty HOME, all eight steps (the fast pass's placement, stop checks, equivalence proof and early sign-off, the one-peak bench runs and the one-peak pass's placement, stop checks and equivalence proof among them), in 12.9 minutes at the lowest priority beside sign-off runs, within the 20-minute aim (record `scan-chain-budgets`) |
+| `make signoff SIGNOFF_FLAGS=--release` from a fresh clone | not run for release 1.6. The record runs above came from several `make` calls, one level at a time, as the ECO stage and the spare stage were fixed. Release 1.5's run of 0b62e8a passed at all twelve levels (record `release-1.5`) |
 
 Known weaknesses, each written down in its run record:
 
-- The ECO's routing leaves, by design, open stubs of held wire where nets lost pins (12 nets at each grade,
-  27.5 um and 19.8 um), which are timed with their capacitance, and the router's wiring check counts
-  them as dead ends, beside one loop in the standard grade; sign-off's routing check passes them
-  (record `eco-masks`).
+- No single `make signoff SIGNOFF_FLAGS=--release` of release 1.6 has run: its levels passed in sign-off
+  runs with `--record`, one at a time, from several `make` calls (record `scan-chain-budgets`).
+- At the fast grade the chain ports' budget binds in the ECO revision: timed at SS alone on the flow's
+  extraction, the path to `scan_out[5]` keeps 6.7 ps of the 241.7 ps that the pass has (20.1 ps in the
+  base), because the ECO's lane chain reads that path's start flop. Sign-off gives the level +24.0 ps in
+  all, and the flow's final report, which loads SS and FF together, gives 19.9 ps; the difference
+  between the flow's two sessions was not looked into (record `scan-chain-budgets`).
+- The ECO's routing leaves, by design, open stubs of held wire where nets lost pins (11 nets and
+  11.6 um at the standard grade, 8 nets and 16.1 um at the fast grade, 5 nets and 2.6 um at one peak), which are
+  timed with their capacitance, and the router's wiring check counts them as dead ends (48, 34 and
+  12); sign-off's routing check passes them (record `eco-masks`).
 - The ECO's query for shut-in spares is the project's own geometric model of a via landing (a free M2
   track over an M1 pin, a free M3 track over an M2 pin, with the wires cut so far as the cuts leave
-  them), not the router's pin access; it agrees with the router on the three bases (record
-  `p1-derivative`), and a spare that it lets through and the router cannot reach still stops the stage.
-- On the flow's extraction the ECO passes keep 18.9 ps (standard) and 17.5 ps (fast) of setup, against
-  20.1 and 20.0 at the base; the five-mask branches on M2 and M3 are slower than 1.3's, and lane 0.1's
-  stage-19 path keeps its 15 ps goal only because its chain operand comes from a hold buffer.
-- The standard pass's hold slack fell from +8.3 to +6.5 ps alone and from +9.7 to +4.0 ps flat with
-  the threshold step, still above the goal of 0.
-- The fast pass's utilization is 55.5% against the planned 54% (54.2% at the standard grade): the same
+  them), not the router's pin access, and it keeps each answer for the rest of the edit, so a spare
+  that it found shut in stays passed over even after later cuts (records `p1-derivative` and
+  `scan-chain-budgets`). A spare that it lets through and the router cannot reach still stops the stage.
+- In the flow's final reports the ECO passes keep 18.2 ps (standard), 19.9 ps (fast) and 20.6 ps (one
+  peak) of setup, against 20.1, 20.1 and 21.0 ps at the base.
+- The fast pass's utilization is 55.6% against the planned 54% (54.4% at the standard grade): the same
   outline holds 2.4% more cell area.
 - The scalar units' clock gates are exact only at the pass's outputs; the proof against release 1.0
   passes with the multipliers as uninterpreted functions, from any pair of states that meets its
@@ -172,11 +174,9 @@ Known weaknesses, each written down in its run record:
   bar: besides the clamp, `first_code[0]` stuck at 1 changes no output at one peak (it turns "keep
   first" into "keep second" and "take even" into "take odd", which are the same there), and the top's
   two are `held_first[8]` of pass 1, loaded only at a pair 0 with no candidate, and `read_enable_stage17`.
-- The one-peak top's global routing ends its main pass 13 tracks over on 7 edges at the south-west
-  corner of pass 0, where the input stage's strip meets the south strip; 19 extra rounds clear them,
-  two clock leaves give up their wide-spacing rule, and the final congestion report is 0 (the two-peak
-  tops end the main pass clean). Widening the input stage's strip to keep its two-peak area took the
-  first routes from 1,625 to 1,054 tracks over but did not clear the main pass (record `p1-derivative`).
+- The one-peak top's global routing ends its main pass 12 tracks over on 6 edges; 20 extra rounds
+  clear them, two clock leaves give up their wide-spacing rule, and the final congestion report is 0.
+  The standard pass's main pass ends 1 track over on 1 edge and the fast pass's 2 tracks over on 2 edges, each cleared in one extra round (record `scan-chain-budgets`).
 - The one-peak pass's spare windows depend on where its column stands: the column sits 0.7 um further
   east than the two-peak share so that its hold band lies whole in one window, and its spare stage
   seeds a set from 10 cells (record `p1-derivative`).
