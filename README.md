@@ -87,8 +87,8 @@ At both grades and revisions: the port budgets, uncertainty and port delays stan
 the outline is 67.9 x 134.2 um (9,115.8 um2) a pass and 467.8 x 154.2 um (72,121 um2) at the top,
 routing uses M2-M6 in the pass and M2-M7 at the top, the channels between passes are 8.0 um (at most
 12), the chip holds 30 SRAMs, 5 a pass, DRC, LVS and the router report 0, the spares are 536
-and 60 tie cells a pass and 165 and 15 at the top (176 and 16 at the fast grade's top), the ECO changes five masks (M1, V1, M2, V2, M3) and
-holds V3-V9 and M4-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
+and 60 tie cells a pass and 165 and 15 at the top (176 and 16 at the fast grade's top), the ECO
+changes five masks (M1, V1, M2, V2, M3) and holds V3-V9 and M4-M9, and coverage and mutants of the shared RTL are 98.9%/98.5% lines/branches and 27 of
 30 and 20 of 20 at the pass, 99.8%/99.6% and 29 of 30 and 20 of 20 at the top, by the project's benches
 alone, which is what binds at a release, at both grades.
 
@@ -153,9 +153,9 @@ Known weaknesses, each written down in its run record:
   all, and the flow's final report, which loads SS and FF together, gives 19.9 ps; the difference
   between the flow's two sessions was not looked into (record `scan-chain-budgets`).
 - The ECO's routing leaves, by design, open stubs of held wire where nets lost pins (11 nets and
-  11.6 um at the standard grade, 8 nets and 16.1 um at the fast grade, 5 nets and 2.6 um at one peak), which are
-  timed with their capacitance, and the router's wiring check counts them as dead ends (48, 34 and
-  12); sign-off's routing check passes them (record `eco-masks`).
+  11.6 um at the standard grade, 8 nets and 16.1 um at the fast grade, 5 nets and 2.6 um at one
+  peak), which are timed with their capacitance, and the router's wiring check counts them as dead
+  ends (48, 34 and 12); sign-off's routing check passes them (record `eco-masks`).
 - The ECO's query for shut-in spares is the project's own geometric model of a via landing (a free M2
   track over an M1 pin, a free M3 track over an M2 pin, with the wires cut so far as the cuts leave
   them), not the router's pin access, and it keeps each answer for the rest of the edit, so a spare
@@ -176,7 +176,8 @@ Known weaknesses, each written down in its run record:
   two are `held_first[8]` of pass 1, loaded only at a pair 0 with no candidate, and `read_enable_stage17`.
 - The one-peak top's global routing ends its main pass 12 tracks over on 6 edges; 20 extra rounds
   clear them, two clock leaves give up their wide-spacing rule, and the final congestion report is 0.
-  The standard pass's main pass ends 1 track over on 1 edge and the fast pass's 2 tracks over on 2 edges, each cleared in one extra round (record `scan-chain-budgets`).
+  The standard pass's main pass ends 1 track over on 1 edge and the fast pass's 2 tracks over on 2
+  edges, each cleared in one extra round (record `scan-chain-budgets`).
 - The one-peak pass's spare windows depend on where its column stands: the column sits 0.7 um further
   east than the two-peak share so that its hold band lies whole in one window, and its spare stage
   seeds a set from 10 cells (record `p1-derivative`).
