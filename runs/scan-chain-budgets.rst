@@ -91,16 +91,16 @@ The router's checker reports 0 at every level. In shift mode the passes now
 keep about 3.8 ns of setup slack, against 5.7 ns before, which is the 2 ns
 that the budget moved. In the flow's functional session the chain ports'
 paths are timed at the functional clock. At the fast grade the pass keeps
-800 - 533.28 - 25 = 241.7 ps for them, and the ECO pass's worst path is now
-the one to ``scan_out[5]``::
+800 - 533.28 - 25 = 241.7 ps for them, and on the layout before the spare
+change the ECO pass's worst path in the flow's final report was the one to
+``scan_out[5]``::
 
   g_peak[1].g_lane[0].u_lane.product_qi[3]$_DFF_P_/QN   242.8
   rebuffer448/Y, rebuffer449/Y, output2139/Y            305.0
   hold3385/Y (BUFx2, 14.2 fF)                           376.0
   scan_out[5]                                           377.6  required 392.3  slack 14.6 ps
 
-The budget is met with 14.6 ps to spare there, above the fast grade's goal of
-+10 ps.
+The final layout's figures for that path are below, under *Sign-off*.
 
 The ECO's subtract
 ------------------
@@ -143,7 +143,7 @@ group. The adder's pin leaves the net before the spares are looked for.
      - 128, then 131
    * - ``cfr_pass_fast_eco``
      - +14.6
-     - +14.6 (the ``scan_out[5]`` path)
+     - +14.6 (the ``scan_out[5]`` path); +19.9 on the final layout
      - 132, then 136
    * - ``cfr_pass_p1_eco``
      - +20.6
@@ -285,13 +285,43 @@ and the same at the fast and one-peak levels.
 
 The fast-grade figures are those of the final fast layouts (after the spare
 change); the first fast record runs, on the layouts before it, had given
-+24.8 ps and +23.7 ps of setup at the pass and the ECO pass. In sign-off's
-timing the chain ports never set the worst path. Sign-off gives the fast ECO
-pass +24.0 ps in all, while a session of the flow at SS alone gives its
-``scan_out[5]`` path 6.7 ps (20.1 ps in the base: the ECO's lane chain reads
-the path's start flop, one more load) and the flow's final report, which loads
-SS and FF together, 19.9 ps for the level. Why the flow's two sessions differ
-by that much was not looked into.
++24.8 ps and +23.7 ps of setup at the pass and the ECO pass.
+
+At the fast grade the chain ports come close. The fast ECO pass's path to
+``scan_out[5]`` starts at ``g_peak[1].g_lane[0].u_lane.product_qi[3]``, whose
+clock arrives at 173.1 ps, 28.6 ps after the pass's mean, and the ECO's lane
+chain adds a load to its output (arrival at the port 390.3 ps, 376.9 ps in the
+base). The budget counts from the register that ``at_mean_arrival`` picks, and
+the common-path credit between that register and the launching flop decides
+the slack:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 15 15
+
+   * - session
+     - reference register
+     - credit (ps)
+     - slack (ps)
+   * - flow, SS alone
+     - ``u_framing.pair_data[48]``
+     - 10.4
+     - +6.7
+   * - flow, SS and FF loaded (as its final report)
+     - ``g_peak[1].g_lane[0].u_lane.product_ii[0]``
+     - 27.7
+     - +23.7
+   * - no credit, from the mean arrival (144.5 ps)
+     -
+     - 0
+     - -4.1
+
+Sign-off gives the level +24.0 ps; its constraints take
+``g_peak[1].g_lane[0].u_lane.product_qq[3]``, of the launching flop's own lane,
+as the reference of ``scan_out[5]``. In the flow's timing, counted from the
+mean arrival without credit, the path takes 245.8 ps of the 241.7 ps that the
+pass keeps (232.0 ps in the base). The limit that sign-off judges is met; the
+README lists the narrow margin.
 
 The project's own scripts pass 15 of 15 on each of the six revisions
 (``make own-checks`` and ``make own-checks-eco`` with and without

@@ -147,11 +147,13 @@ Known weaknesses, each written down in its run record:
 
 - No single `make signoff SIGNOFF_FLAGS=--release` of release 1.6 has run: its levels passed in sign-off
   runs with `--record`, one at a time, from several `make` calls (record `scan-chain-budgets`).
-- At the fast grade the chain ports' budget binds in the ECO revision: timed at SS alone on the flow's
-  extraction, the path to `scan_out[5]` keeps 6.7 ps of the 241.7 ps that the pass has (20.1 ps in the
-  base), because the ECO's lane chain reads that path's start flop. Sign-off gives the level +24.0 ps in
-  all, and the flow's final report, which loads SS and FF together, gives 19.9 ps; the difference
-  between the flow's two sessions was not looked into (record `scan-chain-budgets`).
+- At the fast grade the chain ports' budget binds in the ECO revision. The path to `scan_out[5]`
+  starts at a flop whose clock comes 28.6 ps after the pass's mean arrival, and the ECO's lane chain
+  adds a load to it: in the flow's timing, counted from the mean arrival, it takes 245.8 ps of the
+  241.7 ps that the pass keeps (232.0 ps in the base). Sign-off passes it, at +24.0 ps for the level,
+  because the register that marks the mean in its timing (`g_peak[1].g_lane[0].u_lane.product_qq[3]`)
+  shares the launching flop's clock branch and earns common-path credit; a session of the flow at SS
+  alone picks another register and gives 6.7 ps (record `scan-chain-budgets`).
 - The ECO's routing leaves, by design, open stubs of held wire where nets lost pins (11 nets and
   11.6 um at the standard grade, 8 nets and 16.1 um at the fast grade, 5 nets and 2.6 um at one
   peak), which are timed with their capacitance, and the router's wiring check counts them as dead
